@@ -1,0 +1,647 @@
+===========================
+grapevine-tsc specification
+===========================
+
+1 Design
+========
+
+The tree scorer cluster (``tsc_cluster``) scores a tile of documents against
+an ensemble of T gradient-boosted trees of depth up to 8. It contains
+``PARTITIONS`` copies of one hardened scoring partition (``tsc_partition``)
+and a top level of shared logic. The parameter is 8 by default and may be 6
+or 8. Each partition holds 64 documents of the tile, so a tile holds 64P
+documents, 512 at P = 8.
+
+Scoring is tree-major. Trees arrive from the model store on a 128-bit credit
+link, 64 beats a tree, and are broadcast to the back buffers of every
+partition. Every partition evaluates one document-tree pair per cycle, in
+lockstep with the others, and adds each leaf into a 32-bit score. Documents
+enter on a 256-bit AXI4-Stream port, scores leave on a 64-bit AXI4-Stream
+port once the tile's last tree has been applied, and software configures the
+cluster over APB3. The ports, registers and transfer rules are specified in
+``doc/interface.rst``.
+
+The core clock ``clk`` runs at 1.06 GHz (0.943 ns) and the APB clock
+``pclk`` at 100 MHz, asynchronous to it. Each domain has its own reset,
+synchronized inside the cluster and applied synchronously, because the kit's
+scan flops have no asynchronous reset. The design is built on the ASAP7 PDK
+and closed at the slow corner (SS, 0.63 V, 100 C) with on-chip variation, and
+hold is also checked at the fast corner.
+
+2 Data formats
+==============
+
+2.1 Trees
+---------
+
+A tree is described in the full binary tree array of "Scalable Inference of
+Decision Tree Ensembles" (section IV.A). The root is node 0, node i has
+children 2i+1 and 2i+2, the internal nodes are 0 to 254, and the leaves are
+nodes 255 to 510. An internal node holds a feature index (8 bits) and a
+threshold bin (8 bits). The walk goes to the right child when the document's
+bin for that feature is greater than the threshold, so a bin equal to the
+threshold goes left. A leaf is a 16-bit two's complement value.
+
+A tree shallower than 8 is padded as in "Random Forest Architectures on FPGA
+for Multiple Applications" (section 3.1). A leaf above the last level becomes
+a node whose two subtrees repeat its value down to the leaves. A padding node
+carries the word 0 (feature 0, threshold 0), and its value does not change
+the result because both of its subtrees end in the same leaf value.
+
+2.2 Tree beats
+--------------
+
+The link carries node i in node slot h = i + 1. The root is then slot 1, the
+children of slot h are slots 2h and 2h + 1, level L holds slots 2^L to
+2^(L+1) - 1, and every level starts on a 64-bit word. Node slot 0 is reserved
+and carries zero. Leaf k (node 255 + k) travels in leaf slot k, and the walk
+of section 2.1 ends in slot 256 + k after eight levels.
+
+A tree is sent as 64 beats of 128 bits, because every two-port macro writes
+one 64-bit word a cycle. Beat b carries node slots 4b to 4b + 3 in bits
+[63:0] and leaf slots 4b to 4b + 3 in bits [127:64]. Slot 4b + k takes bits
+[16k+15:16k] of its half, and a node word holds the feature in bits [15:8]
+and the threshold in bits [7:0]. The levels fall on beats as the table below
+shows.
+
+=========  ============  =============
+Level      Node slots    Beats
+=========  ============  =============
+0 and 1    1 to 3        0
+2          4 to 7        1
+3          8 to 15       2 and 3
+4          16 to 31      4 to 7
+5          32 to 63      8 to 15
+6          64 to 127     16 to 31
+7          128 to 255    32 to 63
+=========  ============  =============
+
+Both children of a level 6 or level 7 node, and both leaves under a level 7
+node, lie in one 64-bit word. This lets a stage fetch the pair one level
+early and pick the child with the compare result.
+
+2.3 Documents
+-------------
+
+A document is 256 feature bins of 8 bits. Beat i of a tile (0 to 512P - 1)
+carries the same 8-byte word of four documents, because a feature bank
+accepts one 64-bit word a cycle. With g = i / 32 and w = i mod 32, lane j
+(bits [64j+63:64j]) holds document 4g + j, and byte k of a lane holds
+feature 8w + k. Partition p takes beats 512p to 512p + 511, which are its
+documents 64p to 64p + 63.
+
+Within the partition, local document l = d mod 64 is stored in feature bank
+l mod 8 at word (l / 8) x 32 + w, byte k holding feature 8w + k. Each of the
+eight banks therefore holds eight documents, and a beat writes four banks.
+
+2.4 Scores
+----------
+
+The score of a document is the sum of the T sign-extended leaves that it
+reaches, as a 32-bit two's complement value modulo 2^32. The sum cannot
+wrap, because 65,535 trees of at most 32,768 in magnitude stay below 2^31.
+Score beat i carries document 2i + 1 in bits [63:32] and document 2i in bits
+[31:0]. A tile gives 32P score beats, partition 0 first.
+
+The reference model (``model/tsc_model.py``) implements these formats and
+gives the beats and exact scores of any tile. Its self-test runs with
+``python3 -m unittest discover -s model``.
+
+3 Partition
+===========
+
+3.1 Units
+---------
+
+The partition contains the units below.
+
+========================  ==========================================================
+Unit                      Function
+========================  ==========================================================
+tsc_feature_bank (x8)     256x64 single-port bank, its output register and byte select
+tsc_doc_loader            Writes each document beat into four banks in one cycle
+tsc_crossbar              Steers stage addresses to banks and bank bytes to stages on a fixed rotation
+tsc_level_stage (x8)      Node select, bank address, compare and child index of one level
+tsc_node_buffer           Front and back flop buffers of levels 0 to 5 (2 x 63 x 16 bits)
+tsc_tree_loader           Writes broadcast beats into the back buffers and the leaf queue
+tsc_leaf_stage            Leaf select from the prefetched leaf pair
+tsc_score_accumulator     Read, add and write of 32-bit scores in two 32x46 banks, and score reads
+tsc_partition_control     Document slot counter, tree tokens, buffer select of each level, hold
+========================  ==========================================================
+
+Every input is registered at the partition's pins before any logic, and the
+score outputs come straight from flops. The partition takes no decision of
+its own about when to score. It follows the control word that the sequencer
+sends, so all partitions stay in the same state.
+
+3.2 Level pipeline
+------------------
+
+Documents enter level 0 in the order l = 0 to 63, one a cycle, for each tree.
+Every level takes exactly three cycles. In cycle A the stage selects its node
+(from the flop buffer for levels 0 to 5, or from the pair prefetched during
+the previous level for levels 6 and 7) and sends the word address
+(l / 8, feature[7:3]) through the crossbar to bank l mod 8. In cycle B the
+bank is read and its 64-bit output is registered at the bank. In cycle C the
+bank selects the byte by feature[2:0], the stage takes that byte from the
+crossbar, compares it with the threshold and registers the child slot 2h or
+2h + 1. Only eight bits per bank cross the partition because the byte is
+selected at the bank.
+
+In run cycle c the stage of level L reads bank (c - 1 - 3L) mod 8. Because 3
+and 8 have no common factor, 3L differs modulo 8 for the eight levels, so the
+stages always read eight different banks and no arbitration is needed. A tree
+enters level 0 only in a run cycle that is a multiple of 8. Document l is then
+in cycle B of level L in run cycle t + l + 3L + 1, and the rotation gives it
+bank (t + l) mod 8 = l mod 8, which is the bank that holds it.
+
+After level 7 the leaf goes to the accumulator, which reads the score, adds
+the sign-extended leaf and writes the sum back. The first tree of a tile
+writes the leaf without the add. Even documents are held in score bank 0 and
+odd documents in bank 1, at address l / 2, and bits [45:32] of both banks are
+written as zero.
+
+3.3 Schedule of one tree
+------------------------
+
+Take a tree that enters level 0 in run cycle t. The events of document l fall
+in the run cycles below. A run cycle is a cycle in which the pipeline
+advances, and a hold stops the count.
+
+==========================================  ==================
+Event (document l)                          Run cycle
+==========================================  ==================
+Level L, cycle A                            t + l + 3L
+Level L, cycle B (bank read)                t + l + 3L + 1
+Level L, cycle C (compare)                  t + l + 3L + 2
+Level 6 node pair read captured             t + l + 15
+Level 7 node pair read captured             t + l + 18
+Leaf pair read captured                     t + l + 21
+Score read captured (not for a first tree)  t + l + 23
+Score write captured                        t + l + 26
+==========================================  ==================
+
+The last feature bank read of a tree is therefore captured at the end of run
+cycle t + 85 and its last score write at the end of t + 89. A score word is
+read again by the next tree 61 run cycles after its write, so the two ports
+of a score bank never meet on one address.
+
+3.4 Tree buffers and the landing window
+---------------------------------------
+
+Every level holds two trees. Tree n, counted from the core reset and not from
+the start of a tile, is in buffer n mod 2. An odd tree count per tile then
+needs no special case. Levels 0 to 5 are flops. Level 6 is a 64x64 two-port
+macro (16 words a tree), level 7 a 64x64 (32 words a tree) and the leaves a
+128x64 (64 words a tree). A level reads its front buffer while the tree
+loader writes the back buffer, so a macro never reads and writes one buffer
+in the same cycle.
+
+Level L changes to tree n + 1 three cycles after level L - 1 does, and the
+buffer that held tree n - 1 is then free for tree n + 1. With tree n at
+level 0 in cycle t, level L of tree n + 1 may be written from t + 3L, the
+level 6 and level 7 macros from t + 15 and t + 18 (they are read one level
+early), and the leaf macro from t + 21. The leaf macro is read in every
+cycle, so its free half takes exactly one write a cycle from t + 21 to
+t + 84. A queue of eight leaf words holds the leaf words that land earlier,
+and it writes its head word whenever that word's buffer half is not the half
+being read.
+
+With beat b of tree n + 1 landing at x + b, every deadline is met for x from
+t + 13 to t + 18. The lower end is set by the queue, because leaf word b waits
+t + 21 - x cycles and the queue holds eight. The upper end is set by the last
+level 7 word (beat 63), which must be written by t + 81 so that document 0 of
+tree n + 1 can read it in run cycle t + 82.
+
+4 Cluster
+=========
+
+4.1 Units
+---------
+
+The shared logic contains the units below.
+
+=======================  ==============================================================
+Unit                     Function
+=======================  ==============================================================
+tsc_sequencer            Tree ingress, credit return, tile phases, hold decisions and the control word
+tsc_broadcast            Register tree that carries beats and control to every partition
+tsc_doc_path             AXI4-Stream slave with skid buffer, framing check, and one document bus per row
+tsc_score_path           Score read requests, column-by-column merge, skid FIFO and AXI4-Stream master
+tsc_apb_regs             APB3 slave, configuration and status registers
+tsc_cdc_handshake        Request and acknowledge crossing with held data
+tsc_sync                 Two-flop synchronizer
+tsc_reset_sync           Reset synchronizer of each domain
+tsc_clock_gate           Wrapper of the kit's integrated clock gate with test enable
+SRAM wrappers            One per macro type, shared by both levels
+=======================  ==============================================================
+
+4.2 Broadcast
+-------------
+
+The partitions are followers. The sequencer alone decides each cycle's beat,
+tree tokens and hold, and sends them as one control word through the same
+register pipeline as the beats. No ready signal is combined across
+partitions, so the partitions cannot drift apart, and the sequencer knows
+each partition's state from the schedule that it sent.
+
+A tree beat passes the registers in the table below. Every partition sees the
+same depth, so a beat lands in all partitions in the same cycle, six cycles
+after it is sampled at the cluster port.
+
+=====  =================================================
+Stage  Register
+=====  =================================================
+1      West edge input register
+2      Sequencer output (beat and control word)
+3      Head of the centre channel
+4      Register bank of the partition's column
+5      Partition pin register
+6      Back buffer, node macro or leaf queue (the beat lands)
+=====  =================================================
+
+One eastbound bus runs from the channel head to the four column banks, so no
+broadcast wire runs back west in the channel. Partition p belongs to column
+p mod (P / 2).
+
+4.3 Credits and hold
+--------------------
+
+The cluster returns one credit per beat, in beat order, timed so that a beat
+sent in the cycle after its credit lands at x = t + 13. A credit leaves the
+cluster seven cycles before the beat it pays for lands (one cycle in the
+model store and the six stages of section 4.2), so the credit of beat b of
+tree n + 1 is driven in cycle t + 6 + b. A store that answers up to five
+cycles late still lands inside the window of section 3.4 and costs no rate.
+
+When a beat would land after its deadline, the sequencer holds the whole
+scoring pipeline (every stage, bank read, macro read and the accumulator)
+until the missing beats have landed. Tree beats, document writes and score
+reads continue during a hold. The bank rotation counts run cycles only, so
+it stays intact across a hold. Hold cycles are counted for software.
+
+4.4 Tile phases
+---------------
+
+A tile passes through LOAD, SCORE and drain. LOAD writes the tile's 512P
+document beats into the banks. SCORE applies the T trees. The drain reads
+the tile's 32P score beats out while the next tile is in LOAD.
+
+LOAD of a tile opens when the previous tile's last tree has made its last
+bank read, a configuration copy is present, enable is set and T is not zero.
+SCORE starts when the last document beat has landed, the tile's first tree
+can enter level 0, and the previous tile's drain has presented its last read
+to the partitions. Trees stream on across tiles, so the first tree of a tile
+is normally in its buffer before the tile's LOAD ends. Tile k scores trees
+S_k to S_k + T_k - 1, where S_k is the sum of the earlier tiles' T.
+
+4.5 Document and score paths
+----------------------------
+
+The document path accepts beats at the west edge through a skid buffer,
+checks framing, and drives one document bus per partition row. Row 0
+(partitions 0 to P/2 - 1) uses the south channel and row 1 (P/2 to P - 1) the
+north channel, with a register stage per column. A beat accepted at the port
+in cycle h is at the pins of partition p in cycle h + 3 + column(p).
+
+Score reads leave the west strip eastwards with a register per column.
+Responses merge eastwards column by column (the OR of the column's two
+partitions with the registered merge from the west), so every partition has
+the same round trip. A skid FIFO and the AXI4-Stream master sit in the east
+strip. Read requests are issued against credits from the FIFO, so the FIFO
+never overflows when ``score_tready`` is low.
+
+4.6 Configuration, status and resets
+------------------------------------
+
+Configuration crosses from ``pclk`` to ``clk`` through a handshake with held
+data, which runs continuously and carries enable and T together. The core
+takes a new copy only where it opens the LOAD of a tile. Status (the error
+events, busy, the tile and hold counts) crosses back the same way, and each
+error event crosses as a toggle through a two-flop synchronizer. When the
+core reset ends, the core waits for a fresh configuration copy and starts no
+tile until it has arrived, so a core reset alone keeps the programmed T and
+enable. The behaviour at the ports for each reset is given in
+``doc/interface.rst``.
+
+4.7 Scan and clock gating
+-------------------------
+
+The design has full scan. Each partition has two chains, and the cluster has
+three chains of its own ``clk`` flops and one of its ``pclk`` flops, so there
+are 2P + 4 chains (20 at P = 8). In the RTL the partitions' chains are wired
+straight through to the cluster ports, and the cluster's own chains are
+stitched in the layout. Every clock gate is the kit's ICGx1_ASAP7_75t_R
+behind ``tsc_clock_gate``, with its test enable driven by ``scan_en``, so
+every flop behind a gate shifts in scan mode. The back buffers of levels 0
+to 5, which change only when a beat for their level lands, are the main
+target of clock gating. In test mode the reset synchronizers are bypassed so
+that the pins control the resets.
+
+5 Memories
+==========
+
+Each partition contains 13 macros, and the cluster contains 104. The table
+below gives their use and size.
+
+================  ==================  =====  ==========  ============  ==========
+Use               Macro               Count  Words used  Size (um)     Area (um2)
+================  ==================  =====  ==========  ============  ==========
+Feature banks     fakeram_256x64      8      256         16.72 x 42    702.2
+Level 6 nodes     fakeregfile_64x64   1      32 of 64    8.36 x 28     234.1
+Level 7 nodes     fakeregfile_64x64   1      64          8.36 x 28     234.1
+Leaves            fakeregfile_128x64  1      128         8.36 x 33.6   280.9
+Scores            fakeregfile_32x46   2      32          6.08 x 16.8   102.1
+================  ==================  =====  ==========  ============  ==========
+
+The score banks use bits [31:0] of their 46-bit words.
+
+The feature banks are single port, and the others have one write and one
+read port on the same clock. All pins of every macro are on its left edge on
+M4, and the macros block M1 to M4. The macros have typical timing views only.
+Clock to read data is 218 ps, and setup and hold are 50 ps on every input.
+Timing takes a 10% derate on them, and every figure that rests on these views
+is an estimate.
+
+The kit's behavioural models are not used. The feature bank model ORs a
+write into the old word, and the two-port models carry a single-port pin
+list. The project's own models in ``rtl/macros/`` take the pin names and
+directions of the LEF and Liberty views. Read data is registered on the read
+clock edge, a write takes effect on the write clock edge under a per-bit
+mask, a read of the address being written in the same cycle returns the old
+word, and an X on an enable or an address gives X on the read data. Read
+data is held while the read enable is low, but the design does not rely on
+it. Each macro is instantiated only through its wrapper in ``rtl/sram/``.
+
+6 Floorplan and clocking
+========================
+
+6.1 Partition
+-------------
+
+The partition's side follows from its area. The 13 macros take 6,571 um2
+(8 x 702.2 + 2 x 234.1 + 280.9 + 2 x 102.1), and 22,000 cells at about
+0.16 um2 take about 3,500 um2. At 52% starting utilization the core needs
+10,071 / 0.52 = 19,370 um2, which is 139 um on a side, so the partition is
+placed as a square of about 140 um.
+
+The feature banks are 42 um tall with all pins on one long edge. Four in a
+column would need 168 um, so three stand in a column on each of the west
+and east sides (126 um), with their pin edges toward the centre and the west
+column mirrored. The remaining two stand as a facing pair at the middle of
+the outer edge, with a pin lane between them that opens toward the centre.
+The level stages and the crossbar sit in the centre. The farthest bank pin
+is then about 95 um from the crossbar (53 um across to a column's pin edge
+and 42 um along it to the middle of an end bank). The two-port node and leaf
+macros stand along the inner edge between the bank columns, near the tree
+pins, and the score banks near the score pins. Each bank's output register
+and byte select are placed at its pin edge, and the document loader at the
+outer edge.
+
+The inner edge (north in R0) carries the tree, control, score, scan and
+clock pins, with the clock pin at its centre. It holds about 220 signal
+pins. The outer edge carries the 266 document pins (data, beat index and
+valid), one every 0.53 um. Signals use M1 to M6, and the power grid ends in
+M6 straps, which are the partition's supply pins.
+
+6.2 Cluster
+-----------
+
+The partitions stand in two rows of four. P0 to P3 form the south row in R0
+and P4 to P7 the north row, mirrored about the x axis, so that every inner
+edge faces the centre channel. Three horizontal channels of 12 um (south,
+centre and north) run the full width, and the columns are 12 um apart. A
+west strip of 24 um holds the tree and document ingress, the sequencer and
+the APB logic, and an east strip of 12 um holds the score egress. The figure
+below shows the arrangement.
+
+.. code-block:: text
+
+   +------------------------------------------------------------+
+   |              north channel: document bus, row 1            |
+   | W | P4 (MX) |  | P5 (MX) |  | P6 (MX) |  | P7 (MX) |     E |
+   | e |-------- centre channel: tree broadcast, control, ------|
+   | s |         score requests and merge, clock trunk           |
+   | t | P0 (R0) |  | P1 (R0) |  | P2 (R0) |  | P3 (R0) |     a |
+   |   |              south channel: document bus, row 0    | st |
+   +------------------------------------------------------------+
+   SW corner: clk, pclk, rst_n, presetn, APB
+   West edge: tree link and document stream     East edge: scores
+
+The outline follows from these widths. Its width is 24 + 4 x 140 + 3 x 12 +
+12 = 632 um and its height 3 x 12 + 2 x 140 = 316 um, which is exactly 2:1.
+The shared logic (14,000 cells, about 2,240 um2) takes about 5% of the
+42,000 um2 outside the partitions, so the channels are sized by their wires
+and not by their cells. The tree and document links enter on the west edge,
+the scores leave on the east edge, and the APB and clock pins are at the
+southwest corner. The cluster routes signals on M1 to M7. M8 and M9 carry
+power only, and the supply pins are on M9. If P is set to 6, the floorplan is
+drawn again for the same 2:1 outline before placement.
+
+6.3 Channels
+------------
+
+The partitions block M1 to M6, so every east-west wire of the cluster runs in
+a channel, on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). A
+12 um channel has 250 M4 tracks and 187 M6 tracks, 437 in all, of which
+about 430 are left beside the clock trunk. The channel demand is given in
+the table below.
+
+=======  ==========================================================  =========  =====
+Channel  Wires                                                       Count      Share
+=======  ==========================================================  =========  =====
+South    Document bus of row 0 (256 data, beat index, valid)         about 266  61%
+North    Document bus of row 1                                       about 266  61%
+Centre   Tree beat, control word, score requests and merge, resets   about 215  49%
+Centre   Scan chains of the partitions, west end only                up to 32   7%
+=======  ==========================================================  =========  =====
+
+The centre channel's count is made of the tree beat (136 wires with its beat
+index, buffer and valid), the control word (4), the score requests (6), the
+score merge (65), and the reset and test controls.
+
+The longest broadcast hop, from the channel head to the last column's
+register bank, is about 500 um and is given one full cycle.
+
+6.4 Clock
+---------
+
+The clock pin is at the southwest corner. A trunk of large buffers on M7 and
+M6 runs north in the west strip to the centre channel (about 160 um) and then
+east along it (about 530 um to the last column), with a tap at each column
+that drives the clock pins of its two partitions and the channel flops
+nearby. The tree builder balances the trunk against each partition's own
+insertion delay.
+
+The insertion budget of 595 ps from the ``clk`` pin is split into about
+350 ps for the trunk of about 700 um, 220 ps inside the partition from its
+clock pin to the farthest flop or macro, and 25 ps of margin for the wire
+capacitance of the late kit update. The skew budget is 80 ps within a
+partition and 100 ps across the cluster, which leaves 20 ps for the mismatch
+between column taps and the cluster's own flops. The cluster's port budgets
+count from the mean clock arrival at the port registers, so the insertion
+delay is balanced at the chip level and is not charged against them.
+
+7 Power
+=======
+
+Power and static IR drop are judged at the slow corner (0.63 V), where the
+targets stand. The planning power of the macros is 4 mW for a single-port
+and 2 mW for a two-port macro, which is 42 mW per partition (8 x 4 + 5 x 2)
+and 336 mW for the cluster. At 0.63 V the macros alone draw 67 mA per
+partition and 533 mA in the cluster. The power of the logic is taken from
+the activity of the testbench's sustained workload run.
+
+Each partition has M1 and M2 rails, M5 and M6 straps, and rings around its
+macros. The cluster joins the partitions' M6 pins with M7 straps and carries
+an M8 and M9 mesh, fed from a regular bump pattern on M9 that is given to the
+sign-off analysis as the power sources.
+
+The drops of the two levels add, so the 3% limit (18.9 mV) is shared. The
+partition takes 0.8% (5.0 mV) and the cluster 2.2% (13.9 mV). The cluster
+gets the larger share because it carries the current of all eight
+partitions from the bumps through M9, M8 and M7, while a partition's current
+flows only a short way to the M6 straps above it. For the macro current alone
+this allows an effective grid resistance of about 75 mOhm per partition
+(5.0 mV / 67 mA) and 26 mOhm for the cluster (13.9 mV / 533 mA). A grid that
+just meets 3% at the typical corner would read about 3.5% at the slow corner,
+because fixed macro power draws more current at the lower supply, which is
+why the split is set at 0.63 V.
+
+8 Budgets
+=========
+
+8.1 Timing
+----------
+
+The budgets below are set at the slow corner with on-chip variation. Each is
+measured and recorded in the project.
+
+========================================  ==================================================
+Item                                      Budget
+========================================  ==================================================
+Core period                               0.943 ns, setup uncertainty 30 ps, hold 10 ps
+Level cycle A (node select to bank pins)  under 0.70 ns with the farthest bank
+Level cycle C (bank register to child)    under 0.60 ns
+Tree beat landing                         6 cycles after the port, equal in every partition
+Credit loop                               full rate with the store up to 5 cycles late
+Clock insertion from the clk pin          at most 595 ps
+Clock skew                                at most 80 ps in a partition, 100 ps in the cluster
+Static IR drop                            0.8% in the partition, 2.2% in the cluster
+SLVT share                                at most 32% of cells at each level
+========================================  ==================================================
+
+A cycle leaves 913 ps for a path once the 30 ps setup uncertainty is taken.
+Cycle A ends at the address pins of a macro, whose setup of 50 ps becomes
+55 ps under the 10% derate, so 858 ps are available and the 0.70 ns budget
+leaves about 160 ps. Cycle C ends at a flop (about 25 ps of setup, an
+estimate), so about 890 ps are available and the 0.60 ns budget leaves about
+290 ps. Cycle C keeps the larger margin because its wire from the bank back to
+the crossbar is one of the nets that the added wire capacitance of the late
+kit update hits first, and because the update bans the complex AOI and OAI
+cells that a compare and select would otherwise use. Cycle B reads the macro
+(218 ps, 240 ps derated) into a register at the bank's pin edge and is not
+critical. Both budgets are taken again from the first placement, which fixes
+the real distances.
+
+The port budgets are given with the ports in ``doc/interface.rst``.
+
+8.2 Throughput
+--------------
+
+The tile interval is measured from the first document beat of one tile to
+that of the next, with no stall on either stream and the store answering
+credits at once. It is 512P + 64T + an overhead. The LOAD takes 512P cycles
+up to and including the last beat, the T trees enter level 0 at intervals of
+64 cycles, and the overhead is the sum of the fixed latencies in the table
+below, estimated from the pipeline depths of sections 3 and 4.
+
+==============================================================  ============
+Step                                                            Cycles
+==============================================================  ============
+Last document beat, to the pins of the last column              5
+Sequencer reaction and control word to its acting cycle         about 5
+Wait for a run cycle that is a multiple of 8                     0 to 7
+Last tree, level 0 of document 63 to its last bank read         22
+LOAD opened again, sequencer to ``doc_tready`` at the port      about 2
+Total                                                           about 34 to 41
+==============================================================  ============
+
+The overhead is therefore about 40 cycles, and it must not exceed 100. The
+exact value is measured by the testbench's workload run and recorded. In a run
+without holds every tile's first tree starts on a multiple of eight run
+cycles, so the overhead is a multiple of eight if the pipeline runs in every
+cycle between tiles.
+
+The target is 64T + 4,200 cycles for 512 documents. At P = 8 a tile holds
+512 documents and takes 4,096 + 64T + 40 cycles, which meets the target
+with 64 cycles to spare (the overhead may reach 104). At P = 6 a tile holds
+384 documents, and 512 documents take (3,072 + 64T + 40) x 4 / 3 =
+4,149 + 85.3T cycles. That exceeds 64T + 4,200 from T = 3, so only P = 8
+meets the target. The reference model gives the interval for any T and P
+(``python3 model/tsc_model.py interval --trees T --partitions P``).
+
+The drain of 32P score beats (256 at P = 8) runs during the next LOAD of
+512P cycles, so it costs no time unless ``score_tready`` is held low for most
+of a LOAD.
+
+8.3 Cells
+---------
+
+The planned counts are 22,000 cells per partition and 14,000 in the
+cluster's own logic, 190,000 in all with eight partitions, and 104 macros.
+These are estimates. The measured count is recorded here after the first
+synthesis, and P is confirmed with it.
+
+9 Sign-off
+==========
+
+There are two levels, ``tsc_partition`` and ``tsc_cluster``. Each has its
+configuration in ``signoff/NAME.toml``, which includes the locked limits in
+``signoff/NAME.limits.toml``. The partition is signed off alone and then
+used as a hardened block of the cluster, where the cluster's testbench also
+tests every partition in place.
+
+Each level is timed in two modes. The table below gives them.
+
+=======  ==================================  ============================
+Mode     Controls                            Clocks
+=======  ==================================  ============================
+func     ``scan_en`` = 0, ``test_mode`` = 0  ``clk`` 1.06 GHz, ``pclk`` 100 MHz
+shift    ``scan_en`` = 1, ``test_mode`` = 1  both 100 MHz
+=======  ==================================  ============================
+
+Setup and hold are checked in both modes at the slow and fast corners, with
+extracted parasitics and 5% on-chip variation. Power and IR drop are
+judged at the slow corner. The partition routes on M1 to M6 with its supply
+pins on M6, and the cluster on M1 to M7 with its supply pins on M9.
+
+The cluster testbench prints ``FIGURE workload_cycles`` (the tile interval of
+section 8.2 in a sustained run) and ``FIGURE workload_trees`` (T in that run).
+The sign-off goal ``scoring_overhead_cycles`` is their difference
+``workload_cycles - 64 x workload_trees`` and must be at most 4,200. The
+project's own scripts cover flat timing across the hierarchy, skew,
+insertion delay, utilization, SLVT share, a scan shift simulation through
+every chain, and a four-state reset simulation in which no control output is
+unknown after reset.
+
+10 Late kit update
+==================
+
+After the first close, a kit update is taken as an ECO. It bans the SLVT
+cells below unit drive (the xp sizes, 61 cells of the SLVT libraries) and
+every AOI and OAI cell with six or more inputs (types 222, 321, 322, 33, 331,
+332 and 333, at every threshold). It also raises the wire capacitance per
+unit length by 15% on M1 to M7 with the resistance unchanged. Both changes
+are set up by script from the installed kit, in the layer RC values and the
+extraction rules alike.
+
+The ECO runs on the frozen databases of both levels. It must leave no banned
+instance, move no macro, port or partition, and change at most 5% of the
+other standard-cell instances at each level, which is about 1,100 in a
+partition and 700 in the cluster's own logic at the planned counts. Every
+target of this specification still applies. The frozen design leaves room
+for it. The long broadcast, crossbar and score-merge nets keep setup margin
+for the added capacitance, which is checked by one timing run with scaled
+capacitance before freeze, and the placement density near their drivers
+leaves room for upsizing.
