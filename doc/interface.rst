@@ -124,11 +124,10 @@ with both ``doc_tvalid`` and ``doc_tready`` high. A tile is 512P beats, and
 ``doc_tlast`` is high on beat 512P - 1 and on no other beat. Partition p takes
 beats 512p to 512p + 511.
 
-``doc_tready`` is high only while a tile is being loaded (LOAD) or while
-beats are being dropped, and never while the core domain is in reset. LOAD
-of a tile opens when the previous tile's last tree has made its last bank
-read, a configuration copy is present, enable is set and T is not zero. It
-closes after the tile's last beat.
+``doc_tready`` is high only while a tile is being loaded (LOAD, whose
+conditions are given in section 4.4 of the specification) or while beats are
+being dropped, and never while the core domain is in reset. LOAD closes after
+the tile's last beat.
 
 A framing error is ``doc_tlast`` high on a beat other than 512P - 1, or beat
 512P - 1 with ``doc_tlast`` low. The partial tile is discarded. If the
@@ -314,9 +313,9 @@ With ``ctl_start`` at the pins in cycle k, the tree's document 0 is in level
 0 in cycle t = k + 1, and the schedule of section 3.3 of the specification
 follows in run cycles. The sequencer sends ``ctl_start`` only after 64 or
 more run cycles since the previous one, and only when the count of run
-cycles since reset is a multiple of 8. It sends beat b of tree n + 1 so that
-it lands between t + 13 + b and t + 18 + b in run cycles, where t is the
-start of tree n.
+cycles since reset is a multiple of 8. It sends the beats of tree n + 1 so that
+they land inside the window of section 3.4 of the specification, counted in
+run cycles from the start t of tree n.
 
 A document beat at the pins in cycle k is written into four banks at the
 end of cycle k + 1. Document beats arrive only during LOAD, when no tree is

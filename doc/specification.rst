@@ -268,11 +268,12 @@ p mod (P / 2).
 --------------------
 
 The cluster returns one credit per beat, in beat order, timed so that a beat
-sent in the cycle after its credit lands at x = t + 13. A credit leaves the
-cluster seven cycles before the beat it pays for lands (one cycle in the
-model store and the six stages of section 4.2), so the credit of beat b of
-tree n + 1 is driven in cycle t + 6 + b. A store that answers up to five
-cycles late still lands inside the window of section 3.4 and costs no rate.
+sent in the cycle after its credit lands at the lower end of the window of
+section 3.4 (x = t + 13). A credit leaves the cluster seven cycles before the
+beat that it pays for lands (one cycle in the model store and the six stages
+of section 4.2), so the credit of beat b of tree n + 1 is driven in cycle
+t + 6 + b. The upper end of the window (t + 18) is what leaves the store its
+five cycles of slack.
 
 When a beat would land after its deadline, the sequencer holds the whole
 scoring pipeline (every stage, bank read, macro read and the accumulator)
@@ -292,8 +293,7 @@ bank read, a configuration copy is present, enable is set and T is not zero.
 SCORE starts when the last document beat has landed, the tile's first tree
 can enter level 0, and the previous tile's drain has presented its last read
 to the partitions. Trees stream on across tiles, so the first tree of a tile
-is normally in its buffer before the tile's LOAD ends. Tile k scores trees
-S_k to S_k + T_k - 1, where S_k is the sum of the earlier tiles' T.
+is normally in its buffer before the tile's LOAD ends.
 
 4.5 Document and score paths
 ----------------------------
