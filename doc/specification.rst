@@ -44,9 +44,9 @@ threshold goes left. A leaf is a 16-bit two's complement value.
 
 A tree shallower than 8 is padded as in "Random Forest Architectures on FPGA
 for Multiple Applications" (section 3.1). A leaf above the last level becomes
-a node whose two subtrees repeat its value down to the leaves. A padding node
-carries the word 0 (feature 0, threshold 0), and its value does not change
-the result because both of its subtrees end in the same leaf value.
+a node whose two subtrees repeat its value down to the leaves. The word of a
+padding node does not change the result, because both of its subtrees end in
+the same leaf value, so any word may be sent. The reference model sends 0.
 
 2.2 Tree beats
 --------------
