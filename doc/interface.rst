@@ -194,7 +194,7 @@ STATUS      [1]      doc_error      W1C     0       A document stream framing er
 STATUS      [2]      config_loaded  RO      0       The core holds a configuration copy
 STATUS      [3]      busy           RO      0       A tile is in LOAD, SCORE or drain
 STATUS      [31:4]   reserved       RO      0
-TILES       [31:0]   tiles          RO      0       Count of completed tiles
+TILES       [31:0]   tiles          RO      0       Count of completed tiles, modulo 2^32
 HOLDS       [31:0]   holds          RO      0       Count of hold cycles, stays at 2^32 - 1
 PARTITIONS  [31:0]   partitions     RO      P       6 or 8
 ==========  =======  =============  ======  ======  ==========================================
@@ -207,8 +207,8 @@ its transfer. STATUS, TILES and HOLDS are copied to the APB side through the
 status handshake, within 40 ``pclk`` cycles of the event.
 
 The error flags are held in the ``pclk`` domain. Each error event of the
-core sets its flag through a toggle synchronizer. Writing 1 to a flag clears
-it, and writing 0 has no effect. ``presetn`` clears the flags and ``rst_n``
+core sets its flag, and no event is lost. Writing 1
+to a flag clears it, and writing 0 has no effect. ``presetn`` clears the flags and ``rst_n``
 alone does not.
 
 6 Resets

@@ -8,7 +8,7 @@ grapevine-tsc specification
 The tree scorer cluster (``tsc_cluster``) scores a tile of documents against
 an ensemble of T gradient-boosted trees of depth up to 8. It contains
 ``PARTITIONS`` copies of one hardened scoring partition (``tsc_partition``)
-and a top level of shared logic. The parameter is 8 by default and may be 6
+and top-level logic. The parameter is 8 by default and may be 6
 or 8. Each partition holds 64 documents of the tile, so a tile holds 64P
 documents, 512 at P = 8.
 
@@ -219,7 +219,7 @@ tree n + 1 can read it in run cycle t + 82.
 4.1 Units
 ---------
 
-The shared logic contains the units below.
+The top-level logic contains the units below.
 
 =======================  ==============================================================
 Unit                     Function
@@ -233,7 +233,7 @@ tsc_cdc_handshake        Request and acknowledge crossing with held data
 tsc_sync                 Two-flop synchronizer
 tsc_reset_sync           Reset synchronizer of each domain
 tsc_clock_gate           Wrapper of the kit's integrated clock gate with test enable
-SRAM wrappers            One per macro type, shared by both levels
+SRAM wrappers            One per macro type, used at both levels
 =======================  ==============================================================
 
 4.2 Broadcast
@@ -317,8 +317,8 @@ never overflows when ``score_tready`` is low.
 Configuration crosses from ``pclk`` to ``clk`` through a handshake with held
 data, which runs continuously and carries enable and T together. The core
 takes a new copy only where it opens the LOAD of a tile. Status (the error
-events, busy, the tile and hold counts) crosses back the same way, and each
-error event crosses as a toggle through a two-flop synchronizer. When the
+events, busy, the tile and hold counts) crosses back the same way, and an
+error event is held in the core until a status copy has taken it. When the
 core reset ends, the core waits for a fresh configuration copy and starts no
 tile until it has arrived, so a core reset alone keeps the programmed T and
 enable. The behaviour at the ports for each reset is given in
@@ -417,20 +417,20 @@ below shows the arrangement.
 
 .. code-block:: text
 
-   +------------------------------------------------------------+
-   |              north channel: document bus, row 1            |
-   | W | P4 (MX) |  | P5 (MX) |  | P6 (MX) |  | P7 (MX) |     E |
-   | e |-------- centre channel: tree broadcast, control, ------|
-   | s |         score requests and merge, clock trunk           |
-   | t | P0 (R0) |  | P1 (R0) |  | P2 (R0) |  | P3 (R0) |     a |
-   |   |              south channel: document bus, row 0    | st |
-   +------------------------------------------------------------+
+   +------+-------------------------------------------------+----+
+   |      |  north channel: document bus of row 1           |    |
+   |      |  P4 (MX)  |  P5 (MX)  |  P6 (MX)  |  P7 (MX)    |    |
+   | west |  centre channel: tree broadcast, control,       |east|
+   | strip|  score requests and merge, clock trunk          |    |
+   |      |  P0 (R0)  |  P1 (R0)  |  P2 (R0)  |  P3 (R0)    |    |
+   |      |  south channel: document bus of row 0           |    |
+   +------+-------------------------------------------------+----+
    SW corner: clk, pclk, rst_n, presetn, APB
    West edge: tree link and document stream     East edge: scores
 
 The outline follows from these widths. Its width is 24 + 4 x 140 + 3 x 12 +
 12 = 632 um and its height 3 x 12 + 2 x 140 = 316 um, which is exactly 2:1.
-The shared logic (14,000 cells, about 2,240 um2) takes about 5% of the
+The top-level logic (14,000 cells, about 2,240 um2) takes about 5% of the
 42,000 um2 outside the partitions, so the channels are sized by their wires
 and not by their cells. The tree and document links enter on the west edge,
 the scores leave on the east edge, and the APB and clock pins are at the
@@ -497,8 +497,9 @@ macros. The cluster joins the partitions' M6 pins with M7 straps and carries
 an M8 and M9 mesh, fed from a regular bump pattern on M9 that is given to the
 sign-off analysis as the power sources.
 
-The drops of the two levels add, so the 3% limit (18.9 mV) is shared. The
-partition takes 0.8% (5.0 mV) and the cluster 2.2% (13.9 mV). The cluster
+The drops of the two levels add, so the 3% limit (18.9 mV) is divided
+between them. The partition takes 0.8% (5.0 mV) and the cluster 2.2%
+(13.9 mV). The cluster
 gets the larger share because it carries the current of all eight
 partitions from the bumps through M9, M8 and M7, while a partition's current
 flows only a short way to the M6 straps above it. For the macro current alone
@@ -589,7 +590,7 @@ of a LOAD.
 ---------
 
 The planned counts are 22,000 cells per partition and 14,000 in the
-cluster's own logic, 190,000 in all with eight partitions, and 104 macros.
+top-level logic, 190,000 in all with eight partitions, and 104 macros.
 These are estimates. The measured count is recorded here after the first
 synthesis, and P is confirmed with it.
 
@@ -639,7 +640,7 @@ extraction rules alike.
 The ECO runs on the frozen databases of both levels. It must leave no banned
 instance, move no macro, port or partition, and change at most 5% of the
 other standard-cell instances at each level, which is about 1,100 in a
-partition and 700 in the cluster's own logic at the planned counts. Every
+partition and 700 in the top-level logic at the planned counts. Every
 target of this specification still applies. The frozen design leaves room
 for it. The long broadcast, crossbar and score-merge nets keep setup margin
 for the added capacitance, which is checked by one timing run with scaled
