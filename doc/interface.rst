@@ -84,9 +84,9 @@ enters level 0. A store that answers a credit up to 5 cycles late costs no
 rate. A store that answers later causes hold cycles, which are counted in
 HOLDS, and the scores stay exact.
 
-Tree n, counted from the core reset with malformed trees not counted, is
-placed in buffer n mod 2. Tile k scores trees S_k to S_k + T_k - 1, where S_k
-is the sum of the T of the earlier tiles since the core reset. Trees stream
+Trees are numbered from the core reset, and malformed trees are not
+numbered. Tile k scores trees S_k to S_k + T_k - 1, where S_k is the sum of
+the T of the earlier tiles since the core reset. Trees stream
 on across tiles, so the store sends the trees of consecutive tiles as one
 sequence.
 
