@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# Makefile   Technology set-up, flow stages and flow checks
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+-include tools/sim.mk
+-include mk/*.mk
+
+.DEFAULT_GOAL := help
+.PHONY: FORCE help tech
+.PHONY: partition-synth partition-floorplan partition-global partition-place
+.PHONY: partition-image partition-abstract partition-views
+.PHONY: ci-flow ci-eqcheck ci-floorplan-check floorplan-check-rejects
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+VARIANT   ?= base
+TECH_DIR  := build/tech/$(VARIANT)
+TECH_TCL  := $(TECH_DIR)/tech.tcl
+STAMP     := python3 flow/stamp.py
+CHECK_LOG := python3 flow/check_log.py
+
+PARTITION      := build/tsc_partition
+PARTITION_RTL  ?= $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/sram/*.sv)) \
+                  rtl/common/tsc_clock_gate.sv
+SDC_tsc_partition := constraints/tsc_partition.sdc
+
+FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/check_log.py
+
+-include $(TECH_DIR)/tech.mk
+
+help:
+	@echo "make tech                  technology set-up (VARIANT=base or update)"
+	@echo "make partition-place       partition synthesis to detailed placement"
+	@echo "make partition-image       layout picture of the placed partition"
+	@echo "make partition-views       partition LEF and Liberty for the cluster"
+	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
+	@echo "make ci-eqcheck            equivalence of the ci-flow netlist with the RTL"
+	@echo "make ci-floorplan-check    floorplan and scan targets of the placed partition"
+
+# ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+tech: $(TECH_DIR)/tech.stamp
+
+$(TECH_DIR)/tech.stamp: FORCE
+	@mkdir -p $(TECH_DIR)
+	@$(STAMP) $@ --inputs flow/tech/setup.py --settings "$(VARIANT)" \
+	    --outputs $(TECH_TCL) $(TECH_DIR)/tech.mk \
+	    -- python3 flow/tech/setup.py --variant $(VARIANT) --out $(TECH_DIR)
+
+$(TECH_DIR)/tech.mk: $(TECH_DIR)/tech.stamp
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+# $(call logged,COMMAND,LOG): runs a command into its log, and on failure
+# shows the end of the log
+logged = ( $(1) ) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# $(call stage,NAME): one layout stage of the level in $*
+stage = $(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=$* BUILD_DIR=build/$* FLOW_SDC=$(SDC_$*) \
+            $(call layout,flow/$(1).tcl),build/$*/logs/$(1).log) && \
+        $(CHECK_LOG) build/$*/logs/$(1).log
+
+layout_inputs = $(FLOW_COMMON) $(SDC_$*) $(TECH_TCL) flow/$*/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+partition-synth: $(PARTITION)/synth.stamp
+
+$(PARTITION)/synth.stamp: $(TECH_DIR)/tech.stamp FORCE
+	@mkdir -p $(@D)/logs
+	@printf '%s\n' $(PARTITION_RTL) > $(@D)/sources.f
+	@$(STAMP) $@ --inputs $(PARTITION_RTL) $(SDC_tsc_partition) $(SYNTH_SCRIPT) $(TECH_TCL) $(@D)/sources.f \
+	    --settings "$(SYNTH_EFFORT)" --outputs $(@D)/synth.v \
+	    -- '$(call logged,$(call synthesize,tsc_partition,$(@D)/sources.f,$(SDC_tsc_partition),$(@D)/synthesis),$(@D)/logs/synth.log) && cp $(@D)/synthesis/synth.v $(@D)/synth.v && python3 flow/count_cells.py $(@D)/synthesis/cells.rpt | tee $(@D)/reports_synth_cells.txt'
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+partition-floorplan: $(PARTITION)/floorplan.stamp
+partition-global:    $(PARTITION)/global.stamp
+partition-place:     $(PARTITION)/placed.stamp
+
+build/%/floorplan.stamp: build/%/synth.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/synth.v $(layout_inputs) flow/floorplan.tcl flow/$*/floorplan.tcl \
+	    --outputs build/$*/floorplan.odb -- '$(call stage,floorplan)'
+
+build/%/scan.stamp: build/%/floorplan.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/floorplan.def build/$*/floorplan.v $(layout_inputs) flow/scan.tcl \
+	    --outputs build/$*/scan.odb -- '$(call stage,scan)'
+
+build/%/grid.stamp: build/%/scan.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/scan.def build/$*/scan.v $(layout_inputs) flow/grid.tcl flow/$*/grid.tcl \
+	    --outputs build/$*/grid.odb -- '$(call stage,grid)'
+
+build/%/global.stamp: build/%/grid.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/grid.def build/$*/grid.v $(layout_inputs) flow/place_global.tcl \
+	    flow/scan_stitch.tcl --outputs build/$*/global.odb -- '$(call stage,place_global)'
+
+build/%/placed.stamp: build/%/global.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/global.def build/$*/global.v $(layout_inputs) flow/place_detail.tcl \
+	    --outputs build/$*/placed.odb -- '$(call stage,place_detail)'
+
+# ----------------------------------------------------------------------------
+# Picture and views
+# ----------------------------------------------------------------------------
+
+IMAGE_RESOLUTION ?= 0.15
+
+partition-image: $(PARTITION)/placed.stamp
+	$(call logged,env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_TCL) IMAGE_DEF=$(PARTITION)/placed.def \
+	    IMAGE_PNG=$(PARTITION)/placed.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	    openroad -no_splash -exit flow/image.tcl,$(PARTITION)/logs/image.log)
+	@echo "picture: $(PARTITION)/placed.png"
+
+partition-views partition-abstract: $(PARTITION)/views.stamp
+
+build/%/views.stamp: build/%/placed.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/placed.def build/$*/placed.v $(layout_inputs) flow/abstract.tcl \
+	    --outputs build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib \
+	    build/$*/views/$*_fast.lib \
+	    -- 'mkdir -p build/$*/views && for corner in slow typical fast; do \
+	        $(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=$* BUILD_DIR=build/$* FLOW_SDC=$(SDC_$*) \
+	            VIEW_CORNER=$$corner $(call layout,flow/abstract.tcl),build/$*/logs/abstract_$$corner.log) \
+	        || exit 1; done'
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Synthesis, floorplan and global placement of the partition; each stage
+# stops on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply pin
+ci-flow: $(PARTITION)/global.stamp
+	@grep -h "CHECK" $(PARTITION)/logs/floorplan.log $(PARTITION)/logs/grid.log \
+	    $(PARTITION)/logs/place_global.log
+
+EQUIVALENCE := $(PARTITION)/equivalence
+
+ci-eqcheck: $(PARTITION)/global.stamp
+	@mkdir -p $(EQUIVALENCE)
+	$(call logged,$(call reference,tsc_partition,$(PARTITION)/sources.f,$(EQUIVALENCE)/reference.v,\
+	    $(LIBS_SLOW) $(MACRO_LIBS),scan_out),$(PARTITION)/logs/reference.log)
+	$(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
+	    FLOW_SDC=$(SDC_tsc_partition) EQUIVALENCE_STAGE=global \
+	    EQUIVALENCE_NETLIST=$(EQUIVALENCE)/netlist.v $(call layout,flow/equivalence_netlist.tcl),\
+	    $(PARTITION)/logs/equivalence_netlist.log)
+	$(call equivalence,tsc_partition,$(EQUIVALENCE)/reference.v,$(EQUIVALENCE)/netlist.v,\
+	    $(PARTITION)/synthesis/stages,$(LIBS_SLOW) $(MACRO_LIBS),$(EQUIVALENCE)/run)
+
+FLOORPLAN_CHECK := python3 flow/check_floorplan.py --tech $(TECH_TCL) --settings flow/tsc_partition/settings.tcl
+
+ci-floorplan-check: $(PARTITION)/global.stamp
+	$(FLOORPLAN_CHECK) --def $(PARTITION)/global.def
+
+# The check must reject a floorplan that breaks its targets
+floorplan-check-rejects:
+	@if $(FLOORPLAN_CHECK) --def tests/flow/bad_floorplan.def > build/floorplan_check_bad.log 2>&1; then \
+	    cat build/floorplan_check_bad.log; echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	    grep "CHECK FAIL" build/floorplan_check_bad.log; echo "floorplan check rejects the bad floorplan"; \
+	fi
+
+FORCE:
+
+# Stamps of the pattern rules are kept, or make would delete them as
+# intermediate files
+.SECONDARY:

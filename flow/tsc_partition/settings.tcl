@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# settings.tcl   Partition layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set setting(utilization)      0.52
+set setting(min_side)         138.24
+set setting(core_margin)      1.08
+set setting(macro_halo)       1.5
+set setting(bank_lane)        12.0
+set setting(node_lane)        10.0
+set setting(pin_strip)        5.4
+set setting(pin_layer)        M5
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set setting(tap_distance)     25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set setting(rail_width)       0.018
+set setting(rail_pitch)       0.54
+set setting(m5_width)         0.12
+set setting(m5_spacing)       0.072
+set setting(m5_pitch)         5.4
+set setting(m6_width)         0.288
+set setting(m6_spacing)       0.096
+set setting(m6_pitch)         5.4
+set setting(ring_widths)      {0.12 0.16}
+set setting(ring_spacing)     0.072
+set setting(ring_offset)      0.3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set setting(place_density)    0.60
+set setting(scan_chains)      2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set setting(signal_layers)    M2-M6
+set setting(clock_layers)     M4-M6
