@@ -14,8 +14,7 @@ module tsc_cdc_handshake #(
   input  logic             destination_clk,
   input  logic             destination_rst_n,
   output logic [WIDTH-1:0] destination_data,
-  output logic             destination_update,
-  output logic             destination_loaded
+  output logic             destination_update
 );
 
   logic             request_q;
@@ -26,7 +25,6 @@ module tsc_cdc_handshake #(
   logic [WIDTH-1:0] held_q;
   logic [WIDTH-1:0] data_q;
   logic             update_q;
-  logic             loaded_q;
 
   // ==========================================================================
   // Source side
@@ -77,11 +75,9 @@ module tsc_cdc_handshake #(
     if (!destination_rst_n) begin
       acknowledge_q <= 1'b0;
       update_q      <= 1'b0;
-      loaded_q      <= 1'b0;
     end else begin
       acknowledge_q <= request_synced;
       update_q      <= arrival;
-      loaded_q      <= loaded_q | arrival;
     end
   end
 
@@ -97,6 +93,5 @@ module tsc_cdc_handshake #(
 
   assign destination_data   = data_q;
   assign destination_update = update_q;
-  assign destination_loaded = loaded_q;
 
 endmodule
