@@ -1,0 +1,108 @@
+{
+ "top": "tsc_cluster",
+ "files": [
+  "rtl/common/tsc_cdc_handshake.sv",
+  "rtl/common/tsc_clock_gate.sv",
+  "rtl/common/tsc_reset_sync.sv",
+  "rtl/common/tsc_sync.sv",
+  "rtl/sram/tsc_regfile_128x64.sv",
+  "rtl/sram/tsc_regfile_32x46.sv",
+  "rtl/sram/tsc_regfile_64x64.sv",
+  "rtl/sram/tsc_sram_256x64.sv",
+  "rtl/partition/tsc_crossbar.sv",
+  "rtl/partition/tsc_doc_loader.sv",
+  "rtl/partition/tsc_feature_bank.sv",
+  "rtl/partition/tsc_leaf_stage.sv",
+  "rtl/partition/tsc_level_stage.sv",
+  "rtl/partition/tsc_node_buffer.sv",
+  "rtl/partition/tsc_node_prefetch.sv",
+  "rtl/partition/tsc_partition.sv",
+  "rtl/partition/tsc_partition_control.sv",
+  "rtl/partition/tsc_score_accumulator.sv",
+  "rtl/partition/tsc_tree_loader.sv",
+  "rtl/cluster/tsc_apb_regs.sv",
+  "rtl/cluster/tsc_broadcast.sv",
+  "rtl/cluster/tsc_cluster.sv",
+  "rtl/cluster/tsc_doc_path.sv",
+  "rtl/cluster/tsc_score_path.sv",
+  "rtl/cluster/tsc_seq_credit.sv",
+  "rtl/cluster/tsc_seq_ingress.sv",
+  "rtl/cluster/tsc_seq_leaf.sv",
+  "rtl/cluster/tsc_sequencer.sv",
+  "rtl/cluster/tsc_status.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.943,
+   "target_ns": 0.943
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "tsc_tb",
+  "files": [
+   "tb/tsc_tb_pkg.sv",
+   "tb/tsc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=odd_trees",
+   "+test=stalls",
+   "+test=credit_late +delay=5",
+   "+test=credit_late +delay=9",
+   "+test=reset_core",
+   "+test=reset_apb",
+   "+test=framing",
+   "+test=registers"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/tsc_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_64x64",
+  "fakeregfile_128x64",
+  "fakeregfile_32x46"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/tsc_cluster.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "scoring_overhead_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Scalable Inference of Decision Tree Ensembles: Flexible Design for CPU-FPGA Platforms",
+   "Random Forest Architectures on FPGA for Multiple Applications"
+  ]
+ }
+}
