@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# ci.mk   Landing checks and the function group of sign-off
+# ----------------------------------------------------------------------------
+
+CI_OUT       ?= build/ci
+FUNCTION     ?= lock,design,bench
+
+.PHONY: ci ci-lock ci-model ci-cluster-function ci-partition-function
+.PHONY: ci-partition-early ci-cluster-early
+
+ci:
+	python3 tests/ci.py
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	python3 -m unittest discover -s model -v
+
+ci-cluster-function:
+	signoff run signoff/tsc_cluster.toml --only $(FUNCTION) --out $(CI_OUT)/cluster_function
+
+ci-partition-function:
+	signoff run signoff/tsc_partition.toml --only $(FUNCTION) --out $(CI_OUT)/partition_function
