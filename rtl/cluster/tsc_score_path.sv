@@ -233,15 +233,18 @@ module tsc_score_path #(
 
   assign pop = (~out_valid_q | score_tready) & ~empty;
 
+  // score_tready arrives late, so it only selects between precomputed values
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q <= 5'd0;
       out_valid_q    <= 1'b0;
       done_q         <= 1'b0;
     end else begin
-      read_pointer_q <= read_pointer_q + {4'd0, pop};
-      out_valid_q    <= pop | (out_valid_q & ~score_tready);
-      done_q         <= out_valid_q & score_tready & out_last_q;
+      if (pop) begin
+        read_pointer_q <= read_pointer_q + 5'd1;
+      end
+      out_valid_q <= pop | (out_valid_q & ~score_tready);
+      done_q      <= out_valid_q & score_tready & out_last_q;
     end
   end
 
