@@ -248,9 +248,18 @@ module tsc_score_path #(
     end
   end
 
+  // The last flag is reset so that score_tlast is never unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+    end else if (pop) begin
+      out_last_q <= entry_q[read_pointer_q[3:0]][64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {out_last_q, out_data_q} <= entry_q[read_pointer_q[3:0]];
+      out_data_q <= entry_q[read_pointer_q[3:0]][63:0];
     end
   end
 
