@@ -112,7 +112,7 @@ module tsc_doc_path #(
   assign column_wrap    = (&local_q) & (column_q == LAST_COLUMN);
 
   // Dropping starts after the core reset and after a tile's last beat that
-  // came without doc_tlast; the beat that carries doc_tlast ends it
+  // came without doc_tlast. The next beat that carries doc_tlast ends it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping_q <= 1'b1;
