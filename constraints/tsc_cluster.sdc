@@ -80,29 +80,33 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival pclk]
 
-# Tree link
-set_input_delay  {*}$core_outside -max 375 [get_ports {tree_valid tree_last tree_data*}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {tree_valid tree_last tree_data*}]
-set_output_delay {*}$core_outside -max 375 [get_ports tree_credit]
-set_output_delay {*}$core_outside -min 0   [get_ports tree_credit]
+# The functional budgets hold in func and in the flow. Shift mode has none,
+# since only the scan ports carry data at the shift clock.
+if {$mode ne "shift"} {
+    # Tree link
+    set_input_delay  {*}$core_outside -max 375 [get_ports {tree_valid tree_last tree_data*}]
+    set_input_delay  {*}$core_outside -min 0   [get_ports {tree_valid tree_last tree_data*}]
+    set_output_delay {*}$core_outside -max 375 [get_ports tree_credit]
+    set_output_delay {*}$core_outside -min 0   [get_ports tree_credit]
 
-# Document stream
-set_input_delay  {*}$core_outside -max 470 [get_ports {doc_tvalid doc_tlast doc_tdata*}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {doc_tvalid doc_tlast doc_tdata*}]
-set_output_delay {*}$core_outside -max 470 [get_ports doc_tready]
-set_output_delay {*}$core_outside -min 0   [get_ports doc_tready]
+    # Document stream
+    set_input_delay  {*}$core_outside -max 470 [get_ports {doc_tvalid doc_tlast doc_tdata*}]
+    set_input_delay  {*}$core_outside -min 0   [get_ports {doc_tvalid doc_tlast doc_tdata*}]
+    set_output_delay {*}$core_outside -max 470 [get_ports doc_tready]
+    set_output_delay {*}$core_outside -min 0   [get_ports doc_tready]
 
-# Score stream
-set_input_delay  {*}$core_outside -max 425 [get_ports score_tready]
-set_input_delay  {*}$core_outside -min 0   [get_ports score_tready]
-set_output_delay {*}$core_outside -max 425 [get_ports {score_tvalid score_tlast score_tdata*}]
-set_output_delay {*}$core_outside -min 0   [get_ports {score_tvalid score_tlast score_tdata*}]
+    # Score stream
+    set_input_delay  {*}$core_outside -max 425 [get_ports score_tready]
+    set_input_delay  {*}$core_outside -min 0   [get_ports score_tready]
+    set_output_delay {*}$core_outside -max 425 [get_ports {score_tvalid score_tlast score_tdata*}]
+    set_output_delay {*}$core_outside -min 0   [get_ports {score_tvalid score_tlast score_tdata*}]
 
-# APB
-set_input_delay  {*}$apb_outside -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay  {*}$apb_outside -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$apb_outside -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+    # APB
+    set_input_delay  {*}$apb_outside -max 5000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+    set_input_delay  {*}$apb_outside -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+    set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+    set_output_delay {*}$apb_outside -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains: every chain on clk but the last, which holds the pclk flops
@@ -119,14 +123,23 @@ for {set chain 0} {$chain < $apb_chain} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$core_outside -max 4000 $core_scan_in
-set_input_delay  {*}$core_outside -min 0    $core_scan_in
-set_output_delay {*}$core_outside -max 4000 $core_scan_out
-set_output_delay {*}$core_outside -min 0    $core_scan_out
-set_input_delay  {*}$apb_outside  -max 4000 [get_ports "scan_in\[$apb_chain\]"]
-set_input_delay  {*}$apb_outside  -min 0    [get_ports "scan_in\[$apb_chain\]"]
-set_output_delay {*}$apb_outside  -max 4000 [get_ports "scan_out\[$apb_chain\]"]
-set_output_delay {*}$apb_outside  -min 0    [get_ports "scan_out\[$apb_chain\]"]
+# Scan data has budgets in shift mode alone. The flow times it at the core
+# clock with a short budget, so that the chains get hold repair and their
+# wires stay short.
+if {$mode ne "func"} {
+    set scan_budget 4000
+    if {$mode eq "flow"} {
+        set scan_budget 200
+    }
+    set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
+    set_input_delay  {*}$core_outside -min 0            $core_scan_in
+    set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+    set_output_delay {*}$core_outside -min 0            $core_scan_out
+    set_input_delay  {*}$apb_outside  -max $scan_budget [get_ports "scan_in\[$apb_chain\]"]
+    set_input_delay  {*}$apb_outside  -min 0            [get_ports "scan_in\[$apb_chain\]"]
+    set_output_delay {*}$apb_outside  -max $scan_budget [get_ports "scan_out\[$apb_chain\]"]
+    set_output_delay {*}$apb_outside  -min 0            [get_ports "scan_out\[$apb_chain\]"]
+}
 
 # The scan enable is held by case analysis in func and shift. The flow times
 # it at the core clock, so that its buffer tree is built and shift paths get
@@ -134,6 +147,34 @@ set_output_delay {*}$apb_outside  -min 0    [get_ports "scan_out\[$apb_chain\]"]
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
+}
+
+# The flow's own check wants a clock on every input, so there the resets
+# and test_mode take one as well; sign-off bounds them below instead
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -max 500 [get_ports {rst_n test_mode}]
+    set_input_delay {*}$core_outside -min 0   [get_ports {rst_n test_mode}]
+    set_input_delay {*}$apb_outside  -max 500 [get_ports presetn]
+    set_input_delay {*}$apb_outside  -min 0   [get_ports presetn]
+}
+
+# Ports that carry no data in a mode have no budget there: the scan ports in
+# func, the stream and APB ports in shift. Their paths keep a bound at the
+# shift budget instead of being left untimed.
+if {$mode eq "func"} {
+    set idle_inputs  [get_ports scan_in*]
+    set idle_outputs [get_ports scan_out*]
+} elseif {$mode eq "shift"} {
+    set idle_inputs  [get_ports {tree_valid tree_last tree_data* doc_tvalid doc_tlast doc_tdata*
+                                 score_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+    set idle_outputs [get_ports {tree_credit doc_tready score_tvalid score_tlast score_tdata*
+                                 apb_prdata* apb_pready apb_pslverr}]
+}
+if {$mode ne "flow"} {
+    set_max_delay 4000 -ignore_clock_latency -from $idle_inputs
+    set_max_delay 4000 -ignore_clock_latency -to   $idle_outputs
+    set_false_path -hold -from $idle_inputs
+    set_false_path -hold -to   $idle_outputs
 }
 
 # ----------------------------------------------------------------------------
