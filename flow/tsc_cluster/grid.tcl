@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# grid.tcl   Cluster power grid, M7 straps to M9 pins
+# ----------------------------------------------------------------------------
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance $setting(m8_resistance)
+set_layer_rc -layer M9 -resistance $setting(m9_resistance)
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The M9 straps are the cluster's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width $setting(rail_width) -pitch $setting(rail_pitch) \
+    -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $setting(rail_width) -pitch $setting(rail_pitch) \
+    -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $setting(m7_width) -spacing $setting(m7_spacing) \
+    -pitch $setting(m7_pitch) -offset [expr {$setting(m7_pitch) / 4}]
+add_pdn_stripe -grid core -layer M8 -width $setting(m8_width) -spacing $setting(m8_spacing) \
+    -pitch $setting(m8_pitch) -offset [expr {$setting(m8_pitch) / 4}]
+add_pdn_stripe -grid core -layer M9 -width $setting(m9_width) -spacing $setting(m9_spacing) \
+    -pitch $setting(m9_pitch) -offset [expr {$setting(m9_pitch) / 4}] -extend_to_boundary
+
+# The rails stand only in the strips and column gaps, so these stacks close
+# no channel track. V6 and V8 need the wider cut pitch of the rule deck.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $setting(m6_m7_cut_pitch)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $setting(m8_m9_cut_pitch)
+
+# ----------------------------------------------------------------------------
+# Partition grids
+# ----------------------------------------------------------------------------
+
+# The partitions block M1 to M6, so the core's M7 straps run on over them
+# and pick up their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tsc_partition \
+    -orient {R0 MX} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $setting(m6_m7_cut_pitch)

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# place_global.tcl   Cluster global placement, scan chains and repair
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/checks.tcl
+
+load_stage grid
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $setting(place_density)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/tsc_cluster/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -timing_driven -density $setting(place_density)
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_constraints
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage global
