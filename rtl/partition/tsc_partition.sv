@@ -85,7 +85,7 @@ module tsc_partition (
   logic [7:0]      phase;
   logic [7:0]      level_valid;
   logic [7:0][5:0] level_document;
-  logic [7:0]      level_buffer;
+  logic            root_buffer;
   logic [7:0]      stage_enable;
   logic            last_first;
   logic            leaf_enable;
@@ -103,7 +103,7 @@ module tsc_partition (
     .phase          (phase),
     .level_valid    (level_valid),
     .level_document (level_document),
-    .level_buffer   (level_buffer),
+    .root_buffer    (root_buffer),
     .stage_enable   (stage_enable),
     .last_first     (last_first),
     .leaf_enable    (leaf_enable),
@@ -116,8 +116,7 @@ module tsc_partition (
   // --------------------------------------------------------------------------
 
   logic [1:0][15:0]  node_write;
-  logic [1:0][15:0]  root_nodes;
-  logic [63:2][15:0] front_nodes;
+  logic [1:0][63:1][15:0] flop_nodes;
   logic              level6_write;
   logic [5:0]        level6_write_address;
   logic              level7_write;
@@ -151,9 +150,7 @@ module tsc_partition (
     .scan_en    (scan_en),
     .word_write (node_write),
     .write_data (tree_data_q[63:0]),
-    .front      (level_buffer[5:1]),
-    .roots      (root_nodes),
-    .nodes      (front_nodes)
+    .nodes      (flop_nodes)
   );
 
   logic        level6_read;
@@ -200,32 +197,37 @@ module tsc_partition (
   // Level stages
   // --------------------------------------------------------------------------
 
-  logic [7:0][7:0] stage_address;
-  logic [7:0][2:0] stage_byte_select;
-  logic [7:0][7:0] stage_bin;
-  logic [0:0]      child_index0;
-  logic [1:0]      child_index1;
-  logic [2:0]      child_index2;
-  logic [3:0]      child_index3;
-  logic [4:0]      child_index4;
-  logic [5:0]      child_index5;
-  logic [6:0]      child_index6;
-  logic [0:0]      leaf_select;
-  logic [31:0]     level6_pair;
-  logic [31:0]     level7_pair;
-  logic [31:0]     leaf_pair;
+  // A child index is {buffer, node within the level}; the pair holds both
+  // children of the parent, selected during the parent's cycle C.
+  logic [7:0][7:0]  stage_address;
+  logic [7:0][2:0]  stage_byte_select;
+  logic [7:0][7:0]  stage_bin;
+  logic [1:0]       child_index0;
+  logic [2:0]       child_index1;
+  logic [3:0]       child_index2;
+  logic [4:0]       child_index3;
+  logic [5:0]       child_index4;
+  logic [6:0]       child_index5;
+  logic [7:0]       child_index6;
+  logic [0:0]       leaf_select;
+  logic [7:0][31:0] child_pair;
+  logic [31:0]      level6_pair;
+  logic [31:0]      level7_pair;
+  logic [31:0]      leaf_pair;
 
   tsc_level_stage #(.LEVEL(0)) u_level0 (
     .clk          (clk),
     .scan_en      (scan_en),
     .enable       (stage_enable[0]),
     .group        (level_document[0][5:3]),
-    .node_index   (level_buffer[0]),
-    .nodes        (root_nodes),
+    .node_index   (root_buffer),
+    .nodes        ({flop_nodes[1][1], flop_nodes[0][1]}),
+    .next_nodes   ({flop_nodes[1][3:2], flop_nodes[0][3:2]}),
     .bank_address (stage_address[0]),
     .byte_select  (stage_byte_select[0]),
     .bin          (stage_bin[0]),
-    .child_index  (child_index0)
+    .child_index  (child_index0),
+    .child_pair   (child_pair[0])
   );
 
   tsc_level_stage #(.LEVEL(1)) u_level1 (
@@ -234,11 +236,13 @@ module tsc_partition (
     .enable       (stage_enable[1]),
     .group        (level_document[1][5:3]),
     .node_index   (child_index0),
-    .nodes        (front_nodes[3:2]),
+    .nodes        (child_pair[0]),
+    .next_nodes   ({flop_nodes[1][7:4], flop_nodes[0][7:4]}),
     .bank_address (stage_address[1]),
     .byte_select  (stage_byte_select[1]),
     .bin          (stage_bin[1]),
-    .child_index  (child_index1)
+    .child_index  (child_index1),
+    .child_pair   (child_pair[1])
   );
 
   tsc_level_stage #(.LEVEL(2)) u_level2 (
@@ -247,11 +251,13 @@ module tsc_partition (
     .enable       (stage_enable[2]),
     .group        (level_document[2][5:3]),
     .node_index   (child_index1),
-    .nodes        (front_nodes[7:4]),
+    .nodes        (child_pair[1]),
+    .next_nodes   ({flop_nodes[1][15:8], flop_nodes[0][15:8]}),
     .bank_address (stage_address[2]),
     .byte_select  (stage_byte_select[2]),
     .bin          (stage_bin[2]),
-    .child_index  (child_index2)
+    .child_index  (child_index2),
+    .child_pair   (child_pair[2])
   );
 
   tsc_level_stage #(.LEVEL(3)) u_level3 (
@@ -260,11 +266,13 @@ module tsc_partition (
     .enable       (stage_enable[3]),
     .group        (level_document[3][5:3]),
     .node_index   (child_index2),
-    .nodes        (front_nodes[15:8]),
+    .nodes        (child_pair[2]),
+    .next_nodes   ({flop_nodes[1][31:16], flop_nodes[0][31:16]}),
     .bank_address (stage_address[3]),
     .byte_select  (stage_byte_select[3]),
     .bin          (stage_bin[3]),
-    .child_index  (child_index3)
+    .child_index  (child_index3),
+    .child_pair   (child_pair[3])
   );
 
   tsc_level_stage #(.LEVEL(4)) u_level4 (
@@ -273,11 +281,13 @@ module tsc_partition (
     .enable       (stage_enable[4]),
     .group        (level_document[4][5:3]),
     .node_index   (child_index3),
-    .nodes        (front_nodes[31:16]),
+    .nodes        (child_pair[3]),
+    .next_nodes   ({flop_nodes[1][63:32], flop_nodes[0][63:32]}),
     .bank_address (stage_address[4]),
     .byte_select  (stage_byte_select[4]),
     .bin          (stage_bin[4]),
-    .child_index  (child_index4)
+    .child_index  (child_index4),
+    .child_pair   (child_pair[4])
   );
 
   tsc_level_stage #(.LEVEL(5)) u_level5 (
@@ -286,11 +296,13 @@ module tsc_partition (
     .enable       (stage_enable[5]),
     .group        (level_document[5][5:3]),
     .node_index   (child_index4),
-    .nodes        (front_nodes[63:32]),
+    .nodes        (child_pair[4]),
+    .next_nodes   (level6_pair),
     .bank_address (stage_address[5]),
     .byte_select  (stage_byte_select[5]),
     .bin          (stage_bin[5]),
-    .child_index  (child_index5)
+    .child_index  (child_index5),
+    .child_pair   (child_pair[5])
   );
 
   tsc_level_stage #(.LEVEL(6)) u_level6 (
@@ -299,11 +311,13 @@ module tsc_partition (
     .enable       (stage_enable[6]),
     .group        (level_document[6][5:3]),
     .node_index   (child_index5),
-    .nodes        (level6_pair),
+    .nodes        (child_pair[5]),
+    .next_nodes   (level7_pair),
     .bank_address (stage_address[6]),
     .byte_select  (stage_byte_select[6]),
     .bin          (stage_bin[6]),
-    .child_index  (child_index6)
+    .child_index  (child_index6),
+    .child_pair   (child_pair[6])
   );
 
   tsc_level_stage #(.LEVEL(7)) u_level7 (
@@ -312,25 +326,26 @@ module tsc_partition (
     .enable       (stage_enable[7]),
     .group        (level_document[7][5:3]),
     .node_index   (child_index6[0]),
-    .nodes        (level7_pair),
+    .nodes        (child_pair[6]),
+    .next_nodes   (leaf_pair),
     .bank_address (stage_address[7]),
     .byte_select  (stage_byte_select[7]),
     .bin          (stage_bin[7]),
-    .child_index  (leaf_select)
+    .child_index  (leaf_select),
+    .child_pair   (child_pair[7])
   );
 
   // --------------------------------------------------------------------------
   // Node and leaf pairs, read one level early
   // --------------------------------------------------------------------------
 
-  tsc_node_prefetch #(.INDEX_WIDTH(5)) u_level6_prefetch (
+  tsc_node_prefetch #(.INDEX_WIDTH(6)) u_level6_prefetch (
     .clk          (clk),
     .scan_en      (scan_en),
     .reset        (core_reset),
     .run          (run),
     .enable       (stage_enable[5]),
     .valid        (level_valid[5]),
-    .buffer       (level_buffer[5]),
     .node_index   (child_index4),
     .read_enable  (level6_read),
     .read_address (level6_read_address),
@@ -338,14 +353,13 @@ module tsc_partition (
     .pair         (level6_pair)
   );
 
-  tsc_node_prefetch #(.INDEX_WIDTH(6)) u_level7_prefetch (
+  tsc_node_prefetch #(.INDEX_WIDTH(7)) u_level7_prefetch (
     .clk          (clk),
     .scan_en      (scan_en),
     .reset        (core_reset),
     .run          (run),
     .enable       (stage_enable[6]),
     .valid        (level_valid[6]),
-    .buffer       (level_buffer[6]),
     .node_index   (child_index5),
     .read_enable  (level7_read),
     .read_address (level7_read_address),
@@ -353,14 +367,13 @@ module tsc_partition (
     .pair         (level7_pair)
   );
 
-  tsc_node_prefetch #(.INDEX_WIDTH(7)) u_leaf_prefetch (
+  tsc_node_prefetch #(.INDEX_WIDTH(8)) u_leaf_prefetch (
     .clk          (clk),
     .scan_en      (scan_en),
     .reset        (core_reset),
     .run          (run),
     .enable       (stage_enable[7]),
     .valid        (level_valid[7]),
-    .buffer       (level_buffer[7]),
     .node_index   (child_index6),
     .read_enable  (leaf_read),
     .read_address (leaf_read_address),
@@ -426,7 +439,7 @@ module tsc_partition (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (leaf_enable),
-    .pair    (leaf_pair),
+    .pair    (child_pair[7]),
     .select  (leaf_select[0]),
     .leaf    (leaf)
   );

@@ -13,7 +13,7 @@ module tsc_partition_control (
   output logic [7:0]      phase,
   output logic [7:0]      level_valid,
   output logic [7:0][5:0] level_document,
-  output logic [7:0]      level_buffer,
+  output logic            root_buffer,
   output logic [7:0]      stage_enable,
   output logic            last_first,
   output logic            leaf_enable,
@@ -25,6 +25,7 @@ module tsc_partition_control (
   logic [7:0]      active;
   logic [7:0][5:0] count;
   logic [7:0]      buffer;
+  logic [7:0]      level_buffer;
   logic [7:0]      first;
   logic [7:0]      level_first;
   logic [7:0]      valid_b;
@@ -57,6 +58,7 @@ module tsc_partition_control (
   end
 
   assign level_document = count;
+  assign root_buffer    = level_buffer[0];
   assign last_first     = first[7];
 
   // --------------------------------------------------------------------------

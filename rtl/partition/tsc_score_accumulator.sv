@@ -17,12 +17,12 @@ module tsc_score_accumulator (
   output logic [63:0] score_data
 );
 
-  // Pipeline steps after level 7 cycle A: 1 cycle B, 2 cycle C and score
-  // read, 3 leaf select, 4 add, 5 score write
+  // Steps after level 7 cycle A: 1 cycle B, 2 cycle C and score read,
+  // 3 leaf select, 4 add, 5 score write
   logic             accumulator_clk;
   logic [5:1]       step_valid;
   logic [5:1][5:0]  step_document;
-  logic [4:1]       step_first;
+  logic [3:1]       step_first;
   logic             score_clk;
   logic             accumulate_read;
   logic [4:0]       read_address;
@@ -30,6 +30,10 @@ module tsc_score_accumulator (
   logic [1:0]       write_enable;
   logic [1:0][31:0] read_data;
   logic [31:0]      old_score;
+  logic [16:0]      low_sum;
+  logic [15:0]      high_up;
+  logic [15:0]      high_down;
+  logic [15:0]      high_sum;
   logic [31:0]      sum;
   logic             drain_valid;
 
@@ -54,7 +58,7 @@ module tsc_score_accumulator (
 
   always_ff @(posedge accumulator_clk) begin
     step_document <= {step_document[4:1], document};
-    step_first    <= {step_first[3:1], first};
+    step_first    <= {step_first[2:1], first};
   end
 
   // --------------------------------------------------------------------------
@@ -94,16 +98,25 @@ module tsc_score_accumulator (
   // Leaf select step: old score
   // --------------------------------------------------------------------------
 
+  // The first tree of a tile adds its leaf to zero
   always_ff @(posedge accumulator_clk) begin
-    old_score <= read_data[step_document[3][0]];
+    old_score <= step_first[3] ? 32'd0 : read_data[step_document[3][0]];
   end
 
   // --------------------------------------------------------------------------
   // Add step
   // --------------------------------------------------------------------------
 
+  // Carry select on the high half: the low carry adds one, the sign of the
+  // leaf takes one away, so the high half is one of three values.
+  assign low_sum   = {1'b0, old_score[15:0]} + {1'b0, leaf};
+  assign high_up   = old_score[31:16] + 16'd1;
+  assign high_down = old_score[31:16] - 16'd1;
+  assign high_sum  = (low_sum[16] & ~leaf[15]) ? high_up :
+                     (~low_sum[16] & leaf[15]) ? high_down : old_score[31:16];
+
   always_ff @(posedge accumulator_clk) begin
-    sum <= (step_first[4] ? 32'd0 : old_score) + {{16{leaf[15]}}, leaf};
+    sum <= {high_sum, low_sum[15:0]};
   end
 
   // --------------------------------------------------------------------------
