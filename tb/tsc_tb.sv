@@ -488,8 +488,9 @@ module tsc_tb;
   // Score sink and checker
   // ==========================================================================
 
+  // Beats taken during a core reset belong to tiles that the reset discards
   function automatic void score_step();
-    if (score_tvalid === 1'b1 && score_tready === 1'b1)
+    if (rst_n && score_tvalid === 1'b1 && score_tready === 1'b1)
       score_taken();
     if (score_ready_percent >= 100)
       score_tready <= 1'b1;
@@ -1226,22 +1227,57 @@ module tsc_tb;
   // Main
   // ==========================================================================
 
+  // Every bench variable is set here, since gate-level runs start them random
   initial begin
     errors              = 0;
     cycle               = 0;
     cycle_limit         = 0;
     idle_cycles         = 0;
     seed                = 1;
+    partitions          = 0;
+    store_entry         = null;
+    store_resend        = 1'b0;
+    store_malformed     = 1'b0;
+    store_beat          = 0;
     store_delay         = 0;
     store_gate          = 0;
+    creditless_request  = 1'b0;
+    creditless_sent     = 0;
+    malformed_sent      = 0;
+    trees_dropped       = 0;
+    beats_sent          = 0;
+    tree_drop           = 1'b0;
+    doc_entry           = null;
+    doc_index           = 0;
     doc_gate            = 0;
     doc_gap_percent     = 0;
-    score_ready_percent = 100;
+    doc_drop            = 1'b0;
+    docs_dropped        = 0;
+    flawed_docs_done    = 0;
+    tiles_started       = 0;
+    tiles_loaded        = 0;
+    trees_assigned      = 0;
     tiles_allowed       = 1'b1;
+    score_ready_percent = 100;
+    score_tile          = null;
+    score_index         = 0;
+    tiles_done          = 0;
+    score_valid_before  = 1'b0;
+    score_ready_before  = 1'b0;
+    score_last_before   = 1'b0;
+    score_data_before   = '0;
+    doc_valid_before    = 1'b0;
+    doc_ready_before    = 1'b0;
+    doc_last_before     = 1'b0;
+    doc_data_before     = '0;
     reset_before        = 1'b0;
     reset_cycles        = 0;
+    core_resets         = 0;
+    expect_first_access = 1'b0;
+    reset_end_cycle     = 0;
     first_credit_cycle  = -1;
     first_beat_cycle    = -1;
+    apb_activity        = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
