@@ -48,7 +48,9 @@ def main():
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
-        "golden_x: free",
+        # The RTL reads some arrays past their end, where it gives x (the
+        # reference's findings): an x there may take any value
+        "golden_x: dont_care",
         "coarse_cells: true",
         f"clock: [{clocks}]",
         f"constants: {{{held}}}",
