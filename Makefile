@@ -75,12 +75,17 @@ layout_inputs = $(FLOW_COMMON) $(SDC_$*) $(TECH_TCL) flow/$*/settings.tcl
 
 partition-synth: $(PARTITION)/synth.stamp
 
+# The equivalence reference is written from the same sources in the same
+# step, so that both sides of the check see one version of the RTL
 $(PARTITION)/synth.stamp: $(TECH_DIR)/tech.stamp FORCE
-	@mkdir -p $(@D)/logs
+	@mkdir -p $(@D)/logs $(@D)/equivalence
 	@printf '%s\n' $(PARTITION_RTL) > $(@D)/sources.f
 	@$(STAMP) $@ --inputs $(PARTITION_RTL) $(SDC_tsc_partition) $(SYNTH_SCRIPT) $(TECH_TCL) $(@D)/sources.f \
-	    --settings "$(SYNTH_EFFORT)" --outputs $(@D)/synth.v \
-	    -- '$(call logged,$(call synthesize,tsc_partition,$(@D)/sources.f,$(SDC_tsc_partition),$(@D)/synthesis),$(@D)/logs/synth.log) && cp $(@D)/synthesis/synth.v $(@D)/synth.v && python3 flow/count_cells.py $(@D)/synthesis/cells.rpt | tee $(@D)/reports_synth_cells.txt'
+	    --settings "$(SYNTH_EFFORT)" --outputs $(@D)/synth.v $(@D)/equivalence/reference.v \
+	    -- '$(call logged,$(call synthesize,tsc_partition,$(@D)/sources.f,$(SDC_tsc_partition),$(@D)/synthesis),$(@D)/logs/synth.log) && \
+	        $(call logged,$(call reference,tsc_partition,$(@D)/sources.f,$(@D)/equivalence/reference.v,$(LIBS_SLOW) $(MACRO_LIBS),scan_out),$(@D)/logs/reference.log) && \
+	        cp $(@D)/synthesis/synth.v $(@D)/synth.v && \
+	        python3 flow/count_cells.py $(@D)/synthesis/cells.rpt | tee $(@D)/synthesis/cell_count.txt'
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -147,9 +152,6 @@ ci-flow: $(PARTITION)/global.stamp
 EQUIVALENCE := $(PARTITION)/equivalence
 
 ci-eqcheck: $(PARTITION)/global.stamp
-	@mkdir -p $(EQUIVALENCE)
-	$(call logged,$(call reference,tsc_partition,$(PARTITION)/sources.f,$(EQUIVALENCE)/reference.v,\
-	    $(LIBS_SLOW) $(MACRO_LIBS),scan_out),$(PARTITION)/logs/reference.log)
 	$(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
 	    FLOW_SDC=$(SDC_tsc_partition) EQUIVALENCE_STAGE=global \
 	    EQUIVALENCE_NETLIST=$(EQUIVALENCE)/netlist.v $(call layout,flow/equivalence_netlist.tcl),\
