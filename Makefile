@@ -161,8 +161,10 @@ ci-eqcheck: $(PARTITION)/global.stamp
 
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py --tech $(TECH_TCL) --settings flow/tsc_partition/settings.tcl
 
-ci-floorplan-check: $(PARTITION)/global.stamp
-	$(FLOORPLAN_CHECK) --def $(PARTITION)/global.def
+# Held on the legal placement, since global placement may still leave
+# cells in a keep-out
+ci-floorplan-check: $(PARTITION)/placed.stamp
+	$(FLOORPLAN_CHECK) --def $(PARTITION)/placed.def
 
 # The check must reject a floorplan that breaks its targets
 floorplan-check-rejects:
