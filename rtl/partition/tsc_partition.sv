@@ -115,15 +115,15 @@ module tsc_partition (
   // Tree buffers
   // --------------------------------------------------------------------------
 
-  logic [1:0][15:0]  node_write;
+  logic [1:0][15:0]       node_write;
   logic [1:0][63:1][15:0] flop_nodes;
-  logic              level6_write;
-  logic [5:0]        level6_write_address;
-  logic              level7_write;
-  logic [5:0]        level7_write_address;
-  logic              leaf_write;
-  logic [6:0]        leaf_write_address;
-  logic [63:0]       leaf_write_data;
+  logic                   level6_write;
+  logic [5:0]             level6_write_address;
+  logic                   level7_write;
+  logic [5:0]             level7_write_address;
+  logic                   leaf_write;
+  logic [6:0]             leaf_write_address;
+  logic [63:0]            leaf_write_data;
 
   tsc_tree_loader u_tree_loader (
     .clk             (clk),
