@@ -392,7 +392,7 @@ module tsc_tb;
       store_beat++;
   endfunction
 
-  // A malformed pass is sent again; a tree cut by the core reset is lost
+  // A malformed pass is sent again, and a tree cut by the core reset is lost
   function automatic void store_pass_done();
     if (tree_drop) begin
       tree_drop = 1'b0;
@@ -954,8 +954,8 @@ module tsc_tb;
   // Run: reset_core
   // ==========================================================================
 
-  // The first reset falls in a LOAD, the second in a SCORE with the store
-  // in the middle of a tree; the document source keeps its beat offered.
+  // The first reset falls in a LOAD and the second in a SCORE with the store
+  // in the middle of a tree. The document source keeps its beat offered.
   task automatic run_reset_core();
     int trees;
     int tiles;
@@ -981,7 +981,7 @@ module tsc_tb;
     $display("NOTE [%s] first reset ended at cycle %0d: first credit %0d, first tree beat %0d",
              test_name, reset_end_cycle, first_credit_cycle, first_beat_cycle);
 
-    // The next tile loads and enters SCORE; reset while a tree is half sent
+    // Reset again in SCORE with a tree half sent
     while (!(tiles_loaded >= 1 && score_tile == null && loaded_tiles.size() == 1
              && store_entry != null && store_entry.kind == TREE_WHOLE && !store_resend
              && store_beat >= 8 && store_beat <= 40 && doc_entry != null && doc_index == 0))

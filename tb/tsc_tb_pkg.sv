@@ -162,8 +162,9 @@ package tsc_tb_pkg;
   // Tree in the reference array layout
   // ==========================================================================
 
-  // Node i has children 2i+1 and 2i+2, the root is node 0 and the leaves of
-  // a full tree are nodes 255 to 510.
+  // Array layout of "Scalable Inference of Decision Tree Ensembles",
+  // section IV.A. Node i has children 2i+1 and 2i+2, the root is node 0 and
+  // the leaves of a full tree are nodes 255 to 510.
   class Tree;
     int         number;
     bit         present  [TREE_NODES];
@@ -215,7 +216,7 @@ package tsc_tb_pkg;
       return other == node;
     endfunction
 
-    // Random tree of the given depth; one random path reaches that depth
+    // Random tree with one random path down to the given depth
     function void grow(Random random, int tree_depth, int split_percent);
       bit forced[TREE_NODES];
       int node;
@@ -243,9 +244,11 @@ package tsc_tb_pkg;
 
     // Padding and link slots
     //
-    // A leaf above level 8 becomes a node whose two subtrees repeat its
-    // value. The padded node gets a random feature and threshold, since
-    // either child gives the same leaf. Node i travels in slot i+1.
+    // Padding of "Random Forest Architectures on FPGA for Multiple
+    // Applications", section 3.1. A leaf above level 8 becomes a node whose
+    // two subtrees repeat its value. The padded node gets a random feature
+    // and threshold, since either child gives the same leaf. Node i travels
+    // in slot i+1.
     function void pack(Random random);
       bit        padded_leaf [TREE_NODES];
       bit [15:0] padded_value[TREE_NODES];
