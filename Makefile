@@ -9,7 +9,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := help
 .PHONY: FORCE help tech
 .PHONY: partition-synth partition-floorplan partition-global partition-place
-.PHONY: partition-image partition-abstract partition-views
+.PHONY: partition-image partition-abstract partition-views partition-cycles
 .PHONY: ci-flow ci-eqcheck ci-floorplan-check floorplan-check-rejects
 
 # ----------------------------------------------------------------------------
@@ -36,6 +36,7 @@ help:
 	@echo "make partition-place       partition synthesis to detailed placement"
 	@echo "make partition-image       layout picture of the placed partition"
 	@echo "make partition-views       partition LEF and Liberty for the cluster"
+	@echo "make partition-cycles      level cycles A and C at each feature bank"
 	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
 	@echo "make ci-eqcheck            equivalence of the ci-flow netlist with the RTL"
 	@echo "make ci-floorplan-check    floorplan and scan targets of the placed partition"
@@ -137,6 +138,14 @@ build/%/views.stamp: build/%/placed.stamp FORCE
 	        $(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=$* BUILD_DIR=build/$* FLOW_SDC=$(SDC_$*) \
 	            VIEW_CORNER=$$corner $(call layout,flow/abstract.tcl),build/$*/logs/abstract_$$corner.log) \
 	        || exit 1; done'
+
+# Cycles A and C of the level stages at every bank, farthest bank first
+partition-cycles: $(PARTITION)/placed.stamp
+	@mkdir -p $(PARTITION)/reports
+	$(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
+	    FLOW_SDC=$(SDC_tsc_partition) $(call layout,flow/tsc_partition/report_cycles.tcl),\
+	    $(PARTITION)/logs/report_cycles.log)
+	@sed -n '/^cycles:/,/cycle C/p' $(PARTITION)/logs/report_cycles.log | tee $(PARTITION)/reports/cycles.rpt
 
 # ----------------------------------------------------------------------------
 # Checks
