@@ -51,12 +51,11 @@ if {$mode eq "func"} {
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The macros have a typical view only, so they take 10% both ways, on
-# their delays and on their setup and hold times
+# The macros have a typical view only, so they take 10% both ways on their
+# delays, and 10% more on their setup times
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
     set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
-    set_timing_derate -early -cell_check 0.90 [get_lib_cells */$macro]
     set_timing_derate -late  -cell_check 1.10 [get_lib_cells */$macro]
 }
 
