@@ -47,13 +47,15 @@ help:
 
 tech: $(TECH_DIR)/tech.stamp
 
-$(TECH_DIR)/tech.stamp: FORCE
+# The set-up writes the make settings that this file includes, so make reads
+# them again once they change
+$(TECH_DIR)/tech.mk: FORCE
 	@mkdir -p $(TECH_DIR)
-	@$(STAMP) $@ --inputs flow/tech/setup.py --settings "$(VARIANT)" \
+	@$(STAMP) $(TECH_DIR)/tech.stamp --inputs flow/tech/setup.py --settings "$(VARIANT)" \
 	    --outputs $(TECH_TCL) $(TECH_DIR)/tech.mk \
 	    -- python3 flow/tech/setup.py --variant $(VARIANT) --out $(TECH_DIR)
 
-$(TECH_DIR)/tech.mk: $(TECH_DIR)/tech.stamp
+$(TECH_DIR)/tech.stamp $(TECH_TCL): $(TECH_DIR)/tech.mk
 
 # ----------------------------------------------------------------------------
 # Stage runner
