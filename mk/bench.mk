@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# bench.mk   Testbench builds in Verilator, also at six partitions
+# ----------------------------------------------------------------------------
+
+.PHONY: bench p6
+
+BENCH_OUT     ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/sram/*.sv)) \
+                 $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
+BENCH_MODELS  := $(sort $(wildcard rtl/macros/*.v))
+BENCH_FILES   := tb/tsc_tb_pkg.sv tb/tsc_tb.sv
+P6_RUNS       ?= test=registers test=workload test=framing
+
+verilate = verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module tsc_tb -Mdir $(1) -o tsc_tb
+
+# bench-run DIR,RUN: one plusargs entry, passing on a last line of BENCH PASS
+bench-run = plusargs="+$$(echo $(2) | sed 's/,/ +/g')"; \
+    log=$(1)/$$(echo $(2) | tr '=,' '_-').log; \
+    $(1)/tsc_tb $$plusargs +period_ns=0.943 > $$log 2>&1; status=$$?; \
+    last=$$(grep -v -e '^\s*$$' -e '^- ' $$log | tail -n 1); \
+    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $(2)"; \
+    else echo "FAIL $(2) (exit $$status, see $$log)"; tail -n 5 $$log; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Six partitions: the same RTL with the top's default set to 6
+# ----------------------------------------------------------------------------
+
+# The bench may not override the top's parameter, so this test builds a copy
+# of tsc_cluster.sv whose default is 6 and leaves every other file as it is
+p6:
+	@mkdir -p $(BENCH_OUT)/p6
+	@sed 's/parameter int PARTITIONS = 8/parameter int PARTITIONS = 6/' rtl/cluster/tsc_cluster.sv \
+	    > $(BENCH_OUT)/p6/tsc_cluster.sv
+	@grep -q 'parameter int PARTITIONS = 6' $(BENCH_OUT)/p6/tsc_cluster.sv || \
+	    { echo "p6: the top's PARTITIONS default was not found"; exit 1; }
+	@$(call verilate,$(BENCH_OUT)/p6/obj) $(BENCH_FILES) \
+	    $(filter-out rtl/cluster/tsc_cluster.sv,$(BENCH_RTL)) $(BENCH_OUT)/p6/tsc_cluster.sv \
+	    $(BENCH_MODELS) $(BENCH_CELLS) > $(BENCH_OUT)/p6/build.log 2>&1 || \
+	    { tail -n 20 $(BENCH_OUT)/p6/build.log; exit 1; }
+	@failed=0; for run in $(P6_RUNS); do \
+	    ( $(call bench-run,$(BENCH_OUT)/p6/obj,$$run) ) || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+	@grep -h 'FIGURE' $(BENCH_OUT)/p6/obj/*.log
