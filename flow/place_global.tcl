@@ -23,9 +23,10 @@ source flow/scan_stitch.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
+# Slew, capacitance and fan-out, the scan enable's tree among them; the new
+# buffers are legalized with the rest in the next stage
 estimate_parasitics -placement
 repair_design
-global_placement -incremental -timing_driven -density $setting(place_density)
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -27,8 +27,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The macros block M1 to M4 only, so the core's M5 straps run on over them
-# and pick up their M4 supply pins
+# Each macro gets a ring on M3 and M4 in its halo. The ring stays below the
+# core straps on purpose: the grid generator cuts core straps around any
+# macro-grid shape on their own layers, and an M5 or M6 ring was left cut
+# off. The core's M5 straps run on over the macros, which block M1 to M4
+# only, and land on the ring and on the macros' M4 supply pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_ring -grid macros -layers {M4 M3} \
+    -widths $setting(ring_widths) -spacings $setting(ring_spacing) \
+    -core_offsets $setting(ring_offset)
+add_pdn_connect -grid macros -layers {M3 M4}
 add_pdn_connect -grid macros -layers {M4 M5}

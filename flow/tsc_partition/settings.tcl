@@ -33,7 +33,7 @@ set setting(m5_pitch)         5.4
 set setting(m6_width)         0.288
 set setting(m6_spacing)       0.096
 set setting(m6_pitch)         5.4
-set setting(ring_widths)      {0.12 0.16}
+set setting(ring_widths)      {0.12 0.09}
 set setting(ring_spacing)     0.072
 set setting(ring_offset)      0.3
 
