@@ -8,6 +8,14 @@ source flow/checks.tcl
 load_stage global
 
 # ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Ideal clock, slow corner; the placed timing is reported after this step
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setting(setup_margin)
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 

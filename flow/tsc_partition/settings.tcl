@@ -42,6 +42,7 @@ set setting(ring_offset)      0.3
 # ----------------------------------------------------------------------------
 
 set setting(place_density)    0.60
+set setting(setup_margin)     20
 set setting(scan_chains)      2
 
 # ----------------------------------------------------------------------------
