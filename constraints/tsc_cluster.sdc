@@ -40,6 +40,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode keeps the reset synchronisers in the path
     set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
+    # The flow leaves scan_en free but holds the reset bypass off, so that
+    # the reset pins are not timed straight into every register
+    set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
     # Shift mode holds scan shift on
     set_case_analysis 1 [get_ports scan_en]
@@ -143,18 +147,19 @@ if {$mode ne "func"} {
 
 # The scan enable is held by case analysis in func and shift. The flow times
 # it at the core clock, so that its buffer tree is built and shift paths get
-# hold repair.
+# hold repair. It arrives at the clock edge, because a tree to every scan
+# flop and partition pin takes most of the cycle.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+    set_input_delay {*}$core_outside -max 0   [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
 }
 
 # The flow's own check wants a clock on every input, so there the resets
-# and test_mode take one as well; sign-off bounds them below instead
+# take one as well; sign-off bounds them below instead
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -max 500 [get_ports {rst_n test_mode}]
-    set_input_delay {*}$core_outside -min 0   [get_ports {rst_n test_mode}]
-    set_input_delay {*}$apb_outside  -max 500 [get_ports presetn]
+    set_input_delay {*}$core_outside -max 0   [get_ports rst_n]
+    set_input_delay {*}$core_outside -min 0   [get_ports rst_n]
+    set_input_delay {*}$apb_outside  -max 0   [get_ports presetn]
     set_input_delay {*}$apb_outside  -min 0   [get_ports presetn]
 }
 
