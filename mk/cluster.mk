@@ -118,9 +118,12 @@ $(CLUSTER)/placed.stamp: $(CLUSTER)/global.stamp FORCE
 # Picture
 # ----------------------------------------------------------------------------
 
+CLUSTER_IMAGE_RESOLUTION ?= 0.5
+
 cluster-image: $(CLUSTER)/placed.stamp
 	$(call logged,env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_TCL) IMAGE_DEF=$(CLUSTER)/placed.def \
-	    IMAGE_PNG=$(CLUSTER)/placed.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) \
+	    IMAGE_PNG=$(CLUSTER)/placed.png IMAGE_RESOLUTION=$(CLUSTER_IMAGE_RESOLUTION) \
+	    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) \
 	    $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/tsc_cluster/image.tcl,$(CLUSTER)/logs/image.log)
 	@echo "picture: $(CLUSTER)/placed.png"
 

@@ -26,6 +26,11 @@ source flow/tsc_cluster/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 global_placement -incremental -timing_driven -density $setting(place_density)
+
+# The channel hops and the wide enables of the row buses need more than
+# sizing for slew, so setup is repaired at placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setting(setup_margin)
 global_connect
 
 # ----------------------------------------------------------------------------
