@@ -33,17 +33,21 @@ foreach inst [$block getInsts] {
         lappend partitions $inst
     }
 }
+set south_base $height
 set south_top  0
 set north_base $height
+set north_top  0
 set cuts {}
 foreach inst $partitions {
     set box [$inst getBBox]
     set low  [ord::dbu_to_microns [$box yMin]]
     set high [ord::dbu_to_microns [$box yMax]]
     if {$low < $height / 2} {
-        set south_top [expr {max($south_top, $high)}]
+        set south_base [expr {min($south_base, $low)}]
+        set south_top  [expr {max($south_top, $high)}]
     } else {
         set north_base [expr {min($north_base, $low)}]
+        set north_top  [expr {max($north_top, $high)}]
     }
     lappend cuts [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     lappend cuts [ord::dbu_to_microns [expr {[$box xMax] + [ord::microns_to_dbu $setting(column_gap)] / 2}]]
@@ -93,9 +97,9 @@ proc channel_tracks {low high} {
 }
 
 set channels [list \
-    south  0            $south_top \
+    south  0            $south_base \
     centre $south_top   $north_base \
-    north  $north_base  $height]
+    north  $north_top   $height]
 
 set report [open $reports/congestion.rpt w]
 foreach {name low high} $channels {
