@@ -7,7 +7,6 @@ module tsc_node_prefetch #(
 ) (
   input  logic                   clk,
   input  logic                   scan_en,
-  input  logic                   reset,
   input  logic                   run,
   input  logic                   enable,
   input  logic                   valid,
@@ -18,10 +17,11 @@ module tsc_node_prefetch #(
   output logic [31:0]            pair
 );
 
-  logic                   prefetch_clk;
-  logic                   last_enable;
-  logic [INDEX_WIDTH-2:0] last_address;
-  logic                   half_b;
+  logic        prefetch_clk;
+  logic        half_b;
+  logic        fresh;
+  logic [31:0] pair_read;
+  logic [31:0] pair_hold;
 
   tsc_clock_gate u_gate (
     .clk         (clk),
@@ -34,31 +34,33 @@ module tsc_node_prefetch #(
   // Cycle A of the level above: word of both children
   // --------------------------------------------------------------------------
 
-  // The index is {buffer, node}, and a word holds two nodes' children. The
-  // macro keeps its clock for tree beats, so in a hold it reads the last
-  // address again and the word stays on its outputs until cycle B runs.
-  assign read_enable  = run ? valid : last_enable;
-  assign read_address = run ? node_index[INDEX_WIDTH-1:1] : last_address;
+  // The index is {buffer, node}, and a word holds the children of two nodes
+  assign read_enable  = valid & run;
+  assign read_address = node_index[INDEX_WIDTH-1:1];
 
   always_ff @(posedge prefetch_clk) begin
-    if (reset) begin
-      last_enable <= 1'b0;
-    end else begin
-      last_enable <= valid;
-    end
-  end
-
-  always_ff @(posedge prefetch_clk) begin
-    last_address <= node_index[INDEX_WIDTH-1:1];
-    half_b       <= node_index[0];
+    half_b <= node_index[0];
   end
 
   // --------------------------------------------------------------------------
   // Cycle B: pair of the node
   // --------------------------------------------------------------------------
 
+  assign pair_read = half_b ? read_data[63:32] : read_data[31:0];
+
+  // Tree beats keep writing the macro through a hold, and the leaf queue may
+  // refill the half of a read whose cycle B has not run yet. The pair is
+  // therefore kept here in the cycle after the read, and the macro takes no
+  // read while the pipeline holds.
+  always_ff @(posedge clk) begin
+    fresh <= read_enable;
+    if (fresh && !run) begin
+      pair_hold <= pair_read;
+    end
+  end
+
   always_ff @(posedge prefetch_clk) begin
-    pair <= half_b ? read_data[63:32] : read_data[31:0];
+    pair <= fresh ? pair_read : pair_hold;
   end
 
 endmodule

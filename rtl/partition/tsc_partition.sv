@@ -342,7 +342,6 @@ module tsc_partition (
   tsc_node_prefetch #(.INDEX_WIDTH(6)) u_level6_prefetch (
     .clk          (clk),
     .scan_en      (scan_en),
-    .reset        (core_reset),
     .run          (run),
     .enable       (stage_enable[5]),
     .valid        (level_valid[5]),
@@ -356,7 +355,6 @@ module tsc_partition (
   tsc_node_prefetch #(.INDEX_WIDTH(7)) u_level7_prefetch (
     .clk          (clk),
     .scan_en      (scan_en),
-    .reset        (core_reset),
     .run          (run),
     .enable       (stage_enable[6]),
     .valid        (level_valid[6]),
@@ -370,7 +368,6 @@ module tsc_partition (
   tsc_node_prefetch #(.INDEX_WIDTH(8)) u_leaf_prefetch (
     .clk          (clk),
     .scan_en      (scan_en),
-    .reset        (core_reset),
     .run          (run),
     .enable       (stage_enable[7]),
     .valid        (level_valid[7]),
