@@ -152,6 +152,10 @@ if {$mode ne "func"} {
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max 0   [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
+    # The tester changes scan_en with the shift clock stopped, so the flow
+    # gives its tree two core cycles to the far partitions' pins
+    set_multicycle_path -setup 2 -from [get_ports scan_en]
+    set_multicycle_path -hold  1 -from [get_ports scan_en]
 }
 
 # The flow's own check wants a clock on every input, so there the resets
