@@ -118,7 +118,7 @@ $(CLUSTER)/placed.stamp: $(CLUSTER)/global.stamp FORCE
 # Picture
 # ----------------------------------------------------------------------------
 
-CLUSTER_IMAGE_RESOLUTION ?= 0.5
+CLUSTER_IMAGE_RESOLUTION ?= 0.25
 
 cluster-image: $(CLUSTER)/placed.stamp
 	$(call logged,env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_TCL) IMAGE_DEF=$(CLUSTER)/placed.def \
