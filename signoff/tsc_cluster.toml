@@ -24,8 +24,11 @@ name = "shift"
 sdc  = ["constraints/tsc_cluster.sdc"]
 
 # ---------------------------------------------------------------------------
-# Macros, with simulation models of our own
+# Hardened partition and macros, with simulation models of our own
 # ---------------------------------------------------------------------------
+
+[[macro]]
+name = "tsc_partition"
 
 [[macro]]
 name  = "fakeram_256x64"
