@@ -21,6 +21,7 @@ STEPS = [
     ("partition flow",      "ci-flow"),
     ("equivalence",         "ci-eqcheck"),
     ("floorplan check",     "ci-floorplan-check"),
+    ("floorplan check, bad","floorplan-check-rejects"),
     ("partition early",     "ci-partition-early"),
     ("cluster early",       "ci-cluster-early"),
 ]
