@@ -20,6 +20,11 @@ latest_netlist = $(or $(firstword $(wildcard $(addprefix $(1)/,final.v placed.v 
 CHECKS_PARTITION_NETLIST ?= $(call latest_netlist,build/tsc_partition)
 CHECKS_CLUSTER_NETLIST   ?= $(call latest_netlist,build/tsc_cluster)
 
+# Cluster RTL without the partition's own files, for runs with its netlist
+CHECKS_CLUSTER_RTL := $(shell python3 -c 'import json; \
+    partition = set(json.load(open("designs/tsc_partition.json"))["files"]); \
+    print(" ".join(name for name in json.load(open("design.json"))["files"] if name not in partition))')
+
 # ----------------------------------------------------------------------------
 # Cell models for gate-level runs
 # ----------------------------------------------------------------------------
