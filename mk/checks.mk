@@ -40,6 +40,55 @@ $(CHECKS_MODEL_DIR)/cells.f: tests/checks/gate_models.py
 	python3 tests/checks/gate_models.py --kit $(CHECKS_KIT_MODELS) --out $(CHECKS_MODEL_DIR)
 
 # ----------------------------------------------------------------------------
+# Utilization, cell counts and SLVT share
+# ----------------------------------------------------------------------------
+
+.PHONY: check-utilization check-slvt check-layout-rejects
+
+latest_def = $(or $(firstword $(wildcard $(addprefix $(1)/,final.def placed.def global.def))),$(1)/final.def)
+
+CHECKS_PARTITION_DEF ?= $(call latest_def,build/tsc_partition)
+CHECKS_CLUSTER_DEF   ?= $(call latest_def,build/tsc_cluster)
+CHECKS_LEFS           = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_BLOCK_LEF)
+
+# Plan figures: 52% starting utilization of the partition, about 190,000
+# placed cells in all
+UTILIZATION_START ?= 52
+UTILIZATION_SPAN  ?= 3
+CELLS_PLANNED     ?= 190000
+CELLS_SPAN_PCT    ?= 10
+SLVT_MAX_PCT      ?= 32
+
+UTILIZATION = python3 tests/checks/utilization.py --lef $(CHECKS_LEFS) \
+    --start-target $(UTILIZATION_START) --start-tolerance $(UTILIZATION_SPAN) \
+    --cells-target $(CELLS_PLANNED) --cells-tolerance $(CELLS_SPAN_PCT)
+SLVT_SHARE  = python3 tests/checks/slvt_share.py --lef $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_BLOCK_LEF) \
+    --max-pct $(SLVT_MAX_PCT)
+
+check-utilization:
+	$(UTILIZATION) --partition $(CHECKS_PARTITION_DEF) --partition-start build/tsc_partition/floorplan.def \
+	    --cluster $(CHECKS_CLUSTER_DEF)
+
+check-slvt:
+	$(SLVT_SHARE) --def $(CHECKS_PARTITION_DEF) $(CHECKS_CLUSTER_DEF)
+
+# A sparse partition with half its cells SLVT must fail both
+check-layout-rejects:
+	@mkdir -p $(CHECKS_OUT)
+	@for case in "$(UTILIZATION) --partition $(CHECKS_PARTITION_DEF) --partition-start tests/cases/level_sparse.def \
+	        --cluster $(CHECKS_CLUSTER_DEF)|partition starting utilization" \
+	    "$(SLVT_SHARE) --def tests/cases/level_sparse.def|tsc_partition: SLVT"; do \
+	    command=$${case%|*}; reason=$${case##*|}; log=$(CHECKS_OUT)/layout_rejects.log; \
+	    if $$command > $$log 2>&1; then \
+	        cat $$log; echo "passed tests/cases/level_sparse.def: $$command"; exit 1; \
+	    elif ! grep -q "FAIL: $$reason" $$log; then \
+	        cat $$log; echo "failed tests/cases/level_sparse.def for another reason"; exit 1; \
+	    else \
+	        echo "rejects tests/cases/level_sparse.def: $$(grep -m1 "FAIL: $$reason" $$log)"; \
+	    fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
 
