@@ -5,10 +5,14 @@ grapevine-tsc interface
 1 Cluster ports
 ===============
 
+1.1 Ports
+---------
+
 The cluster ``tsc_cluster`` has one parameter, ``PARTITIONS`` (P), which is 8
-by default and may be 6 or 8. Its ports are listed in the table below. The
-formats of tree, document and score beats are given in section 2 of
-``doc/specification.rst``.
+by default and may be 6 or 8. C = P / 2 is the number of partition columns,
+and partition p stands in column p mod C. The ports are listed in the table
+below. The formats of tree, document and score beats are given in section 2
+of ``doc/specification.rst``.
 
 ================  =========  =========  =======  ==============================================
 Port              Direction  Width      Clock    Function
@@ -43,15 +47,21 @@ scan_in           in         2P + 4              Scan chain inputs
 scan_out          out        2P + 4              Scan chain outputs
 ================  =========  =========  =======  ==============================================
 
-Every input is registered in the first stage that sees it, with no logic
-before that flop, and every registered output is driven straight from a
-flop. The exceptions are the ready logic of the document skid buffer and the
-APB slave, whose ports have 5 ns budgets.
+Every output is driven straight from a flop. Every input is registered in
+the first stage that sees it, with three exceptions. ``doc_tvalid`` and
+``doc_tlast`` also feed the look-ahead that sets the ``doc_tready`` flop,
+``score_tready`` selects the next value of the score output register, and
+the APB inputs are decoded before their registers. ``scan_en`` and
+``test_mode`` are static controls and are not registered.
+
+1.2 Port budgets
+----------------
 
 The port budgets in the table below are measured from the mean clock arrival
 at the port registers, with a BUFx4_ASAP7_75t_R driving each input and 5 fF
 on each output. The insertion delay of the cluster is balanced at the chip
-level and is not charged against them.
+level and is not charged against them. The minimum delay of every budget is
+0.
 
 ===================  ==========  ====================  ==================
 Interface            Mode        Input delay (max)     Output delay (max)
@@ -76,68 +86,140 @@ in which its count is above zero. A beat is a cycle with ``tree_valid``
 high. A tree is 64 beats, and ``tree_last`` is high on beat 63 and on no
 other beat. The store clears its count while ``rst_n`` is low.
 
-After a core reset both tree buffers are empty, and the cluster returns 128
-credits, one a cycle. In steady state the credit of beat b of tree n + 1 is
-returned so that the beat lands in the partitions in cycle t + 13 + b when
-the store answers in the next cycle, where t is the cycle in which tree n
-enters level 0. A store that answers a credit up to 5 cycles late costs no
-rate. A store that answers later causes hold cycles, which are counted in
-HOLDS, and the scores stay exact.
-
+A beat on the port in cycle q lands in every partition in cycle q + 5, which
+means that it is written into its back buffer at the end of that cycle.
 Trees are numbered from the core reset, and malformed trees are not
-numbered. Tile k scores trees S_k to S_k + T_k - 1, where S_k is the sum of
-the T of the earlier tiles since the core reset. Trees stream
-on across tiles, so the store sends the trees of consecutive tiles as one
-sequence.
+numbered. Tree n is held in buffer n mod 2. Tile k scores trees S_k to
+S_k + T_k - 1, where S_k is the sum of the T of the earlier tiles since the
+core reset. Trees stream on across tiles, so the store sends the trees of
+consecutive tiles as one sequence.
 
-2.2 Framing errors
+2.2 Credit schedule
+-------------------
+
+Let t be the cycle in which tree n enters level 0 in the partitions. The
+credit of beat b of tree n + 1 is driven in cycle t + 7 + b, for b = 0 to
+63, so one credit leaves in every cycle while trees follow each other. A
+store that answers in the next cycle lands beat b in cycle t + 13 + b. A
+beat may land as late as t + 18 + b without a hold, so a store that answers
+up to 5 cycles late costs no rate. A store that answers later causes hold
+cycles (section 2.3), which are counted in HOLDS, and the scores stay exact.
+
+After the core reset both tree buffers are empty, and the cluster grants 128
+credits on consecutive cycles, which pay for trees 0 and 1. The first tree
+start after the reset therefore schedules no credits, and every later start
+schedules those of the tree after it. Credits that are returned for dropped
+or discarded beats (sections 2.4 and 2.5) wait in a queue and leave one a
+cycle, and a scheduled credit waits behind them.
+
+2.3 Hold
+--------
+
+The cluster holds the scoring pipeline of every partition when a beat has
+not landed in time. A run cycle is a cycle in which the pipeline advances.
+Let i be the count of run cycles since t, with t itself at i = 0. A beat
+that lands in the run cycle in question counts as landed. The cycle at index
+i runs only if every rule of the table below that applies to it holds.
+
+==========================================  ============================================================
+Index                                       Condition
+==========================================  ============================================================
+i = 0, first tree of a tile                 All 64 beats of the tree have landed
+0 to 17                                     Beats 0 to i + 46 of the running tree have landed
+18 to 64, another tree of the tile follows  Beats 0 to i - 18 of tree n + 1 have landed
+20                                          The running tree's last leaf word has reached the head of the partitions' leaf queue or left it
+==========================================  ============================================================
+
+Beats of the next tile's first tree are never waited for. When a tree was
+discarded since t (section 2.5), the condition on tree n + 1 is not applied
+at i = 18 to 20, because resent beats would otherwise pile up in the leaf
+queue behind the discarded ones. The pipeline does not run from the core
+reset until the first tree start, and those cycles are not hold cycles.
+After the first start every cycle in which the pipeline does not advance is
+a hold cycle. A hold delays every later credit, tree start and the events of
+section 5 by one cycle.
+
+2.4 After a core reset
+----------------------
+
+After the core reset ends, beats are dropped through the first beat that
+carries ``tree_last``. A store that was in the middle of a tree resumes it,
+and one that was at a tree boundary loses its next tree. These drops are not
+framing errors. Each dropped beat that was sent with credit gets its credit
+back. The tree after the first ``tree_last`` is tree 0, the first tree of the
+first tile after the reset.
+
+2.5 Framing errors
 ------------------
 
 A framing error is any of the following:
 
 * ``tree_last`` high on a beat other than beat 63,
 * beat 63 with ``tree_last`` low,
-* a beat sent with no credit outstanding.
+* a beat sent with no credit outstanding, also while beats are dropped.
 
-The tree is then malformed and discarded. Beats are dropped through the
-next beat that carries ``tree_last`` (the erroring beat itself if it carries
-it), and the beat after that is beat 0 of the same tree number. A malformed
-tree does not count, so the store must send that tree again. The cluster
-returns one credit for each discarded or dropped beat that was sent with
-credit, so the store's count stays equal to the beats that the cluster can
-place. The sticky flag ``tree_error`` in STATUS is set.
+The erroring beat is not placed, and the tree is malformed. The beats of the
+tree already placed are discarded. If the erroring beat carries
+``tree_last``, the next beat is beat 0 of the same tree number. Otherwise
+beats are dropped through the next beat that carries ``tree_last``, and the
+beat after it is beat 0 of the same tree number. A malformed tree does not
+count, so the store must send that tree again with the same content.
 
-2.3 After a core reset
-----------------------
+The cluster returns one credit for each discarded beat, one for the erroring
+beat if it was sent with credit, and one for each dropped beat sent with
+credit. The store's count then equals the beats that the cluster can place.
+The first of them can leave two cycles after the erroring beat was on the
+port. The sticky flag ``tree_error`` in STATUS is set.
 
-After the core reset ends, beats are dropped through the first beat that
-carries ``tree_last``. A store that was in the middle of a tree resumes it,
-and one that was at a tree boundary loses its next tree. These drops are not
-framing errors, and their credits are returned. The tree after the first
-``tree_last`` is tree 0, the first tree of the first tile after the reset.
+A tree starts once its beats 0 to 46 have landed, so an error on beats 47 to
+63 of the tree that follows back to back discards a tree that is already
+running. Its resent beats rewrite the buffers that it reads, and the scores
+stay exact because the content is the same. The pipeline holds until the
+beats that it needs have landed again.
 
 3 Document stream
 =================
 
+3.1 Transfers
+-------------
+
 The document stream is an AXI4-Stream slave. A beat is transferred in a cycle
 with both ``doc_tvalid`` and ``doc_tready`` high. A tile is 512P beats, and
-``doc_tlast`` is high on beat 512P - 1 and on no other beat. Partition p takes
-beats 512p to 512p + 511.
+``doc_tlast`` is high on beat 512P - 1 and on no other beat. Partition p
+takes beats 512p to 512p + 511. A beat transferred in cycle q is at the pins
+of partition p in cycle q + 3 + column(p) and is written into its feature
+banks at the end of cycle q + 4 + column(p).
 
-``doc_tready`` is high only while a tile is being loaded (LOAD, whose
-conditions are given in section 4.4 of the specification) or while beats are
-being dropped, and never while the core domain is in reset. LOAD closes after
-the tile's last beat.
+``doc_tready`` is high while the LOAD of a tile is open and while beats are
+being dropped, and low otherwise. It comes from a flop that looks one beat
+ahead, and the port has no skid register. A tile sent without gaps is taken
+in 512P consecutive cycles, and ``doc_tready`` is low in the cycle after
+beat 512P - 1 has been transferred. It stays low until the LOAD of the next
+tile opens (section 5). LOAD opens at a tile boundary where the core's copy
+of the configuration has enable set and T above zero.
+
+3.2 Framing errors
+------------------
 
 A framing error is ``doc_tlast`` high on a beat other than 512P - 1, or beat
-512P - 1 with ``doc_tlast`` low. The partial tile is discarded. If the
-erroring beat carries ``doc_tlast``, the next beat is beat 0. Otherwise
-beats are dropped through the next beat that carries ``doc_tlast``, and the
-beat after it is beat 0. The LOAD then starts again, and the sticky flag
-``doc_error`` in STATUS is set.
+512P - 1 with ``doc_tlast`` low. The erroring beat is never written, and the
+partial tile is discarded. The LOAD stays open, and the tile keeps the
+configuration with which its LOAD opened. The sticky flag ``doc_error`` in
+STATUS is set.
 
-After the core reset ends, beats are dropped through the first beat that
-carries ``doc_tlast``, with no error flag.
+If the erroring beat carries ``doc_tlast``, the next beat is beat 0 of the
+tile. An early ``doc_tlast`` on beat 512P - 2 also costs one cycle with
+``doc_tready`` low. If beat 512P - 1 comes without ``doc_tlast``,
+``doc_tready`` is low for exactly one cycle, and beats are then dropped
+through the next beat that carries ``doc_tlast``. The beat after it is beat
+0 of the tile.
+
+3.3 After a core reset
+----------------------
+
+After the core reset ends, ``doc_tready`` is high and beats are dropped
+through the first beat that carries ``doc_tlast``, with no error flag. If no
+LOAD is open when that beat is transferred, ``doc_tready`` then goes low.
 
 4 Score stream
 ==============
@@ -145,26 +227,69 @@ carries ``doc_tlast``, with no error flag.
 The score stream is an AXI4-Stream master. A tile gives 32P beats, partition
 0 first, and ``score_tlast`` is high on beat 32P - 1. Once ``score_tvalid``
 is high, ``score_tdata`` and ``score_tlast`` hold until the beat is taken.
-The drain of a tile begins when every score of the tile has been written in
-every partition. ``score_tready`` may be held low for any time without loss.
-The core reset clears the stream, and ``score_tvalid`` is low while the core
-domain is in reset.
+The drain of a tile begins once every score of the tile has been written in
+every partition, and its beats leave one a cycle while ``score_tready`` is
+high. ``score_tready`` may be held low for any time without loss. The drain
+then stops after 16 beats in flight, and the next tile's first tree waits
+until the drain has presented its last read to the partitions. The core reset
+clears the stream.
 
-5 APB and registers
+5 Timing of a tile
+==================
+
+The events of a tile at the ports follow from two reference cycles. Cycle h
+is the cycle in which the tile's last document beat is transferred, and t_k
+is the cycle in which tree k (1 to T) of the tile enters level 0. The table
+below gives the events with no hold, no stall on either stream, and the
+store answering every credit in the next cycle.
+
+====================================================  ==============================
+Event                                                 Cycle
+====================================================  ==============================
+Last document beat at the pins of partition P - 1     h + 2 + C
+First tree enters level 0                             t_1 = h + 7 + C + w
+Tree k + 1 enters level 0                             t_k + 64
+Credit of beat b of the tree after tree k             t_k + 7 + b
+``doc_tready`` high for the next tile                 t_T + 83
+First ``score_tvalid``                                t_T + 98 + C
+Beat 32P - 1 with ``score_tlast``                     t_T + 97 + C + 32P
+====================================================  ==============================
+
+The wait w (0 to 7 cycles) brings the count of run cycles since the core
+reset to a multiple of 8. The first tree also waits until all of its beats
+have landed and the previous tile's drain has presented its last read, which
+a steady stream meets earlier.
+
+The tile interval, from the first document beat of one tile to that of the
+next, is therefore 512P + 64T + 25 + C + w. In steady state the run count
+advances by the interval itself, so w makes 25 + C + w equal to 32 at P = 8
+and at P = 6, and the interval is 512P + 64T + 32. The first interval after a
+core reset has w = 0 and takes 512P + 64T + 29 at P = 8 and 512P + 64T + 28
+at P = 6. The workload run of the testbench measures 4,637 and then 4,640
+cycles at P = 8 and T = 8.
+
+6 APB and registers
 ===================
 
-5.1 Transfers
+6.1 Transfers
 -------------
 
-The slave follows APB3 on ``pclk``. Registers are 32 bits wide at word
-addresses. A read or write of an unmapped address completes with
+The slave follows APB3 on ``pclk`` with zero wait states. ``apb_pready``
+is high for one cycle, the cycle after ``apb_psel`` is first seen high,
+which is the access phase of a transfer. Read data and ``apb_pslverr`` are
+valid in that cycle, and ``apb_prdata`` is 0 in idle cycles. A read returns
+the register as it stood at the end of the setup phase. A write takes
+effect at the end of the access phase. Back-to-back transfers without an
+idle cycle complete at the same rate.
+
+Registers are 32 bits wide at word addresses, and all 12 address bits are
+decoded. A read or write of an unmapped address completes with
 ``apb_pslverr`` high together with ``apb_pready``, returns read data 0 and
 has no effect. An address whose two low bits are not zero is unmapped.
-``apb_pready`` may add wait states. Reserved bits read as 0, and writes to
-them are ignored. A write to a read-only register completes without error
-and has no effect.
+Reserved bits read as 0, and writes to them are ignored. A write to a
+read-only register or field completes without error and has no effect.
 
-5.2 Register map
+6.2 Register map
 ----------------
 
 The registers are listed in the table below.
@@ -199,48 +324,75 @@ HOLDS       [31:0]   holds          RO      0       Count of hold cycles, stays 
 PARTITIONS  [31:0]   partitions     RO      P       6 or 8
 ==========  =======  =============  ======  ======  ==========================================
 
-CTRL and TREES take effect in the core at the next tile boundary, which is
-the cycle in which the core opens the LOAD of a new tile. A tile in progress
-keeps its enable and T. The core's copy is refreshed continuously through
-the handshake, and a write is in the core's copy within 40 ``pclk`` cycles of
-its transfer. STATUS, TILES and HOLDS are copied to the APB side through the
-status handshake, within 40 ``pclk`` cycles of the event.
+A tile is counted in TILES in the cycle after its last score beat has been
+taken. STATUS busy is set from the tile boundary that opens a LOAD until the
+tile's last score beat has been taken.
 
-The error flags are held in the ``pclk`` domain. Each error event of the
-core sets its flag, and no event is lost. Writing 1
-to a flag clears it, and writing 0 has no effect. ``presetn`` clears the flags and ``rst_n``
-alone does not.
+6.3 Configuration and status copies
+-----------------------------------
 
-6 Resets
+CTRL and TREES reach the core through a configuration copy that runs
+continuously and carries enable and T together. A write is in the core's
+copy within 9 ``pclk`` cycles of its access phase (6 measured). The core
+reads its copy only at a tile boundary, which is the cycle in which it
+decides to open the LOAD of a new tile. A boundary falls once the previous
+tile's last tree has passed its last feature bank read, or after the core
+reset once a configuration copy has arrived. While enable is low or T is
+zero, the boundary is tried again in every cycle. A tile in progress keeps
+its enable and T.
+
+STATUS, TILES and HOLDS are read from a status copy that also runs
+continuously. An event in the core is visible over APB within 11 ``pclk``
+cycles (7 measured for TILES, 8 for an error flag). A read returns fields of
+one copy only.
+
+The error flags are held in the ``pclk`` domain. An error event of the core
+is held until a status copy has taken it, and the flag is set when that copy
+arrives, so no event is lost. Writing 1 to a flag clears it, and writing 0
+has no effect. A flag set by an arriving copy in the same cycle as a clear
+stays set.
+
+7 Resets
 ========
 
-Each domain has its own reset input, synchronized inside the cluster and
-then applied synchronously. No port accepts a transfer while the logic
-behind it is in reset. The effect of each reset alone is given in the table
-below.
+7.1 Effect of each reset
+------------------------
+
+Each domain has its own reset input, synchronized by three flops of its own
+clock and then applied synchronously. The effect of each reset alone is
+given in the table below.
 
 =================  ==========================================================================
 Reset              Effect
 =================  ==========================================================================
-rst_n alone        Clears the scoring state, both tree buffers, the credits, the stream ports, TILES and HOLDS. The APB registers keep their values. The core then waits for a fresh configuration copy (config_loaded low until it arrives) and starts no tile before it.
-presetn alone      Returns the APB registers to their reset values and clears the error flags. The core takes the defaults (enable 0) at its next tile boundary, so a tile in progress finishes and its scores leave.
+rst_n alone        Clears the scoring state, both tree buffers, the credits, the stream ports, TILES, HOLDS and the core's configuration copy. The APB registers keep their values. The core then waits for a fresh configuration copy (config_loaded low until it arrives) and opens no LOAD before it.
+presetn alone      Returns the APB registers to their reset values and clears the error flags. STATUS config_loaded and busy, TILES and HOLDS read 0 until the next status copy arrives. The core receives enable 0 and T = 1 with the next configuration copy and takes them at the first tile boundary after that, so a tile in progress finishes and its scores leave.
 =================  ==========================================================================
 
-The table below gives what each port does in the first cycle after each reset
-ends.
+7.2 Port timing around a reset
+------------------------------
+
+Let E1 be the first rising edge of the domain's clock that samples its reset
+pin low. The synchronized reset is asserted after E3, and the registers of
+the domain are reset at E4. Release is counted the same way from the first
+edge that samples the pin high. The table below gives what the ports do.
 
 ===========================  ==========================================================================
-Port                         First cycle after the reset ends
+Port                         Behaviour
 ===========================  ==========================================================================
-Tree link after rst_n        No credit is outstanding, so the store sends nothing until the first of the 128 credits. Beats are then dropped through the first ``tree_last`` (section 2.3).
-Document stream after rst_n  ``doc_tready`` rises once the synchronized reset has ended, and beats are dropped through the first ``doc_tlast`` (section 3). No tile is loaded before a configuration copy has arrived.
-Score stream after rst_n     ``score_tvalid`` is low until a tile has been scored.
-APB after rst_n              Transfers complete normally. STATUS shows config_loaded low until the fresh copy arrives, and TILES and HOLDS read 0 once the status copy has crossed.
-APB after presetn            A transfer is accepted once the synchronized reset has ended and sees the reset values.
-Core ports after presetn     Unaffected. The tile in progress finishes, and the core takes enable 0 at its next tile boundary.
+tree_credit                  Low from E4 of the assertion. After the release, the 128 credits of section 2.2 start in the cycle after E4.
+doc_tready                   Low from E4 of the assertion. A beat transferred at E4 is discarded. High from E4 of the release, with the drop of section 3.3.
+score_tvalid                 Low from E4 of the assertion. Beats not yet taken are lost.
+apb_pready, apb_pslverr      Low from E4 of the ``presetn`` assertion. A transfer whose setup phase falls in the reset waits, and ``apb_pready`` rises at E4 of the release. ``apb_pslverr`` is never set during the reset.
+APB after rst_n              Transfers complete normally, also in the first cycle after the release. STATUS shows config_loaded low until the fresh copy arrives, and TILES and HOLDS read 0 once the status copy has crossed.
+Core ports after presetn     Unaffected.
 ===========================  ==========================================================================
 
-7 Where requests meet
+In ``test_mode`` the synchronizers are bypassed, and each pin resets its
+domain at the next clock edge. Both resets should overlap at power-up, so
+that each crossing starts from a known state on both sides.
+
+8 Where requests meet
 =====================
 
 The table below gives the outcome wherever two requests can meet on one
@@ -249,22 +401,22 @@ address or resource.
 =======================================================  =============================================================================
 Requests                                                 Outcome
 =======================================================  =============================================================================
-APB write against the core's copy of the configuration   The copy carries enable and T together, and the core reads it only at a tile boundary. A boundary within 40 ``pclk`` cycles of a write takes either the old or the new value, and the order is free. Two writes (CTRL and TREES) may reach the core in different copies, so software writes TREES before it sets enable, or clears enable first.
+APB write against the core's copy of the configuration   The copy carries enable and T together, and the core reads it only at a tile boundary. A boundary within 9 ``pclk`` cycles of a write takes either the old or the new value, and the order is free. Two writes (CTRL and TREES) may reach the core in different copies, so software writes TREES before it sets enable, or clears enable first.
 APB read against a status update                         A read returns one whole status copy, either the old or the new one. The order is free.
 W1C write against a new error event of the same flag     The flag stays set, so no event is lost.
 Tree write against read in a two-port macro              They never meet on one buffer half. A level reads its front buffer while the tree loader writes the back one, and the leaf queue writes only into the half that the leaf reads do not use.
-Document load against scoring in a feature bank          They never meet. LOAD opens only after the last bank read of the previous tile's last tree, and SCORE starts only after the last document beat has landed.
+Document load against scoring in a feature bank          They never meet. The first document write of a tile falls two cycles after the last feature bank read of the previous tile's last tree, and SCORE starts only after the last document beat has been written.
 Score drain against the next tile's first tree           They never meet. SCORE of the next tile starts only after the drain has presented its last read to the partitions, and the first tree writes its scores later. Beats still in the score FIFO leave afterwards. While ``score_tready`` is low the drain waits, and the next tile's SCORE waits for it.
 Hold against tree beats, document writes, score reads    A hold stops only the scoring pipeline. Tree beats land, and document writes and score reads go on, since they occur outside SCORE.
-Core reset against traffic on the streams                The ports close while the core is in reset. The streams resynchronize through the drops of sections 2.3 and 3.
-APB reset against the core                               The core keeps its copy until its next tile boundary, then takes the defaults.
+Core reset against traffic on the streams                The ports close while the core is in reset, except for the beat of section 7.2 that is discarded. The streams resynchronize through the drops of sections 2.4 and 3.3.
+APB reset against the core                               The core keeps its copy until a copy with the reset values has arrived, and takes it at the next tile boundary.
 Framing error against the tile in progress               A malformed tree is sent again by the store and scoring holds until it has landed, so the scores stay exact. A partial document tile is loaded again from beat 0.
 =======================================================  =============================================================================
 
-8 Partition ports
+9 Partition ports
 =================
 
-8.1 Ports
+9.1 Ports
 ---------
 
 The partition ``tsc_partition`` has no parameters. Its ports are listed in
@@ -277,8 +429,8 @@ Port          Direction  Width  Function
 ============  =========  =====  =====================================================================
 clk           in         1      Core clock
 rst_n         in         1      Synchronous core reset, active low
-scan_en       in         1      Scan shift enable
-test_mode     in         1      Test mode
+scan_en       in         1      Scan shift enable, also the test enable of every clock gate
+test_mode     in         1      Test mode, unused inside the partition
 scan_in       in         2      Two scan chain inputs
 scan_out      out        2      Two scan chain outputs, tied low in the RTL
 tree_valid    in         1      A tree beat is on tree_data
@@ -298,30 +450,32 @@ score_valid   out        1      Answer of a read
 score_data    out        64     {score[2i+1], score[2i]}, all zero while score_valid is low
 ============  =========  =====  =====================================================================
 
-8.2 Timing at the pins
+9.2 Timing at the pins
 ----------------------
 
 The pin cycle k of a value is the cycle in which it is on the ports. A tree
 beat at the pins in cycle k is written into its back buffer (flops, node
-macro or leaf queue) at the end of cycle k + 1. Control at the pins in cycle
-k acts in cycle k + 1. A run cycle is a cycle whose acting ``ctl_run`` is 1.
-In other cycles the whole scoring pipeline holds (every stage, bank read,
-macro read and the accumulator), while tree beats, document writes and score
-reads are not held.
+macro or leaf queue) at the end of cycle k + 1, so it lands in cycle k + 1.
+Control at the pins in cycle k acts in cycle k + 1. A run cycle is a cycle
+whose acting ``ctl_run`` is 1. In other cycles the whole scoring pipeline
+holds (every stage, bank read, macro read and the accumulator), while tree
+beats, document writes and score reads are not held. The pin register takes
+``rst_n`` directly, and the rest of the partition is reset one cycle later.
 
 With ``ctl_start`` at the pins in cycle k, the tree's document 0 is in level
 0 in cycle t = k + 1, and the schedule of section 3.3 of the specification
-follows in run cycles. The sequencer sends ``ctl_start`` only after 64 or
-more run cycles since the previous one, and only when the count of run
-cycles since reset is a multiple of 8. It sends the beats of tree n + 1 so that
-they land inside the window of section 3.4 of the specification, counted in
-run cycles from the start t of tree n.
+follows in run cycles. The cluster sends ``ctl_start`` only after 64 or more
+run cycles since the previous one, and only in a run cycle whose count since
+reset is a multiple of 8. The bank rotation counts acting run cycles from the
+reset and is 0 modulo 8 in the start cycle t. The cluster sends the beats of
+tree n + 1 so that they land inside the window of section 3.4 of the
+specification, counted in run cycles from the start t of tree n.
 
 A document beat at the pins in cycle k is written into four banks at the
-end of cycle k + 1. Document beats arrive only during LOAD, when no tree is
-scored. A score read at the pins in cycle k gives ``score_valid`` and
-``score_data`` in cycle k + 3. Score reads arrive only outside SCORE, when
-the accumulator is idle.
+end of cycle k + 1. Document beats arrive only during LOAD, when no feature
+bank read is in flight. A score read at the pins in cycle k gives
+``score_valid`` and ``score_data`` in cycle k + 3. Score reads arrive only
+outside SCORE, when the accumulator is idle.
 
 The constants in the table below describe the partition to the cluster.
 
@@ -334,13 +488,14 @@ SCORE_WRITE_END     89     Run cycles from t to the last score write of a tree
 SCORE_READ_LATENCY  3      Pins to score_valid
 ==================  =====  ===============================================
 
-9 Scan
-======
+10 Scan
+=======
 
 Cluster chain 2p + c (c = 0 or 1) is chain c of partition p. The RTL wires it
 straight through, from ``scan_in[2p+c]`` to the partition's ``scan_in[c]``
-and from its ``scan_out[c]`` to ``scan_out[2p+c]``. Chains 2P to 2P + 2 are
+and from its ``scan_out[c]`` to ``scan_out[2p+c]``. Chains 2P to 2P + 2 hold
 the cluster's own ``clk`` flops and chain 2P + 3 its ``pclk`` flops. Their
-``scan_out`` bits are tied low in the RTL and stitched in the layout. In the
-``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
-100 MHz.
+``scan_out`` bits are tied low in the RTL, and every chain is stitched in
+the layout. In the ``shift`` mode ``scan_en`` and ``test_mode`` are high and
+both clocks run at 100 MHz. The lengths and the inversions of the stitched
+chains are given in ``doc/integration.rst``.
