@@ -19,6 +19,8 @@ LEF_DIR = PLATFORM / "lef"
 LIB_DIR = PLATFORM / "lib" / "NLDM"
 
 TECH_LEF = LEF_DIR / "asap7_tech_1x_201209.lef"
+GDS_DIR = PLATFORM / "gds"
+KLAYOUT_TECH = PLATFORM / "KLayout" / "asap7.lyt"
 SET_RC = PLATFORM / "setRC.tcl"
 RCX_RULES = PLATFORM / "rcx_patterns.rules"
 
@@ -236,6 +238,7 @@ def main():
     cell_lefs = [LEF_DIR / f"asap7sc7p5t_28_{FLAVOURS[vt][1]}_1x_220121a.lef" for vt in arguments.vt]
     macro_lefs = [LEF_DIR / f"{macro}.lef" for macro in MACROS]
     macro_libs = [LIB_DIR / f"{macro}.lib" for macro in MACROS]
+    cell_gds = [GDS_DIR / f"asap7sc7p5t_28_{FLAVOURS[vt][1]}_220121a.gds" for vt in arguments.vt]
 
     libraries = {}
     for role, (tag, _) in CORNERS.items():
@@ -244,7 +247,7 @@ def main():
             files += library_files(tag, vt)
         libraries[role] = files
 
-    for path in cell_lefs + macro_lefs + macro_libs + sum(libraries.values(), []):
+    for path in cell_lefs + macro_lefs + macro_libs + cell_gds + [KLAYOUT_TECH] + sum(libraries.values(), []):
         if not path.exists():
             sys.exit(f"setup.py: missing kit file {path}")
 
@@ -301,7 +304,9 @@ def main():
         for size in (1, 2, 3):
             pairs.append(f"{{DFFHQNx{size}_ASAP7_75t_{suffix} SDFHx{size}_ASAP7_75t_{suffix}}}")
     tcl.append(f"set tech(scan_pairs)       {tcl_list(pairs)}")
-    fillers = [f"{name}_ASAP7_75t_{primary}" for name in
+    # Fillers of every flavour, since a row gap next to a cell takes one of
+    # the same implant
+    fillers = [f"{name}_ASAP7_75t_{FLAVOURS[vt][0]}" for vt in arguments.vt for name in
                ["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1", "FILLER", "FILLERxp5"]]
     tcl.append(f"set tech(fill_cells)       {tcl_list(fillers)}")
     (out / "tech.tcl").write_text("\n".join(tcl) + "\n")
@@ -321,6 +326,8 @@ def main():
         f"CELL_LEFS      = {make_list(cell_lefs)}",
         f"MACRO_LEFS     = {make_list(macro_lefs)}",
         f"MACRO_LIBS     = {make_list(macro_libs)}",
+        f"CELL_GDS       = {make_list(cell_gds)}",
+        f"KLAYOUT_TECH   = {KLAYOUT_TECH}",
     ]
     for role, files in libraries.items():
         mk.append(f"LIBS_{role.upper():<8} = {make_list(files)}")
