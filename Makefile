@@ -8,7 +8,8 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: FORCE help tech
-.PHONY: partition-synth partition-floorplan partition-global partition-place
+.PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts
+.PHONY: partition-global-route partition-route partition-final partition-gds
 .PHONY: partition-image partition-abstract partition-views partition-cycles partition-update-timing
 .PHONY: ci-flow ci-eqcheck ci-floorplan-check floorplan-check-rejects
 
@@ -34,6 +35,10 @@ FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/check_log.py
 help:
 	@echo "make tech                  technology set-up (VARIANT=base or update)"
 	@echo "make partition-place       partition synthesis to detailed placement"
+	@echo "make partition-cts         clock tree and repair at both corners"
+	@echo "make partition-route       global and detailed route with fillers"
+	@echo "make partition-final       repair on extracted parasitics, final database"
+	@echo "make partition-gds         final GDS merged with the cells' layouts"
 	@echo "make partition-image       layout picture of the placed partition"
 	@echo "make partition-views       partition LEF and Liberty for the cluster"
 	@echo "make partition-cycles      level cycles A and C at each feature bank"
@@ -95,9 +100,14 @@ $(PARTITION)/synth.stamp: $(TECH_DIR)/tech.stamp FORCE
 # Layout stages
 # ----------------------------------------------------------------------------
 
-partition-floorplan: $(PARTITION)/floorplan.stamp
-partition-global:    $(PARTITION)/global.stamp
-partition-place:     $(PARTITION)/placed.stamp
+partition-floorplan:    $(PARTITION)/floorplan.stamp
+partition-global:       $(PARTITION)/global.stamp
+partition-place:        $(PARTITION)/placed.stamp
+partition-cts:          $(PARTITION)/cts.stamp
+partition-global-route: $(PARTITION)/global_route.stamp
+partition-route:        $(PARTITION)/routed.stamp
+partition-final:        $(PARTITION)/final.stamp
+partition-gds:          $(PARTITION)/gds.stamp
 
 build/%/floorplan.stamp: build/%/synth.stamp FORCE
 	@$(STAMP) $@ --inputs build/$*/synth.v $(layout_inputs) flow/floorplan.tcl flow/$*/floorplan.tcl \
@@ -118,6 +128,38 @@ build/%/global.stamp: build/%/grid.stamp FORCE
 build/%/placed.stamp: build/%/global.stamp FORCE
 	@$(STAMP) $@ --inputs build/$*/global.def build/$*/global.v $(layout_inputs) flow/place_detail.tcl \
 	    --outputs build/$*/placed.odb -- '$(call stage,place_detail)'
+
+build/%/cts.stamp: build/%/placed.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/placed.def build/$*/placed.v $(layout_inputs) flow/cts.tcl \
+	    --outputs build/$*/cts.odb -- '$(call stage,cts)'
+
+build/%/global_route.stamp: build/%/cts.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/cts.def build/$*/cts.v $(layout_inputs) flow/route_global.tcl \
+	    --outputs build/$*/global_route.odb -- '$(call stage,route_global)'
+
+build/%/routed.stamp: build/%/global_route.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/global_route.def build/$*/global_route.v $(layout_inputs) \
+	    flow/route_detail.tcl --outputs build/$*/routed.odb -- '$(call stage,route_detail)'
+
+# The repair on extracted parasitics writes the final database, unchanged
+# where the routed design meets timing
+build/%/final.stamp: build/%/routed.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/routed.def build/$*/routed.v $(layout_inputs) flow/eco.tcl \
+	    --outputs build/$*/final.odb build/$*/final.def build/$*/final.v -- '$(call stage,eco)'
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The macros have no layout in the kit, so they stay as their LEF pins
+GDS_ALLOW_EMPTY ?= fake.*
+
+build/%/gds.stamp: build/%/final.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/final.def flow/gds.py $(TECH_DIR)/tech.mk \
+	    --settings "$(GDS_ALLOW_EMPTY)" --outputs build/$*/final.gds \
+	    -- '$(call logged,$(PIN) klayout -zz -r flow/gds.py -rd design=build/$*/final.def \
+	        -rd output=build/$*/final.gds -rd tech=$(KLAYOUT_TECH) -rd "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	        -rd "cells=$(CELL_GDS)" -rd "allow_empty=$(GDS_ALLOW_EMPTY)",build/$*/logs/gds.log)'
 
 # ----------------------------------------------------------------------------
 # Picture and views

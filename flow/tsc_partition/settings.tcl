@@ -46,8 +46,30 @@ set setting(setup_margin)     20
 set setting(scan_chains)      2
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set setting(clock_rc_layer)         M5
+set setting(clock_root_buffer)      BUFx12f_ASAP7_75t_L
+set setting(clock_buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setting(clock_cluster_size)     24
+set setting(clock_cluster_diameter) 30
+set setting(clock_max_skew)         40
+set setting(hold_margin)            15
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set setting(signal_layers)    M2-M6
 set setting(clock_layers)     M4-M6
+set setting(route_adjustment) 0.2
+set setting(route_iterations) 50
+set setting(route_end_iteration) 64
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+
+set setting(eco_setup_margin) 10
+set setting(eco_hold_margin)  10
