@@ -89,6 +89,35 @@ check-layout-rejects:
 	done
 
 # ----------------------------------------------------------------------------
+# Static drop split
+# ----------------------------------------------------------------------------
+
+.PHONY: check-ir check-ir-rejects
+
+# Each level's share is the ir_drop_pct of its sign-off limits
+IR_CORNER           ?= SS
+IR_TOTAL_PCT        ?= 3.0
+IR_PARTITION_REPORT ?= build/signoff/tsc_partition/report.json
+IR_CLUSTER_REPORT   ?= build/signoff/tsc_cluster/report.json
+
+IR_SPLIT = python3 tests/checks/ir_split.py --corner $(IR_CORNER) --total-pct $(IR_TOTAL_PCT)
+
+check-ir:
+	$(IR_SPLIT) --level tsc_partition $(IR_PARTITION_REPORT) signoff/tsc_partition.toml \
+	    --level tsc_cluster $(IR_CLUSTER_REPORT) signoff/tsc_cluster.toml
+
+check-ir-rejects:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(IR_SPLIT) --level tsc_partition tests/cases/ir_over_partition.json signoff/tsc_partition.toml \
+	        > $(CHECKS_OUT)/ir_rejects.log 2>&1; then \
+	    cat $(CHECKS_OUT)/ir_rejects.log; echo "drop check passed tests/cases/ir_over_partition.json"; exit 1; \
+	elif ! grep -q "IR FAIL: tsc_partition: ir_drop_pct" $(CHECKS_OUT)/ir_rejects.log; then \
+	    cat $(CHECKS_OUT)/ir_rejects.log; echo "drop check failed for another reason"; exit 1; \
+	else \
+	    echo "rejects tests/cases/ir_over_partition.json: $$(grep -m1 'IR FAIL' $(CHECKS_OUT)/ir_rejects.log)"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
 
