@@ -40,7 +40,7 @@ help:
 	@echo "make partition-final       repair on extracted parasitics, final database"
 	@echo "make partition-gds         final GDS merged with the cells' layouts"
 	@echo "make partition-image       layout picture of the placed partition"
-	@echo "make partition-views       partition LEF and Liberty for the cluster"
+	@echo "make partition-views       hand-off views of the routed partition"
 	@echo "make partition-cycles      level cycles A and C at each feature bank"
 	@echo "make partition-update-timing  placed timing with the kit update's wire capacitance"
 	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
@@ -175,14 +175,19 @@ partition-image: $(PARTITION)/placed.stamp
 
 partition-views partition-abstract: $(PARTITION)/views.stamp
 
-build/%/views.stamp: build/%/placed.stamp FORCE
-	@$(STAMP) $@ --inputs build/$*/placed.def build/$*/placed.v $(layout_inputs) flow/abstract.tcl \
-	    --outputs build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib \
-	    build/$*/views/$*_fast.lib \
-	    -- 'mkdir -p build/$*/views && for corner in slow typical fast; do \
+VIEW_CORNERS := slow typical fast
+
+# Block LEF, netlist and SDC, a Liberty view and a SPEF for each corner, and
+# the GDS, all of the routed block
+build/%/views.stamp: build/%/gds.stamp FORCE
+	@$(STAMP) $@ --inputs build/$*/final.def build/$*/final.v build/$*/final.gds $(layout_inputs) \
+	    flow/abstract.tcl \
+	    --outputs build/$*/views/$*.lef build/$*/views/$*.v build/$*/views/$*.sdc build/$*/views/$*.gds \
+	    $(foreach corner,$(VIEW_CORNERS),build/$*/views/$*_$(corner).lib build/$*/views/$*_$(corner).spef) \
+	    -- 'mkdir -p build/$*/views && for corner in $(VIEW_CORNERS); do \
 	        $(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=$* BUILD_DIR=build/$* FLOW_SDC=$(SDC_$*) \
 	            VIEW_CORNER=$$corner $(call layout,flow/abstract.tcl),build/$*/logs/abstract_$$corner.log) \
-	        || exit 1; done'
+	        || exit 1; done && cp build/$*/final.gds build/$*/views/$*.gds'
 
 # Cycles A and C of the level stages at every bank, farthest bank first
 partition-cycles: $(PARTITION)/placed.stamp
