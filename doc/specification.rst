@@ -118,42 +118,82 @@ The partition contains the units below.
 ========================  ==========================================================
 Unit                      Function
 ========================  ==========================================================
-tsc_feature_bank (x8)     256x64 single-port bank, its output register and byte select
+tsc_feature_bank (x8)     256x64 single-port bank, byte select and 8-bit output register
 tsc_doc_loader            Writes each document beat into four banks in one cycle
 tsc_crossbar              Steers stage addresses to banks and bank bytes to stages on a fixed rotation
-tsc_level_stage (x8)      Node select, bank address, compare and child index of one level
+tsc_level_stage (x8)      Node select, bank address, compare, child index and the next level's node pair
+tsc_node_prefetch (x3)    Reads the level 6, level 7 and leaf macros one level early
 tsc_node_buffer           Front and back flop buffers of levels 0 to 5 (2 x 63 x 16 bits)
 tsc_tree_loader           Writes broadcast beats into the back buffers and the leaf queue
 tsc_leaf_stage            Leaf select from the prefetched leaf pair
 tsc_score_accumulator     Read, add and write of 32-bit scores in two 32x46 banks, and score reads
-tsc_partition_control     Document slot counter, tree tokens, buffer select of each level, hold
+tsc_partition_control     Document counters, tree tokens, buffer of each level, clock enables, bank rotation
 ========================  ==========================================================
 
 Every input is registered at the partition's pins before any logic, and the
 score outputs come straight from flops. The partition takes no decision of
 its own about when to score. It follows the control word that the sequencer
-sends, so all partitions stay in the same state.
+sends, so all partitions stay in the same state. The pin register takes the
+partition's reset directly, and the rest of the partition is reset one
+cycle later.
+
+The partition contains 63 clock gates, each a ``tsc_clock_gate``. The table
+below lists them with their enables.
+
+=====================================  =====  ===================================================
+Gated registers                        Count  Enable
+=====================================  =====  ===================================================
+Node buffer word (four slots)          32     A beat writes that word of that buffer
+Leaf queue entry                       8      A beat is written into that entry
+Feature bank, its select and output    8      Run cycle or document write
+Level stage                            8      Run cycle with a document in cycle A, B or C of the level
+Node and leaf prefetch                 3      Same enable as the stage of the level above
+Score banks                            1      Run cycle or score read
+Accumulator steps                      1      Run cycle with a document in the accumulator, or reset
+Leaf stage                             1      Run cycle with a leaf to select
+Control state                          1      Run cycle or reset
+=====================================  =====  ===================================================
+
+A hold therefore stops the stages, the banks and the accumulator by their
+clocks. The gates of the feature banks and score banks keep their read data
+on the macro outputs through a hold.
 
 3.2 Level pipeline
 ------------------
 
 Documents enter level 0 in the order l = 0 to 63, one a cycle, for each tree.
-Every level takes exactly three cycles. In cycle A the stage selects its node
-(from the flop buffer for levels 0 to 5, or from the pair prefetched during
-the previous level for levels 6 and 7) and sends the word address
-(l / 8, feature[7:3]) through the crossbar to bank l mod 8. In cycle B the
-bank is read and its 64-bit output is registered at the bank. In cycle C the
-bank selects the byte by feature[2:0], the stage takes that byte from the
-crossbar, compares it with the threshold and registers the child slot 2h or
-2h + 1. Only eight bits per bank cross the partition because the byte is
-selected at the bank.
+Every level takes exactly three cycles.
 
-In run cycle c the stage of level L reads bank (c - 1 - 3L) mod 8. Because 3
-and 8 have no common factor, 3L differs modulo 8 for the eight levels, so the
-stages always read eight different banks and no arbitration is needed. A tree
-enters level 0 only in a run cycle that is a multiple of 8. Document l is then
-in cycle B of level L in run cycle t + l + 3L + 1, and the rotation gives it
-bank (t + l) mod 8 = l mod 8, which is the bank that holds it.
+In cycle A the stage selects its node from a pair of nodes that was selected
+for it one cycle earlier, using the compare bit of the level above. The
+pair holds both children of the parent node, so cycle A is a 2:1 select. At
+level 0 the pair is the two buffers' roots, selected by the tree's buffer.
+The stage sends the word address (l / 8, feature[7:3]) through the crossbar
+to bank l mod 8, and the bank registers feature[2:0].
+
+In cycle B the bank is read, the bank selects the byte by the registered
+feature[2:0], and an 8-bit register at the bank takes it. Only eight bits
+per bank cross the partition for that reason.
+
+In cycle C the stage takes the byte from the crossbar, compares it with the
+threshold and registers the child index. The index carries the tree's buffer
+in its top bit, so every document carries its buffer down the levels. In the
+same cycle, and in parallel with the compare, the stage selects the pair of
+children of its current node from the next level's buffer and registers it.
+For levels 1 to 5 the pair comes from the flop buffers. For levels 6 and 7
+and for the leaves it comes from ``tsc_node_prefetch``, which reads the
+macro word with both children in cycle A of the level above, selects the
+pair in cycle B and keeps it in a register through a hold, because the
+macro takes no read while the pipeline holds.
+
+In run cycle c the stage of level L reads bank (c - 1 - 3L) mod 8 in cycle B.
+Because 3 and 8 have no common factor, 3L differs modulo 8 for the eight
+levels, so the stages always read eight different banks and no arbitration
+is needed. A tree enters level 0 only in a run cycle whose count since reset
+is a multiple of 8. Document l is then in cycle B of level L in run cycle
+t + l + 3L + 1, and the rotation gives it bank (t + l) mod 8 = l mod 8,
+which is the bank that holds it. The crossbar is an AND-OR select on a
+one-hot rotation of eight bits.
 
 After level 7 the leaf goes to the accumulator, which reads the score, adds
 the sign-extended leaf and writes the sum back. The first tree of a tile
@@ -174,6 +214,7 @@ Event (document l)                          Run cycle
 Level L, cycle A                            t + l + 3L
 Level L, cycle B (bank read)                t + l + 3L + 1
 Level L, cycle C (compare)                  t + l + 3L + 2
+Level L pair from the flops (L = 1 to 5)    t + l + 3L - 1
 Level 6 node pair read captured             t + l + 15
 Level 7 node pair read captured             t + l + 18
 Leaf pair read captured                     t + l + 21
@@ -203,9 +244,10 @@ level 0 in cycle t, level L of tree n + 1 may be written from t + 3L, the
 level 6 and level 7 macros from t + 15 and t + 18 (they are read one level
 early), and the leaf macro from t + 21. The leaf macro is read in every
 cycle, so its free half takes exactly one write a cycle from t + 21 to
-t + 84. A queue of eight leaf words holds the leaf words that land earlier,
-and it writes its head word whenever that word's buffer half is not the half
-being read.
+t + 84. A queue of eight leaf words holds the leaf words that land earlier.
+It writes its head word whenever that word's buffer half is not the half
+that level 7 reads, and both halves are free after the reset until level 7
+takes its first tree.
 
 With beat b of tree n + 1 landing at x + b, every deadline is met for x from
 t + 13 to t + 18. The lower end is set by the queue, because leaf word b waits
@@ -224,16 +266,20 @@ The top-level logic contains the units below.
 =======================  ==============================================================
 Unit                     Function
 =======================  ==============================================================
-tsc_sequencer            Tree ingress, credit return, tile phases, hold decisions and the control word
-tsc_broadcast            Register tree that carries beats and control to every partition
-tsc_doc_path             AXI4-Stream slave with skid buffer, framing check, and one document bus per row
+tsc_sequencer            Tile phases, tree starts, hold decisions and the control word
+tsc_seq_ingress          Tree link input register, framing check, drops and beat tags
+tsc_seq_credit           Credit return queue and a copy of the store's credit count
+tsc_seq_leaf             Copy of the partitions' leaf queue occupancy
+tsc_broadcast            Register tree that carries beats, control and reset to every partition
+tsc_doc_path             AXI4-Stream slave with look-ahead ready, framing check, and one document bus per row
 tsc_score_path           Score read requests, column-by-column merge, skid FIFO and AXI4-Stream master
-tsc_apb_regs             APB3 slave, configuration and status registers
-tsc_cdc_handshake        Request and acknowledge crossing with held data
+tsc_apb_regs             APB3 slave, configuration registers and error flags
+tsc_status               Tile and hold counters, busy, error events and the presence of a configuration copy
+tsc_cdc_handshake        Four-phase request and acknowledge crossing with held data
 tsc_sync                 Two-flop synchronizer
-tsc_reset_sync           Reset synchronizer of each domain
+tsc_reset_sync           Reset synchronizer of each domain, with the test bypass
 tsc_clock_gate           Wrapper of the kit's integrated clock gate with test enable
-SRAM wrappers            One per macro type, used at both levels
+SRAM wrappers            One per macro type
 =======================  ==============================================================
 
 4.2 Broadcast
@@ -246,8 +292,8 @@ partitions, so the partitions cannot drift apart, and the sequencer knows
 each partition's state from the schedule that it sent.
 
 A tree beat passes the registers in the table below. Every partition sees the
-same depth, so a beat lands in all partitions in the same cycle, six cycles
-after it is sampled at the cluster port.
+same depth, so a beat on the port in cycle q lands in all partitions in
+cycle q + 5 and is held in the sixth register.
 
 =====  =================================================
 Stage  Register
@@ -260,26 +306,43 @@ Stage  Register
 6      Back buffer, node macro or leaf queue (the beat lands)
 =====  =================================================
 
-One eastbound bus runs from the channel head to the four column banks, so no
+One eastbound bus runs from the channel head to the column banks, so no
 broadcast wire runs back west in the channel. Partition p belongs to column
-p mod (P / 2).
+p mod (P / 2). The partitions' reset passes a register at the channel head
+and one in each column bank, so every partition leaves reset in the same
+cycle. The column banks are equal by design and must be kept apart by
+synthesis.
 
 4.3 Credits and hold
 --------------------
 
 The cluster returns one credit per beat, in beat order, timed so that a beat
 sent in the cycle after its credit lands at the lower end of the window of
-section 3.4 (x = t + 13). A credit leaves the cluster seven cycles before the
-beat that it pays for lands (one cycle in the model store and the six stages
-of section 4.2), so the credit of beat b of tree n + 1 is driven in cycle
-t + 6 + b. The upper end of the window (t + 18) is what leaves the store its
-five cycles of slack.
+section 3.4 (x = t + 13). A credit leaves the cluster six cycles before the
+beat that it pays for lands (one cycle in the model store and five register
+stages of section 4.2), so the credit of beat b of tree n + 1 is driven in
+cycle t + 7 + b. It travels with the control word of run index 10 + b, so a
+hold delays it with the pipeline. The upper end of the window (t + 18) is
+what leaves the store its five cycles of slack. Because the sequencer
+starts the next tree at index 64, the start takes over the last ten credits
+of the previous schedule, and one credit leaves in every run cycle.
 
-When a beat would land after its deadline, the sequencer holds the whole
-scoring pipeline (every stage, bank read, macro read and the accumulator)
-until the missing beats have landed. Tree beats, document writes and score
-reads continue during a hold. The bank rotation counts run cycles only, so
-it stays intact across a hold. Hold cycles are counted for software.
+The sequencer keeps its own copy of the store's credit count and tags every
+beat with its index and buffer. It holds the whole scoring pipeline (every
+stage, bank read, macro read and the accumulator) whenever a beat would be
+late, by the rules of section 2.3 of ``doc/interface.rst``. Three of those
+rules go beyond the landing window. The first tree of a tile starts only
+when it is whole, because its tile may wait long before SCORE. After a
+discarded tree the next tree's first beats are not waited for at indices 18
+to 20. At index 20, level 7 takes the running tree's leaf half, so the
+sequencer follows the leaf queue of the partitions in ``tsc_seq_leaf`` and
+holds until the tree's last leaf word has left or is at the head. Discarded
+leaf words stay in the queue and would otherwise delay that word past its
+read.
+
+Tree beats, document writes and score reads continue during a hold. The bank
+rotation counts run cycles only, so it stays intact across a hold. Hold
+cycles are counted for software.
 
 4.4 Tile phases
 ---------------
@@ -288,41 +351,69 @@ A tile passes through LOAD, SCORE and drain. LOAD writes the tile's 512P
 document beats into the banks. SCORE applies the T trees. The drain reads
 the tile's 32P score beats out while the next tile is in LOAD.
 
-LOAD of a tile opens when the previous tile's last tree has made its last
-bank read, a configuration copy is present, enable is set and T is not zero.
-SCORE starts when the last document beat has landed, the tile's first tree
-can enter level 0, and the previous tile's drain has presented its last read
-to the partitions. Trees stream on across tiles, so the first tree of a tile
-is normally in its buffer before the tile's LOAD ends.
+The tile boundary is the cycle in which the sequencer decides the control word
+of run index 85 of the previous tile's last tree (cycle t_T + 81), or after
+the core reset the first cycle with a configuration copy present. There the sequencer reads the
+core's configuration copy and opens the LOAD if enable is set and T is not
+zero. Otherwise it tries again in every cycle. The LOAD opens at the port in
+cycle t_T + 83 of the last tree, so the first document write falls two
+cycles after that tree's last bank read at t_T + 85. ``doc_tready`` closes
+after the tile's last beat, and LOAD closes once that beat has reached the
+pins of partition P - 1.
+
+SCORE starts when the last document beat has been written in every
+partition, the first tree of the tile is whole, the previous tile's drain
+has presented its last read to the partitions, and the run count is a
+multiple of 8. The start reaches the partitions at least five cycles after
+the last beat is at the pins of partition P - 1. Trees stream on across
+tiles, so the first tree of a tile is normally in its buffer before the
+tile's LOAD ends.
+
+The drain starts in cycle t_T + 90, one cycle after the last score write of
+the last tree. The timing of these events at the ports is given in section 5
+of ``doc/interface.rst``.
 
 4.5 Document and score paths
 ----------------------------
 
-The document path accepts beats at the west edge through a skid buffer,
-checks framing, and drives one document bus per partition row. Row 0
-(partitions 0 to P/2 - 1) uses the south channel and row 1 (P/2 to P - 1) the
-north channel, with a register stage per column. A beat accepted at the port
-in cycle h is at the pins of partition p in cycle h + 3 + column(p).
+The document path registers each beat at the west edge and drives one
+document bus per partition row. Row 0 (partitions 0 to P/2 - 1) uses the
+south channel and row 1 (P/2 to P - 1) the north channel, with a register
+stage per column. A beat accepted at the port in cycle h is at the pins of
+partition p in cycle h + 3 + column(p). ``doc_tready`` comes from a flop
+that takes the framing state after the beat in the port register and then
+the beat at the port, so the port closes after a tile's last beat without a
+skid register. The framing check sits behind the port register, and an
+erroring beat is never forwarded.
 
 Score reads leave the west strip eastwards with a register per column.
 Responses merge eastwards column by column (the OR of the column's two
 partitions with the registered merge from the west), so every partition has
-the same round trip. A skid FIFO and the AXI4-Stream master sit in the east
-strip. Read requests are issued against credits from the FIFO, so the FIFO
-never overflows when ``score_tready`` is low.
+the same round trip of 4 + C cycles from the request head to the FIFO. A
+skid FIFO of 16 entries and the AXI4-Stream master sit in the east strip.
+Read requests are issued against 16 credits from the FIFO, and a credit
+returns C cycles after its entry leaves, so the loop of 7 + 2C cycles fits
+the FIFO and the drain runs at full rate. ``score_tlast`` is restored by
+counting the beats written into the FIFO.
 
 4.6 Configuration, status and resets
 ------------------------------------
 
-Configuration crosses from ``pclk`` to ``clk`` through a handshake with held
-data, which runs continuously and carries enable and T together. The core
-takes a new copy only where it opens the LOAD of a tile. Status (the error
-events, busy, the tile and hold counts) crosses back the same way, and an
-error event is held in the core until a status copy has taken it. When the
-core reset ends, the core waits for a fresh configuration copy and starts no
-tile until it has arrived, so a core reset alone keeps the programmed T and
-enable. The behaviour at the ports for each reset is given in
-``doc/interface.rst``.
+Configuration crosses from ``pclk`` to ``clk`` through a four-phase handshake
+with held data, which runs continuously and carries enable and T together.
+The request follows the inverted synchronized acknowledge, so a new copy
+starts as soon as the previous handshake has returned to zero, and a reset
+of either side alone restarts it. The core takes a new copy only at a tile
+boundary. Status crosses back the same way in a word of 68 bits (the two
+error events, config_loaded, busy, HOLDS and TILES). An error event is held
+in the core as a pending bit until a status copy has taken it, and the APB
+side sets its flag when that copy arrives. The events therefore need no
+toggle synchronizers of their own.
+
+When the core reset ends, the core waits for a fresh configuration copy and
+starts no tile until it has arrived, so a core reset alone keeps the
+programmed T and enable. The copy is present one cycle after it lands. The
+behaviour at the ports for each reset is given in ``doc/interface.rst``.
 
 4.7 Scan and clock gating
 -------------------------
@@ -330,13 +421,12 @@ enable. The behaviour at the ports for each reset is given in
 The design has full scan. Each partition has two chains, and the cluster has
 three chains of its own ``clk`` flops and one of its ``pclk`` flops, so there
 are 2P + 4 chains (20 at P = 8). In the RTL the partitions' chains are wired
-straight through to the cluster ports, and the cluster's own chains are
-stitched in the layout. Every clock gate is the kit's ICGx1_ASAP7_75t_R
-behind ``tsc_clock_gate``, with its test enable driven by ``scan_en``, so
-every flop behind a gate shifts in scan mode. The back buffers of levels 0
-to 5, which change only when a beat for their level lands, are the main
-target of clock gating. In test mode the reset synchronizers are bypassed so
-that the pins control the resets.
+straight through to the cluster ports, and every chain is stitched in the
+layout by location. Every clock gate is the kit's ICGx1_ASAP7_75t_R behind
+``tsc_clock_gate``, with its test enable driven by ``scan_en``, so every flop
+behind a gate shifts in scan mode. The clock gates of the partition are
+listed in section 3.1, and the cluster has none. In test mode the reset
+synchronizers are bypassed so that the pins control the resets.
 
 5 Memories
 ==========
@@ -379,41 +469,47 @@ it. Each macro is instantiated only through its wrapper in ``rtl/sram/``.
 6.1 Partition
 -------------
 
-The partition's side follows from its area. The 13 macros take 6,571 um2
-(8 x 702.2 + 2 x 234.1 + 280.9 + 2 x 102.1), and 22,000 cells at about
-0.16 um2 take about 3,500 um2. At 52% starting utilization the core needs
-10,071 / 0.52 = 19,370 um2, which is 139 um on a side, so the partition is
-placed as a square of about 140 um.
-
 The feature banks are 42 um tall with all pins on one long edge. Four in a
 column would need 168 um, so three stand in a column on each of the west
-and east sides (126 um), with their pin edges toward the centre and the west
-column mirrored. The remaining two stand as a facing pair at the middle of
-the outer edge, with a pin lane between them that opens toward the centre.
-The level stages and the crossbar sit in the centre. The farthest bank pin
-is then about 95 um from the crossbar (53 um across to a column's pin edge
-and 42 um along it to the middle of an end bank). The two-port node and leaf
-macros stand along the inner edge between the bank columns, near the tree
-pins, and the score banks near the score pins. Each bank's output register
-and byte select are placed at its pin edge, and the document loader at the
-outer edge.
+and east sides, with their pin edges toward the centre and the west column
+mirrored. The remaining two stand as a facing pair at the middle of the
+outer edge, across a 12 um pin lane that opens toward the centre. The level
+stages and the crossbar sit in the centre. The farthest bank pin is about
+126 um of wire from the stage registers, measured from the bank's pin edge
+in the placed design. The two level 6 and level 7 node macros face each
+other across a 10 um lane in the strip along the inner edge, west of the
+tree pins. The leaf macro faces the two stacked score banks across a lane
+east of the tree pins, under the score pins.
+
+The partition's side is set by the bank columns and not by its area. Three
+banks and a 4.08 um gap beside each take 138.24 um (512 rows), which is the
+core of 138.24 um square (19,110 um2), and a margin of 1.08 um gives a die
+of 140.4 um. The cells (1,600 um2 at synthesis) and the macros (6,571 um2
+from their LEF sizes) take 8,171 um2, so the utilization is 42.8% at the
+floorplan and 45.7% after placement. The 52% starting utilization of the
+plan cannot be reached at this outline, because it would need a core of
+125 um, which cannot hold a column of three banks. The plan had assumed
+22,000 cells (about 3,500 um2) and a side of about 140 um. The side is the
+same, and the difference leaves placement room (section 10).
 
 The inner edge (north in R0) carries the tree, control, score, scan and
-clock pins, with the clock pin at its centre. It holds about 220 signal
-pins. The outer edge carries the 266 document pins (data, beat index and
-valid), one every 0.53 um. Signals use M1 to M6, and the power grid ends in
-M6 straps, which are the partition's supply pins.
+clock pins, with the clock pin at its centre, in a pin strip of 5.4 um. The
+outer edge carries the 266 document pins (data, beat index and valid). The
+pins are on M5. Signals use M1 to M6, and the power grid ends in M6 straps,
+which are the partition's supply pins.
 
 6.2 Cluster
 -----------
 
 The partitions stand in two rows of four. P0 to P3 form the south row in R0
 and P4 to P7 the north row, mirrored about the x axis, so that every inner
-edge faces the centre channel. Three horizontal channels of 12 um (south,
-centre and north) run the full width, and the columns are 12 um apart. A
-west strip of 24 um holds the tree and document ingress, the sequencer and
-the APB logic, and an east strip of 12 um holds the score egress. The figure
-below shows the arrangement.
+edge faces the centre channel. Three horizontal channels (south, centre and
+north) run the full width, and the columns stand apart by a gap. A west
+strip holds the tree and document ingress, the sequencer and the APB logic,
+and an east strip holds the score egress. The channels keep no cell rows
+between the strips, so that no rail via closes a channel track, and the
+channel registers stand in the column gaps and the strips. The figure below
+shows the arrangement.
 
 .. code-block:: text
 
@@ -428,37 +524,62 @@ below shows the arrangement.
    SW corner: clk, pclk, rst_n, presetn, APB
    West edge: tree link and document stream     East edge: scores
 
-The outline follows from these widths. Its width is 24 + 4 x 140 + 3 x 12 +
-12 = 632 um and its height 3 x 12 + 2 x 140 = 316 um, which is exactly 2:1.
-The top-level logic (14,000 cells, about 2,240 um2) takes about 5% of the
-42,000 um2 outside the partitions, so the channels are sized by their wires
-and not by their cells. The tree and document links enter on the west edge,
-the scores leave on the east edge, and the APB and clock pins are at the
-southwest corner. The cluster routes signals on M1 to M7. M8 and M9 carry
-power only, and the supply pins are on M9. If P is set to 6, the floorplan is
-drawn again for the same 2:1 outline before placement.
+The widths are whole multiples of the row height and of the M5 track pitch,
+so that every partition lands with its M5 pins on the cluster's tracks. The
+table below gives them and the outline that follows.
+
+======================  ==========  ===========================================
+Item                    Size (um)   Derivation
+======================  ==========  ===========================================
+Partition die           140.40      Section 6.1
+Channel                 11.88       44 rows
+Column gap              11.664      27 x 0.432
+West strip              24.192      56 x 0.432
+East strip              12.096      28 x 0.432
+Outline width           632.88      24.192 + 4 x 140.40 + 3 x 11.664 + 12.096
+Outline height          316.44      3 x 11.88 + 2 x 140.40
+======================  ==========  ===========================================
+
+The outline is exactly 2:1. The top-level logic (15,018 cells at synthesis,
+2,270 um2) takes about 5% of the 42,000 um2 outside the partitions, so the
+channels are sized by their wires and not by their cells. The tree and
+document links enter on the west edge, the scores leave on the east edge,
+and the clock, reset and APB pins are at the southwest corner, on M4. The
+partitions' scan pins are on the outer edges beside their partitions, on
+M5. The cluster routes signals on M1 to M7. M8 and M9 carry power only, and
+the supply pins are on M9. If P is set to 6, the floorplan is drawn again
+for the same 2:1 outline before placement.
 
 6.3 Channels
 ------------
 
 The partitions block M1 to M6, so every east-west wire of the cluster runs in
 a channel, on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). A
-12 um channel has 250 M4 tracks and 187 M6 tracks, 437 in all, of which
-about 430 are left beside the clock trunk. The channel demand is given in
-the table below.
+channel of 11.88 um has 247 M4 tracks and 185 M6 tracks, 432 in all. The
+planned demand is given in the table below.
 
 =======  ==========================================================  =========  =====
 Channel  Wires                                                       Count      Share
 =======  ==========================================================  =========  =====
-South    Document bus of row 0 (256 data, beat index, valid)         about 266  61%
-North    Document bus of row 1                                       about 266  61%
-Centre   Tree beat, control word, score requests and merge, resets   about 215  49%
-Centre   Scan chains of the partitions, west end only                up to 32   7%
+South    Document bus of row 0 (256 data, beat index, valid)         about 266  62%
+North    Document bus of row 1                                       about 266  62%
+Centre   Tree beat, control word, score requests and merge, resets   about 215  50%
 =======  ==========================================================  =========  =====
 
 The centre channel's count is made of the tree beat (136 wires with its beat
 index, buffer and valid), the control word (4), the score requests (6), the
 score merge (65), and the reset and test controls.
+
+The global route of the placed cluster (``make cluster-place``) measured the
+use in the table below, at the worst cut across each channel.
+
+=======  ==================  =====
+Channel  M4 and M6 tracks    Share
+=======  ==================  =====
+South    221 of 432          51%
+Centre   212 of 432          49%
+North    199 of 432          46%
+=======  ==================  =====
 
 The longest broadcast hop, from the channel head to the last column's
 register bank, is about 500 um and is given one full cycle.
@@ -515,35 +636,69 @@ why the split is set at 0.63 V.
 8.1 Timing
 ----------
 
-The budgets below are set at the slow corner with on-chip variation. Each is
-measured and recorded in the project.
+The budgets below are set at the slow corner with on-chip variation. The
+measured column gives the placed partition with ideal clocks (``make
+partition-place`` and ``make partition-cycles``), and the other items wait
+for the clock tree, routing and sign-off.
 
-========================================  ==================================================
-Item                                      Budget
-========================================  ==================================================
-Core period                               0.943 ns, setup uncertainty 30 ps, hold 10 ps
-Level cycle A (node select to bank pins)  under 0.70 ns with the farthest bank
-Level cycle C (bank register to child)    under 0.60 ns
-Tree beat landing                         6 cycles after the port, equal in every partition
-Credit loop                               full rate with the store up to 5 cycles late
-Clock insertion from the clk pin          at most 595 ps
-Clock skew                                at most 80 ps in a partition, 100 ps in the cluster
-Static IR drop                            0.8% in the partition, 2.2% in the cluster
-SLVT share                                at most 32% of cells at each level
-========================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Budget
+     - Measured
+   * - Core period
+     - 0.943 ns, uncertainty 30 ps setup and 10 ps hold
+     - Partition met, worst slack +76 ps
+   * - Level cycle A (node select to bank pins)
+     - under 0.70 ns with the farthest bank
+     - 638 ps (g_bank[0])
+   * - Level cycle C (bank register to child index)
+     - under 0.60 ns
+     - 632 ps (g_bank[2]), 609 ps (g_bank[0])
+   * - Tree beat landing
+     - 6 cycles after the port, equal in every partition
+     - Landing cycle q + 5, written into the sixth register
+   * - Credit loop
+     - full rate with the store up to 5 cycles late
+     - No hold at 5 cycles late, holds counted at 9
+   * - Clock insertion from the clk pin
+     - at most 595 ps
+     - Not yet measured
+   * - Clock skew
+     - at most 80 ps in a partition, 100 ps in the cluster
+     - Not yet measured
+   * - Static IR drop
+     - 0.8% in the partition, 2.2% in the cluster
+     - Not yet measured
+   * - SLVT share
+     - at most 32% of cells at each level
+     - 0.1% of the placed partition, 0.3% of the cluster's synthesis
 
 A cycle leaves 913 ps for a path once the 30 ps setup uncertainty is taken.
 Cycle A ends at the address pins of a macro, whose setup of 50 ps becomes
 55 ps under the 10% derate, so 858 ps are available and the 0.70 ns budget
 leaves about 160 ps. Cycle C ends at a flop (about 25 ps of setup, an
 estimate), so about 890 ps are available and the 0.60 ns budget leaves about
-290 ps. Cycle C keeps the larger margin because its wire from the bank back to
-the crossbar is one of the nets that the added wire capacitance of the late
-kit update hits first, and because the update bans the complex AOI and OAI
-cells that a compare and select would otherwise use. Cycle B reads the macro
-(218 ps, 240 ps derated) into a register at the bank's pin edge and is not
-critical. Both budgets are taken again from the first placement, which fixes
-the real distances.
+290 ps. Cycle C was given the larger margin because its wire from the bank
+back to the crossbar is one of the nets that the added wire capacitance of
+the late kit update hits first, and because the update bans the complex AOI
+and OAI cells that a compare and select would otherwise use. Cycle B reads
+the macro (218 ps, 240 ps derated) and selects the byte into a register at
+the bank's pin edge, and it is not critical.
+
+The placed partition meets cycle A at every bank. It misses the cycle C
+budget at three banks, by 32 ps at g_bank[2], 9 ps at g_bank[0] and 1 ps at
+g_bank[5], which are the banks with the longest wire to the stages. Cycle C
+runs from the bank's bin register through four repeaters, the crossbar's
+AND-OR of eight bank bytes (about four logic levels) and the 8-bit compare
+(about five levels) into the child index. The clock is still met with at
+least 242 ps of slack on cycle C, and the whole partition keeps +66 ps with
+the update's 15% more wire capacitance (``make partition-update-timing``).
+The margin that the budget was meant to keep is therefore held by the clock,
+and the design was not changed for it. The miss stays recorded here, and
+cycle C is timed again after routing.
 
 The port budgets are given with the ports in ``doc/interface.rst``.
 
@@ -553,32 +708,34 @@ The port budgets are given with the ports in ``doc/interface.rst``.
 The tile interval is measured from the first document beat of one tile to
 that of the next, with no stall on either stream and the store answering
 credits at once. It is 512P + 64T + an overhead. The LOAD takes 512P cycles
-up to and including the last beat, the T trees enter level 0 at intervals of
-64 cycles, and the overhead is the sum of the fixed latencies in the table
-below, estimated from the pipeline depths of sections 3 and 4.
+up to and including the last beat, and the T trees enter level 0 at
+intervals of 64 cycles. The overhead is the sum of the fixed latencies in the
+table below, with C = P / 2 columns.
 
-==============================================================  ============
-Step                                                            Cycles
-==============================================================  ============
-Last document beat, to the pins of the last column              5
-Sequencer reaction and control word to its acting cycle         about 5
-Wait for a run cycle that is a multiple of 8                     0 to 7
-Last tree, level 0 of document 63 to its last bank read         22
-LOAD opened again, sequencer to ``doc_tready`` at the port      about 2
-Total                                                           about 34 to 41
-==============================================================  ============
+===============================================================  ============
+Step                                                             Cycles
+===============================================================  ============
+Last document beat transferred, to the pins of partition P - 1   2 + C
+Sequencer register and control word to its acting cycle          5
+Wait for a run cycle count that is a multiple of 8               w, 0 to 7
+Last tree start to ``doc_tready`` high, beyond its 64 cycles     19
+Last document beat, already counted in 512P                      -1
+Total                                                            25 + C + w
+===============================================================  ============
 
-The overhead is therefore about 40 cycles, and it must not exceed 100. The
-exact value is measured by the testbench's workload run and recorded. In a run
-without holds every tile's first tree starts on a multiple of eight run
-cycles, so the overhead is a multiple of eight if the pipeline runs in every
-cycle between tiles.
+In steady state every tile's first tree starts a whole number of tile
+intervals after the previous one, and 512P + 64T is a multiple of 8, so w
+makes the overhead exactly 32 at P = 8 and at P = 6. The first interval
+after a core reset has w = 0, which gives 29 at P = 8 and 28 at P = 6. The
+testbench's workload run measured 4,637 and then 4,640 cycles at P = 8 and
+T = 8 (``FIGURE workload_cycles 4640``), which is 512P + 64T + 32, with no
+hold cycle. The plan had estimated about 40.
 
 The target is 64T + 4,200 cycles for 512 documents. At P = 8 a tile holds
-512 documents and takes 4,096 + 64T + 40 cycles, which meets the target
-with 64 cycles to spare (the overhead may reach 104). At P = 6 a tile holds
-384 documents, and 512 documents take (3,072 + 64T + 40) x 4 / 3 =
-4,149 + 85.3T cycles. That exceeds 64T + 4,200 from T = 3, so only P = 8
+512 documents and takes 4,096 + 64T + 32 cycles, which meets the target
+with 72 cycles to spare (the overhead may reach 104). At P = 6 a tile holds
+384 documents, and 512 documents take (3,072 + 64T + 32) x 4 / 3 =
+4,139 + 85.3T cycles. That exceeds 64T + 4,200 from T = 3, so only P = 8
 meets the target. The reference model gives the interval for any T and P
 (``python3 model/tsc_model.py interval --trees T --partitions P``).
 
@@ -589,10 +746,36 @@ of a LOAD.
 8.3 Cells
 ---------
 
-The planned counts are 22,000 cells per partition and 14,000 in the
-top-level logic, 190,000 in all with eight partitions, and 104 macros.
-These are estimates. The measured count is recorded here after the first
-synthesis, and P is confirmed with it.
+The plan counted 22,000 cells per partition and 14,000 in the top-level
+logic, 190,000 in all with eight partitions, and 104 macros. The measured
+counts are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Level
+     - Synthesis
+     - Placed
+     - Plan
+   * - Partition
+     - 9,255 cells, 4,049 registers, 13 macros
+     - 11,472 cells and 3,337 tap cells
+     - 22,000 cells
+   * - Top-level logic
+     - 15,018 cells, 5,538 registers
+     - Not yet final
+     - 14,000 cells
+   * - Cluster at P = 8
+     - 89,058 cells, 104 macros
+     - Not yet final
+     - 190,000 cells
+
+The partition came out at less than half of the planned count. Its height
+is fixed by its banks (section 6.1), so the smaller count lowers the
+utilization and leaves the outline as planned. P stays 8, which is the only value that meets the
+throughput target. The design is neither padded to the planned count nor
+cut in function.
 
 9 Sign-off
 ==========
@@ -635,14 +818,18 @@ every AOI and OAI cell with six or more inputs (types 222, 321, 322, 33, 331,
 332 and 333, at every threshold). It also raises the wire capacitance per
 unit length by 15% on M1 to M7 with the resistance unchanged. Both changes
 are set up by script from the installed kit, in the layer RC values and the
-extraction rules alike.
+extraction rules alike (``make tech VARIANT=update``).
 
 The ECO runs on the frozen databases of both levels. It must leave no banned
 instance, move no macro, port or partition, and change at most 5% of the
-other standard-cell instances at each level, which is about 1,100 in a
-partition and 700 in the top-level logic at the planned counts. Every
-target of this specification still applies. The frozen design leaves room
-for it. The long broadcast, crossbar and score-merge nets keep setup margin
-for the added capacitance, which is checked by one timing run with scaled
-capacitance before freeze, and the placement density near their drivers
-leaves room for upsizing.
+other standard-cell instances at each level, which is about 570 of the
+11,472 placed cells of a partition and about 750 in the top-level logic at
+its synthesis count. Every target of this specification still applies.
+
+The frozen design leaves room for the update in three ways. The banned cells
+are on the dont-use list of every stage from the first synthesis, so the
+placed partition holds none of them and the ECO has none to replace. The
+placed partition keeps +66 ps of setup slack when its wires carry the added
+capacitance, against +76 ps without it. The partition's utilization of
+45.7% leaves room for upsizing near the drivers of the long broadcast,
+crossbar and score-merge nets.
