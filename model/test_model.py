@@ -178,7 +178,9 @@ class TileLayout(unittest.TestCase):
 class Throughput(unittest.TestCase):
 
     def test_eight_partitions(self):
-        self.assertEqual(model.tile_interval(100, 8), 10536)
+        self.assertEqual(model.tile_interval(100, 8), 10528)
+        self.assertEqual(model.tile_interval(8, 8), 4640)
+        self.assertEqual(model.tile_interval(8, 6), 3616)
         for trees in (1, 100, 65535):
             self.assertTrue(model.meets_target(trees, 8))
         self.assertTrue(model.meets_target(100, 8, overhead=104))

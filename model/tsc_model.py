@@ -29,7 +29,8 @@ BANK_WORDS                = 256
 WORDS_PER_DOC             = 32
 TARGET_DOCS               = 512
 TARGET_OVERHEAD           = 4200
-PLANNED_OVERHEAD          = 40
+# Tile interval beyond 512P + 64T in steady state, at P = 8 and P = 6 alike
+SCORING_OVERHEAD          = 32
 PADDING_NODE_WORD         = 0
 
 
@@ -285,19 +286,19 @@ def score_banks(scores, partition):
 # Throughput
 # ----------------------------------------------------------------------------
 
-def tile_interval(trees, partitions, overhead=PLANNED_OVERHEAD):
+def tile_interval(trees, partitions, overhead=SCORING_OVERHEAD):
     if trees < 1:
         raise ModelError("T = 0 starts no tile")
     return BEATS_PER_PARTITION * partitions + TREE_BEATS * trees + overhead
 
 
-def cycles_per_target(trees, partitions, overhead=PLANNED_OVERHEAD):
+def cycles_per_target(trees, partitions, overhead=SCORING_OVERHEAD):
     """Tile interval scaled to 512 documents."""
     documents = DOCS_PER_PARTITION * partitions
     return Fraction(tile_interval(trees, partitions, overhead) * TARGET_DOCS, documents)
 
 
-def meets_target(trees, partitions, overhead=PLANNED_OVERHEAD):
+def meets_target(trees, partitions, overhead=SCORING_OVERHEAD):
     return cycles_per_target(trees, partitions, overhead) <= TREE_BEATS * trees + TARGET_OVERHEAD
 
 
@@ -378,7 +379,7 @@ def main(argv=None):
     interval = commands.add_parser("interval", help="expected tile interval")
     interval.add_argument("--trees", type=int, required=True)
     interval.add_argument("--partitions", type=int, default=8)
-    interval.add_argument("--overhead", type=int, default=PLANNED_OVERHEAD)
+    interval.add_argument("--overhead", type=int, default=SCORING_OVERHEAD)
     interval.set_defaults(handler=command_interval)
 
     vectors = commands.add_parser("vectors", help="random tiles as hex beat files")
