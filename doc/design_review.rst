@@ -5,12 +5,13 @@ grapevine-tsc design review
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a concrete failing case, and the plan was then fixed.
 The table below gives every finding, its severity, the fix or the reason for
-none, and the test or run that covers it. Bench runs are named by their
-plusargs, and the specification is ``doc/specification.rst``.
+none, and the test or run that covers it now. Bench runs are named by their
+plusargs, as ``make sim`` and the sign-off configuration list them, and the
+specification is ``doc/specification.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 31 20
+   :widths: 5 30 9 27 29
 
    * - ID
      - Failing case
@@ -29,19 +30,21 @@ plusargs, and the specification is ``doc/specification.rst``.
        Each partition has an eight-word leaf queue, and credits aim the
        landing at t + 13, so the store may answer up to five cycles late
        (specification 3.4 and 4.3).
-     - test=workload at full rate with zero hold cycles and the measured
-       tile interval. test=credit_late with delay 5 (no hold cycles) and
-       delay 9 (hold cycles counted, scores exact).
+     - ``+test=workload``: 4,640 cycles a tile at T = 8 and P = 8
+       (512P + 64T + 32) and HOLDS 0. ``+test=credit_late +delay=5``: HOLDS 0
+       and the same interval. ``+test=credit_late +delay=9``: HOLDS 640 and
+       every score exact.
    * - R2
      - With 570 ps of insertion, ``doc_tready`` launched at 470 ps or later
        appears to miss 943 - 470 - 30 ps.
      - Not a fault
-     - Not a fault. The port budgets count from the mean clock arrival at
-       the port registers, as for a block whose insertion the chip
-       balances. The 595 ps insertion limit and port registers near the mean
-       arrival still bind.
-     - Sign-off clock and slack checks of the cluster, and the project's
-       insertion delay script.
+     - The port budgets count from the mean clock arrival at the port
+       registers, as for a block whose insertion the chip balances. The
+       595 ps insertion limit and port registers near the mean arrival still
+       bind.
+     - The port budgets in ``constraints/tsc_cluster.sdc`` are set from the
+       mean arrival. The sign-off clock and slack checks of the cluster and
+       the insertion delay script need the clock tree, and have not run yet.
    * - R3
      - The reference array has the root at node 0 and the leaves at 255 to
        510. A store that sends it unshifted into slots that reserve slot 0
@@ -49,11 +52,12 @@ plusargs, and the specification is ``doc/specification.rst``.
      - Medium
      - Node i travels in node slot i + 1, and the leaves in their own slots
        (specification 2.2).
-     - The model's self-test (a one-split tree with documents below, equal to
-       and above the threshold, a padded depth-1 tree, and an unshifted array
-       that the check rejects). test=odd_trees with the same trees at the
-       cluster ports, and test=random (seeds 1 and 2) with padded trees of
-       random depth.
+     - The model's self-test (``python3 -m unittest discover -s model``),
+       cases ``test_one_split_both_sides_and_equal``,
+       ``test_padded_depth_one`` and ``test_unshifted_array_is_caught``.
+       ``+test=random +seed=1`` and ``+test=random +seed=2``, each with a
+       one-split tree and a padded lopsided tree at the cluster ports and
+       documents on both sides of their thresholds.
    * - R4
      - With the buffer chosen by the tree number within a tile, T = 1 puts
        the first tree of two tiles in one buffer, which frees only when that
@@ -62,7 +66,7 @@ plusargs, and the specification is ``doc/specification.rst``.
      - Medium
      - The buffer is chosen by the tree count since the core reset
        (specification 3.4).
-     - test=odd_trees with T = 1 and T = 3 over at least three tiles.
+     - ``+test=odd_trees``: three tiles at T = 1, then three at T = 3.
    * - R5
      - With PARTITIONS = 6 a tile is 3,072 document beats and 192 score beats
        where fixed counts of 4,096 and 256 were planned. Two rows of three
@@ -72,18 +76,24 @@ plusargs, and the specification is ``doc/specification.rst``.
      - Every count follows from P. Only P = 8 meets the throughput target,
        and the floorplan is drawn again if P is set to 6 (specification 6.2
        and 8.2).
-     - Elaboration and a short bench run at PARTITIONS = 6 (make target
-       p6). The choice of P is recorded with the first cell count.
+     - ``make p6``: the top built with P = 6 and ``+test=registers``,
+       ``+test=workload`` (3,616 cycles, 512P + 64T + 32) and
+       ``+test=framing``. P = 8 is kept with the measured cell counts
+       (specification 8.3).
    * - R6
      - A feature bank is 16.72 x 42 um with all pins on its long edge, so
        four a side need 168 um in a 140 um partition, and a crossbar
        distance of 50 um cannot be reached.
      - Medium to high
-     - Three banks a side and a facing pair at the outer edge, with the
-       farthest pin about 95 um from the crossbar. The cycle A and C budgets
-       are taken from the placed design (specification 6.1 and 8.1).
-     - Timing of cycles A and C at the slow corner after the first
-       placement.
+     - Three banks a side and a facing pair at the outer edge. The cycle A
+       and C budgets are taken from the placed design (specification 6.1 and
+       8.1).
+     - ``make partition-image`` (placement picture) and the placed timing
+       of cycles A and C at every bank (``make partition-cycles``). Cycle A
+       meets its 0.7 ns budget (638 ps at the farthest bank). Cycle C misses
+       its 0.6 ns budget at the far banks, by 32 ps at g_bank[2], 9 ps at
+       g_bank[0] and 1 ps at g_bank[5], while the clock is met with +76 ps
+       (specification 8.1).
    * - R7
      - The targets stand at 0.63 V. A grid that just meets 3% at the typical
        corner reads about 3.5% at the slow corner, because the fixed macro
@@ -91,7 +101,9 @@ plusargs, and the specification is ``doc/specification.rst``.
      - Medium
      - Power and drop are judged at the slow corner, with 0.8% (5.0 mV) in
        the partition and 2.2% (13.9 mV) in the cluster (specification 7).
-     - Sign-off power and ir checks at both levels.
+     - The split is set in ``signoff/tsc_partition.limits.toml`` and
+       ``signoff/tsc_cluster.limits.toml``. The sign-off power and IR checks
+       of both levels need the routed layouts, and have not run yet.
    * - R8
      - A register stage at the middle of the centre channel sent each beat
        back west to columns 0 and 1, so the channel carried the broadcast in
@@ -100,7 +112,9 @@ plusargs, and the specification is ``doc/specification.rst``.
      - Medium
      - One eastbound bus with a register bank at each column, about 215
        tracks (specification 4.2 and 6.3).
-     - Global-route congestion of the cluster over the centre channel.
+     - The channel use of the cluster's global route (``make
+       cluster-place``): 212 of 432 M4 and M6 tracks at the worst cut of
+       the centre channel.
    * - R9
      - Software programs T = 500 and enable, then ``rst_n`` alone is pulsed in
        the middle of a tile. The core copy returns to its defaults and no
@@ -109,10 +123,12 @@ plusargs, and the specification is ``doc/specification.rst``.
      - High
      - When the core reset ends, the core asks for a fresh configuration copy
        and starts no tile until it has arrived (specification 4.6).
-     - test=reset_core, with ``rst_n`` alone in mid-traffic, then tiles with
-       the programmed T and no APB write in between, and an access in the
-       first cycle after the reset ends. test=reset_apb for ``presetn``
-       alone. The four-state reset simulation.
+     - ``+test=reset_core``: ``rst_n`` alone a quarter into a LOAD and again
+       in SCORE with a tree half sent, APB reads in the first cycle after
+       each reset, then tiles with the programmed T and no APB write.
+       ``+test=reset_apb``: ``presetn`` alone during a LOAD. ``make sim``
+       runs every bench run in the four-state simulator. The four-state
+       reset script of sign-off is not written yet.
    * - R10
      - A tile of 4,097 beats, or a core reset while the document source
        keeps sending, shifts every later tile by one beat and mixes
@@ -122,10 +138,21 @@ plusargs, and the specification is ``doc/specification.rst``.
      - After a misplaced last flag or a reset of one domain, beats are
        dropped through the next ``doc_tlast`` or ``tree_last``, and the
        following beat is beat 0 (``doc/interface.rst`` sections 2 and 3).
-     - test=framing with a misplaced ``doc_tlast`` and a misplaced
-       ``tree_last``, followed by traffic that must score exactly, and the
-       error flags read and cleared over APB. test=reset_core for the drops
-       after a reset.
+     - ``+test=framing``: ``tree_last`` early and late, a beat without
+       credit, ``doc_tlast`` early and late, then traffic that must score
+       exactly, with the flags read and cleared over APB.
+       ``+test=reset_core`` for the drops after a reset.
 
-The runs test=random (seeds 1 and 2), test=stalls and test=registers cover
-the function in general and are not tied to one finding.
+The runs ``+test=random +seed=1``, ``+test=random +seed=2``,
+``+test=stalls`` and ``+test=registers`` cover the function in general and
+are not tied to one finding.
+
+The RTL changed the partition's inside without changing its ports or its
+pin timing (byte select at the bank in cycle B, pre-selected node pairs,
+read-ahead of the node and leaf macros), and it added three hold rules to
+the sequencer (specification 3.2 and 4.3). These changes have not had a
+review of their own. The leaf-drain hold and the exemption after a discard
+are reached only by a misplaced ``tree_last`` on an early beat of a tree
+that follows back to back. The bench has no case of a hold right after a
+tree's last leaf read while the leaves of the tree after next are queued,
+and a mutant of the sequencer's copy of the leaf queue survives it.
