@@ -10,7 +10,7 @@ include tools/tools.mk
 .PHONY: FORCE help tech
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts
 .PHONY: partition-global-route partition-route partition-final partition-gds
-.PHONY: partition-image partition-abstract partition-views partition-cycles partition-update-timing
+.PHONY: partition-image partition-routed-image partition-abstract partition-views partition-cycles partition-update-timing
 .PHONY: ci-flow ci-eqcheck ci-floorplan-check floorplan-check-rejects
 
 # ----------------------------------------------------------------------------
@@ -40,6 +40,7 @@ help:
 	@echo "make partition-final       repair on extracted parasitics, final database"
 	@echo "make partition-gds         final GDS merged with the cells' layouts"
 	@echo "make partition-image       layout picture of the placed partition"
+	@echo "make partition-routed-image  layout picture of the routed partition"
 	@echo "make partition-views       hand-off views of the routed partition"
 	@echo "make partition-cycles      level cycles A and C at each feature bank"
 	@echo "make partition-update-timing  placed timing with the kit update's wire capacitance"
@@ -172,6 +173,16 @@ partition-image: $(PARTITION)/placed.stamp
 	    IMAGE_PNG=$(PARTITION)/placed.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	    openroad -no_splash -exit flow/image.tcl,$(PARTITION)/logs/image.log)
 	@echo "picture: $(PARTITION)/placed.png"
+
+# The routed partition, signal and clock wires over the cells, coarse
+# enough to stay a small file
+ROUTED_IMAGE_RESOLUTION ?= 0.35
+
+partition-routed-image: $(PARTITION)/final.stamp
+	$(call logged,env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_TCL) IMAGE_DEF=$(PARTITION)/final.def \
+	    IMAGE_PNG=$(PARTITION)/routed.png IMAGE_RESOLUTION=$(ROUTED_IMAGE_RESOLUTION) \
+	    $(PIN) openroad -no_splash -exit flow/image.tcl,$(PARTITION)/logs/routed_image.log)
+	@echo "picture: $(PARTITION)/routed.png"
 
 partition-views partition-abstract: $(PARTITION)/views.stamp
 
