@@ -1,0 +1,253 @@
+=============================
+grapevine-tsc integration
+=============================
+
+1 Block
+=======
+
+The tree scorer cluster ``tsc_cluster`` is a hard block of 632.88 x 316.44 um
+on the ASAP7 PDK. It contains eight instances of the hardened scoring
+partition ``tsc_partition`` (140.4 um square) in two rows, 104 SRAM macros
+inside the partitions, and about 15,000 cells of its own. Its ports and
+registers are specified in ``doc/interface.rst``, and its design and
+floorplan in ``doc/specification.rst``. The block is placed but not yet
+routed. Clock tree synthesis, routing, the GDS and sign-off are in progress,
+and the views that depend on them do not exist yet (section 2).
+
+2 Hand-off views
+================
+
+Every view is built by ``make`` from a clean checkout into ``build/``, which
+is not part of the repository. The table below gives each view, the target
+that builds it and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - View
+     - Target
+     - File
+     - State
+   * - Partition netlist, synthesized
+     - ``make partition-synth``
+     - ``build/tsc_partition/synth.v``
+     - Built
+   * - Partition netlist and DEF, placed
+     - ``make partition-place``
+     - ``build/tsc_partition/placed.v``, ``placed.def``
+     - Built, scan stitched, ideal clocks
+   * - Partition LEF and Liberty
+     - ``make partition-views``
+     - ``build/tsc_partition/views/tsc_partition.lef``,
+       ``tsc_partition_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Built from the placed partition with ideal clocks, so early
+   * - Cluster netlist, synthesized
+     - ``make cluster-synth``
+     - ``build/tsc_cluster/synth.v``
+     - Built, partitions as black boxes
+   * - Cluster netlist and DEF, placed
+     - ``make cluster-place``
+     - ``build/tsc_cluster/placed.v``, ``placed.def``
+     - Built against the early partition views
+   * - Constraints
+     - none
+     - ``constraints/tsc_cluster.sdc``, ``constraints/tsc_partition.sdc``
+     - Written, one file for all modes
+   * - Cluster LEF and Liberty
+     - not yet
+     - none
+     - Needs the routed cluster
+   * - GDS of both levels
+     - not yet
+     - none
+     - Needs routing and the GDS merge
+   * - SPEF and routed netlists
+     - not yet
+     - none
+     - Needs routing
+
+The constraint files select their mode from the environment variable
+``SIGNOFF_MODE`` (``func`` or ``shift``). Without it they give the flow's
+mode, which is ``func`` with the scan enable left free. They read the
+sign-off installation's helper for the mean clock arrival of section 4.
+
+3 Clocks
+========
+
+The block has two clocks, asynchronous to each other. Their pins are on the
+west edge at the southwest corner, on M4. The table below gives them in each
+mode.
+
+=====  ========  =============  ==============  ========================================
+Clock  func      shift          Uncertainty     Domain
+=====  ========  =============  ==============  ========================================
+clk    1.06 GHz  100 MHz        30 ps setup,    Partitions, sequencer, streams, status
+       (943 ps)                 10 ps hold
+pclk   100 MHz   100 MHz        30 ps setup,    APB slave and its registers
+                                10 ps hold
+=====  ========  =============  ==============  ========================================
+
+The insertion delay from the ``clk`` pin must stay at or below 595 ps. It is
+planned as about 350 ps in the cluster's trunk, which runs north in the west
+strip and east along the centre channel, 220 ps inside a partition from its
+clock pin at the centre of its inner edge, and 25 ps of margin for the kit
+update. The skew must stay at or below 100 ps across the cluster and 80 ps
+within a partition. The clock tree is not built yet, so none of these
+figures is measured. The two clocks cross only through the handshakes and
+synchronizers of the block, and the constraints bound each crossing to
+900 ps of transport delay with no hold check.
+
+4 Ports and budgets
+===================
+
+The port budgets of the block are counted from the mean clock arrival at
+its port registers, and not from the clock pin. The chip must balance the
+block's insertion delay, so that the clock at the port registers is in step
+with the clock of the logic outside. The budgets are given in section 1.2
+of ``doc/interface.rst``. Each input is timed with a BUFx4_ASAP7_75t_R
+driving it and each output with 5 fF of load.
+
+The table below gives the pins that carry no budget and the bound that
+replaces it.
+
+=======================  ==========================================================
+Pins                     Bound
+=======================  ==========================================================
+rst_n, presetn           900 ps from the pin to the first synchronizer flop, no hold check
+test_mode                900 ps, no hold check, static in every mode
+scan_en                  Constant in func and shift. The flow times its buffer tree in two core cycles, since the tester changes it with the shift clock stopped.
+Scan ports in func       4 ns, no hold check
+Stream and APB in shift  4 ns, no hold check
+=======================  ==========================================================
+
+Inside the block the partition's ports have 500 ps of input delay and
+450 ps of output delay in func and 4 ns in shift, counted from the mean
+clock arrival in the same way. The tree, document and score-request buses
+leave a column register in the channel beside the partition's edge, so
+these budgets leave the channel most of the cycle.
+
+5 Resets
+========
+
+The block has two reset pins, ``rst_n`` for the core and ``presetn`` for the
+APB slave. Both are active low and may be asserted and released at any time,
+asynchronously to both clocks. Each is synchronized by three flops of its own
+clock and applied synchronously, because the kit's scan flops have no
+asynchronous reset. Assertion and release both take effect three clock edges
+after the pin, and the registers are reset at the fourth. The partitions
+take the core reset through a register at the head of the centre channel and
+one in each column bank, so that every partition leaves reset in the same
+cycle. The effect of each reset alone is given in section 7 of
+``doc/interface.rst``.
+
+With ``test_mode`` high the synchronizers are bypassed, and each pin resets
+its domain at the next clock edge. Both resets should overlap at power-up,
+so that each crossing starts from a known state on both sides. The core
+reset of the cluster's own logic is driven from one flop to every register,
+and the layout must give it a buffer tree.
+
+6 Scan chains
+=============
+
+The block has 2P + 4 = 20 scan chains, shifted with ``scan_en`` and
+``test_mode`` high and both clocks at 100 MHz. Every flop is a scan flop, and
+every clock gate passes the clock while ``scan_en`` is high. The chains are
+stitched by location after the first placement of each level, so their
+lengths change with each layout. The table below gives the lengths of the
+current placed layouts.
+
+===========  =======  ========================================  ============
+Chains       Clock    Flops                                     Length
+===========  =======  ========================================  ============
+2p           clk      Partition p, its first chain              2,024
+2p + 1       clk      Partition p, its second chain             2,025
+16, 17, 18   clk      The cluster's own core flops              1,796, 1,797, 1,797
+19           pclk     The cluster's own APB flops               148
+===========  =======  ========================================  ============
+
+Each flop takes its scan input from the inverted output (QN) of the flop
+before it, because the kit's scan flops have no true output. A bit shifted
+in therefore sits inverted k - 1 times in the flop at position k, and leaves
+at ``scan_out`` inverted once for every flop of the chain. A chain of odd
+length inverts the stream. The pattern generator must take the order and the
+inversions from the final netlist.
+
+The partitions' chains run straight through the cluster to pins on its outer
+edges, beside each partition on M5. The cluster's own chains have their pins
+on the west edge above the clock and APB pins. No chain ends on the first
+flop of a synchronizer.
+
+7 Power
+=======
+
+The block has one supply, VDD and VSS. The partition's supply pins are its
+M6 straps (0.288 um wide at a pitch of 5.4 um), and the cluster's M7 straps
+run over the partitions and connect to them. The cluster's supply pins are
+its M9 straps (1.6 um wide at a pitch of 21.6 um). The chip feeds them
+through a regular bump pattern on M9, which sign-off takes as the power
+sources. M8 and M9 carry power only. The flow gives M8 and M9 a sheet
+resistance of its own, because the kit leaves it at zero, which would stop
+the drop analysis.
+
+The static IR drop must stay at or below 3% of 0.63 V at the slow corner,
+measured from the bumps. The drops of the two levels add, so the limit is
+shared between them. The table below gives the split.
+
+=========  ==============  ==============================================
+Level      Share           Reason
+=========  ==============  ==============================================
+Cluster    2.2%, 13.9 mV   Carries the current of all eight partitions from the bumps through M9, M8 and M7
+Partition  0.8%, 5.0 mV    Its current flows a short way to the M6 straps above it
+=========  ==============  ==============================================
+
+The planning power of the macros is 4 mW for a single-port and 2 mW for a
+two-port macro, 42 mW per partition and 336 mW for the cluster. The power of
+the logic is taken from the activity of the testbench's workload run. The
+drop has not been analysed yet, because it needs the routed layouts.
+
+8 Macros
+========
+
+Each partition contains 13 macros of four types. The table below gives them.
+
+==================  ==========================  =====  =====  ============
+Macro               Use                         Ports  Count  Size (um)
+==================  ==========================  =====  =====  ============
+fakeram_256x64      Feature banks               One    8      16.72 x 42
+fakeregfile_64x64   Level 6 and level 7 nodes   Two    2      8.36 x 28
+fakeregfile_128x64  Leaves                      Two    1      8.36 x 33.6
+fakeregfile_32x46   Scores                      Two    2      6.08 x 16.8
+==================  ==========================  =====  =====  ============
+
+Every pin of a macro is on its left edge on M4, and the macros block M1 to
+M4. Each macro has a ring on M3 and M4 in its halo, under the partition's M5
+and M6 straps.
+
+The macros have typical timing views only. The constraints derate their
+delays by 10% both ways and, in the partition, their setup checks by 10%,
+and every figure that rests on these views is an estimate. The kit's
+behavioural models are not used. The feature bank model ORs a write into
+the old word, and the two-port models carry a single-port pin list. The
+block's own models in ``rtl/macros/`` take the pin names and directions of
+the LEF and Liberty views, and the testbench and sign-off simulate with
+them.
+
+9 Kit update
+============
+
+The late kit update bans the SLVT cells below unit drive and every AOI and
+OAI cell with six or more inputs, and raises the wire capacitance of M1 to M7
+by 15%. ``make tech VARIANT=update`` writes its technology set-up from the
+installed kit into ``build/tech/update``, with the dont-use list and the
+layer RC values. ``make partition-update-timing`` times the placed
+partition with it.
+
+The frozen design left room for the update in three ways. The banned cells
+are on the dont-use list of every stage from the first synthesis, so the
+placed layouts of both levels contain none of them. The placed partition
+keeps +66 ps of setup slack with the added capacitance, against +76 ps
+without it. The partition's utilization of 45.7% leaves room to upsize the
+drivers of the long broadcast, crossbar and score-merge nets. The ECO must
+change at most 5% of the other standard cells of each level, which is about
+570 cells in a partition. The ECO script is not written yet.
