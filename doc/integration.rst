@@ -192,19 +192,9 @@ the drop analysis.
 
 The static IR drop must stay at or below 3% of 0.63 V at the slow corner,
 measured from the bumps. The drops of the two levels add, so the limit is
-shared between them. The table below gives the split.
-
-=========  ==============  ==============================================
-Level      Share           Reason
-=========  ==============  ==============================================
-Cluster    2.2%, 13.9 mV   Carries the current of all eight partitions from the bumps through M9, M8 and M7
-Partition  0.8%, 5.0 mV    Its current flows a short way to the M6 straps above it
-=========  ==============  ==============================================
-
-The planning power of the macros is 4 mW for a single-port and 2 mW for a
-two-port macro, 42 mW per partition and 336 mW for the cluster. The power of
-the logic is taken from the activity of the testbench's workload run. The
-drop has not been analysed yet, because it needs the routed layouts.
+shared as 0.8% (5.0 mV) in the partition and 2.2% (13.9 mV) in the cluster,
+as section 7 of ``doc/specification.rst`` derives. The drop has not been
+analysed yet, because it needs the routed layouts.
 
 8 Macros
 ========

@@ -613,17 +613,16 @@ and 336 mW for the cluster. At 0.63 V the macros alone draw 67 mA per
 partition and 533 mA in the cluster. The power of the logic is taken from
 the activity of the testbench's sustained workload run.
 
-Each partition has M1 and M2 rails, M5 and M6 straps, and rings around its
-macros. The cluster joins the partitions' M6 pins with M7 straps and carries
+Each partition has M1 and M2 rails, M5 and M6 straps, and rings on M3 and
+M4 around its macros. The cluster joins the partitions' M6 pins with M7 straps and carries
 an M8 and M9 mesh, fed from a regular bump pattern on M9 that is given to the
 sign-off analysis as the power sources.
 
 The drops of the two levels add, so the 3% limit (18.9 mV) is divided
 between them. The partition takes 0.8% (5.0 mV) and the cluster 2.2%
-(13.9 mV). The cluster
-gets the larger share because it carries the current of all eight
-partitions from the bumps through M9, M8 and M7, while a partition's current
-flows only a short way to the M6 straps above it. For the macro current alone
+(13.9 mV). The cluster gets the larger share because it carries the current
+of all eight partitions from the bumps through M9, M8 and M7, while a
+partition's current flows only a short way to the M6 straps above it. For the macro current alone
 this allows an effective grid resistance of about 75 mOhm per partition
 (5.0 mV / 67 mA) and 26 mOhm for the cluster (13.9 mV / 533 mA). A grid that
 just meets 3% at the typical corner would read about 3.5% at the slow corner,
@@ -804,7 +803,7 @@ The cluster testbench prints ``FIGURE workload_cycles`` (the tile interval of
 section 8.2 in a sustained run) and ``FIGURE workload_trees`` (T in that run).
 The sign-off goal ``scoring_overhead_cycles`` is their difference
 ``workload_cycles - 64 x workload_trees`` and must be at most 4,200. The
-project's own scripts cover flat timing across the hierarchy, skew,
+project's own scripts will cover flat timing across the hierarchy, skew,
 insertion delay, utilization, SLVT share, a scan shift simulation through
 every chain, and a four-state reset simulation in which no control output is
 unknown after reset.
