@@ -69,8 +69,9 @@ that builds it and its state.
 
 The constraint files select their mode from the environment variable
 ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it they give the flow's
-mode, which is ``func`` with the scan enable left free. They read the
-sign-off installation's helper for the mean clock arrival of section 4.
+mode, which is ``func`` with the scan enable left free. They take the mean
+clock arrival of section 4 from a Tcl procedure of the sign-off
+installation.
 
 3 Clocks
 ========
@@ -192,7 +193,7 @@ the drop analysis.
 
 The static IR drop must stay at or below 3% of 0.63 V at the slow corner,
 measured from the bumps. The drops of the two levels add, so the limit is
-shared as 0.8% (5.0 mV) in the partition and 2.2% (13.9 mV) in the cluster,
+divided as 0.8% (5.0 mV) in the partition and 2.2% (13.9 mV) in the cluster,
 as section 7 of ``doc/specification.rst`` derives. The drop has not been
 analysed yet, because it needs the routed layouts.
 

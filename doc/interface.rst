@@ -256,7 +256,8 @@ Beat 32P - 1 with ``score_tlast``                     t_T + 97 + C + 32P
 ====================================================  ==============================
 
 The wait w (0 to 7 cycles) brings the count of run cycles since the core
-reset to a multiple of 8. The first tree also waits until all of its beats
+reset to a multiple of 8. After a core reset the first tile's first start
+schedules no credits, because the reset grant pays for trees 0 and 1. The first tree also waits until all of its beats
 have landed and the previous tile's drain has presented its last read, which
 a steady stream meets earlier.
 
