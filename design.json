@@ -85,7 +85,8 @@
   "fakeram_256x64",
   "fakeregfile_64x64",
   "fakeregfile_128x64",
-  "fakeregfile_32x46"
+  "fakeregfile_32x46",
+  "tsc_partition"
  ],
  "platform": "asap7",
  "flow": {

@@ -66,6 +66,17 @@ module tsc_cluster #(
     .reset_n    (apb_rst_n)
   );
 
+  // The stream handshake outputs come from flops that still hold their old
+  // value in the first cycle of the synchronised reset, so each is also
+  // gated by the reset to keep the port closed while its logic is in reset
+  logic credit_q;
+  logic doc_ready_q;
+  logic score_valid_q;
+
+  assign tree_credit  = credit_q & core_rst_n;
+  assign doc_tready   = doc_ready_q & core_rst_n;
+  assign score_tvalid = score_valid_q & core_rst_n;
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -96,7 +107,7 @@ module tsc_cluster #(
     .tree_valid      (tree_valid),
     .tree_last       (tree_last),
     .tree_data       (tree_data),
-    .tree_credit     (tree_credit),
+    .tree_credit     (credit_q),
     .cfg_ready       (cfg_ready),
     .cfg_enable      (cfg_enable),
     .cfg_trees       (cfg_trees),
@@ -172,7 +183,7 @@ module tsc_cluster #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .doc_tvalid     (doc_tvalid),
-    .doc_tready     (doc_tready),
+    .doc_tready     (doc_ready_q),
     .doc_tdata      (doc_tdata),
     .doc_tlast      (doc_tlast),
     .load_open      (load_open),
@@ -206,7 +217,7 @@ module tsc_cluster #(
     .score_addr     (part_score_addr),
     .score_valid    (part_score_valid),
     .score_data     (part_score_data),
-    .score_tvalid   (score_tvalid),
+    .score_tvalid   (score_valid_q),
     .score_tready   (score_tready),
     .score_tdata    (score_tdata),
     .score_tlast    (score_tlast)
