@@ -376,14 +376,16 @@ presetn alone      Returns the APB registers to their reset values and clears th
 Let E1 be the first rising edge of the domain's clock that samples its reset
 pin low. The synchronized reset is asserted after E3, and the registers of
 the domain are reset at E4. Release is counted the same way from the first
-edge that samples the pin high. The table below gives what the ports do.
+edge that samples the pin high. The stream handshake outputs are gated by
+the synchronized reset, so they are low from E3 of the assertion although
+their registers clear one edge later. The table below gives what the ports do.
 
 ===========================  ==========================================================================
 Port                         Behaviour
 ===========================  ==========================================================================
-tree_credit                  Low from E4 of the assertion. After the release, the 128 credits of section 2.2 start in the cycle after E4.
-doc_tready                   Low from E4 of the assertion. A beat transferred at E4 is discarded. High from E4 of the release, with the drop of section 3.3.
-score_tvalid                 Low from E4 of the assertion. Beats not yet taken are lost.
+tree_credit                  Low from E3 of the assertion. After the release, the 128 credits of section 2.2 start in the cycle after E4.
+doc_tready                   Low from E3 of the assertion, so no beat is transferred while the path is in reset. High from E4 of the release, with the drop of section 3.3.
+score_tvalid                 Low from E3 of the assertion. Beats not yet taken are lost.
 apb_pready, apb_pslverr      Low from E4 of the ``presetn`` assertion. A transfer whose setup phase falls in the reset waits, and ``apb_pready`` rises at E4 of the release. ``apb_pslverr`` is never set during the reset.
 APB after rst_n              Transfers complete normally, also in the first cycle after the release. STATUS shows config_loaded low until the fresh copy arrives, and TILES and HOLDS read 0 once the status copy has crossed.
 Core ports after presetn     Unaffected.
@@ -409,7 +411,7 @@ Tree write against read in a two-port macro              They never meet on one 
 Document load against scoring in a feature bank          They never meet. The first document write of a tile falls two cycles after the last feature bank read of the previous tile's last tree, and SCORE starts only after the last document beat has been written.
 Score drain against the next tile's first tree           They never meet. SCORE of the next tile starts only after the drain has presented its last read to the partitions, and the first tree writes its scores later. Beats still in the score FIFO leave afterwards. While ``score_tready`` is low the drain waits, and the next tile's SCORE waits for it.
 Hold against tree beats, document writes, score reads    A hold stops only the scoring pipeline. Tree beats land, and document writes and score reads go on, since they occur outside SCORE.
-Core reset against traffic on the streams                The ports close while the core is in reset, except for the beat of section 7.2 that is discarded. The streams resynchronize through the drops of sections 2.4 and 3.3.
+Core reset against traffic on the streams                The ports close while the core is in reset (section 7.2). The streams resynchronize through the drops of sections 2.4 and 3.3.
 APB reset against the core                               The core keeps its copy until a copy with the reset values has arrived, and takes it at the next tile boundary.
 Framing error against the tile in progress               A malformed tree is sent again by the store and scoring holds until it has landed, so the scores stay exact. A partial document tile is loaded again from beat 0.
 =======================================================  =============================================================================
