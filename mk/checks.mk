@@ -97,8 +97,8 @@ check-layout-rejects:
 # Each level's share is the ir_drop_pct of its sign-off limits
 IR_CORNER           ?= SS
 IR_TOTAL_PCT        ?= 3.0
-IR_PARTITION_REPORT ?= build/signoff/tsc_partition/report.json
-IR_CLUSTER_REPORT   ?= build/signoff/tsc_cluster/report.json
+IR_PARTITION_REPORT ?= $(firstword $(wildcard build/tsc_partition/signoff/report.json) build/signoff/tsc_partition/report.json)
+IR_CLUSTER_REPORT   ?= $(firstword $(wildcard build/tsc_cluster/signoff/report.json) build/signoff/tsc_cluster/report.json)
 
 IR_SPLIT = python3 tests/checks/ir_split.py --corner $(IR_CORNER) --total-pct $(IR_TOTAL_PCT)
 
@@ -116,6 +116,75 @@ check-ir-rejects:
 	else \
 	    echo "rejects tests/cases/ir_over_partition.json: $$(grep -m1 'IR FAIL' $(CHECKS_OUT)/ir_rejects.log)"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Clock tree and flat timing
+# ----------------------------------------------------------------------------
+
+.PHONY: check-clock-partition check-clock-cluster check-clock-rejects check-flat-timing
+
+# Routed netlists and parasitics only; a missing one fails the session
+CHECKS_PARTITION_ROUTED ?= build/tsc_partition/final.v
+CHECKS_PARTITION_SPEF   ?= build/tsc_partition/final.spef
+CHECKS_CLUSTER_ROUTED   ?= build/tsc_cluster/final.v
+CHECKS_CLUSTER_SPEF     ?= build/tsc_cluster/final.spef
+
+CLOCK_LIMITS = --max-insertion 595 --max-skew-partition 80 --max-skew-cluster 100
+
+# $(call sta_session,SCRIPT,TOP,NETLISTS,SDC,MODE,CORNER,TOP_SPEF,BLOCK_SPEF,OUT,LOG)
+sta_session = env TECH_TCL=$(TECH_TCL) CHECK_TOP=$(strip $(2)) CHECK_NETLISTS="$(strip $(3))" \
+    CHECK_SDC=$(strip $(4)) CHECK_MODE=$(strip $(5)) CHECK_CORNER=$(strip $(6)) \
+    CHECK_TOP_SPEF="$(strip $(7))" CHECK_BLOCK_SPEF="$(strip $(8))" CHECK_OUT=$(strip $(9)) \
+    $(CHECKS_PIN) sta -threads $(CHECKS_THREADS) -no_splash -exit $(1) > $(strip $(10)) 2>&1 || \
+    { tail -n 3 $(strip $(10)); echo "session failed, see $(strip $(10))"; exit 1; }
+
+check-clock-partition:
+	@mkdir -p $(CHECKS_OUT)/clock
+	@for corner in slow fast; do \
+	    $(call sta_session,tests/checks/clock_arrivals.tcl,tsc_partition,$(CHECKS_PARTITION_ROUTED),\
+	        constraints/tsc_partition.sdc,func,$$corner,$(CHECKS_PARTITION_SPEF),,\
+	        $(CHECKS_OUT)/clock/partition_$$corner.tsv,$(CHECKS_OUT)/clock/partition_$$corner.log); \
+	done
+	python3 tests/checks/clock_tree.py --level partition $(CLOCK_LIMITS) \
+	    --corner slow $(CHECKS_OUT)/clock/partition_slow.tsv --corner fast $(CHECKS_OUT)/clock/partition_fast.tsv
+
+# Flat, from the cluster's clk pin through every partition
+check-clock-cluster:
+	@mkdir -p $(CHECKS_OUT)/clock
+	@for corner in slow fast; do \
+	    $(call sta_session,tests/checks/clock_arrivals.tcl,tsc_cluster,\
+	        $(CHECKS_CLUSTER_ROUTED) $(CHECKS_PARTITION_ROUTED),constraints/tsc_cluster.sdc,func,$$corner,\
+	        $(CHECKS_CLUSTER_SPEF),$(CHECKS_PARTITION_SPEF),\
+	        $(CHECKS_OUT)/clock/cluster_$$corner.tsv,$(CHECKS_OUT)/clock/cluster_$$corner.log); \
+	done
+	python3 tests/checks/clock_tree.py --level cluster $(CLOCK_LIMITS) \
+	    --corner slow $(CHECKS_OUT)/clock/cluster_slow.tsv --corner fast $(CHECKS_OUT)/clock/cluster_fast.tsv
+
+# One flop 130 ps late must break the partition's skew limit
+check-clock-rejects:
+	@mkdir -p $(CHECKS_OUT)
+	@if python3 tests/checks/clock_tree.py --level partition $(CLOCK_LIMITS) --corner slow tests/cases/clock_late_flop.tsv \
+	        --corner fast tests/cases/clock_late_flop.tsv > $(CHECKS_OUT)/clock_rejects.log 2>&1; then \
+	    cat $(CHECKS_OUT)/clock_rejects.log; echo "clock check passed tests/cases/clock_late_flop.tsv"; exit 1; \
+	elif ! grep -q "CLOCK FAIL: slow: partition skew" $(CHECKS_OUT)/clock_rejects.log; then \
+	    cat $(CHECKS_OUT)/clock_rejects.log; echo "clock check failed for another reason"; exit 1; \
+	else \
+	    echo "rejects tests/cases/clock_late_flop.tsv: $$(grep -m1 'CLOCK FAIL' $(CHECKS_OUT)/clock_rejects.log)"; \
+	fi
+
+# Both levels' netlists, each partition with its own parasitics, in every
+# mode at both corners, one session each
+check-flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	    ( $(call sta_session,tests/checks/flat_timing.tcl,tsc_cluster,\
+	        $(CHECKS_CLUSTER_ROUTED) $(CHECKS_PARTITION_ROUTED),constraints/tsc_cluster.sdc,$$mode,$$corner,\
+	        $(CHECKS_CLUSTER_SPEF),$(CHECKS_PARTITION_SPEF),\
+	        $(CHECKS_OUT)/flat/$${mode}_$$corner.rpt,$(CHECKS_OUT)/flat/$${mode}_$$corner.log) ) \
+	        || failed=$$((failed + 1)); \
+	    grep -h "^flat:" $(CHECKS_OUT)/flat/$${mode}_$$corner.log; \
+	done; done; \
+	echo "flat timing: 4 sessions, $$failed failed"; test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Simulations
