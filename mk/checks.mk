@@ -2,7 +2,10 @@
 # checks.mk   Project checks beside sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: check-models
+.PHONY: check-models check-rejects
+
+# Every check's bad inputs, each of which must be rejected
+check-rejects: scan-sim-rejects reset-sim-rejects check-layout-rejects check-ir-rejects check-clock-rejects
 
 # ----------------------------------------------------------------------------
 # Settings
