@@ -159,12 +159,14 @@ if {$mode eq "flow"} {
 }
 
 # The flow's own check wants a clock on every input, so there the resets
-# take one as well; sign-off bounds them below instead
+# take one as well; sign-off bounds them below instead. They take the bare
+# clock edge, not the tree's mean arrival: the bound below ignores clock
+# latency, and a reference pin would add the whole tree to their arrival.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_outside -max 0   [get_ports rst_n]
-    set_input_delay {*}$core_outside -min 0   [get_ports rst_n]
-    set_input_delay {*}$apb_outside  -max 0   [get_ports presetn]
-    set_input_delay {*}$apb_outside  -min 0   [get_ports presetn]
+    set_input_delay -clock clk  -max 0 [get_ports rst_n]
+    set_input_delay -clock clk  -min 0 [get_ports rst_n]
+    set_input_delay -clock pclk -max 0 [get_ports presetn]
+    set_input_delay -clock pclk -min 0 [get_ports presetn]
 }
 
 # Ports that carry no data in a mode have no budget there: the scan ports in
