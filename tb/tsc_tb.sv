@@ -24,7 +24,10 @@ module tsc_tb;
   // ==========================================================================
 
   localparam real PCLK_PERIOD_NS   = 10.0;
+  localparam real APB_HOLD_NS      = 1.0;
   localparam int  RESET_GRACE      = 5;
+  localparam int  TEST_RESET_GRACE = 1;
+  localparam int  TEST_RELEASE     = 2;
   localparam int  STATUS_WAIT      = 50;
   localparam int  APB_WAIT_LIMIT   = 32;
   localparam int  WATCHDOG_CYCLES  = 40000;
@@ -60,6 +63,7 @@ module tsc_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic         test_mode;
 
   tsc_cluster dut (
     .clk          (clk),
@@ -87,7 +91,7 @@ module tsc_tb;
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      ('0),
     .scan_out     ()
   );
@@ -107,6 +111,8 @@ module tsc_tb;
   Random  random_trees;
   Random  random_docs;
   Random  random_link;
+  Random  random_store;
+  Random  random_apb;
 
   // Model store
   TreeEntry store_queue[$];
@@ -116,7 +122,15 @@ module tsc_tb;
   int       store_beat;
   int       store_delay;
   int       store_gate;
+  bit       answer_patterns;
+  int       answer_pattern;
+  int       answer_beat;
+  int       beat_delay;
+  bit       beat_delay_drawn;
+  longint   store_pause_until;
   longint   credit_ready[$];
+  longint   last_credit_cycle;
+  longint   burst_cycle;
   bit       creditless_request;
   int       creditless_sent;
   int       malformed_sent;
@@ -158,6 +172,7 @@ module tsc_tb;
   logic [255:0] doc_data_before;
   bit           reset_before;
   int           reset_cycles;
+  bit           release_ready_seen;
   int           core_resets;
   bit           expect_first_access;
   longint       reset_end_cycle;
@@ -190,10 +205,11 @@ module tsc_tb;
   // ==========================================================================
 
   initial begin
-    clk     = 1'b0;
-    pclk    = 1'b0;
-    rst_n   = 1'b0;
-    presetn = 1'b0;
+    clk       = 1'b0;
+    pclk      = 1'b0;
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    test_mode = 1'b0;
     period_ns = 0.943;
     void'($value$plusargs("period_ns=%f", period_ns));
     fork
@@ -254,10 +270,12 @@ module tsc_tb;
   // Core reset
   // --------------------------------------------------------------------------
 
+  // In test mode the pin is the reset, so only the output register lies
+  // between the pin and each stream control output
   function automatic void check_core_reset();
     if (!rst_n) begin
       reset_cycles++;
-      if (reset_cycles > RESET_GRACE) begin
+      if (reset_cycles > (test_mode === 1'b1 ? TEST_RESET_GRACE : RESET_GRACE)) begin
         if (tree_credit !== 1'b0)
           fail("tree_credit not low during the core reset");
         if (doc_tready !== 1'b0)
@@ -267,8 +285,14 @@ module tsc_tb;
       end
     end else if (!reset_before) begin
       core_reset_ended();
-    end else if (reset_cycles > 0 && cycle - reset_end_cycle > 16) begin
-      if ($isunknown({tree_credit, doc_tready, score_tvalid}))
+    end else if (reset_cycles > 0) begin
+      if (test_mode === 1'b1 && !release_ready_seen && cycle - reset_end_cycle <= TEST_RELEASE) begin
+        if (doc_tready === 1'b1)
+          release_ready_seen = 1'b1;
+        else if (cycle - reset_end_cycle == TEST_RELEASE)
+          fail($sformatf("doc_tready still low %0d cycles after the core reset pin rose in test mode", TEST_RELEASE));
+      end
+      if (cycle - reset_end_cycle > 16 && $isunknown({tree_credit, doc_tready, score_tvalid}))
         fail("stream control output unknown after the core reset");
     end
     reset_before = rst_n;
@@ -276,17 +300,18 @@ module tsc_tb;
 
   // Beats after the reset are dropped through the next last flag
   function automatic void core_reset_ended();
-    reset_end_cycle = cycle;
+    reset_end_cycle    = cycle;
+    release_ready_seen = 1'b0;
     core_resets++;
-    tree_drop       = 1'b1;
-    doc_drop        = 1'b1;
+    tree_drop          = 1'b1;
+    doc_drop           = 1'b1;
     counted_trees.delete();
     loaded_tiles.delete();
-    score_tile      = null;
-    score_index     = 0;
-    trees_assigned  = 0;
-    tiles_done      = 0;
-    tiles_loaded    = 0;
+    score_tile         = null;
+    score_index        = 0;
+    trees_assigned     = 0;
+    tiles_done         = 0;
+    tiles_loaded       = 0;
     first_credit_cycle = -1;
     first_beat_cycle   = -1;
     if (expect_first_access && doc_tvalid !== 1'b1)
@@ -341,12 +366,15 @@ module tsc_tb;
       return;
     end
 
-    // Credit of the cycle that ended, usable after the answer delay
+    // Credit of the cycle that ended; the first after a gap starts a burst
     if (tree_credit === 1'b1) begin
-      credit_ready.push_back(cycle + longint'(store_delay));
+      credit_ready.push_back(cycle);
       idle_cycles = 0;
       if (first_credit_cycle < 0)
         first_credit_cycle = cycle;
+      if (cycle - last_credit_cycle > 4)
+        burst_cycle = cycle;
+      last_credit_cycle = cycle;
     end
     if (credit_ready.size() > CREDIT_LIMIT)
       fail($sformatf("%0d credits outstanding, more than %0d", credit_ready.size(), CREDIT_LIMIT));
@@ -358,15 +386,23 @@ module tsc_tb;
       store_beat      = 0;
       store_resend    = 1'b0;
       store_malformed = (store_entry.kind == TREE_WHOLE && store_entry.flaw != FLAW_NONE);
+      choose_answer();
     end
 
     creditless = creditless_request && credit_ready.size() == 0
               && store_entry.kind == TREE_WHOLE && !store_malformed && !tree_drop;
     if (!creditless) begin
-      if (credit_ready.size() == 0 || credit_ready[0] > cycle)
+      if (credit_ready.size() == 0 || cycle < store_pause_until)
+        return;
+      if (!beat_delay_drawn) begin
+        beat_delay       = answer_delay();
+        beat_delay_drawn = 1'b1;
+      end
+      if (credit_ready[0] + longint'(beat_delay) > cycle)
         return;
       void'(credit_ready.pop_front());
     end
+    beat_delay_drawn = 1'b0;
 
     data = store_entry.beat(store_beat, random_link);
     last = store_entry.last(store_beat, store_resend);
@@ -391,6 +427,33 @@ module tsc_tb;
     else
       store_beat++;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Answer delay of each beat
+  // --------------------------------------------------------------------------
+
+  // A delay of 5 or less keeps every beat inside its landing window, so only
+  // fixed and jittered answers are drawn then
+  function automatic void choose_answer();
+    answer_pattern = ANSWER_FIXED;
+    if (answer_patterns && store_entry.kind == TREE_WHOLE)
+      answer_pattern = random_store.range(ANSWER_FIXED, store_delay > 5 ? ANSWER_SINGLE : ANSWER_JITTER);
+    answer_beat = random_store.range(0, TREE_BEATS - 1);
+  endfunction
+
+  function automatic int answer_delay();
+    case (answer_pattern)
+      ANSWER_JITTER: return random_store.range(0, store_delay);
+      ANSWER_TAIL:   return store_beat >= TAIL_FIRST ? random_store.range(store_delay - 3, store_delay + 3) : 0;
+      ANSWER_HEAD:   return store_beat <= HEAD_LAST ? random_store.range(store_delay - 3, store_delay + 3) : 0;
+      ANSWER_SINGLE: return store_beat == answer_beat ? random_store.range(10, 40) : 0;
+      default:       return store_delay;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // End of a pass
+  // --------------------------------------------------------------------------
 
   // A malformed pass is sent again, and a tree cut by the core reset is lost
   function automatic void store_pass_done();
@@ -561,16 +624,21 @@ module tsc_tb;
   // APB master and protocol checks
   // ==========================================================================
 
+  // PWDATA carries random bits in reads and between transfers, where the
+  // slave must ignore it. The master drives a hold time after each edge,
+  // since the simulator runs these drives ahead of the slave's registers.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error);
     int waits;
     @(posedge pclk);
+    #(APB_HOLD_NS);
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
     apb_paddr   <= address;
-    apb_pwdata  <= write ? write_data : 32'h0;
+    apb_pwdata  <= write ? write_data : random_apb.next();
     @(posedge pclk);
+    #(APB_HOLD_NS);
     apb_penable <= 1'b1;
     waits = 0;
     forever begin
@@ -591,9 +659,11 @@ module tsc_tb;
       fail($sformatf("apb_pslverr unknown at %h", address));
     if (!write && $isunknown(apb_prdata))
       fail($sformatf("apb_prdata unknown at %h", address));
+    #(APB_HOLD_NS);
     apb_psel     <= 1'b0;
     apb_penable  <= 1'b0;
     apb_pwrite   <= 1'b0;
+    apb_pwdata   <= random_apb.next();
     apb_activity = 1'b1;
   endtask
 
@@ -668,6 +738,7 @@ module tsc_tb;
     apb_pwrite   = 1'b0;
     apb_paddr    = '0;
     apb_pwdata   = '0;
+    test_mode    = 1'b0;
     rst_n        = 1'b0;
     presetn      = 1'b0;
     apb_cycles(6);
@@ -877,15 +948,21 @@ module tsc_tb;
   // Run: odd_trees
   // ==========================================================================
 
+  // The store holds tree 0 until tile 0 is loaded, so the first start after
+  // the reset follows the tree's last beat at once
   task automatic run_odd_trees();
     int tiles;
     tiles = 6;
     queue_flushes();
-    queue_random_trees(3 * 1 + 3 * 3 + 3, 1, TREE_DEPTH);
+    queue_tree(new_tree(TREE_DEPTH, 90), FLAW_NONE, 0, 1);
+    queue_random_trees(3 * 1 + 3 * 3 + 2, 1, TREE_DEPTH);
     for (int k = 0; k < tiles; k++)
       queue_tile(new_tile(k, k < 3 ? 1 : 3), 0);
     apb_write(REG_TREES, 1);
     apb_write(REG_CTRL, 32'h1);
+    while (tiles_loaded < 1)
+      @(negedge clk);
+    store_gate = 1;
     wait_tiles_started(3);
     apb_write(REG_TREES, 3);
     wait_tiles_done(tiles);
@@ -922,31 +999,43 @@ module tsc_tb;
   // Run: credit_late
   // ==========================================================================
 
+  // Each tree draws its answer pattern. Up to 5 cycles late, fixed or
+  // jittered answers must cost no rate. Later answers hold the pipeline at
+  // many points of a tree: around its own start (tail), around the leaf
+  // switch of the tree before (head), at one far-late beat, or anywhere.
   task automatic run_credit_late();
-    int trees;
+    int trees[4];
     int tiles;
     int interval;
     int holds;
-    trees = 8;
-    tiles = 3;
-    $display("NOTE [%s] store answers every credit %0d cycles late", test_name, store_delay);
+    tiles    = 4;
+    trees[0] = 8;
+    trees[1] = 8;
+    trees[2] = store_delay > 5 ? 5 : 8;
+    trees[3] = store_delay > 5 ? 2 : 8;
+    answer_patterns = 1'b1;
+    $display("NOTE [%s] store answers credits up to %0d cycles late", test_name, store_delay);
     queue_flushes();
-    for (int n = 0; n < trees * tiles + 4; n++)
+    for (int n = 0; n < trees[0] + trees[1] + trees[2] + trees[3] + 4; n++)
       queue_tree(new_tree(TREE_DEPTH, 90), FLAW_NONE, 0, 0);
     for (int k = 0; k < tiles; k++)
-      queue_tile(new_tile(k, trees), 0);
-    apb_write(REG_TREES, trees);
+      queue_tile(new_tile(k, trees[k]), 0);
+    apb_write(REG_TREES, trees[0]);
     apb_write(REG_CTRL, 32'h1);
+    for (int k = 1; k < tiles; k++) begin
+      wait_tiles_started(k);
+      apb_write(REG_TREES, trees[k]);
+    end
     wait_tiles_done(tiles);
     check_end_registers(tiles, 1'b1);
     read_holds(holds);
     if (store_delay <= 5) begin
-      report_interval(trees, interval);
+      report_interval(trees[0], interval);
       $display("NOTE [%s] steady tile interval %0d cycles", test_name, interval);
       if (holds != 0)
-        fail($sformatf("HOLDS reads %0d with credits answered %0d cycles late, expected 0", holds, store_delay));
+        fail($sformatf("HOLDS reads %0d with credits answered up to %0d cycles late, expected 0", holds, store_delay));
     end else if (holds == 0) begin
-      fail($sformatf("HOLDS reads 0 with credits answered %0d cycles late", store_delay));
+      fail($sformatf("HOLDS reads 0 with credits answered up to %0d cycles late", store_delay));
     end
   endtask
 
@@ -956,12 +1045,14 @@ module tsc_tb;
 
   // The first reset falls in a LOAD and the second in a SCORE with the store
   // in the middle of a tree. The document source keeps its beat offered.
+  // Later resets fall at a tree start, in a hold, in a drain and at the first
+  // start of a tile, and a whole tile must score after each of them.
   task automatic run_reset_core();
     int trees;
     int tiles;
     int parked;
     trees = 3;
-    tiles = 7;
+    tiles = 19;
     queue_flushes();
     queue_random_trees(trees * tiles + 6, 1, TREE_DEPTH);
     for (int k = 0; k < tiles; k++)
@@ -1006,6 +1097,85 @@ module tsc_tb;
       fail($sformatf("tiles %0d and %0d scored after the second core reset, expected %0d and %0d",
                      finished_tiles[finished_tiles.size() - 2].number,
                      finished_tiles[finished_tiles.size() - 1].number, parked + 1, parked + 2));
+
+    reset_at_tree_start();
+    reset_in_hold();
+    reset_in_drain();
+    reset_at_tile_start(random_link.range(5, 14));
+    check_end_registers(tiles_done, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset points
+  // --------------------------------------------------------------------------
+
+  // In a SCORE each start sends a burst of credits a fixed time later (beat 0
+  // of the next tree lands at t + 13), and a tree that follows back to back
+  // starts 64 cycles after it. With the three cycles of the synchroniser and
+  // this bench's sampling, a pin that falls 49 cycles after the burst's first
+  // credit resets the core in the cycle of that next start.
+  localparam int BURST_TO_RESET = 49;
+
+  task automatic wait_scoring_burst(output longint burst);
+    int     loaded;
+    longint mark;
+    loaded = tiles_loaded;
+    while (tiles_loaded == loaded)
+      @(negedge clk);
+    mark = cycle;
+    while (burst_cycle <= mark)
+      @(negedge clk);
+    burst = burst_cycle;
+  endtask
+
+  task automatic reset_recovered(input string where);
+    core_cycles(1);
+    $display("NOTE [%s] reset %s ended at cycle %0d", test_name, where, reset_end_cycle);
+    wait_tiles_done(1);
+  endtask
+
+  task automatic reset_at_tree_start();
+    longint burst;
+    wait_scoring_burst(burst);
+    while (cycle < burst + BURST_TO_RESET)
+      @(negedge clk);
+    pulse_core_reset(7);
+    reset_recovered("at a tree start");
+  endtask
+
+  // The store stops in the middle of a tree that must follow back to back,
+  // so the running tree holds from run index 18 + b on
+  task automatic reset_in_hold();
+    longint burst;
+    wait_scoring_burst(burst);
+    while (!(store_entry != null && store_entry.kind == TREE_WHOLE && !tree_drop && store_beat >= 16))
+      @(negedge clk);
+    store_pause_until = cycle + 400;
+    core_cycles(150);
+    pulse_core_reset(9);
+    store_pause_until = 0;
+    reset_recovered("in a hold");
+  endtask
+
+  task automatic reset_in_drain();
+    score_ready_percent = 40;
+    while (!(score_tile != null && score_index >= score_tile.score_beats() / 3))
+      @(negedge clk);
+    pulse_core_reset(6);
+    score_ready_percent = 100;
+    reset_recovered("in a drain");
+  endtask
+
+  // The first tree of a tile starts within a few cycles of the tile's last
+  // document beat
+  task automatic reset_at_tile_start(input int offset);
+    int loaded;
+    loaded = tiles_loaded;
+    while (tiles_loaded == loaded)
+      @(negedge clk);
+    core_cycles(offset);
+    pulse_core_reset(5);
+    reset_recovered($sformatf("%0d cycles after a tile's last document beat", offset));
   endtask
 
   // ==========================================================================
@@ -1066,23 +1236,34 @@ module tsc_tb;
     apb_cycles(STATUS_WAIT);
   endtask
 
+  // Tile 3 has T = 6, and trees 1, 3 and 5 of it carry tree_last on an early
+  // beat while the tree before them runs, so they are discarded and sent
+  // again while the pipeline waits for them to follow back to back
   task automatic run_framing();
     int tiles;
     int trees;
-    tiles = 3;
-    trees = 2;
+    int last_trees;
+    tiles      = 4;
+    trees      = 2;
+    last_trees = 6;
     queue_flushes();
 
     // Tree 0 with tree_last early, tree 2 with it late
-    for (int n = 0; n < tiles * trees + 6; n++) begin
+    for (int n = 0; n < (tiles - 1) * trees + last_trees + 2; n++) begin
       Tree tree;
       tree = new_tree(random_trees.range(1, TREE_DEPTH), 75);
       if (n == 0)
         queue_tree(tree, FLAW_EARLY, 20, 0);
       else if (n == 2)
         queue_tree(tree, FLAW_LATE, 0, 1);
+      else if (n == 7)
+        queue_tree(tree, FLAW_EARLY, 0, 3);
+      else if (n == 9)
+        queue_tree(tree, FLAW_EARLY, 7, 3);
+      else if (n == 11)
+        queue_tree(tree, FLAW_EARLY, random_trees.range(1, 6), 3);
       else
-        queue_tree(tree, FLAW_NONE, 0, n < 2 ? 0 : n < 4 ? 1 : 2);
+        queue_tree(tree, FLAW_NONE, 0, n < 2 ? 0 : n < 4 ? 1 : n < 6 ? 2 : 3);
     end
 
     // Partial tile with doc_tlast early, tile with it late
@@ -1091,6 +1272,7 @@ module tsc_tb;
     queue_doc_flaw(DOC_LATE, TILE_BEATS * partitions + 3, TILE_BEATS * partitions + 2, 1);
     queue_tile(new_tile(1, trees), 1);
     queue_tile(new_tile(2, trees), 2);
+    queue_tile(new_tile(3, last_trees), 3);
 
     apb_write(REG_TREES, trees);
     apb_write(REG_CTRL, 32'h1);
@@ -1119,6 +1301,16 @@ module tsc_tb;
       @(negedge clk);
     apb_cycles(STATUS_WAIT);
     apb_expect(REG_STATUS, 32'h3, 32'h1, "tree_error after a beat without credit");
+    apb_write(REG_STATUS, 32'h1);
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "flags after clearing tree_error");
+
+    // Early tree_last on trees that follow back to back
+    wait_tiles_started(3);
+    apb_write(REG_TREES, last_trees);
+    store_gate = 3;
+    doc_gate   = 3;
+    wait_flaws(6, 2);
+    apb_expect(REG_STATUS, 32'h3, 32'h1, "tree_error after early last flags back to back");
     apb_write(REG_STATUS, 32'h1);
     apb_expect(REG_STATUS, 32'h3, 32'h0, "flags after clearing tree_error");
 
@@ -1201,6 +1393,8 @@ module tsc_tb;
     apb_expect(REG_STATUS, 32'h3, 32'h1, "tree_error after writing 0");
     apb_write(REG_STATUS, 32'hFFFF_FFFE);
     apb_expect(REG_STATUS, 32'hF, 32'h5, "tree_error and loaded after writing ones elsewhere");
+    write_flag_bits_elsewhere();
+    apb_expect(REG_STATUS, 32'hF, 32'h5, "tree_error after flag bits written to other registers");
     apb_write(REG_STATUS, 32'h1);
     apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h4, "STATUS after clearing tree_error");
 
@@ -1213,6 +1407,12 @@ module tsc_tb;
       @(negedge clk);
     apb_cycles(STATUS_WAIT);
     apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error set");
+    apb_write(REG_STATUS, 32'h0);
+    apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error after writing 0");
+    apb_write(REG_STATUS, 32'hFFFF_FFFD);
+    apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error after writing ones elsewhere");
+    write_flag_bits_elsewhere();
+    apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error after flag bits written to other registers");
     apb_write(REG_STATUS, 32'h1);
     apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error after clearing tree_error");
     apb_write(REG_STATUS, 32'h2);
@@ -1221,6 +1421,68 @@ module tsc_tb;
 
     if (store_queue.size() != 0 || store_entry != null)
       fail("tree entries left unsent");
+
+    run_test_mode();
+  endtask
+
+  // Flag bits high in writes to every other register, mapped or not, must
+  // leave both flags alone
+  task automatic write_flag_bits_elsewhere();
+    logic [31:0] trees;
+    logic [31:0] enable;
+    apb_read(REG_TREES, trees);
+    apb_read(REG_CTRL, enable);
+    apb_write(REG_TREES, 32'h0000_0003);
+    apb_write(REG_TREES, trees);
+    apb_write(REG_CTRL, {31'h7FFF_FFFF, enable[0]});
+    apb_write(REG_TILES, 32'hFFFF_FFFF);
+    apb_write(REG_HOLDS, 32'hFFFF_FFFF);
+    apb_write(REG_PARTITIONS, 32'hFFFF_FFFF);
+    apb_expect_unmapped(1'b1, 12'h018);
+    apb_expect_unmapped(1'b1, 12'h00A);
+    apb_expect_unmapped(1'b1, 12'h808);
+    apb_expect_unmapped(1'b0, 12'h009);
+    apb_cycles(STATUS_WAIT);
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // With scan_en low, test_mode bypasses both reset synchronisers. The core
+  // reset then closes the open LOAD within a cycle of the pin, and a reset
+  // pulse over one pclk edge must leave the APB registers at their reset
+  // values in the very next transfer.
+  task automatic run_test_mode();
+    apb_cycles(STATUS_WAIT);
+    if (doc_tready !== 1'b1)
+      fail("doc_tready low with a LOAD open before the test-mode core reset");
+    test_mode = 1'b1;
+    pulse_core_reset(4);
+    core_cycles(8);
+    pulse_core_reset(1);
+    core_cycles(8);
+
+    apb_write(REG_TREES, 32'h0000_0077);
+    pulse_test_apb_reset();
+    apb_expect(REG_TREES, 32'hFFFF_FFFF, 32'h1, "TREES in the first transfer after a test-mode APB reset");
+    apb_expect(REG_CTRL,  32'hFFFF_FFFF, 32'h0, "CTRL after a test-mode APB reset");
+    pulse_test_apb_reset();
+    apb_write(REG_TREES, 32'h0000_0055);
+    apb_cycles(4);
+    apb_expect(REG_TREES, 32'hFFFF_FFFF, 32'h55, "TREES written in the first transfer after a test-mode APB reset");
+    test_mode = 1'b0;
+    apb_cycles(4);
+  endtask
+
+  // Pin low across exactly one pclk rising edge
+  task automatic pulse_test_apb_reset();
+    @(negedge pclk);
+    #(1.7);
+    presetn = 1'b0;
+    @(negedge pclk);
+    #(1.1);
+    presetn = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1241,6 +1503,14 @@ module tsc_tb;
     store_beat          = 0;
     store_delay         = 0;
     store_gate          = 0;
+    answer_patterns     = 1'b0;
+    answer_pattern      = ANSWER_FIXED;
+    answer_beat         = 0;
+    beat_delay          = 0;
+    beat_delay_drawn    = 1'b0;
+    store_pause_until   = 0;
+    last_credit_cycle   = 0;
+    burst_cycle         = 0;
     creditless_request  = 1'b0;
     creditless_sent     = 0;
     malformed_sent      = 0;
@@ -1272,6 +1542,7 @@ module tsc_tb;
     doc_data_before     = '0;
     reset_before        = 1'b0;
     reset_cycles        = 0;
+    release_ready_seen  = 1'b0;
     core_resets         = 0;
     expect_first_access = 1'b0;
     reset_end_cycle     = 0;
@@ -1285,6 +1556,8 @@ module tsc_tb;
     random_trees = new(64'(seed) * 64'd3 + 64'd1);
     random_docs  = new(64'(seed) * 64'd5 + 64'd2);
     random_link  = new(64'(seed) * 64'd7 + 64'd3);
+    random_store = new(64'(seed) * 64'd11 + 64'd4);
+    random_apb   = new(64'(seed) * 64'd13 + 64'd5);
 
     start_run();
     cycle_limit = 400000;

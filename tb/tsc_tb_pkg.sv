@@ -29,6 +29,17 @@ package tsc_tb_pkg;
   localparam int FLAW_LATE    = 2;
   localparam int LATE_EXTRA   = 3;
 
+  // Store answer patterns. The tail delays beats 46 to 63, which a tree needs
+  // in its first run cycles, and the head delays beats 0 to 9, which the tree
+  // before needs around its leaf switch.
+  localparam int ANSWER_FIXED  = 0;
+  localparam int ANSWER_JITTER = 1;
+  localparam int ANSWER_TAIL   = 2;
+  localparam int ANSWER_HEAD   = 3;
+  localparam int ANSWER_SINGLE = 4;
+  localparam int TAIL_FIRST    = 46;
+  localparam int HEAD_LAST     = 9;
+
   // Document entry kinds
   localparam int DOC_TILE     = 0;
   localparam int DOC_FLUSH    = 1;
