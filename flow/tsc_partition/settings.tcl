@@ -29,7 +29,9 @@ set setting(rail_width)       0.018
 set setting(rail_pitch)       0.54
 set setting(m5_width)         0.12
 set setting(m5_spacing)       0.072
-set setting(m5_pitch)         5.4
+set setting(m5_pitch)         2.7
+set setting(macro_m5_pitch)   1.08
+set setting(macro_m5_offset)  0.3
 set setting(m6_width)         0.288
 set setting(m6_spacing)       0.096
 set setting(m6_pitch)         5.4
@@ -43,6 +45,8 @@ set setting(ring_offset)      0.3
 
 set setting(place_density)    0.60
 set setting(setup_margin)     20
+set setting(slew_margin)      20
+set setting(cap_margin)       10
 set setting(scan_chains)      2
 
 # ----------------------------------------------------------------------------
