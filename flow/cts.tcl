@@ -41,9 +41,13 @@ report_corners tree
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $setting(slew_margin) -cap_margin $setting(cap_margin)
 repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
+
+# The hold cells are weak, and one that drives a macro pin across a lane
+# broke the slew limit once routed
+repair_design -slew_margin $setting(slew_margin) -cap_margin $setting(cap_margin)
 
 # ----------------------------------------------------------------------------
 # Legalization

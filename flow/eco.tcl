@@ -39,8 +39,9 @@ report_clock_arrivals routed
 # ----------------------------------------------------------------------------
 
 # Only where the routed design misses: setup or hold below zero at either
-# corner. The fillers make way for the new cells and come back after, and
-# only the nets that the repair touched are routed again.
+# corner, or a slew or capacitance limit broken. The fillers make way for
+# the new cells and come back after, and only the nets that the repair
+# touched are routed again.
 proc misses {} {
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -50,13 +51,16 @@ proc misses {} {
             }
         }
     }
-    return 0
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $limits slew and capacitance violations"
+    return [expr {$limits > 0}]
 }
 
 if {[misses]} {
     puts "eco: the routed design misses timing, repairing"
     remove_fillers
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $setting(eco_setup_margin)
     repair_timing -hold -setup_margin $setting(eco_setup_margin) -hold_margin $setting(eco_hold_margin)
     detailed_placement

@@ -8,6 +8,15 @@ source flow/checks.tcl
 load_stage global
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A buffer at every input, so that no port drives logic straight away.
+# rst_n, ctl_run, ctl_start, score_read and tree_valid fed gates of the pin
+# registers' enables and resets, and the cluster sees each input as one pin.
+buffer_ports -inputs
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 

@@ -31,9 +31,13 @@ report_corners global
 
 # The repairs move few cells, so the routes are updated where they changed
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $setting(slew_margin) -cap_margin $setting(cap_margin)
 repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
+
+# The hold cells are weak, and one that drives a macro pin across a lane
+# broke the slew limit once routed
+repair_design -slew_margin $setting(slew_margin) -cap_margin $setting(cap_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose
