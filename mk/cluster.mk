@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: cluster-synth cluster-views cluster-floorplan cluster-scan cluster-grid
-.PHONY: cluster-global cluster-place cluster-image
+.PHONY: cluster-global cluster-place cluster-cts cluster-global-route cluster-route cluster-final
+.PHONY: cluster-gds cluster-hand-off cluster-image cluster-routed-image
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -18,45 +19,50 @@ SDC_tsc_cluster   := constraints/tsc_cluster.sdc
 CLUSTER_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The cluster runs beside the partition flow on cores of its own
-CLUSTER_THREADS ?= 4
-CLUSTER_CPUS    ?= 8-11
+CLUSTER_THREADS ?= 8
+CLUSTER_CPUS    ?= 7-14
 $(CLUSTER)/%: THREADS = $(CLUSTER_THREADS)
 $(CLUSTER)/%: PIN     = taskset -c $(CLUSTER_CPUS)
-ci-cluster-early ci-partition-early cluster-image: THREADS = $(CLUSTER_THREADS)
-ci-cluster-early ci-partition-early cluster-image: PIN     = taskset -c $(CLUSTER_CPUS)
+ci-cluster-early ci-partition-early cluster-image cluster-routed-image: THREADS = $(CLUSTER_THREADS)
+ci-cluster-early ci-partition-early cluster-image cluster-routed-image: PIN     = taskset -c $(CLUSTER_CPUS)
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The partition's own views once they are written; until then the cluster
-# synthesizes against its ports alone and lays out against early views
-# taken from the placed partition
+# The partition's own views once they are written, taken as they stand: the
+# cluster never reruns the partition's flow, whose stages its own make runs.
+# Until then the cluster synthesizes against its ports alone and lays out
+# against early views taken from the placed partition.
 PARTITION_VIEWS ?= $(CLUSTER_PARTITION)/views
 ifneq ($(wildcard $(PARTITION_VIEWS)/tsc_partition.lef),)
-CLUSTER_BLOCK_LEF   := $(PARTITION_VIEWS)/tsc_partition.lef
-CLUSTER_BLOCK_LIB   := $(PARTITION_VIEWS)/tsc_partition_slow.lib
-CLUSTER_VIEWS_STAMP := $(CLUSTER_PARTITION)/views.stamp
-CLUSTER_SYNTH_LIB   := $(CLUSTER_BLOCK_LIB)
+CLUSTER_BLOCK_DIR   := $(PARTITION_VIEWS)
+CLUSTER_VIEWS_STAMP :=
+CLUSTER_SYNTH_LIB   := $(PARTITION_VIEWS)/tsc_partition_slow.lib
 else
-CLUSTER_BLOCK_LEF   := $(CLUSTER)/partition/tsc_partition.lef
-CLUSTER_BLOCK_LIB   := $(CLUSTER)/partition/tsc_partition_slow.lib
+CLUSTER_BLOCK_DIR   := $(CLUSTER)/partition
 CLUSTER_VIEWS_STAMP := $(CLUSTER)/partition.stamp
 CLUSTER_SYNTH_LIB   :=
 endif
+CLUSTER_CORNERS   := slow typical fast
+CLUSTER_BLOCK_LEF := $(CLUSTER_BLOCK_DIR)/tsc_partition.lef
+CLUSTER_BLOCK_LIB := $(CLUSTER_BLOCK_DIR)/tsc_partition_slow.lib
+CLUSTER_BLOCK_LIBS := $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_BLOCK_DIR)/tsc_partition_$(corner).lib)
 
 cluster-views: $(CLUSTER_VIEWS_STAMP)
 
-# Early views follow whatever placement the partition has; its flow runs
-# from here only when it has none
+# Early views follow whatever placement the partition has, one corner a
+# session; its flow runs from here only when it has none
 $(CLUSTER)/partition.stamp: $(if $(wildcard $(CLUSTER_PARTITION)/placed.def),,$(CLUSTER_PARTITION)/placed.stamp) FORCE
 	@mkdir -p $(CLUSTER)/partition $(CLUSTER)/logs
 	@$(STAMP) $@ --inputs $(PARTITION)/placed.def $(PARTITION)/placed.v $(SDC_tsc_partition) $(TECH_TCL) \
 	    flow/tsc_cluster/partition_views.tcl \
-	    --outputs $(CLUSTER_BLOCK_LEF) $(CLUSTER_BLOCK_LIB) \
-	    -- '$(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
-	        FLOW_SDC=$(SDC_tsc_partition) VIEW_DIR=$(CLUSTER)/partition \
-	        $(call layout,flow/tsc_cluster/partition_views.tcl),$(CLUSTER)/logs/partition_views.log)'
+	    --outputs $(CLUSTER_BLOCK_LEF) $(CLUSTER_BLOCK_LIBS) \
+	    -- 'for corner in $(CLUSTER_CORNERS); do \
+	        $(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
+	            FLOW_SDC=$(SDC_tsc_partition) VIEW_DIR=$(CLUSTER)/partition VIEW_CORNER=$$corner \
+	            $(call layout,flow/tsc_cluster/partition_views.tcl),$(CLUSTER)/logs/partition_views_$$corner.log) \
+	        || exit 1; done'
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -76,14 +82,14 @@ $(CLUSTER)/synth.stamp: $(CLUSTER_TECH)/tech.stamp FORCE
 # ----------------------------------------------------------------------------
 
 cluster_env = env TECH_TCL=$(TECH_TCL) LEVEL=tsc_cluster BUILD_DIR=$(CLUSTER) FLOW_SDC=$(SDC_tsc_cluster) \
-    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) BLOCK_LIBS=$(CLUSTER_BLOCK_LIB)
+    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) BLOCK_LIBS=$(CLUSTER_BLOCK_LIB) PARTITION_VIEWS=$(CLUSTER_BLOCK_DIR)
 
 # $(call cluster_stage,SCRIPT,LOG): one layout stage of the cluster
 cluster_stage = $(call logged,$(cluster_env) $(call layout,$(1)),$(CLUSTER)/logs/$(2).log) && \
     $(CHECK_LOG) $(CLUSTER)/logs/$(2).log
 
 cluster_inputs = $(FLOW_COMMON) $(SDC_tsc_cluster) $(TECH_TCL) flow/tsc_cluster/settings.tcl \
-    $(CLUSTER_BLOCK_LEF) $(CLUSTER_BLOCK_LIB)
+    $(CLUSTER_BLOCK_LEF) $(CLUSTER_BLOCK_LIBS)
 
 cluster-floorplan: $(CLUSTER)/floorplan.stamp
 cluster-scan:      $(CLUSTER)/scan.stamp
@@ -105,14 +111,82 @@ $(CLUSTER)/grid.stamp: $(CLUSTER)/scan.stamp FORCE
 
 $(CLUSTER)/global.stamp: $(CLUSTER)/grid.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/grid.def $(CLUSTER)/grid.v $(cluster_inputs) \
-	    flow/tsc_cluster/place_global.tcl flow/tsc_cluster/scan_stitch.tcl \
+	    flow/tsc_cluster/load.tcl flow/tsc_cluster/place_global.tcl flow/tsc_cluster/scan_stitch.tcl \
 	    --outputs $(CLUSTER)/global.odb -- '$(call cluster_stage,flow/tsc_cluster/place_global.tcl,place_global)'
 
 $(CLUSTER)/placed.stamp: $(CLUSTER)/global.stamp FORCE
-	@$(STAMP) $@ --inputs $(CLUSTER)/global.def $(CLUSTER)/global.v $(cluster_inputs) flow/place_detail.tcl \
-	    flow/tsc_cluster/congestion.tcl --outputs $(CLUSTER)/placed.odb $(CLUSTER)/reports/congestion.rpt \
-	    -- '$(call cluster_stage,flow/place_detail.tcl,place_detail) && \
+	@$(STAMP) $@ --inputs $(CLUSTER)/global.def $(CLUSTER)/global.v $(cluster_inputs) flow/tsc_cluster/load.tcl \
+	    flow/tsc_cluster/place_detail.tcl flow/tsc_cluster/congestion.tcl flow/tsc_cluster/channels.tcl \
+	    --outputs $(CLUSTER)/placed.odb $(CLUSTER)/reports/congestion.rpt \
+	    -- '$(call cluster_stage,flow/tsc_cluster/place_detail.tcl,place_detail) && \
 	        $(call cluster_stage,flow/tsc_cluster/congestion.tcl,congestion)'
+
+cluster-cts:          $(CLUSTER)/cts.stamp
+cluster-global-route: $(CLUSTER)/global_route.stamp
+cluster-route:        $(CLUSTER)/routed.stamp
+cluster-final:        $(CLUSTER)/final.stamp
+
+cluster_route_inputs = $(cluster_inputs) flow/tsc_cluster/load.tcl
+
+$(CLUSTER)/cts.stamp: $(CLUSTER)/placed.stamp FORCE
+	@$(STAMP) $@ --inputs $(CLUSTER)/placed.def $(CLUSTER)/placed.v $(cluster_route_inputs) \
+	    flow/tsc_cluster/cts.tcl --outputs $(CLUSTER)/cts.odb \
+	    -- '$(call cluster_stage,flow/tsc_cluster/cts.tcl,cts)'
+
+$(CLUSTER)/global_route.stamp: $(CLUSTER)/cts.stamp FORCE
+	@$(STAMP) $@ --inputs $(CLUSTER)/cts.def $(CLUSTER)/cts.v $(cluster_route_inputs) \
+	    flow/tsc_cluster/route_global.tcl flow/tsc_cluster/channels.tcl \
+	    --outputs $(CLUSTER)/global_route.odb $(CLUSTER)/reports/route_channels.rpt \
+	    -- '$(call cluster_stage,flow/tsc_cluster/route_global.tcl,route_global)'
+
+$(CLUSTER)/routed.stamp: $(CLUSTER)/global_route.stamp FORCE
+	@$(STAMP) $@ --inputs $(CLUSTER)/global_route.def $(CLUSTER)/global_route.v $(cluster_route_inputs) \
+	    flow/tsc_cluster/route_detail.tcl --outputs $(CLUSTER)/routed.odb \
+	    -- '$(call cluster_stage,flow/tsc_cluster/route_detail.tcl,route_detail)'
+
+$(CLUSTER)/final.stamp: $(CLUSTER)/routed.stamp FORCE
+	@$(STAMP) $@ --inputs $(CLUSTER)/routed.def $(CLUSTER)/routed.v $(cluster_route_inputs) \
+	    flow/tsc_cluster/final.tcl --outputs $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v \
+	    -- '$(call cluster_stage,flow/tsc_cluster/final.tcl,final)'
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The partition's layout joins the kit's cells; its fakeregfile and fakeram
+# macros have no layout in the kit and stay empty
+CLUSTER_PARTITION_GDS ?= $(CLUSTER_PARTITION)/final.gds
+CLUSTER_ALLOW_EMPTY   ?= fake.*
+
+cluster-gds: $(CLUSTER)/gds.stamp
+
+$(CLUSTER)/gds.stamp: $(CLUSTER)/final.stamp FORCE
+	@$(STAMP) $@ --inputs $(CLUSTER)/final.def $(CLUSTER_PARTITION_GDS) $(CLUSTER_BLOCK_LEF) \
+	    flow/tsc_cluster/merge_gds.py $(CLUSTER_TECH)/tech.mk --settings "$(CLUSTER_ALLOW_EMPTY)" \
+	    --outputs $(CLUSTER)/final.gds \
+	    -- '$(call logged,$(PIN) klayout -zz -r flow/tsc_cluster/merge_gds.py \
+	        -rd layout_def=$(CLUSTER)/final.def -rd gds=$(CLUSTER)/final.gds -rd tech=$(KLAYOUT_TECH) \
+	        -rd "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_BLOCK_LEF))" \
+	        -rd "cells=$(abspath $(CLUSTER_PARTITION_GDS)) $(CELL_GDS)" \
+	        -rd "allow_empty=$(CLUSTER_ALLOW_EMPTY)",$(CLUSTER)/logs/gds.log)'
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# LEF, netlist and SDC with the slow corner; Liberty and SPEF at every
+# corner, each in a session of its own; GDS copied from the final merge
+cluster-hand-off: $(CLUSTER)/views.stamp
+
+$(CLUSTER)/views.stamp: $(CLUSTER)/gds.stamp FORCE
+	@$(STAMP) $@ --inputs $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.gds $(cluster_route_inputs) \
+	    flow/tsc_cluster/views.tcl \
+	    --outputs $(CLUSTER)/views/tsc_cluster.lef $(CLUSTER)/views/tsc_cluster.v $(CLUSTER)/views/tsc_cluster.sdc \
+	    $(CLUSTER)/views/tsc_cluster.gds \
+	    $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER)/views/tsc_cluster_$(corner).lib $(CLUSTER)/views/tsc_cluster_$(corner).spef) \
+	    -- 'mkdir -p $(CLUSTER)/views && for corner in $(CLUSTER_CORNERS); do \
+	        $(call logged,$(cluster_env) VIEW_CORNER=$$corner $(call layout,flow/tsc_cluster/views.tcl),$(CLUSTER)/logs/views_$$corner.log) \
+	        || exit 1; done && cp $(CLUSTER)/final.gds $(CLUSTER)/views/tsc_cluster.gds'
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -126,6 +200,16 @@ cluster-image: $(CLUSTER)/placed.stamp
 	    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) \
 	    $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/tsc_cluster/image.tcl,$(CLUSTER)/logs/image.log)
 	@echo "picture: $(CLUSTER)/placed.png"
+
+# The routed picture goes into runs/, so it is drawn coarser to stay small
+CLUSTER_ROUTED_RESOLUTION ?= 0.5
+
+cluster-routed-image: $(CLUSTER)/final.stamp
+	$(call logged,env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_TCL) IMAGE_DEF=$(CLUSTER)/final.def \
+	    IMAGE_PNG=$(CLUSTER)/routed.png IMAGE_RESOLUTION=$(CLUSTER_ROUTED_RESOLUTION) \
+	    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) \
+	    $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/tsc_cluster/image.tcl,$(CLUSTER)/logs/routed_image.log)
+	@echo "picture: $(CLUSTER)/routed.png"
 
 # ----------------------------------------------------------------------------
 # Early sign-off

@@ -4,8 +4,10 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/tsc_cluster/load.tcl
 
 load_stage grid
+cluster_wire_rc
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -49,12 +49,57 @@ set setting(m9_resistance)    8.9e-3
 # ----------------------------------------------------------------------------
 
 set setting(place_density)    0.60
+set setting(signal_rc_layers) {M4 M5}
 set setting(setup_margin)     10
 set setting(scan_chains)      4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Trunk of large buffers on M6 and M7 at double width and spacing: the root
+# at the clock pin, a repeater at most every 160 um up the west strip, and
+# one in each gap along the channel
+set setting(trunk_buffer)           BUFx24_ASAP7_75t_L
+set setting(column_buffer)          BUFx24_ASAP7_75t_L
+set setting(tap_buffer)             BUFx16f_ASAP7_75t_L
+set setting(trunk_step)             160.0
+set setting(trunk_gap_drop)         1.5
+set setting(trunk_layers)           M6-M7
+set setting(trunk_width)            *2
+set setting(trunk_spacing)          *2
+
+# Leaf trees below the taps
+set setting(clock_rc_layer)         M5
+set setting(clock_root_buffer)      BUFx16f_ASAP7_75t_L
+set setting(clock_buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setting(clock_cluster_size)     24
+set setting(clock_cluster_diameter) 30
+set setting(clock_max_skew)         30
+
+# Latency inside the partition, clock pin to registers, where its view
+# carries none (views from the placed partition, with an ideal clock), and
+# the slew at its clock pin at which the view's table is read
+set setting(partition_latency,slow) 180
+set setting(partition_latency,fast) 100
+set setting(partition_clock_slew)   30
+
+# Branch balance: buffers of about 26 ps each at the slow corner pad every
+# branch up to the latest one
+set setting(pad_buffer)             BUFx4_ASAP7_75t_L
+set setting(pad_delay)              26
+set setting(pad_rounds)             6
+
+# Repair after the tree
+set setting(hold_margin)            15
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-set setting(signal_layers)    M2-M7
-set setting(clock_layers)     M4-M7
+set setting(signal_layers)       M2-M7
+set setting(clock_layers)        M4-M7
+set setting(route_adjustment)    0.2
+set setting(route_iterations)    50
+set setting(route_top_layer)     M7
+set setting(route_end_iteration) 64
