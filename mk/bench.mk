@@ -2,7 +2,7 @@
 # bench.mk   Testbench builds in Verilator, also at six partitions
 # ----------------------------------------------------------------------------
 
-.PHONY: bench p6
+.PHONY: bench-checks p6
 
 BENCH_OUT     ?= build/bench
 BENCH_THREADS ?= 4
@@ -12,6 +12,11 @@ BENCH_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/sram/
 BENCH_MODELS  := $(sort $(wildcard rtl/macros/*.v))
 BENCH_FILES   := tb/tsc_tb_pkg.sv tb/tsc_tb.sv
 P6_RUNS       ?= test=registers test=workload test=framing
+BENCH_RUNS    ?= test=workload test=random,seed=1 test=random,seed=2 test=odd_trees \
+                 test=stalls test=credit_late,delay=5 test=credit_late,delay=9 \
+                 test=reset_core test=reset_apb test=framing test=registers
+CHECK_FILES   := $(filter-out tests/assertions/tsc_binds.sv,$(sort $(wildcard tests/assertions/*.sv))) \
+                 tests/assertions/tsc_binds.sv
 
 verilate = verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module tsc_tb -Mdir $(1) -o tsc_tb
@@ -44,3 +49,16 @@ p6:
 	    ( $(call bench-run,$(BENCH_OUT)/p6/obj,$$run) ) || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 	@grep -h 'FIGURE' $(BENCH_OUT)/p6/obj/*.log
+
+# ----------------------------------------------------------------------------
+# Every bench run with the design's invariant checks bound in
+# ----------------------------------------------------------------------------
+
+bench-checks:
+	@mkdir -p $(BENCH_OUT)/checks
+	@$(call verilate,$(BENCH_OUT)/checks/obj) $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) \
+	    $(CHECK_FILES) > $(BENCH_OUT)/checks/build.log 2>&1 || \
+	    { tail -n 20 $(BENCH_OUT)/checks/build.log; exit 1; }
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    ( $(call bench-run,$(BENCH_OUT)/checks/obj,$$run) ) || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0

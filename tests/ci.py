@@ -17,6 +17,7 @@ STEPS = [
     ("model self-test",     "ci-model"),
     ("cluster function",    "ci-cluster-function"),
     ("partition function",  "ci-partition-function"),
+    ("invariant checks",    "bench-checks"),
     ("six partitions",      "p6"),
     ("partition flow",      "ci-flow"),
     ("equivalence",         "ci-eqcheck"),

@@ -268,12 +268,9 @@ module tsc_doc_path #(
   end
 
   // ==========================================================================
-  // Outputs and checks
+  // Outputs
   // ==========================================================================
 
   assign doc_tready = ready_q;
-
-  // A finished tile closes the port until the sequencer opens the next LOAD
-  a_no_beat_when_done : assert property (@(posedge clk) disable iff (!rst_n) beat_valid_q |-> !done_q);
 
 endmodule

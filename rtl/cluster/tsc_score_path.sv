@@ -284,10 +284,4 @@ module tsc_score_path #(
 
   assign credit_return = credit_q[COLUMNS-1];
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) write |-> (write_pointer_q - read_pointer_q) != 5'(FIFO_DEPTH));
-
 endmodule

@@ -59,16 +59,4 @@ module tsc_seq_credit (
 
   assign have_credit = store_credits != 8'd0;
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (owed_total >= owed);
-      assert (!(beat_consumed && store_credits == 8'd0));
-      assert (!(credit_seen && store_credits == 8'hFF));
-    end
-  end
-
 endmodule

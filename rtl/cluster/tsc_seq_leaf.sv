@@ -72,14 +72,4 @@ module tsc_seq_leaf (
     end
   end
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (count_next <= 4'(DEPTH));
-    end
-  end
-
 endmodule

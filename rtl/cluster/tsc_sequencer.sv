@@ -357,19 +357,4 @@ module tsc_sequencer (
     end
   end
 
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(start_next && run_phase != 3'd0));
-      assert (!(first_ready && run_index < 7'(CREDIT_FIRST + TREE_BEATS)));
-      assert (!(started_any && run_index >= 7'(TREE_BEATS) && !run_next));
-      assert (!(started_any && !more_trees && run_index >= 7'(LEAF_SWITCH) && !run_next));
-      assert ($signed(trees_ahead) >= -3'sd1 && $signed(trees_ahead) <= 3'sd2);
-      assert (!(load_restart && !load_open));
-    end
-  end
-
 endmodule

@@ -139,15 +139,4 @@ module tsc_partition_control (
 
   assign leaf_buffer = buffer[7];
 
-  // --------------------------------------------------------------------------
-  // Sequencer rules
-  // --------------------------------------------------------------------------
-
-  // Trees start at least 64 run cycles apart
-  always_ff @(posedge clk) begin
-    if (!reset && run && start) begin
-      assert (!active[0]);
-    end
-  end
-
 endmodule

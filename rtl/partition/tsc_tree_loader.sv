@@ -92,11 +92,4 @@ module tsc_tree_loader (
     assign entry_buffer[index] = buffer_q;
   end
 
-  // A full queue takes a beat only while its head leaves
-  always_ff @(posedge clk) begin
-    if (!reset && valid && (write_pointer == (read_pointer ^ 4'b1000))) begin
-      assert (leaf_write);
-    end
-  end
-
 endmodule

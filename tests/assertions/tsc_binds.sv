@@ -1,0 +1,15 @@
+// ----------------------------------------------------------------------------
+// tsc_binds.sv   Binds the invariant checks into the RTL
+// ----------------------------------------------------------------------------
+
+// The invariants hold only after a reset has acted. They stay out of the
+// RTL, because sign-off's gate-level runs start the RTL parts from random
+// and all-ones states, where an internal invariant may fail before reset.
+
+bind tsc_seq_credit        tsc_seq_credit_checks        u_checks (.*);
+bind tsc_seq_leaf          tsc_seq_leaf_checks          #(.DEPTH(DEPTH)) u_checks (.*);
+bind tsc_sequencer         tsc_sequencer_checks         #(.TREE_BEATS(TREE_BEATS), .LEAF_SWITCH(LEAF_SWITCH), .CREDIT_FIRST(CREDIT_FIRST)) u_checks (.*);
+bind tsc_partition_control tsc_partition_control_checks u_checks (.*);
+bind tsc_tree_loader       tsc_tree_loader_checks       u_checks (.*);
+bind tsc_doc_path          tsc_doc_path_checks          u_checks (.*);
+bind tsc_score_path        tsc_score_path_checks        #(.FIFO_DEPTH(FIFO_DEPTH)) u_checks (.*);
