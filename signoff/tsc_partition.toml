@@ -74,3 +74,12 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's reset is synchronous and already synchronised in the cluster, so nothing inside needs the test bypass; the port stays for a uniform test interface"
