@@ -56,7 +56,11 @@ puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" \
 # The three horizontal channels keep no rows between the strips. Rails there
 # would need via stacks up to the M7 straps, and each stack closes the M4 and
 # M6 tracks at its rail, which the east-west buses need. Cells of the
-# channels stand in the column gaps and the strips instead.
+# channels stand in the column gaps and the strips instead. The outer
+# channels keep short rows at the mouth of each gap, where a row bus ends in
+# its column register and little wire passes: with the registers inside the
+# gap, their bus and partition pins crossed the gap's short ends and
+# overflowed its vertical tracks by 10% in global routing.
 set row_bands [list \
     [list 0 $channel] \
     [list [expr {$channel + $partition_height}] [expr {2 * $channel + $partition_height}]] \
@@ -65,17 +69,25 @@ set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWi
 set west_sites [expr {round($west / $site_width)}]
 set east_sites [expr {round($east / $site_width)}]
 set east_x     [ord::microns_to_dbu [expr {$die_width - $east}]]
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set mouths {}
+for {set column 1} {$column < $columns} {incr column} {
+    set gap_x [expr {$west + $column * $partition_width + ($column - 1) * $gap}]
+    set start [expr {int(($gap_x - $setting(mouth_margin)) / $site_width)}]
+    set sites [expr {int(($gap + 2 * $setting(mouth_margin)) / $site_width)}]
+    lappend mouths [list $column [expr {$start * $site_dbu}] $sites]
+}
 set cut_rows 0
 foreach row [$block getRows] {
     set box    [$row getBBox]
     set middle [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set inside 0
-    foreach band $row_bands {
+    set inside ""
+    foreach band $row_bands kind {outer centre outer} {
         if {$middle > [lindex $band 0] && $middle < [lindex $band 1]} {
-            set inside 1
+            set inside $kind
         }
     }
-    if {!$inside} {
+    if {$inside eq ""} {
         continue
     }
     set name   [$row getName]
@@ -86,9 +98,15 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     odb::dbRow_create $block ${name}_west $site 0 $y $orient HORIZONTAL $west_sites $spacing
     odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+    if {$inside eq "outer"} {
+        foreach mouth $mouths {
+            lassign $mouth column x sites
+            odb::dbRow_create $block ${name}_gap$column $site $x $y $orient HORIZONTAL $sites $spacing
+        }
+    }
     incr cut_rows
 }
-puts "floorplan: $cut_rows channel rows kept to the strips"
+puts "floorplan: $cut_rows channel rows kept to the strips and the outer gap mouths"
 
 # ----------------------------------------------------------------------------
 # Partition rows

@@ -15,6 +15,7 @@ set setting(column_gap)       11.664
 set setting(west_strip)       24.192
 set setting(east_strip)       12.096
 set setting(macro_halo)       1.0
+set setting(mouth_margin)     15.0
 set setting(pin_layer_side)   M4
 set setting(pin_layer_end)    M5
 

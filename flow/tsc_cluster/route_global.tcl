@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# route_global.tcl   Cluster global route, channel usage and repair
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/tsc_cluster/load.tcl
+
+set ::clock_tree_built 1
+load_cluster cts
+
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# No overflow is accepted: the route stops with an error if any is left
+set_global_routing_layer_adjustment $setting(signal_layers) $setting(route_adjustment)
+global_route \
+    -congestion_iterations  $setting(route_iterations) \
+    -congestion_report_file $reports/route_congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_cluster_timing global
+
+# ----------------------------------------------------------------------------
+# Channel usage
+# ----------------------------------------------------------------------------
+
+set channel_report $reports/route_channels.rpt
+source flow/tsc_cluster/channels.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The repairs move few cells, so only the routes that they touch change
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setting(setup_margin)
+repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+check_cluster_constraints
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} \
+    -format full_clock_expanded                               > $reports/global_route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} \
+    -format full_clock_expanded                               > $reports/global_route_hold.rpt
+report_design_area
+report_cluster_timing global_repaired
+
+save_stage global_route
