@@ -38,17 +38,21 @@ report_clock_arrivals routed
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only where the routed design misses: setup or hold below zero at either
-# corner, or a slew or capacitance limit broken. The fillers make way for
-# the new cells and come back after, and only the nets that the repair
+# Only where the routed design misses: setup below zero or hold below its
+# margin at either corner, or a slew or capacitance limit broken. Hold
+# lost about 7 ps from the global routes to extraction, and a larger
+# margin there cost 2,500 more hold cells for 2.5 ps. The fillers make way
+# for the new cells and come back after, and only the nets that the repair
 # touched are routed again.
 proc misses {} {
+    global setting
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
-        foreach side {max min} {
-            if {[sta::worst_slack_scene $scene $side] < 0} {
-                return 1
-            }
+        if {[sta::worst_slack_scene $scene max] < 0} {
+            return 1
+        }
+        if {[sta::worst_slack_scene $scene min] * 1e12 < $setting(eco_hold_margin)} {
+            return 1
         }
     }
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

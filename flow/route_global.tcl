@@ -36,8 +36,10 @@ repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
 
 # The hold cells are weak, and one that drives a macro pin across a lane
-# broke the slew limit once routed
+# broke the slew limit once routed. The sizing that mends them speeds up
+# some hold paths, so hold is repaired once more after it.
 repair_design -slew_margin $setting(slew_margin) -cap_margin $setting(cap_margin)
+repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

@@ -34,7 +34,7 @@ set setting(macro_m5_pitch)   1.08
 set setting(macro_m5_offset)  0.3
 set setting(m6_width)         0.288
 set setting(m6_spacing)       0.096
-set setting(m6_pitch)         5.4
+set setting(m6_pitch)         2.7
 set setting(ring_widths)      {0.12 0.09}
 set setting(ring_spacing)     0.072
 set setting(ring_offset)      0.3
@@ -76,4 +76,4 @@ set setting(route_end_iteration) 64
 # ----------------------------------------------------------------------------
 
 set setting(eco_setup_margin) 10
-set setting(eco_hold_margin)  10
+set setting(eco_hold_margin)  5
