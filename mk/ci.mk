@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 CI_OUT       ?= build/ci
-FUNCTION     ?= lock,design,bench
+FUNCTION     ?= lock,design,bench,coverage,mutants
+CI_JOBS      ?= 12
 
 .PHONY: ci ci-lock ci-model ci-cluster-function ci-partition-function
 .PHONY: ci-partition-early ci-cluster-early
@@ -18,7 +19,7 @@ ci-model:
 	python3 -m unittest discover -s model -v
 
 ci-cluster-function:
-	signoff run signoff/tsc_cluster.toml --only $(FUNCTION) --out $(CI_OUT)/cluster_function
+	signoff run signoff/tsc_cluster.toml --only $(FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/cluster_function
 
 ci-partition-function:
-	signoff run signoff/tsc_partition.toml --only $(FUNCTION) --out $(CI_OUT)/partition_function
+	signoff run signoff/tsc_partition.toml --only $(FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/partition_function
