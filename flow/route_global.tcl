@@ -16,6 +16,8 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------------
 
+# Without -allow_congestion the router stops the stage on any overflow
+# that is left, so the detailed route never starts on one
 set_global_routing_layer_adjustment $setting(signal_layers) $setting(route_adjustment)
 global_route \
     -congestion_iterations   $setting(route_iterations) \
