@@ -10,7 +10,7 @@ CI_JOBS      ?= 12
 .PHONY: ci-partition-early ci-cluster-early
 
 ci:
-	python3 tests/ci.py
+	python3 tests/steps.py ci
 
 ci-lock:
 	signoff lock

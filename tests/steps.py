@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# ci.py   Runs the landing checks and counts the results
+# steps.py   Runs a set of make targets and counts the results
 # ----------------------------------------------------------------------------
 
 import subprocess
@@ -9,10 +9,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-LOGS = ROOT / "build" / "ci" / "logs"
+LOGS = ROOT / "build" / "steps"
 
 # Step name, make target
-STEPS = [
+CI = [
     ("lock",                "ci-lock"),
     ("model self-test",     "ci-model"),
     ("cluster function",    "ci-cluster-function"),
@@ -26,6 +26,31 @@ STEPS = [
     ("partition early",     "ci-partition-early"),
     ("cluster early",       "ci-cluster-early"),
 ]
+
+# Every level from a clean checkout to GDS, the sign-off command, then the
+# project's own scripts
+SIGNOFF = [
+    ("partition to GDS",       "partition-gds"),
+    ("partition views",        "partition-views"),
+    ("partition sign-off",     "signoff-partition"),
+    ("cluster to GDS",         "cluster-gds"),
+    ("cluster views",          "cluster-hand-off"),
+    ("cluster sign-off",       "signoff-cluster"),
+    ("partition scan shift",   "scan-sim-partition"),
+    ("cluster scan shift",     "scan-sim-cluster"),
+    ("reset, four states",     "reset-sim"),
+    ("utilization and cells",  "check-utilization"),
+    ("SLVT share",             "check-slvt"),
+    ("partition clock",        "check-clock-partition"),
+    ("cluster clock",          "check-clock-cluster"),
+    ("static drop split",      "check-ir"),
+    ("flat timing",            "check-flat-timing"),
+    ("partition kit update",   "partition-update-timing"),
+    ("cluster kit update",     "cluster-update-timing"),
+    ("rejected inputs",        "check-rejects"),
+]
+
+SETS = {"ci": CI, "signoff": SIGNOFF}
 
 
 def run_step(name, target):
@@ -46,10 +71,11 @@ def run_step(name, target):
 
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
-    only = set(sys.argv[1:])
+    steps = SETS[sys.argv[1]]
+    only = set(sys.argv[2:])
     passed = 0
     failed = 0
-    for name, target in STEPS:
+    for name, target in steps:
         if only and target not in only:
             continue
         if run_step(name, target):
