@@ -10,7 +10,7 @@ include tools/tools.mk
 .PHONY: FORCE help tech
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts
 .PHONY: partition-global-route partition-route partition-final partition-gds
-.PHONY: partition-image partition-routed-image partition-abstract partition-views partition-cycles partition-update-timing
+.PHONY: partition-image partition-routed-image partition-abstract partition-views partition-cycles
 .PHONY: ci-flow ci-eqcheck ci-floorplan-check floorplan-check-rejects
 
 # ----------------------------------------------------------------------------
@@ -43,7 +43,8 @@ help:
 	@echo "make partition-routed-image  layout picture of the routed partition"
 	@echo "make partition-views       hand-off views of the routed partition"
 	@echo "make partition-cycles      level cycles A and C at each feature bank"
-	@echo "make partition-update-timing  placed timing with the kit update's wire capacitance"
+	@echo "make partition-update-timing  routed timing with the kit update's wire capacitance"
+	@echo "make cluster-update-timing    the same for the cluster"
 	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
 	@echo "make ci-eqcheck            equivalence of the ci-flow netlist with the RTL"
 	@echo "make ci-floorplan-check    floorplan and scan targets of the placed partition"
@@ -207,13 +208,6 @@ partition-cycles: $(PARTITION)/placed.stamp
 	    FLOW_SDC=$(SDC_tsc_partition) $(call layout,flow/tsc_partition/report_cycles.tcl),\
 	    $(PARTITION)/logs/report_cycles.log)
 	@sed -n '/^cycles:/,/cycle C/p' $(PARTITION)/logs/report_cycles.log | tee $(PARTITION)/reports/cycles.rpt
-
-# The placed base design timed with the kit update's wire capacitance
-partition-update-timing: $(PARTITION)/placed.stamp
-	@python3 flow/tech/setup.py --variant update --out build/tech/update > /dev/null
-	$(call logged,env TECH_TCL=build/tech/update/tech.tcl LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
-	    FLOW_SDC=$(SDC_tsc_partition) $(call layout,flow/report_timing.tcl),$(PARTITION)/logs/update_timing.log)
-	@sed -n '/^timing:/,$$p' $(PARTITION)/logs/update_timing.log | tee $(PARTITION)/reports/update_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Checks
