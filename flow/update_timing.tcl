@@ -117,6 +117,19 @@ foreach end [lrange $ends 0 9] {
 }
 emit ""
 
+# Five worst hold endpoints at the fast corner
+set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5 \
+    -endpoint_path_count 1 -sort_by_slack]
+set ends [lsort -command by_slack $ends]
+emit [format "hold:  %-4s %8s  %-58s %s" rank slack startpoint endpoint]
+set rank 0
+foreach end [lrange $ends 0 4] {
+    incr rank
+    emit [format "hold:  %-4d %8.1f  %-58s %s" $rank [expr {[$end slack] * 1e12}] \
+        [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+}
+emit ""
+
 # ----------------------------------------------------------------------------
 # Named path groups
 # ----------------------------------------------------------------------------
