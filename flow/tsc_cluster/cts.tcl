@@ -200,6 +200,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Trunk estimate
+# ----------------------------------------------------------------------------
+
+# The placement estimate put a 150 um hop of the trunk at 58 ps, where
+# extraction of the routed trunk gave 25 ps. A lower resistance on its layers
+# brings the estimate to 51 ps for the balance below, and the kit's values
+# come back with the constraints; the final stage sets the balance right on
+# the extracted wires.
+foreach layer {M6 M7} {
+    set_layer_rc -layer $layer -resistance [expr {$setting(trunk_resistance,$layer) * $setting(trunk_resistance_scale)}]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Partition latency
 # ----------------------------------------------------------------------------
 

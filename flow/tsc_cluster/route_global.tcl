@@ -37,9 +37,12 @@ source flow/tsc_cluster/channels.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
-# The repairs move few cells, so only the routes that they touch change
+# The repairs move few cells, so only the routes that they touch change.
+# Slew and load were repaired with the tree. A second repair_design here
+# buffered 6,000 nets into and over the partitions for sharper edges, which
+# no limit asks for, and its 7,800 buffers in the gaps overflowed the
+# incremental route.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
 detailed_placement

@@ -70,6 +70,12 @@ set setting(trunk_layers)           M6-M7
 set setting(trunk_width)            *2
 set setting(trunk_spacing)          *2
 
+# Trunk resistance for the balance, the kit's per micron and the share of
+# it that brings the estimate nearer the extracted trunk
+set setting(trunk_resistance,M6)    1.18619E-02
+set setting(trunk_resistance,M7)    1.25311E-02
+set setting(trunk_resistance_scale) 0.3
+
 # Leaf trees below the taps
 set setting(clock_rc_layer)         M5
 set setting(clock_root_buffer)      BUFx16f_ASAP7_75t_L
@@ -98,9 +104,9 @@ set setting(hold_margin)            15
 # Routing
 # ----------------------------------------------------------------------------
 
-set setting(signal_layers)       M2-M7
-set setting(clock_layers)        M4-M7
-set setting(route_adjustment)    0.2
-set setting(route_iterations)    50
-set setting(route_top_layer)     M7
-set setting(route_end_iteration) 64
+set setting(signal_layers)         M2-M7
+set setting(clock_layers)          M4-M7
+set setting(route_adjustment)      0.2
+set setting(route_iterations)      50
+set setting(route_top_layer)       M7
+set setting(route_end_iteration)   64
