@@ -28,6 +28,14 @@ scan flops have no asynchronous reset. The design is built on the ASAP7 PDK
 and closed at the slow corner (SS, 0.63 V, 100 C) with on-chip variation, and
 hold is also checked at the fast corner.
 
+The RTL is frozen at commit ``db34751`` (the last RTL change moved the
+internal invariant checks out of the RTL into bound check modules). From then
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The die outlines follow from the floorplan targets in
+section 6: the partition die is 140.40 um square, set by its columns of three
+feature banks (the 52% starting utilization is not reachable at that
+outline), and the cluster die is 632.88 x 316.44 um, exactly 2:1.
+
 2 Data formats
 ==============
 
