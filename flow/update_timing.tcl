@@ -151,7 +151,7 @@ if {$level eq "tsc_partition"} {
         "broadcast to pins"     [list -from [get_cells {u_broadcast.g_column*}] \
                                      -to [get_pins {g_partition*u_partition/tree_* g_partition*u_partition/ctl_*}]] \
         "score requests"        [list -to [get_pins {g_partition*u_partition/score_read g_partition*u_partition/score_addr*}]] \
-        "score merge inputs"    [list -through [get_pins {g_partition*u_partition/score_*}]] \
+        "score merge inputs"    [list -through [get_pins {g_partition*u_partition/score_valid g_partition*u_partition/score_data*}]] \
         "score merge chain"     [list -from [get_cells {u_score_path.merge*}] -to [get_cells {u_score_path.*}]]]
 }
 
