@@ -125,6 +125,26 @@ if {[llength $removed]} {
     remove_buffers [get_cells $removed]
 }
 puts "balance: [llength $removed] pad buffers out, $added in"
+
+# Hold at the fast corner, in the same round of edits: delay buffers ahead
+# of each register input that misses, about 12 ps each. repair_timing -hold
+# here reworked the leaf trees and undid the balance by 100 ps.
+set hold_cell BUFx2_ASAP7_75t_L
+set hold_pads 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 200 \
+                  -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+        continue
+    }
+    set count [expr {int(ceil(-[get_property $path slack] / 12.0)) + 1}]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $hold_cell -load_pins [get_pins [get_full_name $endpoint]] \
+            -buffer_name hold_pad -net_name hold_pad
+        incr hold_pads
+    }
+}
+puts "balance: $hold_pads hold buffers"
 detailed_placement
 filler_placement $tech(fill_cells)
 global_connect
