@@ -98,7 +98,7 @@ def command_rules(arguments):
     print(f"rules: base   {base_rules}")
     print(f"rules: update {update_rules}")
     ratios = rule_ratios(base_rules, update_rules)
-    print(f"rules: {'metal':<6} {'rows':>6} {'total C':>9} {'C low':>9} {'C high':>9} {'R':>9} {'expected':>9}")
+    print(f"rules: {'metal':<6} {'values':>6} {'total C':>9} {'C low':>9} {'C high':>9} {'R':>9} {'expected':>9}")
     for metal in sorted(ratios):
         entry = ratios[metal]
         if not entry["capacitance"]:
