@@ -5,7 +5,8 @@
 .PHONY: check-models check-rejects
 
 # Every check's bad inputs, each of which must be rejected
-check-rejects: scan-sim-rejects reset-sim-rejects check-layout-rejects check-ir-rejects check-clock-rejects
+check-rejects: scan-sim-rejects reset-sim-rejects check-layout-rejects check-ir-rejects check-clock-rejects \
+               update-timing-rejects floorplan-check-rejects
 
 # ----------------------------------------------------------------------------
 # Settings
