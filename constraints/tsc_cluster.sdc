@@ -197,10 +197,8 @@ if {$mode ne "flow"} {
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# test_mode only selects the reset bypass and stays static in every mode
-set_max_delay 900 -ignore_clock_latency -from [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
-
+# test_mode needs no bound: every mode holds it by case analysis, so no
+# path starts there
 # Configuration and status copies are held stable by their handshakes, so
 # only the transport delay between the two clocks is bounded
 set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
