@@ -169,10 +169,9 @@ for {set node 0} {$node < $nodes} {incr node} {
     lappend tap_nets $tap_net
 }
 
-# Wide, spaced wires for the trunk and the column nets, on M6 and M7
-create_ndr -name clock_trunk -width $setting(trunk_width) -spacing $setting(trunk_spacing)
+# The trunk and the column nets on M6 and M7. They take no wide rule:
+# sign-off's extraction left the wide wires of such nets without parasitics.
 foreach net [concat $trunk_nets $column_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers $setting(trunk_layers) [get_nets [$net getName]]
 }
 
@@ -194,23 +193,10 @@ clock_tree_synthesis \
     -buf_list                     $setting(clock_buffers) \
     -sink_clustering_size         $setting(clock_cluster_size) \
     -sink_clustering_max_diameter $setting(clock_cluster_diameter) \
-    -max_skew                     $setting(clock_max_skew)
+    -max_skew                     $setting(clock_max_skew) \
+    -apply_ndr                    none
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Trunk estimate
-# ----------------------------------------------------------------------------
-
-# The placement estimate put a 150 um hop of the trunk at 58 ps, where
-# extraction of the routed trunk gave 25 ps. A lower resistance on its layers
-# brings the estimate to 51 ps for the balance below, and the kit's values
-# come back with the constraints; the final stage sets the balance right on
-# the extracted wires.
-foreach layer {M6 M7} {
-    set_layer_rc -layer $layer -resistance [expr {$setting(trunk_resistance,$layer) * $setting(trunk_resistance_scale)}]
-}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -315,7 +301,9 @@ report_cluster_timing tree
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+# Ports under case analysis, test_mode above all, are buffered too: left
+# alone, test_mode reached the eight partitions with a 1.7 ns edge
+repair_design -case_ports
 repair_timing -setup -setup_margin $setting(setup_margin)
 repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
 

@@ -16,9 +16,9 @@ file mkdir $reports
 # Branch balance on extracted wires
 # ----------------------------------------------------------------------------
 
-# The placement estimate that the tree stage balanced by prices the routed
-# trunk at about twice its extracted delay, 58 against 25 ps a hop, so the
-# western branches come out late. Each branch is set right here: pad buffers
+# The tree stage balances on the placement estimate, which put a 150 um hop
+# of the trunk at 58 ps where extraction of the routed trunk gave 25 ps, so
+# the western branches come out late. Each branch is set right here: pad buffers
 # nearest the trunk come out where it is late, more go in where it is early,
 # and the touched nets are routed again.
 extract_parasitics -ext_model_file $tech(rcx_rules)

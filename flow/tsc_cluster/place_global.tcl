@@ -25,8 +25,11 @@ source flow/tsc_cluster/scan_stitch.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
+# A buffer at every data port, so that no port meets logic straight away
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 global_placement -incremental -timing_driven -density $setting(place_density)
 
 # The channel hops and the wide enables of the row buses need more than

@@ -15,7 +15,7 @@ set setting(column_gap)       11.664
 set setting(west_strip)       24.192
 set setting(east_strip)       12.096
 set setting(macro_halo)       1.0
-set setting(mouth_margin)     15.0
+set setting(mouth_margin)     30.0
 set setting(pin_layer_side)   M4
 set setting(pin_layer_end)    M5
 
@@ -58,23 +58,15 @@ set setting(scan_chains)      4
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Trunk of large buffers on M6 and M7 at double width and spacing: the root
-# at the clock pin, a repeater at most every 160 um up the west strip, and
-# one in each gap along the channel
+# Trunk of large buffers on M6 and M7: the root at the clock pin, a
+# repeater at most every 160 um up the west strip, and one in each gap along
+# the channel
 set setting(trunk_buffer)           BUFx24_ASAP7_75t_L
 set setting(column_buffer)          BUFx24_ASAP7_75t_L
 set setting(tap_buffer)             BUFx16f_ASAP7_75t_L
 set setting(trunk_step)             160.0
 set setting(trunk_gap_drop)         1.5
 set setting(trunk_layers)           M6-M7
-set setting(trunk_width)            *2
-set setting(trunk_spacing)          *2
-
-# Trunk resistance for the balance, the kit's per micron and the share of
-# it that brings the estimate nearer the extracted trunk
-set setting(trunk_resistance,M6)    1.18619E-02
-set setting(trunk_resistance,M7)    1.25311E-02
-set setting(trunk_resistance_scale) 0.3
 
 # Leaf trees below the taps
 set setting(clock_rc_layer)         M5
