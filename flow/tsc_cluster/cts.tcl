@@ -103,11 +103,12 @@ for {set node 0} {$node < $nodes} {incr node} {
 # ----------------------------------------------------------------------------
 
 # One buffer and its output net; the buffer lands at the given place and
-# the legalizer moves it to the nearest free site
+# the legalizer moves it to the nearest free site. The net takes a name of
+# its own, since a netlist reader refuses a wire and a cell of one name.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -169,8 +170,7 @@ for {set node 0} {$node < $nodes} {incr node} {
     lappend tap_nets $tap_net
 }
 
-# The trunk and the column nets on M6 and M7. They take no wide rule:
-# sign-off's extraction left the wide wires of such nets without parasitics.
+# The trunk and the column nets on M6 and M7
 foreach net [concat $trunk_nets $column_nets] {
     set_net_routing -layers $setting(trunk_layers) [get_nets [$net getName]]
 }
@@ -271,7 +271,7 @@ for {set round 0} {$round < $setting(pad_rounds)} {incr round} {
         unset_dont_touch [get_cells $first]
         for {set count 0} {$count < $buffers} {incr count} {
             set pad [insert_buffer -buffer_cell $setting(pad_buffer) -load_pins [get_pins $first/A] \
-                -location $location -buffer_name clock_pad_${branch} -net_name clock_pad_${branch}]
+                -location $location -buffer_name clock_pad_${branch} -net_name clock_delay_${branch}]
             set_dont_touch $pad
             incr pad_count
         }

@@ -112,7 +112,7 @@ foreach branch [lsort [dict keys $means]] {
         unset_dont_touch [get_cells $first]
         for {set count 0} {$count < $change} {incr count} {
             set pad [insert_buffer -buffer_cell $setting(pad_buffer) -load_pins [get_pins $first/A] \
-                -location $location -buffer_name clock_pad_$branch -net_name clock_pad_$branch]
+                -location $location -buffer_name clock_pad_$branch -net_name clock_delay_$branch]
             set_dont_touch $pad
             incr added
         }
@@ -126,21 +126,23 @@ if {[llength $removed]} {
 }
 puts "balance: [llength $removed] pad buffers out, $added in"
 
-# Hold at the fast corner, in the same round of edits: delay buffers ahead
-# of each register input that misses, about 12 ps each. repair_timing -hold
-# here reworked the leaf trees and undid the balance by 100 ps.
+# Hold at the fast corner, in the same round of edits: delay buffers of
+# about 12 ps each ahead of every register input within the hold margin,
+# which covers the gap to sign-off's own extraction (14 ps at one input).
+# repair_timing -hold here reworked the leaf trees and undid the balance by
+# 100 ps.
 set hold_cell BUFx2_ASAP7_75t_L
 set hold_pads 0
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 200 \
-                  -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $setting(hold_margin) \
+                  -group_path_count 400 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} {
         continue
     }
-    set count [expr {int(ceil(-[get_property $path slack] / 12.0)) + 1}]
+    set count [expr {int(ceil(($setting(hold_margin) - [get_property $path slack]) / 12.0))}]
     for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $hold_cell -load_pins [get_pins [get_full_name $endpoint]] \
-            -buffer_name hold_pad -net_name hold_pad
+            -buffer_name hold_pad -net_name hold_delay
         incr hold_pads
     }
 }

@@ -53,6 +53,7 @@ set setting(place_density)    0.60
 set setting(signal_rc_layers) {M4 M5}
 set setting(setup_margin)     10
 set setting(scan_chains)      4
+set setting(test_mode_buffer) BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
