@@ -297,3 +297,38 @@ sources.VSS = [
     ["M9", 631.800, 240.400], ["M9", 631.800, 244.400], ["M9", 631.800, 248.400], ["M9", 631.800, 252.400], ["M9", 631.800, 256.400],
     ["M9", 631.800, 283.600], ["M9", 631.800, 287.600], ["M9", 631.800, 291.600], ["M9", 631.800, 295.600], ["M9", 631.800, 299.600]
 ]
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset pin enters its domain through the three flops of its reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_copy.request_q", "u_config_copy.acknowledge_q", "u_status_copy.request_q", "u_status_copy.acknowledge_q"]
+reason = "four-phase request and acknowledge of the configuration and status copies, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_copy.held_q", "u_status_copy.held_q"]
+reason = "held data of the configuration and status copies, stable from before the request rises until the acknowledge returns, captured on the synchronised request"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan data is idle in functional mode, where scan_en holds every scan flop on its functional input"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register field is 16 bits (TREES), so the upper half of the write data is read by no register"

@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too. Slack is
+the worst at the slow corner (setup) or the fast corner (hold) in ps, from
+the flow's own timing unless the stage column names sign-off. Area is the
+standard-cell area with the utilization of the core. A record (.rst) beside
+this file gives the paths, the cause and the fix of each numbered run.
+
+===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
+No.  Level          Stage reached                   WNS       TNS       Hold     Overflow   DRC    Area                Record
+===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
+1    tsc_partition  detailed placement              +76.1     0         -8.7 i   none run   none   1,600 um2, 45.7%    01
+2    tsc_cluster    detailed placement              -33.7     -47.0     none     12,289     none   4,135 um2           04
+3    tsc_partition  routed, sign-off FAIL (5)       +100 s    0         +3.5 s   0          0      2,343 um2, 47.2%    02
+4    tsc_partition  routed, sign-off FAIL (2)       +133 s    0         +5 s     0          0      2,343 um2, 47.2%    02
+5    tsc_partition  routed, sign-off FAIL (record)  +109 s    0         +7.4 s   0          0      2,343 um2, 47.2%    02
+6    tsc_cluster    global route, rows at gap       n/a       n/a       n/a      20         none   n/a                 04
+                    mouths
+7    tsc_cluster    routed, flow timing             +71.3     0         +0.3     0          0      see record          04
+8    both           kit update margin, extracted    see 03    see 03    see 03   n/a        n/a    n/a                 03
+9    tsc_partition  routed, sign-off PASS           +109 s    0         +7.4 s   0          0      2,343 um2, 47.2%    02
+===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
+
+Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
+the clock tree with ideal clocks and no hold repair. Run 7's figures were
+later found to use estimated wires: the same database extracted reads
+-21.2 ps setup and -45.3 ps hold (run record 03).
