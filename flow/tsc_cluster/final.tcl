@@ -17,8 +17,10 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 
 # The tree stage balances on the placement estimate, which put a 150 um hop
-# of the trunk at 58 ps where extraction of the routed trunk gave 25 ps, so
-# the western branches come out late. Each branch is set right here: pad buffers
+# of the trunk at 58 ps where this tool's extraction of the routed trunk
+# gives 25 ps, so the western branches come out late. Sign-off's own
+# extraction gives the same hop 72 to 121 ps, so this balance does not yet
+# hold there. Each branch is set right here: pad buffers
 # nearest the trunk come out where it is late, more go in where it is early,
 # and the touched nets are routed again.
 extract_parasitics -ext_model_file $tech(rcx_rules)
