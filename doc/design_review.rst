@@ -32,8 +32,9 @@ specification is ``doc/specification.rst``.
        (specification 3.4 and 4.3).
      - ``+test=workload``: 4,640 cycles a tile at T = 8 and P = 8
        (512P + 64T + 32) and HOLDS 0. ``+test=credit_late +delay=5``: HOLDS 0
-       and the same interval. ``+test=credit_late +delay=9``: HOLDS 640 and
-       every score exact.
+       and the same interval. ``+test=credit_late +delay=9``: holds at run
+       indices 1 to 64 of a tree (357 hold cycles counted over APB) and every
+       score exact.
    * - R2
      - With 570 ps of insertion, ``doc_tready`` launched at 470 ps or later
        appears to miss 943 - 470 - 30 ps.
@@ -43,8 +44,11 @@ specification is ``doc/specification.rst``.
        595 ps insertion limit and port registers near the mean arrival still
        bind.
      - The port budgets in ``constraints/tsc_cluster.sdc`` are set from the
-       mean arrival. The sign-off clock and slack checks of the cluster and
-       the insertion delay script need the clock tree, and have not run yet.
+       mean arrival. The cluster's first whole sign-off run fails its clock
+       and slack checks (port skew 176 ps, insertion 476 to 803 ps at the
+       slow corner), because the trunk was balanced on the router's own
+       extraction (run record 04). The finding stays open until that run
+       passes.
    * - R3
      - The reference array has the root at node 0 and the leaves at 255 to
        510. A store that sends it unshifted into slots that reserve slot 0
@@ -102,8 +106,10 @@ specification is ``doc/specification.rst``.
      - Power and drop are judged at the slow corner, with 0.8% (5.0 mV) in
        the partition and 2.2% (13.9 mV) in the cluster (specification 7).
      - The split is set in ``signoff/tsc_partition.limits.toml`` and
-       ``signoff/tsc_cluster.limits.toml``. The sign-off power and IR checks
-       of both levels need the routed layouts, and have not run yet.
+       ``signoff/tsc_cluster.limits.toml`` and checked by ``make check-ir``.
+       The partition's sign-off run reads 0.58% at the slow corner. The
+       cluster's first run reads 3.45% at the mouth of the first column gap,
+       a miss listed in signoff/pending (run record 04).
    * - R8
      - A register stage at the middle of the centre channel sent each beat
        back west to columns 0 and 1, so the channel carried the broadcast in
@@ -113,8 +119,9 @@ specification is ``doc/specification.rst``.
      - One eastbound bus with a register bank at each column, about 215
        tracks (specification 4.2 and 6.3).
      - The channel use of the cluster's global route (``make
-       cluster-place``): 212 of 432 M4 and M6 tracks at the worst cut of
-       the centre channel.
+       cluster-global-route``, report ``congestion.rpt``): 186 of 432 M4 and
+       M6 tracks at the worst cut of the centre channel, and 208 and 184 in
+       the south and north channels (run record 04).
    * - R9
      - Software programs T = 500 and enable, then ``rst_n`` alone is pulsed in
        the middle of a tile. The core copy returns to its defaults and no
@@ -127,8 +134,9 @@ specification is ``doc/specification.rst``.
        in SCORE with a tree half sent, APB reads in the first cycle after
        each reset, then tiles with the programmed T and no APB write.
        ``+test=reset_apb``: ``presetn`` alone during a LOAD. ``make sim``
-       runs every bench run in the four-state simulator. The four-state
-       reset script of sign-off is not written yet.
+       runs every bench run in the four-state simulator, and ``make
+       reset-sim`` checks that no control output is unknown after each
+       reset alone, on the partition netlist and on the cluster.
    * - R10
      - A tile of 4,097 beats, or a core reset while the document source
        keeps sending, shifts every later tile by one beat and mixes
@@ -153,6 +161,8 @@ read-ahead of the node and leaf macros), and it added three hold rules to
 the sequencer (specification 3.2 and 4.3). These changes have not had a
 review of their own. The leaf-drain hold and the exemption after a discard
 are reached only by a misplaced ``tree_last`` on an early beat of a tree
-that follows back to back. The bench has no case of a hold right after a
-tree's last leaf read while the leaves of the tree after next are queued,
-and a mutant of the sequencer's copy of the leaf queue survives it.
+that follows back to back. The bench later gained that case (``+test=framing``, early
+``tree_last`` on trees that follow back to back). A mutant of the
+sequencer's copy of the leaf queue still survives; reading the RTL shows it
+is equivalent, because the count it changes is read only when the push it
+sticks is also set.
