@@ -161,8 +161,11 @@ read-ahead of the node and leaf macros), and it added three hold rules to
 the sequencer (specification 3.2 and 4.3). These changes have not had a
 review of their own. The leaf-drain hold and the exemption after a discard
 are reached only by a misplaced ``tree_last`` on an early beat of a tree
-that follows back to back. The bench later gained that case (``+test=framing``, early
-``tree_last`` on trees that follow back to back). A mutant of the
+that follows back to back. The bench later gained holds at every run index of a tree
+(``+test=credit_late +delay=9``) and early ``tree_last`` on trees that follow
+back to back (``+test=framing``), which reach the leaf-drain hold and the
+exemption. Whether a hold lands right after a tree's last leaf read while the
+leaves of the tree after next are queued was not measured. A mutant of the
 sequencer's copy of the leaf queue still survives; reading the RTL shows it
 is equivalent, because the count it changes is read only when the push it
 sticks is also set.
