@@ -10,9 +10,12 @@ on the ASAP7 PDK. It contains eight instances of the hardened scoring
 partition ``tsc_partition`` (140.4 um square) in two rows, 104 SRAM macros
 inside the partitions, and about 15,000 cells of its own. Its ports and
 registers are specified in ``doc/interface.rst``, and its design and
-floorplan in ``doc/specification.rst``. The block is placed but not yet
-routed. Clock tree synthesis, routing, the GDS and sign-off are in progress,
-and the views that depend on them do not exist yet (section 2).
+floorplan in ``doc/specification.rst``. Both levels are routed to GDS with
+their hand-off views. The partition is signed off. The cluster is not: its
+first whole sign-off run fails on clock skew and insertion, the slack that
+follows from them, slew at the partitions' score outputs, the static drop at
+the column gaps and one reset crossing (``signoff/pending``). Treat the
+cluster's views as preliminary until that run passes.
 
 2 Hand-off views
 ================
@@ -33,39 +36,30 @@ that builds it and its state.
      - ``make partition-synth``
      - ``build/tsc_partition/synth.v``
      - Built
-   * - Partition netlist and DEF, placed
-     - ``make partition-place``
-     - ``build/tsc_partition/placed.v``, ``placed.def``
-     - Built, scan stitched, ideal clocks
-   * - Partition LEF and Liberty
+   * - Partition GDS, routed netlist and DEF
+     - ``make partition-gds``
+     - ``build/tsc_partition/final.gds``, ``final.v``, ``final.def``
+     - Built and signed off
+   * - Partition LEF, Liberty per corner, SPEF, SDC
      - ``make partition-views``
-     - ``build/tsc_partition/views/tsc_partition.lef``,
-       ``tsc_partition_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Built from the placed partition with ideal clocks, so early
+     - ``build/tsc_partition/views/``
+     - Built from the routed partition, one session a corner
    * - Cluster netlist, synthesized
      - ``make cluster-synth``
      - ``build/tsc_cluster/synth.v``
      - Built, partitions as black boxes
-   * - Cluster netlist and DEF, placed
-     - ``make cluster-place``
-     - ``build/tsc_cluster/placed.v``, ``placed.def``
-     - Built against the early partition views
+   * - Cluster GDS, routed netlist and DEF
+     - ``make cluster-gds``
+     - ``build/tsc_cluster/final.gds``, ``final.v``, ``final.def``
+     - Built, not signed off
+   * - Cluster LEF, Liberty per corner, SPEF, SDC
+     - ``make cluster-hand-off``
+     - ``build/tsc_cluster/views/``
+     - Built, preliminary
    * - Constraints
      - none
      - ``constraints/tsc_cluster.sdc``, ``constraints/tsc_partition.sdc``
      - Written, one file for all modes
-   * - Cluster LEF and Liberty
-     - not yet
-     - none
-     - Needs the routed cluster
-   * - GDS of both levels
-     - not yet
-     - none
-     - Needs routing and the GDS merge
-   * - SPEF and routed netlists
-     - not yet
-     - none
-     - Needs routing
 
 The constraint files select their mode from the environment variable
 ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it they give the flow's
@@ -94,8 +88,11 @@ planned as about 350 ps in the cluster's trunk, which runs north in the west
 strip and east along the centre channel, 220 ps inside a partition from its
 clock pin at the centre of its inner edge, and 25 ps of margin for the kit
 update. The skew must stay at or below 100 ps across the cluster and 80 ps
-within a partition. The clock tree is not built yet, so none of these
-figures is measured. The two clocks cross only through the handshakes and
+within a partition. Inside a partition the tree arrives at 169 ps with
+23.8 ps of skew at the slow corner (the partition's sign-off run). The
+cluster's trunk was balanced on the router's own extraction, and sign-off's
+extraction reads 476 to 803 ps at the cluster's registers, so the cluster's
+insertion and skew are open misses. The two clocks cross only through the handshakes and
 synchronizers of the block, and the constraints bound each crossing to
 900 ps of transport delay with no hold check.
 
