@@ -767,15 +767,15 @@ counts are given in the table below.
      - Plan
    * - Partition
      - 9,255 cells, 4,049 registers, 13 macros
-     - 11,472 cells and 3,337 tap cells
+     - 15,310 cells routed, 3,613 of them hold buffers
      - 22,000 cells
    * - Top-level logic
-     - 15,018 cells, 5,538 registers
-     - Not yet final
+     - 15,009 cells, 5,538 registers
+     - 27,228 cells routed
      - 14,000 cells
    * - Cluster at P = 8
-     - 89,058 cells, 104 macros
-     - Not yet final
+     - 89,012 cells, 104 macros
+     - 149,708 cells routed
      - 190,000 cells
 
 The partition came out at less than half of the planned count. Its height
@@ -811,10 +811,11 @@ The cluster testbench prints ``FIGURE workload_cycles`` (the tile interval of
 section 8.2 in a sustained run) and ``FIGURE workload_trees`` (T in that run).
 The sign-off goal ``scoring_overhead_cycles`` is their difference
 ``workload_cycles - 64 x workload_trees`` and must be at most 4,200. The
-project's own scripts will cover flat timing across the hierarchy, skew,
-insertion delay, utilization, SLVT share, a scan shift simulation through
-every chain, and a four-state reset simulation in which no control output is
-unknown after reset.
+project's own scripts cover flat timing across the hierarchy, skew,
+insertion delay, utilization, SLVT share, the split of the static drop, a
+scan shift simulation through every chain, a four-state reset simulation in
+which no control output is unknown after reset, and the kit update's timing
+margin. ``make signoff`` runs them after the sign-off command.
 
 10 Late kit update
 ==================
