@@ -131,7 +131,7 @@ check-ir-rejects:
 CHECKS_PARTITION_ROUTED ?= build/tsc_partition/final.v
 CHECKS_PARTITION_SPEF   ?= build/tsc_partition/final.spef
 CHECKS_CLUSTER_ROUTED   ?= build/tsc_cluster/final.v
-CHECKS_CLUSTER_SPEF     ?= build/tsc_cluster/final.spef
+CHECKS_CLUSTER_SPEF     ?= build/tsc_cluster/views/tsc_cluster_slow.spef
 
 CLOCK_LIMITS = --max-insertion 595 --max-skew-partition 80 --max-skew-cluster 100
 
