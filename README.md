@@ -69,8 +69,9 @@ The test command, which CI runs:
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command at each level and then the project's own scripts (scan
 shift, four-state reset, utilization, SLVT share, clock insertion and skew,
-drop split, flat timing, kit update margin). `make help` lists the flow
-stages.
+drop split, flat timing, kit update margin). Its run from a clean clone of
+`8828e06` reproduced both levels' figures exactly, with 13 steps passed and
+5 failed (runs/05_make_signoff.rst). `make help` lists the flow stages.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
