@@ -11,7 +11,7 @@ include tools/tools.mk
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts
 .PHONY: partition-global-route partition-route partition-final partition-gds
 .PHONY: partition-image partition-routed-image partition-abstract partition-views partition-cycles
-.PHONY: ci-flow ci-eqcheck ci-floorplan-check floorplan-check-rejects
+.PHONY: ci-flow ci-equivalence ci-floorplan-check floorplan-check-rejects
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -46,7 +46,7 @@ help:
 	@echo "make partition-update-timing  routed timing with the kit update's wire capacitance"
 	@echo "make cluster-update-timing    the same for the cluster"
 	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
-	@echo "make ci-eqcheck            equivalence of the ci-flow netlist with the RTL"
+	@echo "make ci-equivalence        equivalence of the ci-flow netlist with the RTL"
 	@echo "make ci-floorplan-check    floorplan and scan targets of the placed partition"
 
 # ----------------------------------------------------------------------------
@@ -222,7 +222,7 @@ ci-flow: $(PARTITION)/global.stamp
 
 EQUIVALENCE := $(PARTITION)/equivalence
 
-ci-eqcheck: $(PARTITION)/global.stamp
+ci-equivalence: $(PARTITION)/global.stamp
 	$(call logged,env TECH_TCL=$(TECH_TCL) LEVEL=tsc_partition BUILD_DIR=$(PARTITION) \
 	    FLOW_SDC=$(SDC_tsc_partition) EQUIVALENCE_STAGE=global \
 	    EQUIVALENCE_NETLIST=$(EQUIVALENCE)/netlist.v $(call layout,flow/equivalence_netlist.tcl),\

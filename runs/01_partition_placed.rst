@@ -12,7 +12,7 @@ Result
 ======
 
 Placed setup slack was +76.1 ps with no failing endpoint, against the
-issue's bar of -47 ps. Synthesis gave 9,255 cells with 4,049 registers, and
+placement bar of -47 ps (5% of the period). Synthesis gave 9,255 cells with 4,049 registers, and
 placement 11,472 cells plus taps. The report lines below give the farthest
 bank.
 

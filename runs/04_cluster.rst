@@ -14,7 +14,7 @@ Synthesis gave 15,018 cells of top-level logic with 5,538 registers. After
 placement and repair the top level held 28,689 cells, most of them buffers on
 the document buses and the score merge, which cross the 632 um die. Placed
 setup slack at the slow corner was -33.7 ps (TNS -47.0 ps), within the
-issue's -47 ps bar. The worst path ran from a document bus column register
+placement bar of -47 ps (5% of the period). The worst path ran from a document bus column register
 (``u_doc_path.g_row[0].data_q[617]``) to partition 2's ``doc_data`` pins,
 because each column register drives both its partition and the next column.
 

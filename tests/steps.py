@@ -20,7 +20,7 @@ CI = [
     ("invariant checks",    "bench-checks"),
     ("six partitions",      "p6"),
     ("partition flow",      "ci-flow"),
-    ("equivalence",         "ci-eqcheck"),
+    ("equivalence",         "ci-equivalence"),
     ("floorplan check",     "ci-floorplan-check"),
     ("floorplan check, bad","floorplan-check-rejects"),
     ("partition early",     "ci-partition-early"),
