@@ -1,0 +1,355 @@
+# ----------------------------------------------------------------------------
+# eco_update.tcl   Kit update ECO on a level's frozen database
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/checks.tcl
+if {[file exists flow/$level/load.tcl]} {
+    source flow/$level/load.tcl
+}
+
+set frozen  $::env(FROZEN_DIR)
+set corners {slow fast}
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set eco(setup_margin) 10
+set eco(hold_margin)  5
+set eco(inverter)     INVx1_ASAP7_75t
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+
+# A hardened block below the level comes as its Liberty view of each corner
+define_corners {*}$corners
+foreach corner $corners {
+    set libraries [concat $tech(libs,$corner) $tech(macro_libs)]
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+        lappend libraries [file join $::env(PARTITION_VIEWS) tsc_partition_$corner.lib]
+    }
+    foreach library $libraries {
+        read_liberty -corner $corner $library
+    }
+}
+read_db $frozen/final.odb
+
+set ::clock_tree_built 1
+read_constraints
+if {[llength [info procs cluster_wire_rc]]} {
+    cluster_wire_rc
+}
+set_routing_layers -signal $setting(signal_layers) -clock $setting(clock_layers)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Frozen state
+# ----------------------------------------------------------------------------
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+proc physical_only {master} {
+    return [expr {[$master isFiller] || [$master isEndCap] ||
+                  [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]}]
+}
+
+# Master, origin and orientation of every cell, and the nets it touches
+set start [dict create]
+foreach inst [$block getInsts] {
+    if {[physical_only [$inst getMaster]]} {
+        continue
+    }
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] \
+        [signal_nets $inst]]
+}
+
+# ----------------------------------------------------------------------------
+# Banned cells
+# ----------------------------------------------------------------------------
+
+set banned [lsearch -all -inline -not $tech(dont_use) {*\**}]
+
+# An SLVT cell below unit drive takes its LVT twin, which has the same
+# footprint and pins, so its wires stay as they are. An AOI or OAI of six
+# inputs or more has no allowed equivalent of one cell; it becomes the AO
+# or OA of the same inputs and an inverter, whose nets are routed anew in
+# the repair round.
+proc replacement {name} {
+    global db banned
+    if {[regexp {^(.+)_ASAP7_75t_SL$} $name -> base]} {
+        set twin ${base}_ASAP7_75t_L
+        if {[$db findMaster $twin] ne "NULL" && $twin ni $banned} {
+            return [list swap $twin]
+        }
+    }
+    if {[regexp {^(AO|OA)I(\d+)xp\d+_ASAP7_75t_(\w+)$} $name -> kind inputs flavour]} {
+        foreach drive {x1 x2} {
+            set twin ${kind}${inputs}${drive}_ASAP7_75t_$flavour
+            if {[$db findMaster $twin] ne "NULL" && $twin ni $banned} {
+                return [list split $twin]
+            }
+        }
+    }
+    return {}
+}
+
+proc split_gate {inst twin} {
+    global block db eco
+    set output [$inst findITerm Y]
+    set net    [$output getNet]
+    set pins {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend pins [[$term getMTerm] getName] [$term getNet]
+        }
+    }
+    regexp {_ASAP7_75t_(\w+)$} $twin -> flavour
+    set origin [$inst getOrigin]
+    set base   [$inst getName]
+    odb::dbInst_destroy $inst
+    set gate     [odb::dbInst_create $block [$db findMaster $twin] $base]
+    set inner    [odb::dbNet_create $block ${base}_eco_net]
+    set inverter [odb::dbInst_create $block [$db findMaster $eco(inverter)_$flavour] ${base}_eco_inverter]
+    # AO331 names its single C input without the index
+    foreach {pin input} $pins {
+        set term [$gate findITerm $pin]
+        if {$term eq "NULL"} {
+            set term [$gate findITerm [regsub {1$} $pin ""]]
+        }
+        $term connect $input
+    }
+    [$gate findITerm Y] connect $inner
+    [$inverter findITerm A] connect $inner
+    [$inverter findITerm Y] connect $net
+    foreach cell [list $gate $inverter] {
+        $cell setOrigin {*}$origin
+        $cell setPlacementStatus PLACED
+    }
+}
+
+set swapped  0
+set splits   {}
+set unmapped {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $banned} {
+        continue
+    }
+    lassign [replacement $name] action twin
+    if {$action eq "swap"} {
+        $inst swapMaster [$db findMaster $twin]
+        incr swapped
+    } elseif {$action eq "split"} {
+        lappend splits [list $inst $twin]
+    } else {
+        lappend unmapped "[$inst getName] ($name)"
+    }
+}
+puts "eco: [llength $banned] cells banned, $swapped instances swapped to a twin,\
+    [llength $splits] to split into gate and inverter"
+foreach entry $unmapped {
+    puts "CHECK FAIL banned: $entry has no allowed equivalent"
+}
+if {[llength $unmapped]} {
+    error "[llength $unmapped] banned instances have no allowed equivalent"
+}
+
+# ----------------------------------------------------------------------------
+# Timing under the update
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the session, so the database
+# is written ahead of it. The timer sees the wires only through the SPEF,
+# read once for each corner.
+proc extract {} {
+    global tech build corners
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    write_spef $build/final.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/final.spef
+    }
+}
+
+proc misses {} {
+    global eco corners
+    set found 0
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene max] < 0} {
+            set found 1
+        }
+        if {[sta::worst_slack_scene $scene min] * 1e12 < $eco(hold_margin)} {
+            set found 1
+        }
+    }
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $limits slew and capacitance violations"
+    return [expr {$found || $limits > 0}]
+}
+
+save_stage final
+extract
+report_corners update
+set repair [misses]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The frozen cells are locked around the legalisation, so only new and
+# resized cells move. Every net of a changed cell loses its wires, since
+# the router keeps old wires that no longer reach a pin.
+proc touched_nets {} {
+    global block start
+    set nets [dict create]
+    set now  [dict create]
+    foreach inst [$block getInsts] {
+        if {[physical_only [$inst getMaster]]} {
+            continue
+        }
+        set name [$inst getName]
+        dict set now $name 1
+        set state [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+        if {![dict exists $start $name] || [lrange [dict get $start $name] 0 2] ne $state} {
+            foreach net [signal_nets $inst] {
+                dict set nets $net 1
+            }
+        }
+    }
+    dict for {name state} $start {
+        if {![dict exists $now $name]} {
+            foreach net [lindex $state 3] {
+                dict set nets $net 1
+            }
+        }
+    }
+    set found {}
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+if {$repair || [llength $splits]} {
+    puts "eco: repairing under the update"
+    remove_fillers
+    global_route -start_incremental
+    foreach entry $splits {
+        split_gate {*}$entry
+    }
+    repair_design
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin)
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name] &&
+            [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set nets [touched_nets]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $nets] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/eco_update_congestion.rpt
+    detailed_route \
+        -output_drc      $reports/eco_update_drc.rpt \
+        -droute_end_iter $setting(route_end_iteration) \
+        -verbose         1
+    filler_placement $tech(fill_cells)
+    global_connect
+    check_placement -verbose
+
+    save_stage final
+    extract
+    report_corners eco
+} else {
+    puts "eco: the frozen design meets timing under the update, no cell repaired"
+}
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set now [dict create]
+foreach inst [$block getInsts] {
+    if {[physical_only [$inst getMaster]]} {
+        continue
+    }
+    set name [$inst getName]
+    dict set now $name 1
+    if {![dict exists $start $name]} {
+        dict incr counts added
+        continue
+    }
+    lassign [dict get $start $name] master origin orient
+    if {$master ne [[$inst getMaster] getName]} {
+        dict incr counts resized
+    } elseif {$origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
+        dict incr counts moved
+    }
+}
+dict for {name state} $start {
+    if {![dict exists $now $name]} {
+        dict incr counts removed
+    }
+}
+set left 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $banned} {
+        incr left
+    }
+}
+puts "eco: [dict size $start] frozen cells, [dict get $counts added] added, [dict get $counts removed] removed,\
+    [dict get $counts resized] resized, [dict get $counts moved] moved, $left banned left"
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+if {[llength [info procs check_cluster_constraints]]} {
+    check_cluster_constraints
+} else {
+    check_constraints
+}
+check_macros
+check_supplies
+check_grid
+
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} \
+    -format full_clock_expanded                               > $reports/eco_update_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} \
+    -format full_clock_expanded                               > $reports/eco_update_hold.rpt
+report_design_area
+report_corners final
