@@ -17,9 +17,13 @@ file mkdir $reports
 # Settings
 # ----------------------------------------------------------------------------
 
-set eco(setup_margin) 10
+# On the partition the router's extraction read setup 13 ps below
+# sign-off's and hold 1 ps above it, so setup is repaired to zero and hold
+# to a small margin
+set eco(setup_margin) 0
 set eco(hold_margin)  5
 set eco(inverter)     INVx1_ASAP7_75t
+set eco(route_passes) 16
 
 # ----------------------------------------------------------------------------
 # Loading
@@ -185,21 +189,23 @@ proc extract {} {
     }
 }
 
-proc misses {} {
-    global eco corners
-    set found 0
+proc worst {side} {
+    global corners
+    set slack 1.0
     foreach corner $corners {
-        set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < 0} {
-            set found 1
-        }
-        if {[sta::worst_slack_scene $scene min] * 1e12 < $eco(hold_margin)} {
-            set found 1
-        }
+        set slack [expr {min($slack, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
     }
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "eco: $limits slew and capacitance violations"
-    return [expr {$found || $limits > 0}]
+    return [expr {$slack * 1e12}]
+}
+
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc misses {} {
+    global eco
+    puts "eco: [limit_violations] slew and capacitance violations"
+    return [expr {[worst max] < 0 || [worst min] < $eco(hold_margin) || [limit_violations] > 0}]
 }
 
 save_stage final
@@ -248,6 +254,25 @@ proc touched_nets {} {
     return $found
 }
 
+proc violation_nets {report} {
+    global block
+    if {![file exists $report]} {
+        return {}
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 if {$repair || [llength $splits]} {
     puts "eco: repairing under the update"
     remove_fillers
@@ -255,10 +280,22 @@ if {$repair || [llength $splits]} {
     foreach entry $splits {
         split_gate {*}$entry
     }
-    repair_design
-    repair_timing -setup -setup_margin $eco(setup_margin)
-    repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin)
 
+    # Each repair runs only for its own kind of miss, since a hold repair
+    # also pads endpoints that already meet it
+    if {[limit_violations] > 0} {
+        repair_design
+    }
+    if {[worst max] < 0} {
+        repair_timing -setup -setup_margin $eco(setup_margin)
+    }
+    if {[worst min] < $eco(hold_margin)} {
+        repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin)
+    }
+
+    # The repairs shift a few neighbours by a site or two to make room.
+    # Moving those back left the router with violations it could not clear
+    # on the cluster, so they stay where the repairs put them.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -284,8 +321,26 @@ if {$repair || [llength $splits]} {
     global_route -end_incremental -congestion_report_file $reports/eco_update_congestion.rpt
     detailed_route \
         -output_drc      $reports/eco_update_drc.rpt \
-        -droute_end_iter $setting(route_end_iteration) \
+        -droute_end_iter $eco(route_passes) \
         -verbose         1
+
+    # The router can stall on a few violations next to wires that the ECO
+    # left alone. Those nets lose their wires too, and it runs once more.
+    set faulty [violation_nets $reports/eco_update_drc.rpt]
+    if {[llength $faulty]} {
+        foreach net $faulty {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: [llength $faulty] nets of router violations routed again"
+        detailed_route \
+            -output_drc      $reports/eco_update_drc.rpt \
+            -droute_end_iter $setting(route_end_iteration) \
+            -verbose         1
+    }
+    puts "route: [llength [violation_nets $reports/eco_update_drc.rpt]] nets with router violations"
     filler_placement $tech(fill_cells)
     global_connect
     check_placement -verbose
