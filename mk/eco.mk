@@ -125,12 +125,12 @@ cluster-update-check:
 eco-check-rejects:
 	@mkdir -p $(CHECKS_OUT)
 	@if $(ECO_CHECK) --frozen tests/cases/eco_frozen.def --eco tests/cases/eco_changed.def \
-	        --banned tests/cases/eco_banned.txt --max-pct $(ECO_MAX_PCT) > $(CHECKS_OUT)/check_rejects.log 2>&1; then \
-	    cat $(CHECKS_OUT)/check_rejects.log; echo "ECO check passed tests/cases/eco_changed.def"; exit 1; \
-	elif [ $$(grep -c "ECO FAIL" $(CHECKS_OUT)/check_rejects.log) -ne 3 ]; then \
-	    cat $(CHECKS_OUT)/check_rejects.log; echo "ECO check did not fail on both counts"; exit 1; \
+	        --banned tests/cases/eco_banned.txt --max-pct $(ECO_MAX_PCT) > $(CHECKS_OUT)/eco_check_rejects.log 2>&1; then \
+	    cat $(CHECKS_OUT)/eco_check_rejects.log; echo "ECO check passed tests/cases/eco_changed.def"; exit 1; \
+	elif [ $$(grep -c "ECO FAIL" $(CHECKS_OUT)/eco_check_rejects.log) -ne 3 ]; then \
+	    cat $(CHECKS_OUT)/eco_check_rejects.log; echo "ECO check did not fail on all three counts"; exit 1; \
 	else \
-	    grep "ECO FAIL" $(CHECKS_OUT)/check_rejects.log; echo "ECO check rejects tests/cases/eco_changed.def"; \
+	    grep "ECO FAIL" $(CHECKS_OUT)/eco_check_rejects.log; echo "ECO check rejects tests/cases/eco_changed.def"; \
 	fi
 
 check-rejects: eco-check-rejects
