@@ -41,11 +41,13 @@ rcx  = "build/update/tech/update/rcx_patterns.rules"
 # Frozen design
 # ---------------------------------------------------------------------------
 
-# Ports, pins and outline stay, and no cell of the frozen layout moves, so
-# no partition or macro does
+# Ports, pins and outline stay. Placement is left out because the repairs
+# nudge a few standard cells by a site (92 in the dry run), which the
+# specification allows; make cluster-update-check holds every partition and
+# macro in place instead.
 [frozen]
 start  = "build/tsc_cluster/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the kit update is taken as an ECO on the cluster's frozen layout"
 
 # ---------------------------------------------------------------------------
