@@ -142,12 +142,20 @@ section 5 by one cycle.
 2.4 After a core reset
 ----------------------
 
-After the core reset ends, beats are dropped through the first beat that
-carries ``tree_last``. A store that was in the middle of a tree resumes it,
-and one that was at a tree boundary loses its next tree. These drops are not
-framing errors. Each dropped beat that was sent with credit gets its credit
-back. The tree after the first ``tree_last`` is tree 0, the first tree of the
-first tile after the reset.
+After the core reset ends, the first beat on the link is beat 0 of tree 0,
+the first tree of the first tile after the reset. A store that starts at a
+tree boundary, as at power-up, therefore loses nothing. A store that resumes
+a tree that it had begun before the reset sends ``tree_last`` early. That
+partial tree is discarded as in section 2.5, every one of its beats gets its
+credit back, and the next beat is beat 0 of tree 0 again. The error flag is
+not set for an early ``tree_last`` on the first tree after the reset, and it
+is set for every other framing error there. The store does not send the
+partial tree again, because it belongs to no tile of the new sequence.
+
+Take a store that resumes at beat 14 of a tree. Its beats 14 to 63 take 50 of
+the 128 reset credits and are discarded, and their 50 credits come back one a
+cycle from two cycles after beat 63. Tree 0 and tree 1 are then paid for, and
+the pipeline runs at full rate from the first start.
 
 2.5 Framing errors
 ------------------
@@ -173,9 +181,13 @@ port. The sticky flag ``tree_error`` in STATUS is set.
 
 A tree starts once its beats 0 to 46 have landed, so an error on beats 47 to
 63 of the tree that follows back to back discards a tree that is already
-running. Its resent beats rewrite the buffers that it reads, and the scores
-stay exact because the content is the same. The pipeline holds until the
-beats that it needs have landed again.
+running, with documents inside it. The next tree accepted is the same tree
+number, and its resent beats rewrite the buffers that the running tree
+reads. The scores stay exact because the content is the same, so the store
+must resend the tree unchanged and must not skip to the next one. The
+pipeline holds until the beats that it needs have landed again. A skipped
+tree would leave the hold standing, and a changed one would give scores
+that depend on the hold timing.
 
 3 Document stream
 =================
@@ -196,7 +208,8 @@ ahead, and the port has no skid register. A tile sent without gaps is taken
 in 512P consecutive cycles, and ``doc_tready`` is low in the cycle after
 beat 512P - 1 has been transferred. It stays low until the LOAD of the next
 tile opens (section 5). LOAD opens at a tile boundary where the core's copy
-of the configuration has enable set and T above zero.
+of the configuration has enable set and T above zero, and the tile takes its
+T when its beat 0 is transferred (section 6.3).
 
 3.2 Framing errors
 ------------------
@@ -217,9 +230,14 @@ through the next beat that carries ``doc_tlast``. The beat after it is beat
 3.3 After a core reset
 ----------------------
 
-After the core reset ends, ``doc_tready`` is high and beats are dropped
-through the first beat that carries ``doc_tlast``, with no error flag. If no
-LOAD is open when that beat is transferred, ``doc_tready`` then goes low.
+After the core reset ends, ``doc_tready`` stays low until the first LOAD
+opens, and the first beat transferred is beat 0 of the tile. A source that
+starts at a tile boundary, as at power-up, loses nothing. A source that
+resumes a tile that it had begun before the reset sends ``doc_tlast`` early.
+That partial tile is discarded as in section 3.2 without setting
+``doc_error``, and the next beat is beat 0. Every other framing error of the
+first tile after the reset sets the flag, and a missing ``doc_tlast`` starts
+a drop as in section 3.2.
 
 4 Score stream
 ==============
@@ -319,28 +337,38 @@ STATUS      [0]      tree_error     W1C     0       A tree link framing error wa
 STATUS      [1]      doc_error      W1C     0       A document stream framing error was seen
 STATUS      [2]      config_loaded  RO      0       The core holds a configuration copy
 STATUS      [3]      busy           RO      0       A tile is in LOAD, SCORE or drain
-STATUS      [31:4]   reserved       RO      0
+STATUS      [4]      config_pending RO      0       A write to CTRL or TREES has not reached the core yet
+STATUS      [31:5]   reserved       RO      0
 TILES       [31:0]   tiles          RO      0       Count of completed tiles, modulo 2^32
 HOLDS       [31:0]   holds          RO      0       Count of hold cycles, stays at 2^32 - 1
 PARTITIONS  [31:0]   partitions     RO      P       6 or 8
 ==========  =======  =============  ======  ======  ==========================================
 
 A tile is counted in TILES in the cycle after its last score beat has been
-taken. STATUS busy is set from the tile boundary that opens a LOAD until the
-tile's last score beat has been taken.
+taken. STATUS busy is set from the tile's beat 0 until its last score beat
+has been taken. STATUS config_pending is set by a write to CTRL or TREES and
+cleared once a configuration copy taken after that write has arrived in the
+core. A tile whose beat 0 is transferred after config_pending has been read
+as 0 takes the written values.
 
 6.3 Configuration and status copies
 -----------------------------------
 
 CTRL and TREES reach the core through a configuration copy that runs
 continuously and carries enable and T together. A write is in the core's
-copy within 9 ``pclk`` cycles of its access phase (6 measured). The core
-reads its copy only at a tile boundary, which is the cycle in which it
-decides to open the LOAD of a new tile. A boundary falls once the previous
-tile's last tree has passed its last feature bank read, or after the core
-reset once a configuration copy has arrived. While enable is low or T is
-zero, the boundary is tried again in every cycle. A tile in progress keeps
-its enable and T.
+copy within 9 ``pclk`` cycles of its access phase (6 measured), and STATUS
+config_pending shows when it has arrived.
+
+A tile boundary falls once the previous tile's last tree has passed its last
+feature bank read, or after the core reset once a configuration copy has
+arrived. From the boundary ``doc_tready`` is high in every cycle in which the
+core's copy has enable set and T above zero, and low otherwise. The tile
+takes T from the copy when its beat 0 is transferred, and keeps it to its
+end, also through a restart after a document framing error. So software can
+read a tile's scores, write a new T and then send the next tile, which is
+scored with the new T once config_pending reads 0. Should a copy with enable
+low or T zero arrive within two cycles before beat 0, the tile takes the T of
+the copy that opened the port.
 
 STATUS, TILES and HOLDS are read from a status copy that also runs
 continuously. An event in the core is visible over APB within 11 ``pclk``
@@ -367,7 +395,7 @@ given in the table below.
 Reset              Effect
 =================  ==========================================================================
 rst_n alone        Clears the scoring state, both tree buffers, the credits, the stream ports, TILES, HOLDS and the core's configuration copy. The APB registers keep their values. The core then waits for a fresh configuration copy (config_loaded low until it arrives) and opens no LOAD before it.
-presetn alone      Returns the APB registers to their reset values and clears the error flags. STATUS config_loaded and busy, TILES and HOLDS read 0 until the next status copy arrives. The core receives enable 0 and T = 1 with the next configuration copy and takes them at the first tile boundary after that, so a tile in progress finishes and its scores leave.
+presetn alone      Returns the APB registers to their reset values and clears the error flags. STATUS config_loaded and busy, TILES and HOLDS read 0 until the next status copy arrives. The core receives enable 0 and T = 1 with the next configuration copy, which closes ``doc_tready`` at the next tile boundary, so a tile in progress finishes and its scores leave. No beat is dropped on either stream.
 =================  ==========================================================================
 
 7.2 Port timing around a reset
@@ -384,7 +412,7 @@ their registers clear one edge later. The table below gives what the ports do.
 Port                         Behaviour
 ===========================  ==========================================================================
 tree_credit                  Low from E3 of the assertion. After the release, the 128 credits of section 2.2 start in the cycle after E4.
-doc_tready                   Low from E3 of the assertion, so no beat is transferred while the path is in reset. High from E4 of the release, with the drop of section 3.3.
+doc_tready                   Low from E3 of the assertion, so no beat is transferred while the path is in reset. Low after the release until the first LOAD opens (section 3.3).
 score_tvalid                 Low from E3 of the assertion. Beats not yet taken are lost.
 apb_pready, apb_pslverr      Low from E4 of the ``presetn`` assertion. A transfer whose setup phase falls in the reset waits, and ``apb_pready`` rises at E4 of the release. ``apb_pslverr`` is never set during the reset.
 APB after rst_n              Transfers complete normally, also in the first cycle after the release. STATUS shows config_loaded low until the fresh copy arrives, and TILES and HOLDS read 0 once the status copy has crossed.
@@ -404,14 +432,14 @@ address or resource.
 =======================================================  =============================================================================
 Requests                                                 Outcome
 =======================================================  =============================================================================
-APB write against the core's copy of the configuration   The copy carries enable and T together, and the core reads it only at a tile boundary. A boundary within 9 ``pclk`` cycles of a write takes either the old or the new value, and the order is free. Two writes (CTRL and TREES) may reach the core in different copies, so software writes TREES before it sets enable, or clears enable first.
+APB write against the core's copy of the configuration   The copy carries enable and T together, and a tile takes T when its beat 0 is transferred. A beat 0 while STATUS config_pending is set takes either the old or the new value. Two writes (CTRL and TREES) may reach the core in different copies, so software writes TREES before it sets enable, or clears enable first.
 APB read against a status update                         A read returns one whole status copy, either the old or the new one. The order is free.
 W1C write against a new error event of the same flag     The flag stays set, so no event is lost.
-Tree write against read in a two-port macro              They never meet on one buffer half. A level reads its front buffer while the tree loader writes the back one, and the leaf queue writes only into the half that the leaf reads do not use.
+Tree write against read in a two-port macro              They meet on one buffer half only when a running tree is resent after a framing error (section 2.5), and the words written then equal those read. Otherwise a level reads its front buffer while the tree loader writes the back one, and the leaf queue writes only into the half that the leaf reads do not use.
 Document load against scoring in a feature bank          They never meet. The first document write of a tile falls two cycles after the last feature bank read of the previous tile's last tree, and SCORE starts only after the last document beat has been written.
 Score drain against the next tile's first tree           They never meet. SCORE of the next tile starts only after the drain has presented its last read to the partitions, and the first tree writes its scores later. Beats still in the score FIFO leave afterwards. While ``score_tready`` is low the drain waits, and the next tile's SCORE waits for it.
 Hold against tree beats, document writes, score reads    A hold stops only the scoring pipeline. Tree beats land, and document writes and score reads go on, since they occur outside SCORE.
-Core reset against traffic on the streams                The ports close while the core is in reset (section 7.2). The streams resynchronize through the drops of sections 2.4 and 3.3.
+Core reset against traffic on the streams                The ports close while the core is in reset (section 7.2). The first beat on each link after the reset is beat 0, and a frame that was begun before the reset is discarded at its early last (sections 2.4 and 3.3). A reset of ``presetn`` alone drops no beat.
 APB reset against the core                               The core keeps its copy until a copy with the reset values has arrived, and takes it at the next tile boundary.
 Framing error against the tile in progress               A malformed tree is sent again by the store and scoring holds until it has landed, so the scores stay exact. A partial document tile is loaded again from beat 0.
 =======================================================  =============================================================================

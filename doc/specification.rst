@@ -361,13 +361,16 @@ the tile's 32P score beats out while the next tile is in LOAD.
 
 The tile boundary is the cycle in which the sequencer decides the control word
 of run index 85 of the previous tile's last tree (cycle t_T + 81), or after
-the core reset the first cycle with a configuration copy present. There the sequencer reads the
-core's configuration copy and opens the LOAD if enable is set and T is not
-zero. Otherwise it tries again in every cycle. The LOAD opens at the port in
-cycle t_T + 83 of the last tree, so the first document write falls two
-cycles after that tree's last bank read at t_T + 85. ``doc_tready`` closes
-after the tile's last beat, and LOAD closes once that beat has reached the
-pins of partition P - 1.
+the core reset the first cycle with a configuration copy present. From there
+the sequencer opens the LOAD in every cycle in which the core's
+configuration copy has enable set and T above zero, and keeps the latest
+such T. The LOAD opens at the port in cycle t_T + 83 of the last tree, so
+the first document write falls two cycles after that tree's last bank read
+at t_T + 85. The tile takes that T when its beat 0 has passed the framing
+check, and the LOAD then stays open until the tile's last beat has reached
+the pins of partition P - 1. ``doc_tready`` closes after the tile's last
+beat. Because T is taken at beat 0 and not at the boundary, software can
+read the scores of a tile and change T before it sends the next one.
 
 SCORE starts when the last document beat has been written in every
 partition, the first tree of the tile is whole, the previous tile's drain
@@ -411,8 +414,9 @@ Configuration crosses from ``pclk`` to ``clk`` through a four-phase handshake
 with held data, which runs continuously and carries enable and T together.
 The request follows the inverted synchronized acknowledge, so a new copy
 starts as soon as the previous handshake has returned to zero, and a reset
-of either side alone restarts it. The core takes a new copy only at a tile
-boundary. Status crosses back the same way in a word of 68 bits (the two
+of either side alone restarts it. A tile takes T from the core's copy when
+its beat 0 is accepted. A write sets STATUS config_pending, which clears once
+a copy captured after the write has been acknowledged by the core. Status crosses back the same way in a word of 68 bits (the two
 error events, config_loaded, busy, HOLDS and TILES). An error event is held
 in the core as a pending bit until a status copy has taken it, and the APB
 side sets its flag when that copy arrives. The events therefore need no
