@@ -6,7 +6,9 @@
 
 BENCH_OUT     ?= build/bench
 BENCH_THREADS ?= 4
-BENCH_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_KIT     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS   ?= $(BENCH_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(BENCH_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                 $(BENCH_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BENCH_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/sram/*.sv)) \
                  $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
 BENCH_MODELS  := $(sort $(wildcard rtl/macros/*.v))

@@ -21,6 +21,8 @@ module tsc_apb_regs #(
   // Configuration to the core copy
   output logic        cfg_enable,
   output logic [15:0] cfg_trees,
+  input  logic        cfg_capture,
+  input  logic        cfg_done,
 
   // Status copy from the core
   input  logic        status_update,
@@ -49,6 +51,8 @@ module tsc_apb_regs #(
   logic [15:0] trees_q;
   logic        tree_error_q;
   logic        doc_error_q;
+  logic        pending_q;
+  logic        in_flight_q;
   logic        ready_q;
   logic        error_q;
   logic [31:0] read_data_q;
@@ -92,7 +96,7 @@ module tsc_apb_regs #(
     case (apb_paddr)
       ADDRESS_CTRL:       read_value = {31'd0, enable_q};
       ADDRESS_TREES:      read_value = {16'd0, trees_q};
-      ADDRESS_STATUS:     read_value = {28'd0, status_busy, status_loaded, doc_error_q, tree_error_q};
+      ADDRESS_STATUS:     read_value = {27'd0, pending_q, status_busy, status_loaded, doc_error_q, tree_error_q};
       ADDRESS_TILES:      read_value = status_tiles;
       ADDRESS_HOLDS:      read_value = status_holds;
       ADDRESS_PARTITIONS: read_value = PARTITION_COUNT;
@@ -123,6 +127,27 @@ module tsc_apb_regs #(
       if (write_trees) begin
         trees_q <= apb_pwdata[15:0];
       end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration in flight
+  // ==========================================================================
+
+  // A copy captured in the cycle of a write still holds the old value, so
+  // only a later capture carries the write to the core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q   <= 1'b0;
+      in_flight_q <= 1'b0;
+    end else if (write_ctrl | write_trees) begin
+      pending_q   <= 1'b1;
+      in_flight_q <= 1'b0;
+    end else if (cfg_capture & pending_q) begin
+      in_flight_q <= 1'b1;
+    end else if (cfg_done & in_flight_q) begin
+      pending_q   <= 1'b0;
+      in_flight_q <= 1'b0;
     end
   end
 

@@ -50,20 +50,23 @@ module tsc_cluster #(
   // ==========================================================================
 
   logic core_rst_n;
+  logic core_rst_early_n;
   logic apb_rst_n;
 
   tsc_reset_sync u_core_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (core_rst_n)
+    .test_mode     (test_mode),
+    .reset_n       (core_rst_n),
+    .reset_early_n (core_rst_early_n)
   );
 
   tsc_reset_sync u_apb_reset (
     .clk        (pclk),
     .reset_in_n (presetn),
-    .test_mode  (test_mode),
-    .reset_n    (apb_rst_n)
+    .test_mode     (test_mode),
+    .reset_n       (apb_rst_n),
+    .reset_early_n ()
   );
 
   // The stream handshake outputs come from flops that still hold their old
@@ -72,10 +75,17 @@ module tsc_cluster #(
   logic credit_q;
   logic doc_ready_q;
   logic score_valid_q;
+  logic score_rst_q;
 
   assign tree_credit  = credit_q & core_rst_n;
   assign doc_tready   = doc_ready_q & core_rst_n;
-  assign score_tvalid = score_valid_q & core_rst_n;
+  assign score_tvalid = score_valid_q & score_rst_q;
+
+  // Copy of the synchronised reset for the score port in the east strip,
+  // one flop after the synchroniser like the reset itself
+  always_ff @(posedge clk) begin
+    score_rst_q <= core_rst_early_n;
+  end
 
   // ==========================================================================
   // Sequencer
@@ -86,7 +96,7 @@ module tsc_cluster #(
   logic [15:0]  cfg_trees;
   logic         load_open;
   logic         tile_loaded;
-  logic         load_restart;
+  logic         tile_begin;
   logic         drain_start;
   logic         drain_busy;
   logic         bc_tree_valid;
@@ -113,7 +123,7 @@ module tsc_cluster #(
     .cfg_trees       (cfg_trees),
     .load_open       (load_open),
     .tile_loaded     (tile_loaded),
-    .load_restart    (load_restart),
+    .tile_begin      (tile_begin),
     .drain_start     (drain_start),
     .drain_busy      (drain_busy),
     .bc_tree_valid   (bc_tree_valid),
@@ -188,7 +198,7 @@ module tsc_cluster #(
     .doc_tlast      (doc_tlast),
     .load_open      (load_open),
     .tile_loaded    (tile_loaded),
-    .load_restart   (load_restart),
+    .tile_begin     (tile_begin),
     .stat_doc_error (stat_doc_error),
     .doc_valid      (part_doc_valid),
     .doc_beat       (part_doc_beat),
@@ -263,6 +273,8 @@ module tsc_cluster #(
   logic        apb_enable;
   logic [15:0] apb_trees;
   logic        config_update;
+  logic        config_capture;
+  logic        config_done;
   logic        status_capture;
   logic [31:0] core_tiles;
   logic [31:0] core_holds;
@@ -293,6 +305,8 @@ module tsc_cluster #(
     .apb_pslverr       (apb_pslverr),
     .cfg_enable        (apb_enable),
     .cfg_trees         (apb_trees),
+    .cfg_capture       (config_capture),
+    .cfg_done          (config_done),
     .status_update     (status_update),
     .status_tiles      (status_tiles),
     .status_holds      (status_holds),
@@ -310,7 +324,8 @@ module tsc_cluster #(
     .source_clk         (pclk),
     .source_rst_n       (apb_rst_n),
     .source_data        ({apb_enable, apb_trees}),
-    .source_capture     (),
+    .source_capture     (config_capture),
+    .source_done        (config_done),
     .destination_clk    (clk),
     .destination_rst_n  (core_rst_n),
     .destination_data   ({cfg_enable, cfg_trees}),
@@ -346,6 +361,7 @@ module tsc_cluster #(
     .source_rst_n       (core_rst_n),
     .source_data        ({core_doc_error, core_tree_error, core_loaded, core_busy, core_holds, core_tiles}),
     .source_capture     (status_capture),
+    .source_done        (),
     .destination_clk    (pclk),
     .destination_rst_n  (apb_rst_n),
     .destination_data   ({status_doc_error, status_tree_error, status_loaded, status_busy, status_holds, status_tiles}),

@@ -17,7 +17,7 @@ module tsc_doc_path #(
   // Sequencer
   input  logic                             load_open,
   output logic                             tile_loaded,
-  output logic                             load_restart,
+  output logic                             tile_begin,
   output logic                             stat_doc_error,
 
   // Partition pins
@@ -48,6 +48,7 @@ module tsc_doc_path #(
   logic         ready_next;
 
   logic         dropping_q;
+  logic         resync_q;
   logic         done_q;
   logic         row_q;
   logic [1:0]   column_q;
@@ -59,6 +60,8 @@ module tsc_doc_path #(
   logic         forward;
   logic         complete;
   logic         framing_error;
+  logic         early_end;
+  logic         first_beat;
   logic         advance;
   logic         drop_end;
   logic         dropping_next;
@@ -102,6 +105,8 @@ module tsc_doc_path #(
   assign forward        = in_tile & ~(at_last ^ beat_last_q);
   assign complete       = in_tile & at_last & beat_last_q;
   assign framing_error  = in_tile & (at_last ^ beat_last_q);
+  assign early_end      = in_tile & beat_last_q & ~at_last;
+  assign first_beat     = forward & ~row_q & (column_q == 2'd0) & (local_q == 9'd0);
   assign advance        = in_tile & ~at_last & ~beat_last_q;
   assign drop_end       = beat_valid_q & dropping_q & beat_last_q;
 
@@ -111,14 +116,18 @@ module tsc_doc_path #(
 
   assign column_wrap    = (&local_q) & (column_q == LAST_COLUMN);
 
-  // Dropping starts after the core reset and after a tile's last beat that
-  // came without doc_tlast. The next beat that carries doc_tlast ends it.
+  // Dropping starts after a tile's last beat that came without doc_tlast,
+  // and the next beat that carries doc_tlast ends it. The first tile after
+  // the core reset may be the rest of one that the source had begun, so its
+  // early doc_tlast discards it without an error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropping_q <= 1'b1;
+      dropping_q <= 1'b0;
+      resync_q   <= 1'b1;
       done_q     <= 1'b0;
     end else begin
       dropping_q <= dropping_next;
+      resync_q   <= resync_q & ~(beat_valid_q & beat_last_q);
       done_q     <= done_next;
     end
   end
@@ -145,20 +154,23 @@ module tsc_doc_path #(
   // ==========================================================================
 
   logic                    error_q;
+  logic                    begin_q;
   logic [LOADED_DELAY-1:0] loaded_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_q  <= 1'b0;
+      begin_q  <= 1'b0;
       loaded_q <= '0;
     end else begin
-      error_q  <= framing_error;
+      error_q  <= framing_error & ~(resync_q & early_end);
+      begin_q  <= first_beat;
       loaded_q <= {loaded_q[LOADED_DELAY-2:0], complete};
     end
   end
 
   assign tile_loaded    = loaded_q[LOADED_DELAY-1];
-  assign load_restart   = error_q;
+  assign tile_begin     = begin_q;
   assign stat_doc_error = error_q;
 
   // ==========================================================================

@@ -56,6 +56,8 @@ module tsc_seq_ingress (
 
   logic dropping;
   logic dropping_next;
+  logic resync;
+  logic resync_end;
   logic receive_buffer;
   logic final_beat;
   logic misframed;
@@ -72,10 +74,12 @@ module tsc_seq_ingress (
   assign beat_discard  = beat_error;
   assign beat_consumed = edge_valid & have_credit;
   assign tree_complete = beat_accept & final_beat;
-  assign framing_error = beat_error | drop_error;
+  // The first tree after the core reset may be the rest of one that the
+  // store had begun, so its early tree_last discards it without an error
+  assign resync_end    = edge_valid & edge_last;
+  assign framing_error = (beat_error & ~(resync & have_credit & edge_last)) | drop_error;
 
-  // A drop runs through the next beat that carries tree_last. It starts at
-  // the core reset without an error, and after any misframed beat.
+  // A drop runs through the next beat that carries tree_last
   assign dropping_next = edge_valid ? ((dropping | beat_error) & ~edge_last) : dropping;
 
   // Every beat taken with credit and not placed gets its credit back, and so
@@ -84,11 +88,13 @@ module tsc_seq_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropping       <= 1'b1;
+      dropping       <= 1'b0;
+      resync         <= 1'b1;
       beat_index     <= 6'd0;
       receive_buffer <= 1'b0;
     end else begin
       dropping <= dropping_next;
+      resync   <= resync & ~resync_end;
       if (beat_accept) begin
         beat_index <= beat_index + 6'd1;
       end else if (beat_discard) begin

@@ -20,7 +20,7 @@ module tsc_sequencer (
   // Document path
   output logic         load_open,
   input  logic         tile_loaded,
-  input  logic         load_restart,
+  input  logic         tile_begin,
 
   // Score path
   output logic         drain_start,
@@ -155,6 +155,7 @@ module tsc_sequencer (
   logic        schedule_current;
   logic        schedule_tail;
   logic        rewound;
+  logic [15:0] tile_trees;
   logic        loaded;
   logic        drain_pending;
 
@@ -182,6 +183,7 @@ module tsc_sequencer (
   logic        first_next;
   logic        boundary;
   logic        boundary_open;
+  logic        tile_take;
   logic        drain_next;
 
   assign index_next = (run_index == INDEX_LIMIT) ? INDEX_LIMIT : run_index + 7'd1;
@@ -272,9 +274,12 @@ module tsc_sequencer (
   // ==========================================================================
 
   // A tile boundary falls once the last tree of the previous tile has passed
-  // its last bank read; it waits there while enable is low or T is zero
+  // its last bank read. The port stays open from there while the copy has
+  // enable set and T above zero, and the tile takes T with its first beat.
+  // A beat taken just after the copy turned off keeps the T that opened it.
   assign boundary      = config_ready & ~more_trees & (index_next >= 7'(LOAD_INDEX));
   assign boundary_open = boundary & config_enable & (config_trees != 16'd0);
+  assign tile_take     = tile_begin & ~more_trees;
   assign drain_next    = drain_pending & (index_next >= 7'(DRAIN_INDEX));
 
   always_ff @(posedge clk) begin
@@ -288,6 +293,7 @@ module tsc_sequencer (
       schedule_current <= 1'b0;
       schedule_tail    <= 1'b0;
       rewound          <= 1'b0;
+      tile_trees       <= 16'd0;
       loaded           <= 1'b0;
       drain_pending    <= 1'b0;
       load_open        <= 1'b0;
@@ -310,7 +316,11 @@ module tsc_sequencer (
       end
 
       if (boundary_open) begin
-        trees_left <= config_trees;
+        tile_trees <= config_trees;
+      end
+
+      if (tile_take) begin
+        trees_left <= tile_trees;
       end else if (start_next) begin
         trees_left <= trees_left - 16'd1;
       end
@@ -327,7 +337,7 @@ module tsc_sequencer (
         drain_pending <= 1'b1;
       end
 
-      load_open <= boundary_open | (load_open & ~tile_loaded);
+      load_open <= boundary_open | tile_take | (load_open & more_trees & ~tile_loaded);
     end
   end
 
@@ -351,7 +361,7 @@ module tsc_sequencer (
       bc_ctl_first    <= first_next;
       bc_ctl_buffer   <= start_parity;
       drain_start     <= drain_next;
-      stat_tile_start <= boundary_open;
+      stat_tile_start <= tile_take;
       stat_hold       <= started_any & ~run_next;
       stat_busy       <= more_trees | drain_pending | drain_start | drain_busy;
     end

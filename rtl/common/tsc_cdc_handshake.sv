@@ -10,6 +10,7 @@ module tsc_cdc_handshake #(
   input  logic             source_rst_n,
   input  logic [WIDTH-1:0] source_data,
   output logic             source_capture,
+  output logic             source_done,
 
   input  logic             destination_clk,
   input  logic             destination_rst_n,
@@ -33,6 +34,7 @@ module tsc_cdc_handshake #(
   // The request follows the inverted acknowledge, so a new copy starts as
   // soon as the previous handshake has fully returned to zero
   assign source_capture = ~request_q & ~acknowledge_synced;
+  assign source_done    = request_q & acknowledge_synced;
 
   always_ff @(posedge source_clk) begin
     if (!source_rst_n) begin

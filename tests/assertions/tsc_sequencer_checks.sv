@@ -17,7 +17,7 @@ module tsc_sequencer_checks #(
   input logic       run_next,
   input logic       more_trees,
   input logic [2:0] trees_ahead,
-  input logic       load_restart,
+  input logic       tile_begin,
   input logic       load_open
 );
 
@@ -28,7 +28,7 @@ module tsc_sequencer_checks #(
       assert (!(started_any && run_index >= 7'(TREE_BEATS) && !run_next));
       assert (!(started_any && !more_trees && run_index >= 7'(LEAF_SWITCH) && !run_next));
       assert ($signed(trees_ahead) >= -3'sd1 && $signed(trees_ahead) <= 3'sd2);
-      assert (!(load_restart && !load_open));
+      assert (!(tile_begin && more_trees && !load_open));
     end
   end
 
