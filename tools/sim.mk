@@ -15,8 +15,10 @@ SIM_RUNS    ?= test=workload test=random,seed=1 test=random,seed=2 test=odd_tree
                test=stalls test=credit_late,delay=5 test=credit_late,delay=9 \
                test=reset_core test=reset_apb test=framing test=registers
 
-# Clock gate cell model, read from the kit where it lies
-SIM_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Kit cell models of the clock gate and the reset bypass, read where they lie
+SIM_KIT     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS   ?= $(SIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
+               $(SIM_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 SIM_RTL     ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/sram/*.sv)) \
                $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/cluster/*.sv)) \
@@ -31,8 +33,8 @@ sim-files: $(SIM_OUT)/files.f
 
 $(SIM_OUT)/files.f: FORCE
 	@mkdir -p $(SIM_OUT)
-	@test -f $(SIM_CELLS) || { echo "sim: clock gate model $(SIM_CELLS) not found"; exit 1; }
-	@printf '%s\n' --timescale 1ns/1ps $(SIM_BENCH) $(SIM_RTL) -v $(SIM_CELLS) > $@.new
+	@for cells in $(SIM_CELLS); do test -f $$cells || { echo "sim: cell models $$cells not found"; exit 1; }; done
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_BENCH) $(SIM_RTL) $(addprefix -v ,$(SIM_CELLS)) > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
