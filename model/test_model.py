@@ -196,6 +196,96 @@ class Throughput(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Core reset and configuration
+# ----------------------------------------------------------------------------
+
+class CoreReset(unittest.TestCase):
+
+    def test_first_interval(self):
+        self.assertEqual(model.first_interval(8, 8), 4637)
+        self.assertEqual(model.first_interval(8, 6), 3612)
+        self.assertEqual(model.first_interval(2, 8), 4253)
+
+    def test_resumed_tree_refunded(self):
+        self.assertEqual(model.resumed_tree(14), 50)
+        self.assertEqual(model.resumed_tree(62), 2)
+        held = model.RESET_CREDITS - model.resumed_tree(14) + model.resumed_tree(14)
+        self.assertEqual(held - 2 * model.TREE_BEATS, 0)
+        for beat in (0, 64):
+            with self.assertRaises(ModelError):
+                model.resumed_tree(beat)
+
+    def test_framing_flag(self):
+        self.assertFalse(model.framing_flag(first_frame=True, early_last=True))
+        self.assertTrue(model.framing_flag(first_frame=True, early_last=False))
+        self.assertTrue(model.framing_flag(first_frame=False, early_last=True))
+
+    def test_store_credits(self):
+        self.assertEqual(model.store_credits(0, 0), 128)
+        self.assertEqual(model.store_credits(0, 2), 0)
+        self.assertEqual(model.store_credits(24, 25), 0)
+        self.assertEqual(model.store_credits(24, 24, in_progress=10), 54)
+        with self.assertRaises(ModelError):
+            model.store_credits(1, 3)
+
+
+class ConfigurationCopy(unittest.TestCase):
+
+    def test_power_up(self):
+        config = model.Configuration()
+        self.assertFalse(config.pending)
+        self.assertFalse(config.port_open())
+        config.arrive(config.capture())
+        self.assertFalse(config.port_open())
+        with self.assertRaises(ModelError):
+            config.tile_trees()
+
+    def test_copy_before_write_keeps_pending(self):
+        config = model.Configuration()
+        config.write(trees=3)
+        config.write(enable=1)
+        config.arrive(config.capture())
+        self.assertFalse(config.pending)
+        self.assertEqual(config.tile_trees(), 3)
+
+        early = config.capture()
+        config.write(trees=5)
+        self.assertTrue(config.pending)
+        config.arrive(early)
+        self.assertTrue(config.pending)
+        self.assertEqual(config.tile_trees(), 3)
+        config.arrive(config.capture())
+        self.assertFalse(config.pending)
+        self.assertEqual(config.tile_trees(), 5)
+
+    def test_write_while_in_flight(self):
+        config = model.Configuration()
+        config.write(enable=1, trees=2)
+        copy = config.capture()
+        config.write(trees=4)
+        config.arrive(copy)
+        self.assertTrue(config.pending)
+        config.arrive(config.capture())
+        self.assertFalse(config.pending)
+        self.assertEqual(config.tile_trees(), 4)
+
+    def test_core_reset_keeps_registers(self):
+        config = model.Configuration()
+        config.write(enable=1, trees=7)
+        config.arrive(config.capture())
+        config.core_reset()
+        self.assertFalse(config.port_open())
+        config.arrive(config.capture())
+        self.assertEqual(config.tile_trees(), 7)
+
+    def test_zero_trees_close_the_port(self):
+        config = model.Configuration()
+        config.write(enable=1, trees=0)
+        config.arrive(config.capture())
+        self.assertFalse(config.port_open())
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -213,6 +303,13 @@ class CommandLine(unittest.TestCase):
             self.assertEqual(len(lines), 6144)
             lines = Path(directory, "score_beats.hex").read_text().split()
             self.assertEqual(len(lines), 384)
+
+    def test_interval_after_reset(self):
+        output = io.StringIO()
+        with redirect_stdout(output):
+            status = model.main(["interval", "--trees", "8", "--after-reset"])
+        self.assertEqual(status, 0)
+        self.assertIn("first_interval     4637", output.getvalue())
 
     def test_interval_rejects_no_trees(self):
         with redirect_stdout(io.StringIO()), redirect_stderr(io.StringIO()):

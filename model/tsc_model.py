@@ -31,7 +31,12 @@ TARGET_DOCS               = 512
 TARGET_OVERHEAD           = 4200
 # Tile interval beyond 512P + 64T in steady state, at P = 8 and P = 6 alike
 SCORING_OVERHEAD          = 32
+# The same for the first interval after a core reset, without the columns
+FIRST_OVERHEAD            = 25
 PADDING_NODE_WORD         = 0
+RESET_CREDITS             = 128
+RESET_ENABLE              = False
+RESET_TREES               = 1
 
 
 class ModelError(Exception):
@@ -302,6 +307,94 @@ def meets_target(trees, partitions, overhead=SCORING_OVERHEAD):
     return cycles_per_target(trees, partitions, overhead) <= TREE_BEATS * trees + TARGET_OVERHEAD
 
 
+def first_interval(trees, partitions):
+    """First tile interval after a core reset, where the run count waits 0."""
+    return tile_interval(trees, partitions, FIRST_OVERHEAD + partitions // 2)
+
+
+# ----------------------------------------------------------------------------
+# Core reset and framing
+# ----------------------------------------------------------------------------
+
+def resumed_tree(resume_beat):
+    """Beats of a tree that the store resumes after the core reset.
+
+    The cluster takes them as beats 0 on and discards them at the early
+    tree_last, and every one gets its credit back.
+    """
+    if not 0 < resume_beat < TREE_BEATS:
+        raise ModelError(f"a tree resumed at beat {resume_beat} is no partial tree")
+    return TREE_BEATS - resume_beat
+
+
+def framing_flag(first_frame, early_last):
+    """An early last on the first frame after a core reset sets no flag."""
+    return not (first_frame and early_last)
+
+
+def store_credits(started, kept, in_progress=0):
+    """Credits that the store holds once every returned credit has arrived.
+
+    The reset grant pays for trees 0 and 1, and every start after the first
+    pays for the tree after it. Discarded beats are refunded, so only the
+    kept trees and the beats of the tree in progress count.
+    """
+    granted = RESET_CREDITS + TREE_BEATS * max(started - 1, 0)
+    held = granted - TREE_BEATS * kept - in_progress
+    if held < 0:
+        raise ModelError(f"{kept} trees kept after {started} starts need more credits than granted")
+    return held
+
+
+# ----------------------------------------------------------------------------
+# Configuration copy
+# ----------------------------------------------------------------------------
+
+class Configuration:
+    """CTRL and TREES, the core's copy of them and STATUS config_pending."""
+
+    def __init__(self):
+        self.enable = RESET_ENABLE
+        self.trees = RESET_TREES
+        self.core = None
+        self.pending = False
+        self.carried = False
+
+    def write(self, enable=None, trees=None):
+        if enable is not None:
+            self.enable = bool(enable)
+        if trees is not None:
+            if not 0 <= trees <= 0xFFFF:
+                raise ModelError(f"T = {trees} does not fit TREES")
+            self.trees = trees
+        self.pending = True
+        self.carried = False
+
+    def capture(self):
+        """A copy starts, carrying the registers as they are now."""
+        self.carried = self.pending
+        return (self.enable, self.trees, self.carried)
+
+    def arrive(self, copy):
+        enable, trees, carried = copy
+        self.core = (enable, trees)
+        if carried and self.carried:
+            self.pending = False
+            self.carried = False
+
+    def core_reset(self):
+        self.core = None
+
+    def port_open(self):
+        return self.core is not None and self.core[0] and self.core[1] > 0
+
+    def tile_trees(self):
+        """T of a tile whose beat 0 is transferred now."""
+        if not self.port_open():
+            raise ModelError("no tile starts while the core's copy has enable low or T zero")
+        return self.core[1]
+
+
 # ----------------------------------------------------------------------------
 # Random cases
 # ----------------------------------------------------------------------------
@@ -336,6 +429,8 @@ def write_hex(path, values, digits):
 
 
 def command_interval(arguments):
+    if arguments.after_reset:
+        print(f"first_interval     {first_interval(arguments.trees, arguments.partitions)}")
     interval = tile_interval(arguments.trees, arguments.partitions, arguments.overhead)
     scaled = cycles_per_target(arguments.trees, arguments.partitions, arguments.overhead)
     limit = TREE_BEATS * arguments.trees + TARGET_OVERHEAD
@@ -380,6 +475,7 @@ def main(argv=None):
     interval.add_argument("--trees", type=int, required=True)
     interval.add_argument("--partitions", type=int, default=8)
     interval.add_argument("--overhead", type=int, default=SCORING_OVERHEAD)
+    interval.add_argument("--after-reset", action="store_true", help="also the first interval after a core reset")
     interval.set_defaults(handler=command_interval)
 
     vectors = commands.add_parser("vectors", help="random tiles as hex beat files")
