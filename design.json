@@ -76,7 +76,8 @@
    "+test=reset_core",
    "+test=reset_apb",
    "+test=framing",
-   "+test=registers"
+   "+test=registers",
+   "+test=config"
   ]
  },
  "spec": "doc/specification.rst",

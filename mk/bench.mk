@@ -13,10 +13,10 @@ BENCH_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/sram/
                  $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
 BENCH_MODELS  := $(sort $(wildcard rtl/macros/*.v))
 BENCH_FILES   := tb/tsc_tb_pkg.sv tb/tsc_tb.sv
-P6_RUNS       ?= test=registers test=workload test=framing
+P6_RUNS       ?= test=registers test=workload test=framing test=reset_core
 BENCH_RUNS    ?= test=workload test=random,seed=1 test=random,seed=2 test=odd_trees \
                  test=stalls test=credit_late,delay=5 test=credit_late,delay=9 \
-                 test=reset_core test=reset_apb test=framing test=registers
+                 test=reset_core test=reset_apb test=framing test=registers test=config
 CHECK_FILES   := $(filter-out tests/assertions/tsc_binds.sv,$(sort $(wildcard tests/assertions/*.sv))) \
                  tests/assertions/tsc_binds.sv
 

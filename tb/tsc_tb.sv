@@ -27,7 +27,9 @@ module tsc_tb;
   localparam real APB_HOLD_NS      = 1.0;
   localparam int  RESET_GRACE      = 5;
   localparam int  TEST_RESET_GRACE = 1;
-  localparam int  TEST_RELEASE     = 2;
+  localparam int  TEST_RELEASE     = 120;
+  localparam int  PENDING_POLLS    = 12;
+  localparam int  CLOSED_CYCLES    = 300;
   localparam int  STATUS_WAIT      = 50;
   localparam int  APB_WAIT_LIMIT   = 32;
   localparam int  WATCHDOG_CYCLES  = 40000;
@@ -127,17 +129,19 @@ module tsc_tb;
   int       answer_beat;
   int       beat_delay;
   bit       beat_delay_drawn;
-  longint   store_pause_until;
   longint   credit_ready[$];
-  longint   last_credit_cycle;
-  longint   burst_cycle;
   bit       creditless_request;
   int       creditless_sent;
   int       malformed_sent;
-  int       trees_dropped;
+  int       trees_cut;
   int       beats_sent;
   Tree      counted_trees[$];
-  bit       tree_drop;
+  bit       tree_cut;
+  int       store_stop_beat;
+  int       store_stop_need;
+  int       store_stop_after;
+  bit       store_stopped;
+  bit       resend_changed;
 
   // Document source
   DocEntry  doc_queue[$];
@@ -145,8 +149,11 @@ module tsc_tb;
   int       doc_index;
   int       doc_gate;
   int       doc_gap_percent;
-  bit       doc_drop;
-  int       docs_dropped;
+  bit       doc_cut;
+  int       docs_cut;
+  int       doc_stop_index;
+  int       doc_stop_after;
+  bit       doc_stopped;
   int       flawed_docs_done;
   int       tiles_started;
   int       tiles_loaded;
@@ -173,8 +180,10 @@ module tsc_tb;
   bit           reset_before;
   int           reset_cycles;
   bit           release_ready_seen;
-  int           core_resets;
-  bit           expect_first_access;
+  int           reset_tiles_base;
+  bit           enable_written;
+  bit [15:0]    trees_written;
+  bit           ready_allowed;
   longint       reset_end_cycle;
   longint       first_credit_cycle;
   longint       first_beat_cycle;
@@ -286,11 +295,14 @@ module tsc_tb;
     end else if (!reset_before) begin
       core_reset_ended();
     end else if (reset_cycles > 0) begin
-      if (test_mode === 1'b1 && !release_ready_seen && cycle - reset_end_cycle <= TEST_RELEASE) begin
-        if (doc_tready === 1'b1)
+      if (test_mode === 1'b1 && ready_allowed && !release_ready_seen && cycle - reset_end_cycle <= TEST_RELEASE) begin
+        if (doc_tready === 1'b1) begin
           release_ready_seen = 1'b1;
-        else if (cycle - reset_end_cycle == TEST_RELEASE)
+          $display("NOTE [%s] doc_tready high %0d cycles after the test-mode core reset",
+                   test_name, cycle - reset_end_cycle);
+        end else if (cycle - reset_end_cycle == TEST_RELEASE) begin
           fail($sformatf("doc_tready still low %0d cycles after the core reset pin rose in test mode", TEST_RELEASE));
+        end
       end
       if (cycle - reset_end_cycle > 16 && $isunknown({tree_credit, doc_tready, score_tvalid}))
         fail("stream control output unknown after the core reset");
@@ -298,13 +310,15 @@ module tsc_tb;
     reset_before = rst_n;
   endfunction
 
-  // Beats after the reset are dropped through the next last flag
+  // The first beat on each link after the reset is beat 0. A frame begun
+  // before the reset is sent to its end and belongs to no tile or tree.
   function automatic void core_reset_ended();
     reset_end_cycle    = cycle;
     release_ready_seen = 1'b0;
-    core_resets++;
-    tree_drop          = 1'b1;
-    doc_drop           = 1'b1;
+    tree_cut           = (store_entry != null && store_beat > 0);
+    doc_cut            = (doc_entry != null && doc_index > 0);
+    ready_allowed      = enable_written && trees_written != 16'd0;
+    reset_tiles_base   = finished_tiles.size();
     counted_trees.delete();
     loaded_tiles.delete();
     score_tile         = null;
@@ -314,8 +328,12 @@ module tsc_tb;
     tiles_loaded       = 0;
     first_credit_cycle = -1;
     first_beat_cycle   = -1;
-    if (expect_first_access && doc_tvalid !== 1'b1)
-      fail("no document beat offered in the first cycle after the core reset");
+    if (tree_cut)
+      $display("NOTE [%s] cycle %0d: store resumes tree %0d at beat %0d after the core reset",
+               test_name, cycle, store_entry.tree.number, store_beat);
+    if (doc_cut)
+      $display("NOTE [%s] cycle %0d: document source resumes at beat %0d after the core reset",
+               test_name, cycle, doc_index);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -337,6 +355,8 @@ module tsc_tb;
       end
       if ($isunknown(score_tvalid) || (score_tvalid && $isunknown({score_tlast, score_tdata})))
         fail("score stream unknown");
+      if (!ready_allowed && doc_tready === 1'b1)
+        fail("doc_tready high although enable with T above zero was not written since the reset");
     end
     score_valid_before = (score_tvalid === 1'b1);
     score_ready_before = (score_tready === 1'b1);
@@ -372,9 +392,6 @@ module tsc_tb;
       idle_cycles = 0;
       if (first_credit_cycle < 0)
         first_credit_cycle = cycle;
-      if (cycle - last_credit_cycle > 4)
-        burst_cycle = cycle;
-      last_credit_cycle = cycle;
     end
     if (credit_ready.size() > CREDIT_LIMIT)
       fail($sformatf("%0d credits outstanding, more than %0d", credit_ready.size(), CREDIT_LIMIT));
@@ -389,10 +406,15 @@ module tsc_tb;
       choose_answer();
     end
 
+    if (store_stop_here()) begin
+      store_stopped = 1'b1;
+      return;
+    end
+
     creditless = creditless_request && credit_ready.size() == 0
-              && store_entry.kind == TREE_WHOLE && !store_malformed && !tree_drop;
+              && store_entry.kind == TREE_WHOLE && !store_malformed && !tree_cut;
     if (!creditless) begin
-      if (credit_ready.size() == 0 || cycle < store_pause_until)
+      if (credit_ready.size() == 0)
         return;
       if (!beat_delay_drawn) begin
         beat_delay       = answer_delay();
@@ -405,6 +427,8 @@ module tsc_tb;
     beat_delay_drawn = 1'b0;
 
     data = store_entry.beat(store_beat, random_link);
+    if (resend_changed && store_resend)
+      data = ~data;
     last = store_entry.last(store_beat, store_resend);
     tree_valid <= 1'b1;
     tree_last  <= last;
@@ -426,6 +450,27 @@ module tsc_tb;
       store_pass_done();
     else
       store_beat++;
+  endfunction
+
+  // The store stops before a chosen beat of a tree that the loaded tiles
+  // need (STOP_NEEDED) or do not need yet (STOP_AHEAD)
+  localparam int STOP_ANY    = 0;
+  localparam int STOP_NEEDED = 1;
+  localparam int STOP_AHEAD  = 2;
+
+  function automatic bit store_stop_here();
+    bit needed;
+    if (store_stopped)
+      return 1'b1;
+    if (store_stop_beat < 0 || tree_cut || store_resend || store_beat != store_stop_beat
+        || trees_assigned < store_stop_after)
+      return 1'b0;
+    needed = counted_trees.size() < trees_assigned;
+    case (store_stop_need)
+      STOP_NEEDED: return needed;
+      STOP_AHEAD:  return !needed;
+      default:     return 1'b1;
+    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -455,17 +500,15 @@ module tsc_tb;
   // End of a pass
   // --------------------------------------------------------------------------
 
-  // A malformed pass is sent again, and a tree cut by the core reset is lost
+  // A malformed pass is sent again. The rest of a tree cut by the core reset
+  // belongs to no tile, so it is not sent again.
   function automatic void store_pass_done();
-    if (tree_drop) begin
-      tree_drop = 1'b0;
-      trees_dropped++;
-      store_entry = null;
-      return;
-    end
-    if (store_entry.kind == TREE_FLUSH) begin
-      fail("flush beat sent outside the drop after a core reset");
-      store_entry = null;
+    if (tree_cut) begin
+      tree_cut        = 1'b0;
+      trees_cut++;
+      store_entry     = null;
+      store_resend    = 1'b0;
+      store_malformed = 1'b0;
       return;
     end
     if (store_malformed) begin
@@ -500,7 +543,10 @@ module tsc_tb;
       doc_entry = doc_queue.pop_front();
       doc_index = 0;
     end
-    if (doc_entry == null || (doc_gap_percent > 0 && random_link.chance(doc_gap_percent))) begin
+    if (doc_entry != null && doc_entry.kind == DOC_TILE && doc_index == doc_stop_index && !doc_cut
+        && tiles_loaded >= doc_stop_after)
+      doc_stopped = 1'b1;
+    if (doc_entry == null || doc_stopped || (doc_gap_percent > 0 && random_link.chance(doc_gap_percent))) begin
       doc_tvalid <= 1'b0;
       doc_tlast  <= 1'b0;
       return;
@@ -518,10 +564,11 @@ module tsc_tb;
     idle_cycles = 0;
     if (!rst_n)
       return;
-    if (doc_drop) begin
-      docs_dropped++;
-      if (last)
-        doc_drop = 1'b0;
+    if (doc_cut) begin
+      if (last) begin
+        doc_cut = 1'b0;
+        docs_cut++;
+      end
       return;
     end
     case (doc_entry.kind)
@@ -539,8 +586,6 @@ module tsc_tb;
           tiles_loaded++;
         end
       end
-      DOC_FLUSH:
-        fail("document flush beat taken outside the drop after a core reset");
       default:
         if (last)
           flawed_docs_done++;
@@ -667,12 +712,36 @@ module tsc_tb;
     apb_activity = 1'b1;
   endtask
 
+  // Software's view of CTRL and TREES opens the document port for the checks
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     logic        error;
     apb_access(1'b1, address, data, unused, error);
     if (error !== 1'b0)
       fail($sformatf("PSLVERR on write of %h to mapped register %h", data, address));
+    if (address == REG_CTRL)
+      enable_written = data[0];
+    if (address == REG_TREES)
+      trees_written = data[15:0];
+    if (enable_written && trees_written != 16'd0)
+      ready_allowed = 1'b1;
+  endtask
+
+  // STATUS config_pending clears once the written values are in the core
+  task automatic wait_config_arrived(input string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    forever begin
+      apb_read(REG_STATUS, status);
+      if (status[4] === 1'b0)
+        break;
+      polls++;
+      if (polls == PENDING_POLLS) begin
+        fail($sformatf("config_pending still set after %0d polls (%s)", polls, what));
+        break;
+      end
+    end
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -808,14 +877,6 @@ module tsc_tb;
     doc_queue.push_back(entry);
   endfunction
 
-  // One flush beat on each link ends the drop after the reset
-  function automatic void queue_flushes();
-    TreeEntry tree_entry;
-    tree_entry = new(null, TREE_FLUSH, FLAW_NONE, 0, 0);
-    store_queue.push_back(tree_entry);
-    queue_doc_flaw(DOC_FLUSH, 1, 0, 0);
-  endfunction
-
   function automatic int tile_interval(int first, int second);
     return int'(finished_tiles[second].first_beat_cycle - finished_tiles[first].first_beat_cycle);
   endfunction
@@ -826,8 +887,25 @@ module tsc_tb;
     apb_expect(REG_TILES, 32'hFFFF_FFFF, tiles, "tiles since the core reset");
     if (flags_clear)
       apb_expect(REG_STATUS, 32'h3, 32'h0, "error flags after clean traffic");
+    apb_expect(REG_STATUS, 32'h10, 32'h0, "config_pending long after the last write");
     if (loaded_tiles.size() != 0 || score_tile != null)
       fail($sformatf("%0d loaded tiles still without scores", loaded_tiles.size() + (score_tile != null)));
+  endtask
+
+  // With every tile done and the returned credits sent, the store holds the
+  // reset grant and one tree for each start after the first, less the beats
+  // of the trees that the cluster kept
+  task automatic check_store_count(input string what);
+    int started;
+    int granted;
+    int held;
+    started = trees_assigned;
+    granted = CREDIT_LIMIT + TREE_BEATS * (started > 0 ? started - 1 : 0);
+    held    = granted - TREE_BEATS * counted_trees.size() - (store_entry != null ? store_beat : 0);
+    $display("NOTE [%s] store holds %0d credits %s, expected %0d (%0d trees started, %0d kept)",
+             test_name, credit_ready.size(), what, held, started, counted_trees.size());
+    if (credit_ready.size() != held)
+      fail($sformatf("store holds %0d credits %s, expected %0d", credit_ready.size(), what, held));
   endtask
 
   task automatic read_holds(output int holds);
@@ -866,7 +944,6 @@ module tsc_tb;
     int holds;
     trees = 8;
     tiles = 4;
-    queue_flushes();
     for (int n = 0; n < trees * tiles + 4; n++)
       queue_tree(new_tree(TREE_DEPTH, 90), FLAW_NONE, 0, 0);
     for (int k = 0; k < tiles; k++)
@@ -903,7 +980,6 @@ module tsc_tb;
     counts[0] = 4;
     counts[1] = random_trees.range(1, 6);
     counts[2] = random_trees.range(1, 6);
-    queue_flushes();
 
     single_feature     = 8'(random_trees.range(0, 255));
     single_threshold   = 8'(random_trees.range(1, 254));
@@ -953,7 +1029,6 @@ module tsc_tb;
   task automatic run_odd_trees();
     int tiles;
     tiles = 6;
-    queue_flushes();
     queue_tree(new_tree(TREE_DEPTH, 90), FLAW_NONE, 0, 1);
     queue_random_trees(3 * 1 + 3 * 3 + 2, 1, TREE_DEPTH);
     for (int k = 0; k < tiles; k++)
@@ -981,7 +1056,6 @@ module tsc_tb;
       counts[k] = random_trees.range(2, 5);
     doc_gap_percent     = 30;
     score_ready_percent = 55;
-    queue_flushes();
     queue_random_trees(counts[0] + counts[1] + counts[2] + 2, 1, TREE_DEPTH);
     for (int k = 0; k < tiles; k++)
       queue_tile(new_tile(k, counts[k]), 0);
@@ -1015,7 +1089,6 @@ module tsc_tb;
     trees[3] = store_delay > 5 ? 2 : 8;
     answer_patterns = 1'b1;
     $display("NOTE [%s] store answers credits up to %0d cycles late", test_name, store_delay);
-    queue_flushes();
     for (int n = 0; n < trees[0] + trees[1] + trees[2] + trees[3] + 4; n++)
       queue_tree(new_tree(TREE_DEPTH, 90), FLAW_NONE, 0, 0);
     for (int k = 0; k < tiles; k++)
@@ -1043,152 +1116,140 @@ module tsc_tb;
   // Run: reset_core
   // ==========================================================================
 
-  // The first reset falls in a LOAD and the second in a SCORE with the store
-  // in the middle of a tree. The document source keeps its beat offered.
-  // Later resets fall at a tree start, in a hold, in a drain and at the first
-  // start of a tile, and a whole tile must score after each of them.
+  // Each reset falls with the store stopped at a beat of a tree and the
+  // document source stopped at a beat of a tile, and both resume there after
+  // it. The two tiles after each reset must score exactly, at the rate of a
+  // run without the reset. The store stops on the first tree of the third
+  // tile, which no loaded tile waits for, or on a tree that the tile in
+  // SCORE waits for.
   task automatic run_reset_core();
     int trees;
-    int tiles;
-    int parked;
-    trees = 3;
-    tiles = 19;
-    queue_flushes();
-    queue_random_trees(trees * tiles + 6, 1, TREE_DEPTH);
-    for (int k = 0; k < tiles; k++)
-      queue_tile(new_tile(k, trees), 0);
+    int beats;
+    int tile_number;
+    trees       = 2;
+    beats       = TILE_BEATS * partitions;
+    tile_number = 0;
+    queue_random_trees(72, 1, TREE_DEPTH);
+    queue_tiles(tile_number, 3, trees);
     apb_write(REG_TREES, trees);
     apb_write(REG_CTRL, 32'h1);
 
-    // Tile 0 whole, then a reset a quarter into the LOAD of tile 1
-    wait_tiles_done(1);
-    while (!(doc_entry != null && doc_entry.tile != null && doc_entry.tile.number == 1
-             && doc_index >= (TILE_BEATS * partitions) / 4))
+    // Early beat of a tree, document source in the drain of the tile before
+    arm_stops(1, STOP_AHEAD, 2 * trees, 100, 2);
+    reset_at_stops(0, 17, "store at beat 1, documents at beat 100");
+    queue_tiles(tile_number, 3, trees);
+    arm_stops(14, STOP_AHEAD, 2 * trees, (3 * beats) / 4, 2);
+    check_recovery(trees, 2, 0);
+
+    // Middle beat, document source three quarters into a tile
+    reset_at_stops(0, 23, "store at beat 14, documents three quarters in");
+    queue_tiles(tile_number, 3, trees);
+    arm_stops(40, STOP_NEEDED, 3 * trees, -1, 0);
+    check_recovery(trees, 2, 0);
+
+    // Middle beat of a tree that the tile in SCORE waits for, in a hold
+    reset_at_stops(150, 9, "store at beat 40 in a hold");
+    queue_tiles(tile_number, 3, trees);
+    arm_stops(TREE_BEATS - 2, STOP_AHEAD, 2 * trees, beats - 1, 2);
+    check_recovery(trees, 2, 0);
+
+    // Late beat, document source before the tile's last beat
+    reset_at_stops(0, 6, "store at beat 62, documents at the last beat");
+    queue_tiles(tile_number, 3, trees);
+    arm_stops(0, STOP_AHEAD, 2 * trees, 1, 2);
+    check_recovery(trees, 2, 0);
+
+    // Tree boundary, document source at beat 1, then T = 8 at full rate.
+    // TREES is written after beat 0 of the cut tile, which is lost anyway.
+    while (!(store_stopped && doc_stopped))
       @(negedge clk);
-    expect_first_access = 1'b1;
-    pulse_core_reset(17);
-    apb_expect(REG_TREES, 32'hFFFF, trees, "TREES in the first cycle after the core reset");
-    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after the core reset");
-    $display("NOTE [%s] first reset ended at cycle %0d: first credit %0d, first tree beat %0d",
-             test_name, reset_end_cycle, first_credit_cycle, first_beat_cycle);
-
-    // Reset again in SCORE with a tree half sent
-    while (!(tiles_loaded >= 1 && score_tile == null && loaded_tiles.size() == 1
-             && store_entry != null && store_entry.kind == TREE_WHOLE && !store_resend
-             && store_beat >= 8 && store_beat <= 40 && doc_entry != null && doc_index == 0))
-      @(negedge clk);
-    parked = doc_entry.tile.number;
-    $display("NOTE [%s] second reset: tile %0d in SCORE, tree %0d at beat %0d, tile %0d offered",
-             test_name, loaded_tiles[0].number, store_entry.tree.number, store_beat, parked);
-    pulse_core_reset(23);
-    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL in the first cycle after the core reset");
-    expect_first_access = 1'b0;
-    $display("NOTE [%s] second reset ended at cycle %0d: first credit %0d, first tree beat %0d",
-             test_name, reset_end_cycle, first_credit_cycle, first_beat_cycle);
-
-    // The offered tile is lost to the drop, the two after it score
-    wait_tiles_done(2);
-    check_end_registers(2, 1'b1);
-    apb_expect(REG_TREES, 32'hFFFF, trees, "TREES after two core resets");
-    if (trees_dropped != 3)
-      fail($sformatf("%0d trees lost to drops, expected 3", trees_dropped));
-    if (finished_tiles[finished_tiles.size() - 2].number != parked + 1
-        || finished_tiles[finished_tiles.size() - 1].number != parked + 2)
-      fail($sformatf("tiles %0d and %0d scored after the second core reset, expected %0d and %0d",
-                     finished_tiles[finished_tiles.size() - 2].number,
-                     finished_tiles[finished_tiles.size() - 1].number, parked + 1, parked + 2));
-
-    reset_at_tree_start();
-    reset_in_hold();
-    reset_in_drain();
-    reset_at_tile_start(random_link.range(5, 14));
-    check_end_registers(tiles_done, 1'b1);
+    apb_write(REG_TREES, 8);
+    wait_config_arrived("TREES before the last core reset");
+    queue_tiles(tile_number, 3, 8);
+    // The rest of the cut tile ends with doc_tlast on beat 512P - 2, which
+    // costs one cycle of doc_tready low in the LOAD of the next tile
+    reset_at_stops(0, 5, "store at a tree boundary, documents at beat 1");
+    check_recovery(8, 3, 1);
+    check_end_registers(3, 1'b1);
+    check_store_count("after the last core reset");
+    if (trees_cut != 4 || docs_cut != 4)
+      fail($sformatf("%0d trees and %0d tiles resumed after the core resets, expected 4 and 4", trees_cut, docs_cut));
+    apb_expect(REG_TREES, 32'hFFFF, 8, "TREES after five core resets");
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after five core resets");
   endtask
 
   // --------------------------------------------------------------------------
-  // Reset points
+  // Stops and recovery
   // --------------------------------------------------------------------------
 
-  // In a SCORE each start sends a burst of credits a fixed time later (beat 0
-  // of the next tree lands at t + 13), and a tree that follows back to back
-  // starts 64 cycles after it. With the three cycles of the synchroniser and
-  // this bench's sampling, a pin that falls 49 cycles after the burst's first
-  // credit resets the core in the cycle of that next start.
-  localparam int BURST_TO_RESET = 49;
+  function automatic void queue_tiles(inout int number, input int count, input int trees);
+    for (int k = 0; k < count; k++) begin
+      queue_tile(new_tile(number, trees), 0);
+      number++;
+    end
+  endfunction
 
-  task automatic wait_scoring_burst(output longint burst);
-    int     loaded;
-    longint mark;
-    loaded = tiles_loaded;
-    while (tiles_loaded == loaded)
-      @(negedge clk);
-    mark = cycle;
-    while (burst_cycle <= mark)
-      @(negedge clk);
-    burst = burst_cycle;
-  endtask
+  // The store stops before beat store_at once the loaded tiles hold at least
+  // trees_after trees, the document source before beat doc_at of a tile
+  // once doc_after tiles have loaded since the reset
+  function automatic void arm_stops(int store_at, int need, int trees_after, int doc_at, int doc_after);
+    store_stop_beat  = store_at;
+    store_stop_need  = need;
+    store_stop_after = trees_after;
+    doc_stop_index   = doc_at;
+    doc_stop_after   = doc_after;
+  endfunction
 
-  task automatic reset_recovered(input string where);
+  task automatic reset_at_stops(input int delay, input int length, input string where);
+    while (!(store_stopped && (doc_stop_index < 0 || doc_stopped)))
+      @(negedge clk);
+    core_cycles(delay);
+    $display("NOTE [%s] cycle %0d: core reset with the %s", test_name, cycle, where);
+    pulse_core_reset(length);
     core_cycles(1);
-    $display("NOTE [%s] reset %s ended at cycle %0d", test_name, where, reset_end_cycle);
-    wait_tiles_done(1);
+    store_stop_beat = -1;
+    store_stopped   = 1'b0;
+    doc_stop_index  = -1;
+    doc_stopped     = 1'b0;
   endtask
 
-  task automatic reset_at_tree_start();
-    longint burst;
-    wait_scoring_burst(burst);
-    while (cycle < burst + BURST_TO_RESET)
-      @(negedge clk);
-    pulse_core_reset(7);
-    reset_recovered("at a tree start");
-  endtask
-
-  // The store stops in the middle of a tree that must follow back to back,
-  // so the running tree holds from run index 18 + b on
-  task automatic reset_in_hold();
-    longint burst;
-    wait_scoring_burst(burst);
-    while (!(store_entry != null && store_entry.kind == TREE_WHOLE && !tree_drop && store_beat >= 16))
-      @(negedge clk);
-    store_pause_until = cycle + 400;
-    core_cycles(150);
-    pulse_core_reset(9);
-    store_pause_until = 0;
-    reset_recovered("in a hold");
-  endtask
-
-  task automatic reset_in_drain();
-    score_ready_percent = 40;
-    while (!(score_tile != null && score_index >= score_tile.score_beats() / 3))
-      @(negedge clk);
-    pulse_core_reset(6);
-    score_ready_percent = 100;
-    reset_recovered("in a drain");
-  endtask
-
-  // The first tree of a tile starts within a few cycles of the tile's last
-  // document beat
-  task automatic reset_at_tile_start(input int offset);
-    int loaded;
-    loaded = tiles_loaded;
-    while (tiles_loaded == loaded)
-      @(negedge clk);
-    core_cycles(offset);
-    pulse_core_reset(5);
-    reset_recovered($sformatf("%0d cycles after a tile's last document beat", offset));
+  // The first interval after a core reset has no wait for the run count.
+  // Stall cycles of doc_tready that the framing rules cost come on top.
+  task automatic check_recovery(input int trees, input int tiles, input int stall);
+    int expected;
+    int holds;
+    wait_tiles_done(tiles);
+    expected = TILE_BEATS * partitions + TREE_BEATS * trees + 25 + partitions / 2 + stall;
+    for (int k = 1; k < tiles; k++) begin
+      int value;
+      value = tile_interval(reset_tiles_base + k - 1, reset_tiles_base + k);
+      $display("NOTE [%s] tile interval %0d after the core reset: %0d cycles", test_name, k, value);
+      if (value != expected)
+        fail($sformatf("tile interval %0d after the core reset is %0d cycles, expected %0d", k, value, expected));
+      expected = TILE_BEATS * partitions + TREE_BEATS * trees + 32;
+    end
+    $display("NOTE [%s] first credit %0d and first tree beat %0d cycles after the core reset", test_name,
+             first_credit_cycle - reset_end_cycle, first_beat_cycle - reset_end_cycle);
+    read_holds(holds);
+    if (holds != 0)
+      fail($sformatf("HOLDS reads %0d after the core reset, expected 0", holds));
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "error flags after the core reset");
   endtask
 
   // ==========================================================================
   // Run: reset_apb
   // ==========================================================================
 
+  // Neither APB reset drops a beat. The first falls in the LOAD of tile 1 and
+  // the second in the SCORE of tile 2, with the store in the middle of a tree
+  // that the tile waits for.
   task automatic run_reset_apb();
     int wait_cycles;
-    queue_flushes();
-    queue_random_trees(2 + 2 + 3 + 4, 1, TREE_DEPTH);
+    queue_random_trees(2 + 2 + 4 + 2 + 3, 1, TREE_DEPTH);
     queue_tile(new_tile(0, 2), 0);
     queue_tile(new_tile(1, 2), 0);
-    queue_tile(new_tile(2, 3), 0);
+    queue_tile(new_tile(2, 4), 0);
+    queue_tile(new_tile(3, 2), 0);
     apb_write(REG_TREES, 2);
     apb_write(REG_CTRL, 32'h1);
 
@@ -1198,15 +1259,10 @@ module tsc_tb;
              && doc_index >= (TILE_BEATS * partitions) / 8))
       @(negedge clk);
     tiles_allowed = 1'b0;
-    @(negedge pclk);
-    #(1.7);
-    presetn = 1'b0;
-    apb_cycles(3);
-    #(2.9);
-    presetn = 1'b1;
+    pulse_apb_reset();
     apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL in the first cycle after the APB reset");
     apb_expect(REG_TREES, 32'hFFFF_FFFF, 32'h1, "TREES after the APB reset");
-    apb_expect(REG_STATUS, 32'h3, 32'h0, "error flags after the APB reset");
+    apb_expect(REG_STATUS, 32'h13, 32'h0, "error flags and config_pending after the APB reset");
     apb_expect(REG_PARTITIONS, 32'hFFFF_FFFF, partitions, "PARTITIONS after the APB reset");
 
     // Tile 1 completes with its own T, then nothing starts
@@ -1218,12 +1274,41 @@ module tsc_tb;
     if (tiles_started != 2)
       fail($sformatf("%0d tiles started, expected 2 before software enables again", tiles_started));
 
-    // Software enables again
-    apb_write(REG_TREES, 3);
+    // Software enables again, and the second reset falls in SCORE. Tile 2
+    // has four trees, so the reset values reach the core before its end.
+    apb_write(REG_TREES, 4);
     tiles_allowed = 1'b1;
     apb_write(REG_CTRL, 32'h1);
+    while (!(tiles_loaded == 3 && store_entry != null && !store_resend && store_beat >= 8 && store_beat <= 40
+             && counted_trees.size() < trees_assigned))
+      @(negedge clk);
+    $display("NOTE [%s] cycle %0d: APB reset with tree %0d at beat %0d and tile 2 in SCORE",
+             test_name, cycle, store_entry.tree.number, store_beat);
+    tiles_allowed = 1'b0;
+    pulse_apb_reset();
     wait_tiles_done(3);
-    check_end_registers(3, 1'b1);
+    core_cycles(wait_cycles);
+    if (tiles_started != 3)
+      fail($sformatf("%0d tiles started, expected 3 before software enables again", tiles_started));
+
+    apb_write(REG_TREES, 2);
+    tiles_allowed = 1'b1;
+    apb_write(REG_CTRL, 32'h1);
+    wait_tiles_done(4);
+    check_end_registers(4, 1'b1);
+    check_store_count("after two APB resets");
+  endtask
+
+  // Software sees the reset values of CTRL and TREES again
+  task automatic pulse_apb_reset();
+    @(negedge pclk);
+    #(1.7);
+    presetn = 1'b0;
+    apb_cycles(3);
+    #(2.9);
+    presetn = 1'b1;
+    enable_written = 1'b0;
+    trees_written  = 16'd1;
   endtask
 
   // ==========================================================================
@@ -1238,21 +1323,26 @@ module tsc_tb;
 
   // Tile 3 has T = 6, and trees 1, 3 and 5 of it carry tree_last on an early
   // beat while the tree before them runs, so they are discarded and sent
-  // again while the pipeline waits for them to follow back to back
+  // again while the pipeline waits for them to follow back to back. Tile 4
+  // has T = 7, and trees 1, 3 and 5 of it fail on beats 55, 47 and 63, once
+  // they have started, so the resent beats rewrite the buffers being read.
+  // The first frames on both links are whole, since an early last on them
+  // sets no flag.
   task automatic run_framing();
     int tiles;
     int trees;
     int last_trees;
-    tiles      = 4;
-    trees      = 2;
-    last_trees = 6;
-    queue_flushes();
+    int running_trees;
+    tiles         = 5;
+    trees         = 2;
+    last_trees    = 6;
+    running_trees = 7;
 
-    // Tree 0 with tree_last early, tree 2 with it late
-    for (int n = 0; n < (tiles - 1) * trees + last_trees + 2; n++) begin
+    // Tree 1 with tree_last early, tree 2 with it late
+    for (int n = 0; n < 3 * trees + last_trees + running_trees + 2; n++) begin
       Tree tree;
       tree = new_tree(random_trees.range(1, TREE_DEPTH), 75);
-      if (n == 0)
+      if (n == 1)
         queue_tree(tree, FLAW_EARLY, 20, 0);
       else if (n == 2)
         queue_tree(tree, FLAW_LATE, 0, 1);
@@ -1262,17 +1352,24 @@ module tsc_tb;
         queue_tree(tree, FLAW_EARLY, 7, 3);
       else if (n == 11)
         queue_tree(tree, FLAW_EARLY, random_trees.range(1, 6), 3);
+      else if (n == 13)
+        queue_tree(tree, FLAW_EARLY, 55, 4);
+      else if (n == 15)
+        queue_tree(tree, FLAW_EARLY, 47, 4);
+      else if (n == 17)
+        queue_tree(tree, FLAW_LATE, 0, 4);
       else
-        queue_tree(tree, FLAW_NONE, 0, n < 2 ? 0 : n < 4 ? 1 : n < 6 ? 2 : 3);
+        queue_tree(tree, FLAW_NONE, 0, n < 2 ? 0 : n < 4 ? 1 : n < 6 ? 2 : n < 12 ? 3 : 4);
     end
 
     // Partial tile with doc_tlast early, tile with it late
-    queue_doc_flaw(DOC_EARLY, 100, 99, 0);
     queue_tile(new_tile(0, trees), 0);
+    queue_doc_flaw(DOC_EARLY, 100, 99, 0);
     queue_doc_flaw(DOC_LATE, TILE_BEATS * partitions + 3, TILE_BEATS * partitions + 2, 1);
     queue_tile(new_tile(1, trees), 1);
     queue_tile(new_tile(2, trees), 2);
     queue_tile(new_tile(3, last_trees), 3);
+    queue_tile(new_tile(4, running_trees), 4);
 
     apb_write(REG_TREES, trees);
     apb_write(REG_CTRL, 32'h1);
@@ -1307,6 +1404,7 @@ module tsc_tb;
     // Early tree_last on trees that follow back to back
     wait_tiles_started(3);
     apb_write(REG_TREES, last_trees);
+    wait_config_arrived("T of tile 3");
     store_gate = 3;
     doc_gate   = 3;
     wait_flaws(6, 2);
@@ -1314,8 +1412,81 @@ module tsc_tb;
     apb_write(REG_STATUS, 32'h1);
     apb_expect(REG_STATUS, 32'h3, 32'h0, "flags after clearing tree_error");
 
+    // Errors on running trees. The store answers five cycles late, which
+    // costs no rate, so that even beat 47 lands after the tree's start.
+    wait_tiles_started(4);
+    apb_write(REG_TREES, running_trees);
+    wait_config_arrived("T of tile 4");
+    store_delay = 5;
+    store_gate  = 4;
+    doc_gate    = 4;
+    wait_flaws(9, 2);
+    apb_expect(REG_STATUS, 32'h3, 32'h1, "tree_error after errors on running trees");
+    apb_write(REG_STATUS, 32'h1);
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "flags after clearing tree_error");
+
     wait_tiles_done(tiles);
     check_end_registers(tiles, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: config
+  // ==========================================================================
+
+  // Software reads a tile's scores, writes a new T and polls config_pending
+  // before it sends the next tile, which must take the new T. A write after
+  // a tile's beat 0 leaves that tile alone, also one that clears enable.
+  task automatic run_config();
+    int trees[4];
+    trees[0] = random_trees.range(1, 3);
+    trees[1] = trees[0] + random_trees.range(1, 3);
+    trees[2] = trees[1];
+    trees[3] = trees[1] + random_trees.range(1, 2);
+    queue_random_trees(trees[0] + trees[1] + trees[2] + trees[3] + 2, 1, TREE_DEPTH);
+    queue_tile(new_tile(0, trees[0]), 0);
+    queue_tile(new_tile(1, trees[1]), 1);
+    queue_tile(new_tile(2, trees[2]), 1);
+    queue_tile(new_tile(3, trees[3]), 2);
+    queue_tile(new_tile(4, trees[3]), 3);
+    $display("NOTE [%s] trees per tile %0d %0d %0d %0d", test_name, trees[0], trees[1], trees[2], trees[3]);
+
+    apb_write(REG_TREES, trees[0]);
+    apb_expect(REG_STATUS, 32'h10, 32'h10, "config_pending right after a write of TREES");
+    apb_write(REG_CTRL, 32'h1);
+    apb_expect(REG_STATUS, 32'h10, 32'h10, "config_pending right after a write of CTRL");
+    wait_config_arrived("enable");
+    wait_tiles_done(1);
+
+    // New T between tiles
+    apb_write(REG_TREES, trees[1]);
+    apb_expect(REG_STATUS, 32'h10, 32'h10, "config_pending right after a write of TREES between tiles");
+    wait_config_arrived("TREES between tiles");
+    doc_gate = 1;
+
+    // New T just after beat 0 of tile 2, arrived before its LOAD ends
+    wait_tiles_started(3);
+    apb_write(REG_TREES, trees[3]);
+    wait_config_arrived("TREES after beat 0");
+    if (tiles_loaded >= 3)
+      fail("the LOAD of tile 2 ended before its new T had arrived");
+    doc_gate = 2;
+
+    // Enable cleared after beat 0 of tile 3, which still scores
+    wait_tiles_started(4);
+    tiles_allowed = 1'b0;
+    apb_write(REG_CTRL, 32'h0);
+    wait_config_arrived("enable cleared after beat 0");
+    if (tiles_loaded >= 4)
+      fail("the LOAD of tile 3 ended before enable low had arrived");
+    doc_gate = 3;
+    wait_tiles_done(4);
+    core_cycles(CLOSED_CYCLES);
+    if (doc_tready !== 1'b0)
+      fail("doc_tready high after the last tile with enable low in the core");
+    if (tiles_started != 4)
+      fail($sformatf("%0d tiles started, expected 4 with enable low", tiles_started));
+    apb_expect(REG_STATUS, 32'h8, 32'h0, "busy with enable low after the last tile");
+    check_end_registers(4, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1381,14 +1552,19 @@ module tsc_tb;
       fail($sformatf("idle store holds %0d credits after the core reset, expected %0d",
                      credit_ready.size(), CREDIT_LIMIT));
 
-    // tree_error from a one-beat tree, after the flush that ends the drop
-    queue_flushes();
-    tree = new_tree(2, 100);
-    queue_tree(tree, FLAW_EARLY, 0, 0);
-    while (malformed_sent < 1 || docs_dropped < 1)
+    // An early tree_last on the first tree after the reset sets no flag, and
+    // on the second it sets tree_error
+    queue_tree(new_tree(2, 100), FLAW_EARLY, 0, 0);
+    while (malformed_sent < 1 || counted_trees.size() < 1)
       @(negedge clk);
     apb_cycles(STATUS_WAIT);
-    apb_expect(REG_STATUS, 32'hF, 32'h5, "tree_error set, doc flush no error");
+    apb_expect(REG_STATUS, 32'hF, 32'h4, "no flag after an early tree_last on the first tree");
+    tree = new_tree(2, 100);
+    queue_tree(tree, FLAW_EARLY, 0, 0);
+    while (malformed_sent < 2)
+      @(negedge clk);
+    apb_cycles(STATUS_WAIT);
+    apb_expect(REG_STATUS, 32'hF, 32'h5, "tree_error set by the second tree");
     apb_write(REG_STATUS, 32'h0);
     apb_expect(REG_STATUS, 32'h3, 32'h1, "tree_error after writing 0");
     apb_write(REG_STATUS, 32'hFFFF_FFFE);
@@ -1398,15 +1574,20 @@ module tsc_tb;
     apb_write(REG_STATUS, 32'h1);
     apb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h4, "STATUS after clearing tree_error");
 
-    // doc_error from a one-beat tile in an open LOAD
+    // The same for doc_error in an open LOAD, where busy waits for beat 0
     apb_write(REG_CTRL, 32'h1);
     apb_cycles(STATUS_WAIT);
-    apb_expect(REG_STATUS, 32'h8, 32'h8, "busy with a LOAD open");
+    apb_expect(REG_STATUS, 32'h8, 32'h0, "busy with a LOAD open before beat 0");
     queue_doc_flaw(DOC_EARLY, 1, 0, 0);
     while (flawed_docs_done < 1)
       @(negedge clk);
     apb_cycles(STATUS_WAIT);
-    apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error set");
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "no flag after an early doc_tlast on the first tile");
+    queue_doc_flaw(DOC_EARLY, 1, 0, 0);
+    while (flawed_docs_done < 2)
+      @(negedge clk);
+    apb_cycles(STATUS_WAIT);
+    apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error set by the second tile");
     apb_write(REG_STATUS, 32'h0);
     apb_expect(REG_STATUS, 32'h3, 32'h2, "doc_error after writing 0");
     apb_write(REG_STATUS, 32'hFFFF_FFFD);
@@ -1418,6 +1599,30 @@ module tsc_tb;
     apb_write(REG_STATUS, 32'h2);
     apb_expect(REG_STATUS, 32'h3, 32'h0, "doc_error cleared");
     apb_expect(REG_TILES, 32'hFFFF_FFFF, 32'h0, "TILES after the flawed tile");
+    queue_doc_flaw(DOC_EARLY, 2, 1, 0);
+    while (flawed_docs_done < 3)
+      @(negedge clk);
+    apb_cycles(STATUS_WAIT);
+    apb_expect(REG_STATUS, 32'hB, 32'hA, "busy and doc_error after beat 0 and an early doc_tlast");
+    apb_write(REG_STATUS, 32'h2);
+
+    // Late last flags on the first frames after a core reset set both flags
+    pulse_core_reset(5);
+    queue_tree(new_tree(2, 100), FLAW_LATE, 0, 0);
+    queue_doc_flaw(DOC_LATE, TILE_BEATS * partitions + 3, TILE_BEATS * partitions + 2, 0);
+    while (malformed_sent < 3 || flawed_docs_done < 4)
+      @(negedge clk);
+    apb_cycles(STATUS_WAIT);
+    apb_expect(REG_STATUS, 32'h3, 32'h3, "both flags after late last flags on the first frames");
+    apb_write(REG_STATUS, 32'h3);
+    apb_expect(REG_STATUS, 32'h3, 32'h0, "flags cleared after the first frames");
+
+    // With enable low the core reset leaves doc_tready low
+    apb_write(REG_CTRL, 32'h0);
+    wait_config_arrived("enable cleared");
+    pulse_core_reset(5);
+    core_cycles(CLOSED_CYCLES);
+    apb_write(REG_CTRL, 32'h1);
 
     if (store_queue.size() != 0 || store_entry != null)
       fail("tree entries left unsent");
@@ -1483,6 +1688,8 @@ module tsc_tb;
     @(negedge pclk);
     #(1.1);
     presetn = 1'b1;
+    enable_written = 1'b0;
+    trees_written  = 16'd1;
   endtask
 
   // ==========================================================================
@@ -1508,21 +1715,25 @@ module tsc_tb;
     answer_beat         = 0;
     beat_delay          = 0;
     beat_delay_drawn    = 1'b0;
-    store_pause_until   = 0;
-    last_credit_cycle   = 0;
-    burst_cycle         = 0;
     creditless_request  = 1'b0;
     creditless_sent     = 0;
     malformed_sent      = 0;
-    trees_dropped       = 0;
+    trees_cut           = 0;
     beats_sent          = 0;
-    tree_drop           = 1'b0;
+    tree_cut            = 1'b0;
+    store_stop_beat     = -1;
+    store_stop_need     = STOP_ANY;
+    store_stop_after    = 0;
+    store_stopped       = 1'b0;
     doc_entry           = null;
     doc_index           = 0;
     doc_gate            = 0;
     doc_gap_percent     = 0;
-    doc_drop            = 1'b0;
-    docs_dropped        = 0;
+    doc_cut             = 1'b0;
+    docs_cut            = 0;
+    doc_stop_index      = -1;
+    doc_stop_after      = 0;
+    doc_stopped         = 1'b0;
     flawed_docs_done    = 0;
     tiles_started       = 0;
     tiles_loaded        = 0;
@@ -1543,8 +1754,10 @@ module tsc_tb;
     reset_before        = 1'b0;
     reset_cycles        = 0;
     release_ready_seen  = 1'b0;
-    core_resets         = 0;
-    expect_first_access = 1'b0;
+    reset_tiles_base    = 0;
+    enable_written      = 1'b0;
+    trees_written       = 16'd1;
+    ready_allowed       = 1'b0;
     reset_end_cycle     = 0;
     first_credit_cycle  = -1;
     first_beat_cycle    = -1;
@@ -1553,6 +1766,8 @@ module tsc_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("delay=%d", store_delay));
+    // A store that changes a resent tree, to see the score checks fail
+    resend_changed = $test$plusargs("resend_changed");
     random_trees = new(64'(seed) * 64'd3 + 64'd1);
     random_docs  = new(64'(seed) * 64'd5 + 64'd2);
     random_link  = new(64'(seed) * 64'd7 + 64'd3);
@@ -1571,6 +1786,7 @@ module tsc_tb;
       "reset_apb":   run_reset_apb();
       "framing":     run_framing();
       "registers":   run_registers();
+      "config":      run_config();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -23,7 +23,6 @@ package tsc_tb_pkg;
 
   // Tree entry kinds and flaws
   localparam int TREE_WHOLE   = 0;
-  localparam int TREE_FLUSH   = 1;
   localparam int FLAW_NONE    = 0;
   localparam int FLAW_EARLY   = 1;
   localparam int FLAW_LATE    = 2;
@@ -42,7 +41,6 @@ package tsc_tb_pkg;
 
   // Document entry kinds
   localparam int DOC_TILE     = 0;
-  localparam int DOC_FLUSH    = 1;
   localparam int DOC_EARLY    = 2;
   localparam int DOC_LATE     = 3;
 
@@ -338,7 +336,7 @@ package tsc_tb_pkg;
       gate      = entry_gate;
     endfunction
 
-    // Flush beats and the extra beats of a late tree_last carry random data
+    // The extra beats of a late tree_last carry random data
     function bit [127:0] beat(int index, Random random);
       bit [127:0] data;
       data = random.wide128();
@@ -348,8 +346,6 @@ package tsc_tb_pkg;
     endfunction
 
     function bit last(int index, bit resend);
-      if (kind == TREE_FLUSH)
-        return 1'b1;
       if (resend || flaw == FLAW_NONE)
         return index == TREE_BEATS - 1;
       if (flaw == FLAW_EARLY)
@@ -373,7 +369,7 @@ package tsc_tb_pkg;
       gate    = entry_gate;
     endfunction
 
-    // Flawed and flush entries carry random data
+    // Flawed entries carry random data
     function bit [255:0] beat(int index, Random random);
       bit [255:0] data;
       data = random.wide256();
