@@ -13,7 +13,7 @@ SIM_TOP     := tsc_tb
 # Each run is a plusargs entry with commas for spaces (test=stalls,seed=2)
 SIM_RUNS    ?= test=workload test=random,seed=1 test=random,seed=2 test=odd_trees \
                test=stalls test=credit_late,delay=5 test=credit_late,delay=9 \
-               test=reset_core test=reset_apb test=framing test=registers
+               test=reset_core test=reset_apb test=framing test=registers test=config
 
 # Kit cell models of the clock gate and the reset bypass, read where they lie
 SIM_KIT     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
