@@ -7,6 +7,7 @@
 // and all-ones states, where an internal invariant may fail before reset.
 
 bind tsc_seq_credit        tsc_seq_credit_checks        u_checks (.*);
+bind tsc_seq_ingress       tsc_seq_ingress_checks       u_checks (.*);
 bind tsc_seq_leaf          tsc_seq_leaf_checks          #(.DEPTH(DEPTH)) u_checks (.*);
 bind tsc_sequencer         tsc_sequencer_checks         #(.TREE_BEATS(TREE_BEATS), .LEAF_SWITCH(LEAF_SWITCH), .CREDIT_FIRST(CREDIT_FIRST)) u_checks (.*);
 bind tsc_partition_control tsc_partition_control_checks u_checks (.*);
