@@ -25,7 +25,7 @@ module tsc_tb;
 
   localparam real PCLK_PERIOD_NS   = 10.0;
   localparam real APB_HOLD_NS      = 1.0;
-  localparam int  RESET_GRACE      = 5;
+  localparam int  RESET_GRACE      = 3;
   localparam int  TEST_RESET_GRACE = 1;
   localparam int  TEST_RELEASE     = 120;
   localparam int  PENDING_POLLS    = 12;
@@ -279,8 +279,9 @@ module tsc_tb;
   // Core reset
   // --------------------------------------------------------------------------
 
-  // In test mode the pin is the reset, so only the output register lies
-  // between the pin and each stream control output
+  // The stream control outputs are gated by the synchronised reset from E3
+  // of the assertion, which the bench samples at E4. In test mode the pin is
+  // the reset, so only the output register lies between the pin and them.
   function automatic void check_core_reset();
     if (!rst_n) begin
       reset_cycles++;
