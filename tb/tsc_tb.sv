@@ -30,6 +30,7 @@ module tsc_tb;
   localparam int  TEST_RELEASE     = 120;
   localparam int  PENDING_POLLS    = 12;
   localparam int  CLOSED_CYCLES    = 300;
+  localparam int  RUNNING_FIRST    = 47;
   localparam int  STATUS_WAIT      = 50;
   localparam int  APB_WAIT_LIMIT   = 32;
   localparam int  WATCHDOG_CYCLES  = 40000;
@@ -428,7 +429,7 @@ module tsc_tb;
     beat_delay_drawn = 1'b0;
 
     data = store_entry.beat(store_beat, random_link);
-    if (resend_changed && store_resend)
+    if (resend_changed && store_resend && store_entry.flaw == FLAW_EARLY && store_entry.flaw_beat >= RUNNING_FIRST)
       data = ~data;
     last = store_entry.last(store_beat, store_resend);
     tree_valid <= 1'b1;
@@ -1767,7 +1768,8 @@ module tsc_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("delay=%d", store_delay));
-    // A store that changes a resent tree, to see the score checks fail
+    // A store that changes a tree resent after an error on a late beat, to
+    // see the score checks of the framing run fail
     resend_changed = $test$plusargs("resend_changed");
     random_trees = new(64'(seed) * 64'd3 + 64'd1);
     random_docs  = new(64'(seed) * 64'd5 + 64'd2);
