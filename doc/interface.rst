@@ -349,7 +349,11 @@ taken. STATUS busy is set from the tile's beat 0 until its last score beat
 has been taken. STATUS config_pending is set by a write to CTRL or TREES and
 cleared once a configuration copy taken after that write has arrived in the
 core. A tile whose beat 0 is transferred after config_pending has been read
-as 0 takes the written values.
+as 0 takes the written values. The one exception is a tile restarted after
+a framing error, which keeps the T of its first beat 0 (section 6.3). After
+a core reset that first beat may belong to a tile that the source had
+begun, so software writes T before it releases the reset or waits for the
+first tile to finish.
 
 6.3 Configuration and status copies
 -----------------------------------

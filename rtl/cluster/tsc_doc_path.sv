@@ -90,9 +90,9 @@ module tsc_doc_path #(
   // beat in the port register, then the beat at the port, so a tile's last
   // beat closes the port in the next cycle without a skid entry. Where the
   // look-ahead is unsure (an early doc_tlast at beat 512P-2) it closes the
-  // port for one cycle.
-  assign ready_next = dropping_next ? (load_open | ~(accept & doc_tlast))
-                                    : (load_open & ~done_next & ~(accept & last_next));
+  // port for one cycle. A drop only starts in a tile that has taken its T,
+  // whose LOAD stays open until it has loaded, so the port stays open.
+  assign ready_next = dropping_next | (load_open & ~done_next & ~(accept & last_next));
 
   // ==========================================================================
   // Framing

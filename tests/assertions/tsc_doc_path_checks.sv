@@ -10,7 +10,9 @@ module tsc_doc_path_checks (
   input logic done_q,
   input logic resync_q,
   input logic early_end,
-  input logic error_q
+  input logic error_q,
+  input logic dropping_q,
+  input logic load_open
 );
 
   a_no_beat_when_done : assert property (@(posedge clk) disable iff (!rst_n) beat_valid_q |-> !done_q);
@@ -19,5 +21,8 @@ module tsc_doc_path_checks (
   a_resync_quiet : assert property (@(posedge clk) disable iff (!rst_n) (resync_q && early_end) |=> !error_q);
 
   a_resync_ends : assert property (@(posedge clk) disable iff (!rst_n) (beat_valid_q && beat_last_q) |=> !resync_q);
+
+  // The port's ready takes no LOAD term during a drop
+  a_drop_in_load : assert property (@(posedge clk) disable iff (!rst_n) dropping_q |-> load_open);
 
 endmodule
