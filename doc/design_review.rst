@@ -143,13 +143,86 @@ specification is ``doc/specification.rst``.
        neighbouring documents. The tree link fails the same way after a
        resume in the middle of a tree.
      - Medium
-     - After a misplaced last flag or a reset of one domain, beats are
-       dropped through the next ``doc_tlast`` or ``tree_last``, and the
-       following beat is beat 0 (``doc/interface.rst`` sections 2 and 3).
+     - After a misplaced last flag the erroring frame is discarded. An
+       early last makes the next beat beat 0, and a missing one starts a
+       drop through the next last. After a core reset the first beat is
+       beat 0, and a frame begun before the reset is discarded at its early
+       last (``doc/interface.rst`` sections 2 and 3, and S2 below).
      - ``+test=framing``: ``tree_last`` early and late, a beat without
        credit, ``doc_tlast`` early and late, then traffic that must score
        exactly, with the flags read and cleared over APB.
-       ``+test=reset_core`` for the drops after a reset.
+       ``+test=reset_core`` for the resumed frames after a reset.
+
+A second review of the plan worked four more cases through it. Each held
+for the plan as written, and the table below gives the outcome in the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The core is reset alone and the store resumes at beat 14 of a tree.
+       Beats 14 to 63 use 50 of the 128 reset credits. If dropped beats
+       return no credit, the tree after next gets only 14 beats, and the
+       pipeline holds for good or runs far below rate. A test that drops a
+       few beats hides it, since five credits fit in the landing window.
+     - High
+     - Already handled. Every discarded beat that was sent with credit
+       returns its credit, one a cycle (``doc/interface.rst`` section 2.4).
+     - ``+test=reset_core``: core resets with the store at beats 1, 14, 40
+       and 62 and at a tree boundary. Scores exact, flags clear, the store's
+       count ends at 0, HOLDS 0, the first interval as section 5 gives it,
+       and the following tiles at 4,638 and 4,640 cycles.
+   * - S2
+     - After a core reset the cluster cannot tell a fresh frame from the
+       rest of one that the source had begun. Dropping through the next
+       last, as the plan says, loses the first tree and the first tile at
+       power-up.
+     - High
+     - Fixed. The first beat after a core reset is beat 0. A frame begun
+       before the reset ends with an early last and is discarded without
+       an error flag, and a missing last still starts a drop. A reset of
+       ``presetn`` alone drops nothing (``doc/interface.rst`` sections 2.4,
+       3.3 and 7.1).
+     - ``+test=reset_core`` (documents resumed at beats 100, 3,072, 4,095
+       and 1). ``+test=registers`` (early last on the first frame sets no
+       flag, on the second it does). ``+test=reset_apb`` (``presetn`` in
+       LOAD and in SCORE with the store mid-tree). Every run takes its
+       first tree and tile from power-up without a flush beat.
+   * - S3
+     - A misplaced ``tree_last`` on a tree that is already running, with
+       documents inside it, leaves open which tree the next beat belongs
+       to. A skipped tree leaves the hold standing, and a changed one gives
+       scores that depend on the hold timing.
+     - Medium
+     - Already handled. The next tree accepted has the same number, and
+       the store must resend it unchanged, so the rewritten words equal
+       those being read (``doc/interface.rst`` sections 2.5 and 8). The
+       score stays exact and the hold ends when the beats have landed
+       again.
+     - ``+test=framing``: trees that follow back to back fail on beats 55
+       and 47 (early ``tree_last``) and 63 (missing), with the store
+       answering five cycles late so that the tree runs before the error.
+       A bench option that resends a changed tree makes the run fail.
+   * - S4
+     - The tile boundary at which a new T takes effect was open. Taken at
+       the entry to LOAD, right after the previous tile's last bank read, a
+       T written after the scores have been read falls to the tile after
+       next, with no flag, and software cannot see when its write has
+       reached the core.
+     - Medium
+     - Fixed. A tile takes T when its beat 0 is transferred, and STATUS
+       config_pending shows a write that has not reached the core yet
+       (``doc/interface.rst`` sections 6.2 and 6.3).
+     - ``+test=config``: config_pending read set after writes, polled to 0
+       between tiles, the next tile scored with the new T, and writes after
+       a tile's beat 0 that leave that tile unchanged.
 
 The runs ``+test=random +seed=1``, ``+test=random +seed=2``,
 ``+test=stalls`` and ``+test=registers`` cover the function in general and

@@ -326,23 +326,23 @@ Offset  Name        Access  Content
 
 The fields of the registers are given in the table below.
 
-==========  =======  =============  ======  ======  ==========================================
-Register    Bits     Field          Access  Reset   Meaning
-==========  =======  =============  ======  ======  ==========================================
-CTRL        [0]      enable         RW      0       Tiles are loaded and scored
-CTRL        [31:1]   reserved       RO      0
-TREES       [15:0]   trees          RW      1       T, 1 to 65,535. T = 0 starts no tile, like enable low
-TREES       [31:16]  reserved       RO      0
-STATUS      [0]      tree_error     W1C     0       A tree link framing error was seen
-STATUS      [1]      doc_error      W1C     0       A document stream framing error was seen
-STATUS      [2]      config_loaded  RO      0       The core holds a configuration copy
-STATUS      [3]      busy           RO      0       A tile is in LOAD, SCORE or drain
-STATUS      [4]      config_pending RO      0       A write to CTRL or TREES has not reached the core yet
-STATUS      [31:5]   reserved       RO      0
-TILES       [31:0]   tiles          RO      0       Count of completed tiles, modulo 2^32
-HOLDS       [31:0]   holds          RO      0       Count of hold cycles, stays at 2^32 - 1
-PARTITIONS  [31:0]   partitions     RO      P       6 or 8
-==========  =======  =============  ======  ======  ==========================================
+==========  =======  ==============  ======  ======  ==========================================
+Register    Bits     Field           Access  Reset   Meaning
+==========  =======  ==============  ======  ======  ==========================================
+CTRL        [0]      enable          RW      0       Tiles are loaded and scored
+CTRL        [31:1]   reserved        RO      0
+TREES       [15:0]   trees           RW      1       T, 1 to 65,535. T = 0 starts no tile, like enable low
+TREES       [31:16]  reserved        RO      0
+STATUS      [0]      tree_error      W1C     0       A tree link framing error was seen
+STATUS      [1]      doc_error       W1C     0       A document stream framing error was seen
+STATUS      [2]      config_loaded   RO      0       The core holds a configuration copy
+STATUS      [3]      busy            RO      0       A tile is in LOAD, SCORE or drain
+STATUS      [4]      config_pending  RO      0       A write to CTRL or TREES has not reached the core yet
+STATUS      [31:5]   reserved        RO      0
+TILES       [31:0]   tiles           RO      0       Count of completed tiles, modulo 2^32
+HOLDS       [31:0]   holds           RO      0       Count of hold cycles, stays at 2^32 - 1
+PARTITIONS  [31:0]   partitions      RO      P       6 or 8
+==========  =======  ==============  ======  ======  ==========================================
 
 A tile is counted in TILES in the cycle after its last score beat has been
 taken. STATUS busy is set from the tile's beat 0 until its last score beat
