@@ -21,6 +21,9 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 7    tsc_cluster    routed, flow timing             +71.3     0         +0.3     0          0      see record          04
 8    both           kit update margin, extracted    see 03    see 03    see 03   n/a        n/a    n/a                 03
 9    tsc_partition  routed, sign-off PASS           +109 s    0         +7.4 s   0          0      2,343 um2, 47.2%    02
+10   tsc_partition  kit update ECO, no change,      +93.7 s   0         +10.0 s  0          0      2,343 um2, 47.2%    07
+                    sign-off FAIL (3, bench build)
+11   tsc_cluster    kit update ECO dry run, routed  -19.7     -24.7     +11.9    30 gcells  0      4,072 um2           07
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
