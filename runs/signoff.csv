@@ -13,3 +13,16 @@ tsc_partition,setup_slack_ns,0.109219
 tsc_partition,synth_cells,9255
 tsc_partition,timed_endpoints,18284
 tsc_partition,wire_length_um,128910
+tsc_partition_update,bench_workload_cycles,4640
+tsc_partition_update,bench_workload_trees,8
+tsc_partition_update,cell_area_um2,2342.96
+tsc_partition_update,core_area_um2,19110.3
+tsc_partition_update,die_area_um2,19712.2
+tsc_partition_update,excepted_endpoints,0
+tsc_partition_update,exceptions,4
+tsc_partition_update,hold_slack_ns,0.009959
+tsc_partition_update,period_ns,0.943
+tsc_partition_update,setup_slack_ns,0.093737
+tsc_partition_update,synth_cells,9255
+tsc_partition_update,timed_endpoints,18284
+tsc_partition_update,wire_length_um,128910
