@@ -36,6 +36,8 @@
   "files": [
    "rtl/common/tsc_cdc_handshake.sv",
    "rtl/common/tsc_reset_sync.sv",
+   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
+   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v",
    "rtl/common/tsc_sync.sv",
    "rtl/cluster/tsc_apb_regs.sv",
    "rtl/cluster/tsc_broadcast.sv",
