@@ -27,8 +27,8 @@ CI = [
     ("cluster early",       "ci-cluster-early"),
 ]
 
-# Every level from a clean checkout to GDS, the sign-off command, then the
-# project's own scripts
+# Every level from a clean checkout to GDS, the sign-off command, the kit
+# update's ECO on each level and its sign-off, then the project's own scripts
 SIGNOFF = [
     ("partition to GDS",       "partition-gds"),
     ("partition views",        "partition-views"),
@@ -36,6 +36,12 @@ SIGNOFF = [
     ("cluster to GDS",         "cluster-gds"),
     ("cluster views",          "cluster-hand-off"),
     ("cluster sign-off",       "signoff-cluster"),
+    ("partition ECO",          "partition-update"),
+    ("partition ECO check",    "partition-update-check"),
+    ("partition ECO sign-off", "signoff-partition-update"),
+    ("cluster ECO",            "cluster-update"),
+    ("cluster ECO check",      "cluster-update-check"),
+    ("cluster ECO sign-off",   "signoff-cluster-update"),
     ("partition scan shift",   "scan-sim-partition"),
     ("cluster scan shift",     "scan-sim-cluster"),
     ("reset, four states",     "reset-sim"),
