@@ -19,8 +19,28 @@ add_pdn_stripe -grid core -layer M2 -width $setting(rail_width) -pitch $setting(
     -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $setting(m7_width) -spacing $setting(m7_spacing) \
     -pitch $setting(m7_pitch) -offset [expr {$setting(m7_pitch) / 4}]
+
+# Gap straps: one more M7 pair at the middle of every column gap and of both
+# strips, at the column pitch. The regular pitch leaves a gap's rails one
+# strap of each supply, at opposite ends, and its mouth at the centre
+# channel, where the trunk's large buffers sit, dropped 3.4%.
+set columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tsc_partition"} {
+        lappend columns [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    }
+}
+set columns      [lsort -real -unique $columns]
+set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set gap_middle   [expr {[lindex $columns 0] - $setting(column_gap) / 2}]
+set pair_half    [expr {($setting(m7_width) + $setting(m7_spacing)) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $setting(m7_width) -spacing $setting(m7_spacing) \
+    -pitch $column_pitch -offset [expr {$gap_middle - $pair_half}]
+
+# M8 carries no signal, so its straps stand at half the M9 pitch: the
+# partitions draw 91 mW each, and at the M9 pitch their pins dropped 2.9%
 add_pdn_stripe -grid core -layer M8 -width $setting(m8_width) -spacing $setting(m8_spacing) \
-    -pitch $setting(m8_pitch) -offset [expr {$setting(m8_pitch) / 4}]
+    -pitch $setting(m8_pitch) -offset $setting(m8_offset)
 add_pdn_stripe -grid core -layer M9 -width $setting(m9_width) -spacing $setting(m9_spacing) \
     -pitch $setting(m9_pitch) -offset [expr {$setting(m9_pitch) / 4}] -extend_to_boundary
 

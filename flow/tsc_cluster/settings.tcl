@@ -36,7 +36,8 @@ set setting(m7_spacing)       0.544
 set setting(m7_pitch)         10.8
 set setting(m8_width)         1.6
 set setting(m8_spacing)       1.6
-set setting(m8_pitch)         21.6
+set setting(m8_pitch)         10.8
+set setting(m8_offset)        5.4
 set setting(m9_width)         1.6
 set setting(m9_spacing)       1.6
 set setting(m9_pitch)         21.6
