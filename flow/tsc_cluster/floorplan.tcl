@@ -77,6 +77,49 @@ for {set column 1} {$column < $columns} {incr column} {
     set sites [expr {int(($gap + 2 * $setting(mouth_margin)) / $site_width)}]
     lappend mouths [list $column [expr {$start * $site_dbu}] $sites]
 }
+
+# Centre channel rows at each partition's output pins: two rows along
+# either inner edge, clear of the partition's halo, under every group of
+# output pins. They hold the buffers that take the partitions' weak outputs
+# (320 ps of slew at 14 fF), and a placement blockage keeps other cells out
+# of them until the buffers are placed.
+set output_x {}
+foreach term [$master getMTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getSigType] eq "SIGNAL"} {
+        set box [$term getBBox]
+        lappend output_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+set output_groups {}
+set group {}
+foreach x [lsort -real $output_x] {
+    if {[llength $group] && $x - [lindex $group end] > $setting(pin_row_split)} {
+        lappend output_groups $group
+        set group {}
+    }
+    lappend group $x
+}
+lappend output_groups $group
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set pin_band   [expr {($setting(pin_rows) + 0.5) * $row_height}]
+set south_edge [expr {$channel + $partition_height + $setting(macro_halo)}]
+set north_edge [expr {2 * $channel + $partition_height - $setting(macro_halo)}]
+set pin_band_south [list $south_edge [expr {$south_edge + $pin_band}]]
+set pin_band_north [list [expr {$north_edge - $pin_band}] $north_edge]
+set pin_segments {}
+for {set column 0} {$column < $columns} {incr column} {
+    set origin [expr {$west + $column * ($partition_width + $gap)}]
+    foreach group $output_groups {
+        set low    [expr {[lindex $group 0] - $setting(pin_row_margin)}]
+        set high   [expr {[lindex $group end] + $setting(pin_row_margin)}]
+        set extra  [expr {max(0.0, $setting(pin_row_length) - ($high - $low)) / 2}]
+        set start  [expr {int(($origin + $low - $extra) / $site_width)}]
+        set sites  [expr {int(($high - $low + 2 * $extra) / $site_width)}]
+        lappend pin_segments [list $start $sites]
+    }
+}
+
+set pin_rows 0
 set cut_rows 0
 foreach row [$block getRows] {
     set box    [$row getBBox]
@@ -104,9 +147,25 @@ foreach row [$block getRows] {
             odb::dbRow_create $block ${name}_gap$column $site $x $y $orient HORIZONTAL $sites $spacing
         }
     }
+    set low  [ord::dbu_to_microns $y]
+    set high [expr {$low + $row_height}]
+    if {$inside eq "centre" &&
+        (($low >= [lindex $pin_band_south 0] && $high <= [lindex $pin_band_south 1]) ||
+         ($low >= [lindex $pin_band_north 0] && $high <= [lindex $pin_band_north 1]))} {
+        set segment 0
+        foreach pins $pin_segments {
+            lassign $pins start sites
+            set x [expr {$start * $site_dbu}]
+            odb::dbRow_create $block ${name}_pins$segment $site $x $y $orient HORIZONTAL $sites $spacing
+            odb::dbBlockage_create $block $x $y [expr {$x + $sites * $site_dbu}] \
+                [expr {$y + [ord::microns_to_dbu $row_height]}]
+            incr segment
+        }
+        incr pin_rows
+    }
     incr cut_rows
 }
-puts "floorplan: $cut_rows channel rows kept to the strips and the outer gap mouths"
+puts "floorplan: $cut_rows channel rows kept to the strips and the outer gap mouths, $pin_rows with output pin segments"
 
 # ----------------------------------------------------------------------------
 # Partition rows

@@ -16,6 +16,55 @@ cluster_wire_rc
 global_placement -timing_driven -density $setting(place_density)
 
 # ----------------------------------------------------------------------------
+# Core reset synchroniser
+# ----------------------------------------------------------------------------
+
+# The synchronised core reset gates the stream handshake outputs at both
+# ends of the die (score_tvalid at the east edge, tree_credit and doc_tready
+# at the west edge). Placed by the reset pin in the southwest corner, it
+# missed score_tvalid's budget by 200 ps once the clock was balanced, so
+# its cells stand fixed in the middle column gap, a little below the centre
+# channel, and the pin's 900 ps bound covers the way there.
+set block [ord::get_db_block]
+set reset_cells {}
+foreach inst [$block getInsts] {
+    if {[string match $setting(reset_cells) [$inst getName]]} {
+        lappend reset_cells $inst
+    }
+}
+if {![llength $reset_cells]} {
+    error "place: no cell matches $setting(reset_cells)"
+}
+set west_column [expr {$setting(partitions) / 4 - 1}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tsc_partition" &&
+        [regexp {g_partition\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index == $west_column} {
+        set reset_x [expr {[[$inst getBBox] xMax] + [ord::microns_to_dbu $setting(column_gap)] / 2}]
+        set reset_y [expr {[[$inst getBBox] yMax] - [ord::microns_to_dbu $setting(reset_drop)]}]
+    }
+}
+set reset_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $reset_x && [$box xMax] > $reset_x && [$box yMin] <= $reset_y && [$box yMax] > $reset_y} {
+        set reset_row $row
+    }
+}
+if {$reset_row eq ""} {
+    error "place: no row in the middle gap for the reset synchroniser"
+}
+set row_box [$reset_row getBBox]
+set site    [[$reset_row getSite] getWidth]
+set x [expr {[$row_box xMin] + (([$row_box xMax] - [$row_box xMin]) / 2 - [ord::microns_to_dbu 2.0]) / $site * $site}]
+foreach inst $reset_cells {
+    $inst setOrient [$reset_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+puts "place: [llength $reset_cells] reset synchroniser cells fixed in the middle gap"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -25,8 +74,27 @@ source flow/tsc_cluster/scan_stitch.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
-# A buffer at every data port, so that no port meets logic straight away
-buffer_ports -inputs -outputs
+# A buffer at every data port, so that no port meets logic straight away.
+# The buffers and the port nets are kept out of the repairs: the setup
+# repair once rebuilt score_tready's buffer into its logic, and sign-off
+# then found the port meeting a gate.
+buffer_ports -inputs -outputs -buffer_cell $setting(port_buffer)
+foreach port [concat [all_inputs] [all_outputs]] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set ends {}
+    foreach end [get_pins -quiet -of_objects $net] {
+        if {![get_property $end is_port]} {
+            lappend ends $end
+        }
+    }
+    if {[llength $ends] == 1 && [get_property [get_cells -of_objects $ends] ref_name] eq $setting(port_buffer)} {
+        set_dont_touch [get_cells -of_objects $ends]
+        set_dont_touch $net
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Test mode repeaters
@@ -69,6 +137,55 @@ for {set column 0} {$column < $columns} {incr column} {
     $repeater setPlacementStatus PLACED
     set driver $output
 }
+
+# ----------------------------------------------------------------------------
+# Reset pin repeaters
+# ----------------------------------------------------------------------------
+
+# In shift mode the reset pin reaches every register through the bypass of
+# the core reset synchroniser, under the constraints' 900 ps bound, which
+# the flow's own mode never times. The pin's way to the synchroniser in the
+# middle gap gets strong repeaters, north in the west strip and east
+# through the first gap, in place of the slew repair's small buffers, which
+# took 390 ps of it.
+set reset_port [$block findBTerm $setting(reset_port)]
+set reset_net  [$reset_port getNet]
+foreach term [$reset_net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] eq $setting(port_buffer)} {
+        set reset_net [[[$term getInst] findITerm Y] getNet]
+    }
+}
+set reset_loads {}
+foreach term [$reset_net getITerms] {
+    if {[$term isInputSignal]} {
+        lappend reset_loads $term
+    }
+}
+set pin_box    [$reset_port getBBox]
+set west_x     [expr {[ord::microns_to_dbu $setting(west_strip)] / 2}]
+set first_gap  [expr {[[dict get $column_boxes 0] xMax] + [ord::microns_to_dbu $setting(column_gap)] / 2}]
+set reset_points [list \
+    [list $west_x [expr {([$pin_box yMin] + $reset_y) / 2}]] \
+    [list $west_x $reset_y] \
+    [list $first_gap $reset_y]]
+set reset_master [[ord::get_db] findMaster $setting(reset_buffer)]
+set driver $reset_net
+set stage 0
+foreach point $reset_points {
+    set repeater [odb::dbInst_create $block $reset_master reset_repeater_$stage]
+    set output [odb::dbNet_create $block reset_pin_stage_$stage]
+    [$repeater findITerm A] connect $driver
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+    $repeater setPlacementStatus PLACED
+    set driver $output
+    incr stage
+}
+foreach term $reset_loads {
+    $term disconnect
+    $term connect $driver
+}
+set_dont_touch [get_cells reset_repeater_*]
 
 estimate_parasitics -placement
 repair_design -case_ports

@@ -41,10 +41,12 @@ source flow/tsc_cluster/channels.tcl
 # Slew and load were repaired with the tree. A second repair_design here
 # buffered 6,000 nets into and over the partitions for sharper edges, which
 # no limit asks for, and its 7,800 buffers in the gaps overflowed the
-# incremental route.
+# incremental route. Hold is left to the tree stage and to the final stage's
+# extracted wires: the global routes price the trunk's hops at up to twice
+# their extracted delay, and a hold repair here put 300 ps of delay cells on
+# score_tready's paths, which then missed setup by 220 ps.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setting(setup_margin)
-repair_timing -hold -setup_margin $setting(setup_margin) -hold_margin $setting(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 check_placement -verbose

@@ -17,6 +17,10 @@ set setting(east_strip)       12.096
 set setting(macro_halo)       1.0
 set setting(mouth_margin)     30.0
 set setting(pin_layer_side)   M4
+set setting(pin_rows)         2
+set setting(pin_row_split)    10.0
+set setting(pin_row_margin)   2.0
+set setting(pin_row_length)   16.0
 set setting(pin_layer_end)    M5
 
 # ----------------------------------------------------------------------------
@@ -54,7 +58,17 @@ set setting(place_density)    0.60
 set setting(signal_rc_layers) {M4 M5}
 set setting(setup_margin)     10
 set setting(scan_chains)      4
-set setting(test_mode_buffer) BUFx4_ASAP7_75t_L
+set setting(reset_cells)      u_core_reset.*
+set setting(reset_drop)       10.0
+set setting(reset_port)       rst_n
+set setting(reset_buffer)     BUFx12f_ASAP7_75t_L
+set setting(test_mode_buffer) BUFx12f_ASAP7_75t_L
+set setting(port_buffer)      BUFx4_ASAP7_75t_L
+set setting(buffer_cells)     {BUF* HB*}
+
+# Partition outputs: a buffer on the centre channel's pin rows takes each
+# pin's load
+set setting(output_buffer)    BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
