@@ -28,10 +28,14 @@ scan flops have no asynchronous reset. The design is built on the ASAP7 PDK
 and closed at the slow corner (SS, 0.63 V, 100 C) with on-chip variation, and
 hold is also checked at the fast corner.
 
-The RTL is frozen at commit ``db34751`` (the last RTL change moved the
+The RTL was frozen at commit ``db34751`` (the last RTL change moved the
 internal invariant checks out of the RTL into bound check modules). From then
 on an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The die outlines follow from the floorplan targets in
+named in its commit. The cluster's RTL has changed since for three such
+reasons: the second review's cases S2 and S4 (``doc/design_review.rst``), the
+crossing failure of the reset bypass in the first cluster sign-off run, and
+a reset gate that crossed the die to the score port. The partition's RTL is
+unchanged. The die outlines follow from the floorplan targets in
 section 6: the partition die is 140.40 um square, set by its columns of three
 feature banks (the 52% starting utilization is not reachable at that
 outline), and the cluster die is 632.88 x 316.44 um, exactly 2:1.
