@@ -82,7 +82,8 @@ $(CLUSTER)/synth.stamp: $(CLUSTER_TECH)/tech.stamp FORCE
 # ----------------------------------------------------------------------------
 
 cluster_env = env TECH_TCL=$(TECH_TCL) LEVEL=tsc_cluster BUILD_DIR=$(CLUSTER) FLOW_SDC=$(SDC_tsc_cluster) \
-    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) BLOCK_LIBS=$(CLUSTER_BLOCK_LIB) PARTITION_VIEWS=$(CLUSTER_BLOCK_DIR)
+    BLOCK_LEFS=$(CLUSTER_BLOCK_LEF) BLOCK_LIBS=$(CLUSTER_BLOCK_LIB) PARTITION_VIEWS=$(CLUSTER_BLOCK_DIR) \
+    THREADS=$(THREADS)
 
 # $(call cluster_stage,SCRIPT,LOG): one layout stage of the cluster
 cluster_stage = $(call logged,$(cluster_env) $(call layout,$(1)),$(CLUSTER)/logs/$(2).log) && \
@@ -146,8 +147,10 @@ $(CLUSTER)/routed.stamp: $(CLUSTER)/global_route.stamp FORCE
 
 $(CLUSTER)/final.stamp: $(CLUSTER)/routed.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/routed.def $(CLUSTER)/routed.v $(cluster_route_inputs) \
-	    flow/tsc_cluster/final.tcl --outputs $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v \
-	    -- '$(call cluster_stage,flow/tsc_cluster/final.tcl,final)'
+	    flow/tsc_cluster/final.tcl flow/tsc_cluster/final_shift.tcl flow/tsc_cluster/extract.tcl \
+	    --outputs $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef \
+	    -- '$(call cluster_stage,flow/tsc_cluster/final.tcl,final) && \
+	        $(call cluster_stage,flow/tsc_cluster/final_shift.tcl,final_shift)'
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -179,8 +182,8 @@ $(CLUSTER)/gds.stamp: $(CLUSTER)/final.stamp FORCE
 cluster-hand-off: $(CLUSTER)/views.stamp
 
 $(CLUSTER)/views.stamp: $(CLUSTER)/gds.stamp FORCE
-	@$(STAMP) $@ --inputs $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.gds $(cluster_route_inputs) \
-	    flow/tsc_cluster/views.tcl \
+	@$(STAMP) $@ --inputs $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef $(CLUSTER)/final.gds \
+	    $(cluster_route_inputs) flow/tsc_cluster/views.tcl \
 	    --outputs $(CLUSTER)/views/tsc_cluster.lef $(CLUSTER)/views/tsc_cluster.v $(CLUSTER)/views/tsc_cluster.sdc \
 	    $(CLUSTER)/views/tsc_cluster.gds \
 	    $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER)/views/tsc_cluster_$(corner).lib $(CLUSTER)/views/tsc_cluster_$(corner).spef) \

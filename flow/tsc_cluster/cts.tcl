@@ -158,20 +158,23 @@ for {set column 0} {$column < $columns} {incr column} {
     lappend trunk_cells $name
 }
 
-# Taps, whose nets the tree builder takes over
+# Taps, whose nets the tree builder takes over. Each stands a few rows
+# below its node, so that the node's large buffers share no rail.
 set tap_nets {}
 for {set node 0} {$node < $nodes} {incr node} {
     set name "clock_tap_$node"
-    set tap_net [clock_buffer $name $setting(tap_buffer) \
-        [lindex $node_x $node] [lindex $node_y $node] [lindex $node_nets $node]]
+    set tap_net [clock_buffer $name $setting(tap_buffer) [lindex $node_x $node] \
+        [expr {[lindex $node_y $node] - $setting(tap_drop)}] [lindex $node_nets $node]]
     foreach term [dict get $region_pins $node] {
         $term connect $tap_net
     }
     lappend tap_nets $tap_net
 }
 
-# The trunk and the column nets on M6 and M7
+# The trunk and the column nets on M6 and M7, spaced from their neighbours
+create_ndr -name clock_trunk -spacing [list $setting(trunk_ndr_layers) $setting(trunk_spacing)]
 foreach net [concat $trunk_nets $column_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers $setting(trunk_layers) [get_nets [$net getName]]
 }
 
@@ -185,7 +188,10 @@ set_dont_touch [get_cells $trunk_cells]
 # ----------------------------------------------------------------------------
 
 # Trees below the taps and on the APB clock; the partitions' own latency
-# is matched below by padding the branches
+# is matched below by padding the branches. The leaf wires are priced on
+# their own layer while the trees are built, and the trunk's layer stands
+# for every clock wire from then on.
+set_wire_rc -clock -layer $setting(clock_rc_layer)
 set tree_nets [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm pclk] getNet] getName]]
 clock_tree_synthesis \
     -clk_nets                     $tree_nets \
@@ -197,13 +203,8 @@ clock_tree_synthesis \
     -apply_ndr                    none
 
 set_propagated_clock [all_clocks]
+cluster_wire_rc
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Partition latency
-# ----------------------------------------------------------------------------
-
-set latency_slow [partition_latency slow]
 
 # ----------------------------------------------------------------------------
 # Branch balance
@@ -212,7 +213,7 @@ set latency_slow [partition_latency slow]
 # Late arrival of every branch at the slow corner: the mean over a tap's
 # registers, and a column's partition pins plus the partition's latency
 proc branch_arrivals {} {
-    global node_x nodes columns latency_slow
+    global node_x nodes columns
     set sums [dict create]
     foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
         set inst [sta::sta_to_db_inst [get_property $pin instance]]
@@ -224,7 +225,7 @@ proc branch_arrivals {} {
         if {$master eq "tsc_partition"} {
             regexp {g_partition\\?\[(\d+)\\?\]} [$inst getName] -> index
             set branch "column_[expr {$index % $columns}]"
-            set arrival [expr {$arrival + $latency_slow}]
+            set arrival [expr {$arrival + [partition_latency slow [get_property $pin slew_max_rise]]}]
         } elseif {[[[$inst findITerm CLK] getNet] getName] eq "pclk" ||
                   [get_property [get_property $pin clocks] full_name] eq "pclk"} {
             continue

@@ -15,10 +15,11 @@ proc partition_view {corner} {
 # Signal wires are priced on the channel layers, where the cluster's long
 # buses run, and not by the kit's mean of M2 to M7, whose resistance is 60%
 # higher and filled the column gaps with slew buffers. Clock wires are
-# priced on the leaf trees' layer.
+# priced on the trunk's layer, whose hops set the balance; the leaf trees
+# are built on their own layer's price.
 proc cluster_wire_rc {} {
     set_wire_rc -signal -layers $::setting(signal_rc_layers)
-    set_wire_rc -clock  -layer  $::setting(clock_rc_layer)
+    set_wire_rc -clock  -layer  $::setting(trunk_rc_layer)
 }
 
 # Slow and fast corners in one session, so that setup and hold are
@@ -35,6 +36,29 @@ proc load_cluster {name {corners {slow fast}}} {
     read_constraints
     cluster_wire_rc
     set_routing_layers -signal $::setting(signal_layers) -clock $::setting(clock_layers)
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The timer sees extracted wires only through a SPEF file, read back for
+# each corner. Without that round trip it kept pricing the trunk by
+# estimate, and a 150 um hop read 25 ps where sign-off found 72 to 121 ps.
+# OpenROAD extracts the written DEF with the kit's rules, as sign-off does:
+# this tool's own extraction gave the spaced trunk wires a quarter less
+# capacitance, and the east end of the trunk 58 ps less delay. Nets that an
+# edit makes keep the placement estimate until the next extraction.
+proc read_extracted {name} {
+    global build
+    set ::env(EXTRACT_DEF)  $build/$name.def
+    set ::env(EXTRACT_SPEF) $build/$name.spef
+    exec openroad -threads $::env(THREADS) -no_splash -exit flow/tsc_cluster/extract.tcl \
+        > $build/logs/extract_$name.log 2>@1
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$name.spef
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -62,24 +86,35 @@ proc report_cluster_timing {stage {corners {slow fast}}} {
 
 # The partition's clock tree path, clock pin to registers, from its view:
 # the longest at the slow corner, the shortest at the fast one, read off
-# the table at the clock slew that the column drivers give. A view written
-# with an ideal clock carries zero, and the settings stand in.
-proc partition_latency {corner} {
-    set kind [expr {$corner eq "fast" ? "min" : "max"}]
-    set handle [open [partition_view $corner]]
-    set text [read $handle]
-    close $handle
-    set latency 0.0
-    set start [string first {pin("clk")} $text]
-    set pattern "${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"\\)"
-    if {$start >= 0 && [regexp -start $start $pattern $text -> template values]} {
-        set values [split $values ,]
-        set slews [list 0]
-        if {[regexp "lu_table_template\\($template\\)\\s*.\\s*variable_1\\s*:\\s*input_net_transition;\\s*index_1\\(\"(\[^\"\]+)\"\\)" \
-                $text -> index]} {
-            set slews [split $index ,]
-        }
+# the table at the slew at its clock pin, or at the setting's where none is
+# given. A view written with an ideal clock carries zero, and the settings
+# stand in.
+proc partition_latency {corner {slew ""}} {
+    global partition_clock_table
+    if {$slew eq ""} {
         set slew $::setting(partition_clock_slew)
+    }
+    if {![info exists partition_clock_table($corner)]} {
+        set kind [expr {$corner eq "fast" ? "min" : "max"}]
+        set handle [open [partition_view $corner]]
+        set text [read $handle]
+        close $handle
+        set table {}
+        set start [string first {pin("clk")} $text]
+        set pattern "${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"\\)"
+        if {$start >= 0 && [regexp -start $start $pattern $text -> template values]} {
+            set slews [list 0]
+            if {[regexp "lu_table_template\\($template\\)\\s*.\\s*variable_1\\s*:\\s*input_net_transition;\\s*index_1\\(\"(\[^\"\]+)\"\\)" \
+                    $text -> index]} {
+                set slews [split $index ,]
+            }
+            set table [list $slews [split $values ,]]
+        }
+        set partition_clock_table($corner) $table
+    }
+    set latency 0.0
+    lassign $partition_clock_table($corner) slews values
+    if {[llength $values]} {
         set latency [lindex $values end]
         for {set point 0} {$point < [llength $slews] - 1} {incr point} {
             set low  [lindex $slews $point]
@@ -108,13 +143,14 @@ proc partition_latency {corner} {
 proc report_cluster_clock {stage report} {
     set handle [open $report w]
     foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-        set latency [partition_latency $corner]
+        set slew_property [expr {$corner eq "fast" ? "slew_min_rise" : "slew_max_rise"}]
         set own {}
         set blocks [dict create]
         foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
             set inst [sta::sta_to_db_inst [get_property $pin instance]]
             set arrival [get_property $pin $property]
             if {[[$inst getMaster] getName] eq "tsc_partition"} {
+                set latency [partition_latency $corner [get_property $pin $slew_property]]
                 dict set blocks [$inst getName] [expr {$arrival + $latency}]
             } elseif {[get_property [get_property $pin clocks] full_name] eq "clk"} {
                 lappend own $arrival

@@ -76,13 +76,21 @@ set setting(output_buffer)    BUFx4_ASAP7_75t_L
 
 # Trunk of large buffers on M6 and M7: the root at the clock pin, a
 # repeater at most every 160 um up the west strip, and one in each gap along
-# the channel
-set setting(trunk_buffer)           BUFx24_ASAP7_75t_L
-set setting(column_buffer)          BUFx24_ASAP7_75t_L
-set setting(tap_buffer)             BUFx16f_ASAP7_75t_L
+# the channel. The trunk and column nets keep six times the spacing to
+# their neighbours, since coupling to the channel buses doubled their
+# capacitance. Width is left alone: the kit's extraction rules price every
+# width of a layer alike. The trunk's cells are SLVT, 16% faster than LVT,
+# since the 700 um to the last column take most of the insertion budget.
+set setting(trunk_buffer)           BUFx24_ASAP7_75t_SL
+set setting(column_buffer)          BUFx24_ASAP7_75t_SL
+set setting(tap_buffer)             BUFx16f_ASAP7_75t_SL
 set setting(trunk_step)             160.0
 set setting(trunk_gap_drop)         1.5
+set setting(tap_drop)               4.0
 set setting(trunk_layers)           M6-M7
+set setting(trunk_ndr_layers)       M6:M7
+set setting(trunk_spacing)          *6
+set setting(trunk_rc_layer)         M6
 
 # Leaf trees below the taps
 set setting(clock_rc_layer)         M5
@@ -107,6 +115,17 @@ set setting(pad_rounds)             6
 
 # Repair after the tree
 set setting(hold_margin)            15
+
+# Routed balance and repair on extracted wires: pad buffers and hold
+# buffers of about 12 ps at the fast corner
+set setting(routed_rounds)          2
+set setting(routed_pad_delay)       25
+set setting(hold_buffer)            BUFx2_ASAP7_75t_L
+set setting(hold_buffer_delay)      12
+set setting(routed_hold_margin)     12
+set setting(routed_setup_guard)     30
+set setting(routed_setup_margin)    5
+set setting(shift_rounds)           3
 
 # ----------------------------------------------------------------------------
 # Routing

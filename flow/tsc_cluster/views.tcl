@@ -26,8 +26,9 @@ file mkdir $views
 # Parasitics and timing view
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $tech(rcx_rules)
-write_spef $views/tsc_cluster_$corner.spef
+# The final stage's extraction, with the kit's rules, serves every corner
+read_spef $build/final.spef
+file copy -force $build/final.spef $views/tsc_cluster_$corner.spef
 write_timing_model -library_name tsc_cluster_$corner -cell_name tsc_cluster \
     $views/tsc_cluster_$corner.lib
 
