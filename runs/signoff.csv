@@ -18,10 +18,12 @@ tsc_partition_update,bench_workload_trees,8
 tsc_partition_update,cell_area_um2,2342.96
 tsc_partition_update,core_area_um2,19110.3
 tsc_partition_update,die_area_um2,19712.2
+tsc_partition_update,eco_changed_pct,0
 tsc_partition_update,excepted_endpoints,0
 tsc_partition_update,exceptions,4
 tsc_partition_update,hold_slack_ns,0.009959
 tsc_partition_update,period_ns,0.943
+tsc_partition_update,power_mw,90.9199
 tsc_partition_update,setup_slack_ns,0.093737
 tsc_partition_update,synth_cells,9255
 tsc_partition_update,timed_endpoints,18284
