@@ -30,34 +30,30 @@ report_cluster_timing shift
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells on the failing shift paths grow to the largest SLVT cell of the
-# same function, within three times their area, that synthesis may use;
-# registers and hold cells keep theirs. One size at a time left 179 ps
-# after three rounds. repair_timing in this mode sized down 86 cells
-# on functional paths, which have ten times the period here, and the func
-# mode then missed setup by 101 ps.
+# Buffers and inverters on the failing shift paths grow to the strong SLVT
+# cell of their kind; registers, logic and hold cells keep theirs. That
+# left 83 ps in two rounds, where the largest cell of each function within
+# three times its area left 152 ps, and one size at a time 179 ps after
+# three rounds. repair_timing in this mode sized down 86 cells on
+# functional paths, which have ten times the period here, and the func mode
+# then missed setup by 101 ps.
 proc stronger {cell} {
-    global tech
-    set reference [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_* $reference] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $reference]} {
-        return ""
-    }
-    set current [lindex [get_lib_cells -quiet */$reference] 0]
-    set area [get_property $current area]
-    set slvt [string match *_SL [get_name $current]]
-    set best ""
-    foreach candidate [sta::find_equiv_cells $current] {
-        set name [get_name $candidate]
-        if {![string match *_SL $name] || [regexp {^(HB|CKINV)} $name] || $name in $tech(dont_use)} {
-            continue
-        }
-        set size [get_property $candidate area]
-        if {($size > $area || ($size == $area && !$slvt)) && $size <= 3 * $area &&
-            ($best eq "" || $size > [get_property $best area])} {
-            set best $candidate
+    foreach {pattern master} {
+        HB*     BUFx6f_ASAP7_75t_SL
+        BUFx2_* BUFx6f_ASAP7_75t_SL
+        BUFx3_* BUFx6f_ASAP7_75t_SL
+        BUFx4*  BUFx6f_ASAP7_75t_SL
+        BUFx5_* BUFx12f_ASAP7_75t_SL
+        BUFx6f* BUFx12f_ASAP7_75t_SL
+        INVx1_* INVx4_ASAP7_75t_SL
+        INVx2_* INVx4_ASAP7_75t_SL
+        INVx3_* INVx5_ASAP7_75t_SL
+    } {
+        if {[string match $pattern [get_property $cell ref_name]]} {
+            return $master
         }
     }
-    return [expr {$best eq "" ? "" : [get_name $best]}]
+    return ""
 }
 
 # Each round resizes, legalizes, routes the touched nets and extracts again.
