@@ -24,9 +24,22 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 10   tsc_partition  kit update ECO, no change,      +93.7 s   0         +10.0 s  0          0      2,343 um2, 47.2%    07
                     sign-off FAIL (3, bench build)
 11   tsc_cluster    kit update ECO dry run, routed  -19.7     -24.7     +11.9    30 gcells  0      4,072 um2           07
+12   tsc_cluster    routed, spaced trunk balanced   -224 s    -12,310   +12.6 s  0          0      see record          06
+                    on extracted wires
+13   tsc_cluster    routed, reset synchroniser in   -269 s    -6,725    +12.3 s  0          0      see record          06
+                    the middle gap
+14   tsc_cluster    routed, no hold repair at       -269 s    -6,725    +12.3 s  0          0      see record          06
+                    global route
+15   tsc_cluster    routed, M8 at half pitch,       -101 s    -1,746    +0.7 s   0          0      see record          06
+                    shift-mode repair_timing
+16   tsc_cluster    routed, shift-mode sizing of    -83 s     -158      +10.2 s  0          0      3,936 um2           06
+                    the reset tree
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
-the clock tree with ideal clocks and no hold repair. Run 7's figures were
+the clock tree with ideal clocks and no hold repair. Runs 12 to 16 give
+sign-off's worst over both modes (``--only clocks,slack,electrical,ir,
+crossings``); the setup misses of runs 13, 14 and 16 are in shift mode, and
+run 16 keeps +9.3 ps of func setup at SS. Run 7's figures were
 later found to use estimated wires: the same database extracted reads
 -21.2 ps setup and -45.3 ps hold (run record 03).
