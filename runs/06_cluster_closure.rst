@@ -44,10 +44,10 @@ east ones and undid the balance.
 The fixes are listed below in the order in which they were made.
 
 * The trunk and column nets take a rule of six times the spacing on M6 and
-  M7, which brings a hop from 43 to 23 to 26 fF and its far-end edge to 82
-  to 94 ps.
+  M7, which brings a hop's capacitance from 43 fF to 23 to 26 fF and its
+  far-end edge to 82 to 94 ps.
 * The trunk, column and tap buffers are SLVT (BUFx24 and BUFx16f), about
-  16% faster than LVT at the slow corner. They are 16 cells.
+  16% faster than LVT at the slow corner. They are 15 cells.
 * The final stage extracts the written DEF with OpenROAD and the kit's
   rules, with the kit's cut resistances, as sign-off does, and reads the
   SPEF back for both corners. The place-and-route tool's own extraction of
