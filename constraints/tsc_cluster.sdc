@@ -193,8 +193,14 @@ if {$mode ne "flow"} {
 # ----------------------------------------------------------------------------
 
 # The resets enter through two-flop synchronisers; the bound keeps their
-# first stage near the pin
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# first stage near the pin. In shift mode test_mode bypasses the
+# synchronisers, so each pin reaches every register of its domain like a
+# scan input, and it takes the shift budget of the idle inputs above.
+if {$mode eq "shift"} {
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+} else {
+    set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+}
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # test_mode needs no bound: every mode holds it by case analysis, so no
