@@ -1,4 +1,20 @@
 name,figure,value
+tsc_cluster,bench_workload_cycles,4640
+tsc_cluster,bench_workload_trees,8
+tsc_cluster,cell_area_um2,3924.89
+tsc_cluster,core_area_um2,200269
+tsc_cluster,die_area_um2,200269
+tsc_cluster,excepted_endpoints,2536
+tsc_cluster,exceptions,15
+tsc_cluster,hold_slack_ns,0.010202
+tsc_cluster,max_delays_ns,4.9
+tsc_cluster,period_ns,0.943
+tsc_cluster,power_mw,740.749
+tsc_cluster,scoring_overhead_cycles,4128
+tsc_cluster,setup_slack_ns,0.009322
+tsc_cluster,synth_cells,15066
+tsc_cluster,timed_endpoints,29126
+tsc_cluster,wire_length_um,838981
 tsc_partition,bench_workload_cycles,4640
 tsc_partition,bench_workload_trees,8
 tsc_partition,cell_area_um2,2342.96
