@@ -101,8 +101,8 @@ check-layout-rejects:
 # Each level's share is the ir_drop_pct of its sign-off limits
 IR_CORNER           ?= SS
 IR_TOTAL_PCT        ?= 3.0
-IR_PARTITION_REPORT ?= $(firstword $(wildcard build/tsc_partition/signoff/report.json) build/signoff/tsc_partition/report.json)
-IR_CLUSTER_REPORT   ?= $(firstword $(wildcard build/tsc_cluster/signoff/report.json) build/signoff/tsc_cluster/report.json)
+IR_PARTITION_REPORT ?= build/signoff/tsc_partition/report.json
+IR_CLUSTER_REPORT   ?= build/signoff/tsc_cluster/report.json
 
 IR_SPLIT = python3 tests/checks/ir_split.py --corner $(IR_CORNER) --total-pct $(IR_TOTAL_PCT)
 
