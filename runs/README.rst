@@ -34,6 +34,11 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
                     shift-mode repair_timing
 16   tsc_cluster    routed, shift-mode sizing of    -83 s     -158      +10.2 s  0          0      3,936 um2           06
                     the reset tree
+17   tsc_partition  routed, sign-off PASS, bench    +109 s    0         +7.4 s   0          0      2,343 um2, 47.2%    08
+                    of 12 runs
+18   tsc_partition  kit update ECO, sign-off PASS   +93.7 s   0         +10.0 s  0          0      2,343 um2, 47.2%    08
+19   tsc_cluster    routed, sign-off PASS           +9.3 s    0         +10.2 s  0          0      3,925 um2           08
+20   tsc_cluster    kit update ECO, router stopped  n/a       n/a       n/a      0          2,511  n/a                 08
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before

@@ -10,55 +10,65 @@ tile of 512 documents against T trees takes 4,096 + 64T + 32 cycles.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
-**The design is not signed off.** The partition gives SIGNOFF PASS. The
-cluster is routed to GDS and fails seven checks of its first whole sign-off
-run, listed in signoff/pending. The RTL is frozen at commit `db34751`.
+**Both levels give SIGNOFF PASS on the base kit.** The partition and the
+cluster pass every check of the sign-off command, and the project's own
+scripts pass except the partition's starting utilization and the cell total
+against the plan's estimate. The late kit update is taken by ECO: the
+partition needs no change and signs off on the updated kit, and the
+cluster's ECO does not close yet. Open items stand in signoff/pending.
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run at commit
-`788e8ea` (SIGNOFF PASS, repeated from a clean checkout at `8828e06`). The
-cluster's figures come from its first whole sign-off run on the layout of
-commit `4915492`. Both runs are recorded in runs/ (records 02 and 04), and
-slack is sign-off's, extracted, in the func mode.
+The figures come from whole sign-off runs of the work tree (run record
+08): the cluster's at commit `76f162f` on its layout of `b1fe7b9`, the
+partition's at `8f07e7c` and its update's at `76f162f`, both on the
+partition layout of record 02, which later commits left unchanged. The own
+scripts ran on the same layouts. Slack is sign-off's, extracted, at the slow corner for setup and the
+fast corner for hold, in the func mode unless stated.
 
 | Target | Limit | Partition | Cluster |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, 0.943 ns | >= 0 | +109 ps | **-118 ps** |
-| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | **-68 ps** |
-| Modes func and shift (100 MHz), APB 100 MHz asynchronous | met | both pass | shift hold **-61 ps** |
-| Clock insertion from the cluster `clk` pin | <= 595 ps | 169 ps inside the partition | **476 to 803 ps** at SS |
-| Clock skew | <= 80 ps partition, <= 100 ps cluster | 23.8 ps | **310 ps**, port skew 176 ps |
-| Port budgets (tree, document, score, APB) | 375, 470, 425, 5,000 ps | own budgets, met | constrained, part of the slack above |
-| SLVT share of cells | <= 32% | 0.6% | 4.2% |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, 0.943 ns | >= 0 | +109 ps | +9.3 ps |
+| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +13.0 ps |
+| Modes func and shift (100 MHz), APB 100 MHz asynchronous | met | both pass | both pass (shift hold +10.2 ps) |
+| Clock insertion from the cluster `clk` pin | <= 595 ps | 169 ps inside the partition | 533.7 ps at SS |
+| Clock skew | <= 80 ps partition, <= 100 ps cluster | 23.8 ps | 51.2 ps SS, 66.4 ps FF; port skew 28.6 ps |
+| Port budgets (tree, document, score, APB) | 375, 470, 425, 5,000 ps | own budgets, met | met |
+| SLVT share of cells | <= 32% | 0.8% | 3.4% |
 | Partition shape, starting utilization | near-square, 52% | 140.4 um square, **42.8%** | |
 | Cluster outline and channels | 2:1, <= 12 um | | 632.88 x 316.44 um, 11.88 um |
 | Routing layers | M1-M6 / M1-M7, M8-M9 power | M1-M6 | M1-M7, supply pins on M9 |
-| Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.58% | **3.45%** |
+| Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.58% | 1.86% |
 | Tile interval for 512 documents | <= 64T + 4,200 | | 64T + 4,128 (bench `test=workload`) |
 | DRC, LVS, routing | clean | clean | clean |
-| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, all targets | none banned; +80 ps setup with +15% | none banned; not closed |
-| Cells | about 190,000 planned | 9,255 synthesized, 15,310 placed | 15,009 own synthesized, 27,228 placed; about 150,000 in all |
+| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change needed, SIGNOFF PASS (setup +93.7 ps, hold +10.0 ps) | **does not close** (router stopped) |
+| Cells | about 190,000 planned | 9,255 synthesized, 15,310 placed | 15,066 own synthesized, 28,228 placed; **150,708** in all |
 
 Bold figures miss their limit. Every miss stands in signoff/pending with its
 figure and cause.
 
 ## Status
 
-Closed: specification, interface and design review (doc/), the reference
-model, the RTL of both levels, the self-checking testbench (11 runs, 100% of
-lines and branches, mutants above both bars), constraints of both modes,
-synthesis, floorplans, power grids, clock trees, routing, GDS and hand-off
-views of both levels, sign-off of the partition, scan chains with their
-shift simulation, the four-state reset simulation, and the kit update margin
-run.
+Closed: specification, interface and design review (doc/, with the second
+review's cases S1 to S4), the reference model, the RTL of both levels, the
+self-checking testbench (12 runs, 100% of lines and branches, mutants above
+both bars), constraints of both modes, synthesis, floorplans, power grids,
+clock trees, routing, GDS and hand-off views of both levels, sign-off of
+both levels, scan chains with their shift simulation, the four-state reset
+simulation, flat timing, the clock and drop-split checks, and the
+partition's kit update ECO with its sign-off on the updated kit.
 
-Open, in order: the cluster's clock balance against sign-off's extraction
-(it causes the skew, insertion and slack misses), the drop at the column
-gaps, the drivers of the partitions' score outputs, the reset bypass that
-synthesis merged into a consensus gate, the partition's starting
-utilization, and the kit update ECO itself. runs/04_cluster.rst gives the
-causes and the next run.
+Open: the cluster's kit update ECO, whose repair changes far more cells than
+its two misses need and leaves the router with 2,511 violations in the
+middle column gap (run record 08); the partition's starting utilization
+(42.8% against 52%); and the cell total (150,708 against the plan's estimate
+of about 190,000). The cluster's setup margin at the slow corner is thin
+(+9.3 ps).
+
+The cluster RTL changed after the freeze at `db34751` for the second
+review's cases S2 and S4, the reset bypass that synthesis had merged into a
+consensus gate, and a reset gate that crossed the die; the partition RTL is
+unchanged (doc/specification.rst section 1).
 
 ## Using it
 
@@ -67,16 +77,19 @@ The test command, which CI runs:
     make ci
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command at each level and then the project's own scripts (scan
-shift, four-state reset, utilization, SLVT share, clock insertion and skew,
-drop split, flat timing, kit update margin). Its run from a clean clone of
-`8828e06` reproduced both levels' figures exactly, with 13 steps passed and
-5 failed (runs/05_make_signoff.rst). `make help` lists the flow stages.
+sign-off command at each level, takes the kit update by ECO on both levels
+with its own sign-off, and then runs the project's own scripts (scan shift,
+four-state reset, utilization, SLVT share, clock insertion and skew, drop
+split, flat timing, kit update margin). Its last run from a clean clone was
+at `8828e06` (runs/05_make_signoff.rst); the figures above come from the
+work tree's make targets and sign-off runs, not from a clean clone. `make
+help` lists the flow stages.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
-project's sign-off), OpenROAD, Yosys, Verilator, KLayout and Python 3.11, all
-on the machine image.
+project's sign-off), OpenROAD (layout pictures and the cluster's
+extraction), Yosys, Verilator, KLayout and Python 3.11, all on the machine
+image.
 
 ## Layout of the repository
 
