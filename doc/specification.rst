@@ -619,6 +619,19 @@ between column taps and the cluster's own flops. The cluster's port budgets
 count from the mean clock arrival at the port registers, so the insertion
 delay is balanced at the chip level and is not charged against them.
 
+The trunk and column nets are routed at six times the least spacing, which
+halves the coupling to the channel buses beside them, and the trunk, column
+and tap buffers are SLVT. The routed layout is extracted with the kit's
+rules and every branch is balanced on that extraction to the latest branch
+without pad buffers. The signed-off cluster measures 533.7 ps of insertion
+and 51.2 ps of skew at the slow corner (``make check-clock-cluster``).
+
+The core reset synchroniser sits in the middle column gap below the centre
+channel, fed from the ``rst_n`` pin by repeaters, so that its outputs reach
+both strips within a cycle. Each partition's output pins face a short row
+of cells in the centre channel, where one buffer for each output takes the
+long wire, so that no partition output drives a channel hop.
+
 7 Power
 =======
 
@@ -630,9 +643,11 @@ partition and 533 mA in the cluster. The power of the logic is taken from
 the activity of the testbench's sustained workload run.
 
 Each partition has M1 and M2 rails, M5 and M6 straps, and rings on M3 and
-M4 around its macros. The cluster joins the partitions' M6 pins with M7 straps and carries
-an M8 and M9 mesh, fed from a regular bump pattern on M9 that is given to the
-sign-off analysis as the power sources.
+M4 around its macros. The cluster joins the partitions' M6 pins with M7 straps, with one more M7
+pair in the middle of every column gap and strip, and carries an M8 and M9
+mesh with M8 at half the M9 pitch (10.8 um), fed from a regular bump pattern
+on M9 that is given to the sign-off analysis as the power sources. The
+signed-off cluster drops 1.86% (11.7 mV) at the slow corner.
 
 The drops of the two levels add, so the 3% limit (18.9 mV) is divided
 between them. The partition takes 0.8% (5.0 mV) and the cluster 2.2%
