@@ -11,11 +11,9 @@ partition ``tsc_partition`` (140.4 um square) in two rows, 104 SRAM macros
 inside the partitions, and about 15,000 cells of its own. Its ports and
 registers are specified in ``doc/interface.rst``, and its design and
 floorplan in ``doc/specification.rst``. Both levels are routed to GDS with
-their hand-off views. The partition is signed off. The cluster is not: its
-first whole sign-off run fails on clock skew and insertion, the slack that
-follows from them, slew at the partitions' score outputs, the static drop at
-the column gaps and one reset crossing (``signoff/pending``). Treat the
-cluster's views as preliminary until that run passes.
+their hand-off views, and both give SIGNOFF PASS on the base kit (run
+record 08). The partition also signs off on the updated kit of section 9,
+and the cluster's kit update ECO is still open (``signoff/pending``).
 
 2 Hand-off views
 ================
@@ -51,11 +49,19 @@ that builds it and its state.
    * - Cluster GDS, routed netlist and DEF
      - ``make cluster-gds``
      - ``build/tsc_cluster/final.gds``, ``final.v``, ``final.def``
-     - Built, not signed off
+     - Built and signed off
    * - Cluster LEF, Liberty per corner, SPEF, SDC
      - ``make cluster-hand-off``
      - ``build/tsc_cluster/views/``
-     - Built, preliminary
+     - Built from the routed cluster, one session a corner
+   * - Partition after the kit update ECO
+     - ``make partition-update``
+     - ``build/tsc_partition_update/``
+     - Built and signed off on the updated kit
+   * - Cluster after the kit update ECO
+     - ``make cluster-update``
+     - ``build/tsc_cluster_update/``
+     - Not closed, router violations left
    * - Constraints
      - none
      - ``constraints/tsc_cluster.sdc``, ``constraints/tsc_partition.sdc``
@@ -89,10 +95,9 @@ strip and east along the centre channel, 220 ps inside a partition from its
 clock pin at the centre of its inner edge, and 25 ps of margin for the kit
 update. The skew must stay at or below 100 ps across the cluster and 80 ps
 within a partition. Inside a partition the tree arrives at 169 ps with
-23.8 ps of skew at the slow corner (the partition's sign-off run). The
-cluster's trunk was balanced on the router's own extraction, and sign-off's
-extraction reads 476 to 803 ps at the cluster's registers, so the cluster's
-insertion and skew are open misses. The two clocks cross only through the handshakes and
+23.8 ps of skew at the slow corner (the partition's sign-off run). Across
+the signed-off cluster the insertion is 533.7 ps and the skew 51.2 ps at the
+slow corner, 66.4 ps at the fast corner (``make check-clock-cluster``). The two clocks cross only through the handshakes and
 synchronizers of the block, and the constraints bound each crossing to
 900 ps of transport delay with no hold check.
 
@@ -191,8 +196,8 @@ the drop analysis.
 The static IR drop must stay at or below 3% of 0.63 V at the slow corner,
 measured from the bumps. The drops of the two levels add, so the limit is
 divided as 0.8% (5.0 mV) in the partition and 2.2% (13.9 mV) in the cluster,
-as section 7 of ``doc/specification.rst`` derives. The drop has not been
-analysed yet, because it needs the routed layouts.
+as section 7 of ``doc/specification.rst`` derives. The signed-off layouts
+drop 0.58% in the partition and 1.86% in the cluster (``make check-ir``).
 
 8 Macros
 ========
@@ -238,4 +243,8 @@ keeps +66 ps of setup slack with the added capacitance, against +76 ps
 without it. The partition's utilization of 45.7% leaves room to upsize the
 drivers of the long broadcast, crossbar and score-merge nets. The ECO must
 change at most 5% of the other standard cells of each level, which is about
-570 cells in a partition. The ECO script is not written yet.
+570 cells in a partition. ``make partition-update`` and ``make
+cluster-update`` take the update as an ECO on each level's frozen database
+(``flow/eco_update.tcl``). The partition needed no change and signs off on
+the updated kit with +93.7 ps of setup and +10.0 ps of hold. The cluster's
+ECO does not close yet (run record 08).
