@@ -20,10 +20,11 @@ file mkdir $reports
 # On the partition the router's extraction read setup 13 ps below
 # sign-off's and hold 1 ps above it, so setup is repaired to zero and hold
 # to a small margin
-set eco(setup_margin) 0
-set eco(hold_margin)  5
-set eco(inverter)     INVx1_ASAP7_75t
-set eco(route_passes) 16
+set eco(setup_margin)   0
+set eco(hold_margin)    5
+set eco(rebuffer_above) 20
+set eco(inverter)       INVx1_ASAP7_75t
+set eco(route_passes)   16
 
 # ----------------------------------------------------------------------------
 # Loading
@@ -283,11 +284,14 @@ if {$repair || [llength $splits]} {
 
     # Each repair runs only for its own kind of miss, since a hold repair
     # also pads endpoints that already meet it
-    if {[limit_violations] > 0} {
+    # A handful of slew misses under the update are mended by sizing with
+    # the setup repair: a full repair_design on the cluster rebuffered
+    # 1,300 nets for two misses, and the router could not close the result
+    if {[limit_violations] > $eco(rebuffer_above)} {
         repair_design
     }
-    if {[worst max] < 0} {
-        repair_timing -setup -setup_margin $eco(setup_margin)
+    if {[worst max] < 0 || [limit_violations] > 0} {
+        repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -skip_gate_cloning
     }
     if {[worst min] < $eco(hold_margin)} {
         repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin)
