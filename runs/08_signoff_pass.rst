@@ -28,14 +28,14 @@ from the shift-mode sizing session, which found nothing left to size.
 
 The runs and their verdicts are listed below.
 
-==========================================  ============  ===========================
-Run                                         Verdict       Folder
-==========================================  ============  ===========================
-signoff/tsc_partition.toml                  SIGNOFF PASS  build/signoff/tsc_partition
-signoff/tsc_partition_update.toml           SIGNOFF PASS  build/signoff/tsc_partition_update
-signoff/tsc_cluster.toml (with --record)    SIGNOFF PASS  build/signoff/tsc_cluster
-signoff/tsc_cluster_update.toml             not run       (the cluster ECO did not close)
-==========================================  ============  ===========================
+==========================================  =============  ==================================
+Run                                         Verdict        Folder
+==========================================  =============  ==================================
+signoff/tsc_partition.toml                  SIGNOFF PASS   build/signoff/tsc_partition
+signoff/tsc_partition_update.toml           SIGNOFF PASS   build/signoff/tsc_partition_update
+signoff/tsc_cluster.toml (with --record)    SIGNOFF PASS   build/signoff/tsc_cluster
+signoff/tsc_cluster_update.toml             FAIL, stopped  build/signoff/tsc_cluster_update
+==========================================  =============  ==================================
 
 The cluster's main figures from its run are given below.
 
@@ -67,17 +67,53 @@ check-utilization        fail                   42.8% partition start, 150,708 c
 3 Cluster kit update ECO
 ========================
 
-``make cluster-update`` on this layout did not close. Under the update's
-extraction the layout read -43.7 ps of setup at SS and two slew or
+The first ``make cluster-update`` on this layout did not close. Under the
+update's extraction the layout read -43.7 ps of setup at SS and two slew or
 capacitance misses. The stage's repair_design then inserted 1,788 buffers
 and resized 1,268 cells for those two misses, and the setup and hold
 repairs added 464 and 1,180 buffers more. The router stopped with 2,511
 violations around (320, 149) um in the middle column gap, where the core
-reset synchroniser and its repeaters now sit, and the extraction refused
-the 963 shorts. The dry run of record 07, on the older layout, had changed
-2.81% of the cells and routed clean. The repair must be held to the nets
-that miss, and the cluster's update sign-off is still to be run. The row
-``cluster_update`` of signoff/pending gives this.
+reset synchroniser and its repeaters sit, and the extraction refused the
+963 shorts.
+
+The stage now mends a few slew misses by sizing in the setup repair, which
+no longer buffers, and runs repair_design only above 20 misses (commit
+``c7b645e``). The second run changed the cells below and routed with no
+violation.
+
+==============================  =================  =================
+Figure                          First run          Second run
+==============================  =================  =================
+Cells added                     3,448 (log)        1,174
+Cells resized                   2,716 (log)        37
+Changed share (limit 5%)        not counted        4.29%
+Router violations               2,511              0
+Setup at SS, stage's timing     not reached        -3.8 ps, 1 endpoint
+Hold at FF, stage's timing      not reached        +14.6 ps
+==============================  =================  =================
+
+The stage times on the router's extraction, which read the spaced trunk
+lighter than sign-off does (record 06), so its setup figure is only a
+guide.
+
+The cluster's update sign-off was started on the second run's layout and
+stopped once two checks had failed, before DRC. Its failing items are given
+below.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst remap20870/A2 0.3229 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.03286 ns, u_core_reset.reset_q$_DFF_P_/QN to
+         u_score_path.out_valid_q$_SDFF_PP0_/D; 1 of 14442 endpoints miss
+
+The failing path is the synchronised core reset from the middle gap to the
+score port's registers in the east strip, which keeps +9.3 ps on the base
+kit. The setup repair without buffering could not mend it. The next round
+lets the setup repair buffer that net while repair_design stays off.
+Lock, placement, size, structure, design, parasitics, coverage, corners,
+crossings, grid, equivalence, bench and RTL passed before the stop.
 
 4 Not run
 =========

@@ -39,6 +39,8 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 18   tsc_partition  kit update ECO, sign-off PASS   +93.7 s   0         +10.0 s  0          0      2,343 um2, 47.2%    08
 19   tsc_cluster    routed, sign-off PASS           +9.3 s    0         +10.2 s  0          0      3,925 um2           08
 20   tsc_cluster    kit update ECO, router stopped  n/a       n/a       n/a      0          2,511  n/a                 08
+21   tsc_cluster    kit update ECO, sign-off FAIL   -32.9 s   -32.9     n/a      0          0      see record          08
+                    (2, stopped before DRC)
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before

@@ -14,8 +14,10 @@ tile of 512 documents against T trees takes 4,096 + 64T + 32 cycles.
 cluster pass every check of the sign-off command, and the project's own
 scripts pass except the partition's starting utilization and the cell total
 against the plan's estimate. The late kit update is taken by ECO: the
-partition needs no change and signs off on the updated kit, and the
-cluster's ECO does not close yet. Open items stand in signoff/pending.
+partition needs no change and signs off on the updated kit. The cluster's
+ECO routes clean with 4.29% of its cells changed, but its update sign-off
+misses setup by 32.9 ps on one reset path and slew by 3 ps on one pin. Open
+items stand in signoff/pending.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ fast corner for hold, in the func mode unless stated.
 | Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.58% | 1.86% |
 | Tile interval for 512 documents | <= 64T + 4,200 | | 64T + 4,128 (bench `test=workload`) |
 | DRC, LVS, routing | clean | clean | clean |
-| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change needed, SIGNOFF PASS (setup +93.7 ps, hold +10.0 ps) | **does not close** (router stopped) |
+| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change needed, SIGNOFF PASS (setup +93.7 ps, hold +10.0 ps) | 4.29% changed, no banned cell; **setup -32.9 ps**, **slew 0.3229 ns** on one pin |
 | Cells | about 190,000 planned | 9,255 synthesized, 15,310 placed | 15,066 own synthesized, 28,228 placed; **150,708** in all |
 
 Bold figures miss their limit. Every miss stands in signoff/pending with its
@@ -58,9 +60,9 @@ both levels, scan chains with their shift simulation, the four-state reset
 simulation, flat timing, the clock and drop-split checks, and the
 partition's kit update ECO with its sign-off on the updated kit.
 
-Open: the cluster's kit update ECO, whose repair changes far more cells than
-its two misses need and leaves the router with 2,511 violations in the
-middle column gap (run record 08); the partition's starting utilization
+Open: the cluster's kit update ECO, which routes clean but misses setup by
+32.9 ps on the synchronised core reset to the score port's registers and
+slew by 3 ps on one pin under the update (run record 08); the partition's starting utilization
 (42.8% against 52%); and the cell total (150,708 against the plan's estimate
 of about 190,000). The cluster's setup margin at the slow corner is thin
 (+9.3 ps).
