@@ -114,3 +114,13 @@ corner = "SS"
 figure = "scoring_overhead_cycles"
 value  = "bench_workload_cycles - 64 * bench_workload_trees"
 max    = 4200
+
+# ---------------------------------------------------------------------------
+# Outline at RTL freeze
+# ---------------------------------------------------------------------------
+
+# Two rows of four partitions at their 52% outline, 12 um channels and the
+# west and east strips, in a 2:1 outline
+[[goal]]
+figure = "die_area_um2"
+max    = 173000

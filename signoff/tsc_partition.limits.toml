@@ -46,3 +46,15 @@ macro_mw.fakeram_256x64     = 4.0
 macro_mw.fakeregfile_64x64  = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_32x46  = 2.0
+
+# ---------------------------------------------------------------------------
+# Outline at RTL freeze
+# ---------------------------------------------------------------------------
+
+# The core that 52% starting utilization gives to 6,571 um2 of macros and
+# 1,600 um2 of cells is 15,700 um2; the die adds a narrow margin. The
+# utilization itself is held by make check-utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 15400
+max    = 16600
