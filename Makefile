@@ -11,7 +11,7 @@ include tools/tools.mk
 .PHONY: partition-synth partition-floorplan partition-global partition-place partition-cts
 .PHONY: partition-global-route partition-route partition-final partition-gds
 .PHONY: partition-image partition-routed-image partition-abstract partition-views partition-cycles
-.PHONY: ci-flow ci-equivalence ci-floorplan-check floorplan-check-rejects
+.PHONY: ci-flow ci-equivalence ci-floorplan-check floorplan-check-rejects hold-classes
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -43,6 +43,7 @@ help:
 	@echo "make partition-routed-image  layout picture of the routed partition"
 	@echo "make partition-views       hand-off views of the routed partition"
 	@echo "make partition-cycles      level cycles A and C at each feature bank"
+	@echo "make hold-classes          hold buffers by class (HOLD_LEVEL, HOLD_STAGE)"
 	@echo "make partition-update-timing  routed timing with the kit update's wire capacitance"
 	@echo "make cluster-update-timing    the same for the cluster"
 	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
@@ -208,6 +209,16 @@ partition-cycles: $(PARTITION)/placed.stamp
 	    FLOW_SDC=$(SDC_tsc_partition) $(call layout,flow/tsc_partition/report_cycles.tcl),\
 	    $(PARTITION)/logs/report_cycles.log)
 	@sed -n '/^cycles:/,/cycle C/p' $(PARTITION)/logs/report_cycles.log | tee $(PARTITION)/reports/cycles.rpt
+
+# Hold buffers by class (scan, input port, macro pin, functional) in one
+# stage's database: make hold-classes HOLD_LEVEL=tsc_partition HOLD_STAGE=cts
+HOLD_LEVEL ?= tsc_partition
+HOLD_STAGE ?= final
+
+hold-classes:
+	@test -f build/$(HOLD_LEVEL)/$(HOLD_STAGE).odb || { echo "hold: no build/$(HOLD_LEVEL)/$(HOLD_STAGE).odb"; exit 1; }
+	@env TECH_TCL=$(TECH_TCL) HOLD_DB=build/$(HOLD_LEVEL)/$(HOLD_STAGE).odb $(call layout,flow/hold_classes.tcl) \
+	    2>&1 | grep "^hold:" | tee build/$(HOLD_LEVEL)/reports/hold_classes_$(HOLD_STAGE).rpt
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -68,7 +68,7 @@ puts "place: [llength $reset_cells] reset synchroniser cells fixed in the middle
 # Scan chains
 # ----------------------------------------------------------------------------
 
-source flow/tsc_cluster/scan_stitch.tcl
+source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Repair

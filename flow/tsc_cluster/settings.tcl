@@ -58,6 +58,8 @@ set setting(place_density)    0.60
 set setting(signal_rc_layers) {M4 M5}
 set setting(setup_margin)     10
 set setting(scan_chains)      4
+set setting(scan_clock_chains) {clk 3 pclk 1}
+set setting(scan_first_port)  [expr {2 * $setting(partitions)}]
 set setting(reset_cells)      u_core_reset.*
 set setting(reset_drop)       10.0
 set setting(reset_port)       rst_n

@@ -7,12 +7,11 @@
 # ----------------------------------------------------------------------------
 
 set setting(utilization)      0.52
-set setting(min_side)         138.24
+set setting(die_grid)         2.16
 set setting(core_margin)      1.08
 set setting(macro_halo)       1.5
 set setting(bank_lane)        12.0
 set setting(node_lane)        10.0
-set setting(pin_strip)        5.4
 set setting(pin_layer)        M5
 
 # ----------------------------------------------------------------------------
@@ -48,6 +47,8 @@ set setting(setup_margin)     20
 set setting(slew_margin)      20
 set setting(cap_margin)       10
 set setting(scan_chains)      2
+set setting(scan_clock_chains) {clk 2}
+set setting(scan_first_port)  0
 
 # ----------------------------------------------------------------------------
 # Clock tree
