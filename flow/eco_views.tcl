@@ -22,7 +22,9 @@ set ::tsc_views 1
 set ::clock_tree_built 1
 read_constraints
 
-set views $build/views
+# A hand-off folder of its own, where one is named, keeps the level's folder
+# untouched
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $views
 
 # ----------------------------------------------------------------------------
