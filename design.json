@@ -3,6 +3,7 @@
  "files": [
   "rtl/common/tsc_cdc_handshake.sv",
   "rtl/common/tsc_clock_gate.sv",
+  "rtl/common/tsc_reset_copy.sv",
   "rtl/common/tsc_reset_sync.sv",
   "rtl/common/tsc_sync.sv",
   "rtl/sram/tsc_regfile_128x64.sv",

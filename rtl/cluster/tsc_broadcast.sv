@@ -7,6 +7,7 @@ module tsc_broadcast #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          partition_rst_n,
 
   // Stage 2
   input  logic                          bc_tree_valid,
@@ -56,8 +57,10 @@ module tsc_broadcast #(
   logic         head_ctl_first;
   logic         head_ctl_buffer;
 
+  // The partitions' reset chain has an input of its own, apart from the
+  // head bank's reset. Both release on the same edge.
   always_ff @(posedge clk) begin
-    head_rst_n <= rst_n;
+    head_rst_n <= partition_rst_n;
   end
 
   always_ff @(posedge clk) begin

@@ -49,43 +49,77 @@ module tsc_cluster #(
   // Resets
   // ==========================================================================
 
-  logic core_rst_n;
-  logic core_rst_early_n;
-  logic apb_rst_n;
+  localparam int COLUMNS = PARTITIONS / 2;
+
+  logic               core_rst_n;
+  logic               core_rst_early_n;
+  logic               apb_rst_n;
+  logic               west_rst_n;
+  logic               east_rst_n;
+  logic [COLUMNS-1:0] column_rst_n;
 
   tsc_reset_sync u_core_reset (
-    .clk        (clk),
-    .reset_in_n (rst_n),
+    .clk           (clk),
+    .reset_in_n    (rst_n),
     .test_mode     (test_mode),
     .reset_n       (core_rst_n),
     .reset_early_n (core_rst_early_n)
   );
 
   tsc_reset_sync u_apb_reset (
-    .clk        (pclk),
-    .reset_in_n (presetn),
+    .clk           (pclk),
+    .reset_in_n    (presetn),
     .test_mode     (test_mode),
     .reset_n       (apb_rst_n),
     .reset_early_n ()
   );
 
+  // Every region of the core logic takes its reset from a copy of the last
+  // stage placed among its registers, so that no reset path crosses the die
+  // in one cycle. A copy releases on the same edge as u_core_reset.reset_q
+  // and keeps the test bypass. The synchroniser's own output only starts
+  // the partitions' reset chain in the broadcast.
+
+  // West strip: ingress, sequencer, channel head, status and handshakes
+  tsc_reset_copy u_west_reset (
+    .clk           (clk),
+    .reset_in_n    (rst_n),
+    .reset_early_n (core_rst_early_n),
+    .test_mode     (test_mode),
+    .reset_n       (west_rst_n)
+  );
+
+  // East strip: skid FIFO and score port
+  tsc_reset_copy u_east_reset (
+    .clk           (clk),
+    .reset_in_n    (rst_n),
+    .reset_early_n (core_rst_early_n),
+    .test_mode     (test_mode),
+    .reset_n       (east_rst_n)
+  );
+
+  // Channel banks of each column
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column_reset
+    tsc_reset_copy u_reset (
+      .clk           (clk),
+      .reset_in_n    (rst_n),
+      .reset_early_n (core_rst_early_n),
+      .test_mode     (test_mode),
+      .reset_n       (column_rst_n[column])
+    );
+  end
+
   // The stream handshake outputs come from flops that still hold their old
   // value in the first cycle of the synchronised reset, so each is also
-  // gated by the reset to keep the port closed while its logic is in reset
+  // gated by its region's reset to keep the port closed while its logic is
+  // in reset
   logic credit_q;
   logic doc_ready_q;
   logic score_valid_q;
-  logic score_rst_q;
 
-  assign tree_credit  = credit_q & core_rst_n;
-  assign doc_tready   = doc_ready_q & core_rst_n;
-  assign score_tvalid = score_valid_q & score_rst_q;
-
-  // Copy of the synchronised reset for the score port in the east strip,
-  // one flop after the synchroniser like the reset itself
-  always_ff @(posedge clk) begin
-    score_rst_q <= core_rst_early_n;
-  end
+  assign tree_credit  = credit_q & west_rst_n;
+  assign doc_tready   = doc_ready_q & west_rst_n;
+  assign score_tvalid = score_valid_q & east_rst_n;
 
   // ==========================================================================
   // Sequencer
@@ -113,7 +147,7 @@ module tsc_cluster #(
 
   tsc_sequencer u_sequencer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .tree_valid      (tree_valid),
     .tree_last       (tree_last),
     .tree_data       (tree_data),
@@ -158,7 +192,8 @@ module tsc_cluster #(
     .PARTITIONS (PARTITIONS)
   ) u_broadcast (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (west_rst_n),
+    .partition_rst_n  (core_rst_n),
     .bc_tree_valid    (bc_tree_valid),
     .bc_tree_beat     (bc_tree_beat),
     .bc_tree_buffer   (bc_tree_buffer),
@@ -191,7 +226,8 @@ module tsc_cluster #(
     .PARTITIONS (PARTITIONS)
   ) u_doc_path (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
+    .column_rst_n   (column_rst_n),
     .doc_tvalid     (doc_tvalid),
     .doc_tready     (doc_ready_q),
     .doc_tdata      (doc_tdata),
@@ -219,7 +255,9 @@ module tsc_cluster #(
     .PARTITIONS (PARTITIONS)
   ) u_score_path (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
+    .column_rst_n   (column_rst_n),
+    .east_rst_n     (east_rst_n),
     .drain_start    (drain_start),
     .drain_busy     (drain_busy),
     .stat_tile_done (stat_tile_done),
@@ -327,14 +365,14 @@ module tsc_cluster #(
     .source_capture     (config_capture),
     .source_done        (config_done),
     .destination_clk    (clk),
-    .destination_rst_n  (core_rst_n),
+    .destination_rst_n  (west_rst_n),
     .destination_data   ({cfg_enable, cfg_trees}),
     .destination_update (config_update)
   );
 
   tsc_status u_status (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (west_rst_n),
     .stat_tile_done    (stat_tile_done),
     .stat_hold         (stat_hold),
     .stat_busy         (stat_busy),
@@ -358,7 +396,7 @@ module tsc_cluster #(
     .RESET_VALUE ('0)
   ) u_status_copy (
     .source_clk         (clk),
-    .source_rst_n       (core_rst_n),
+    .source_rst_n       (west_rst_n),
     .source_data        ({core_doc_error, core_tree_error, core_loaded, core_busy, core_holds, core_tiles}),
     .source_capture     (status_capture),
     .source_done        (),

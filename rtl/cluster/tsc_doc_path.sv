@@ -7,6 +7,7 @@ module tsc_doc_path #(
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic [PARTITIONS/2-1:0]          column_rst_n,
 
   // AXI4-Stream slave
   input  logic                             doc_tvalid,
@@ -238,7 +239,7 @@ module tsc_doc_path #(
         end
 
         always_ff @(posedge clk) begin
-          if (!rst_n) begin
+          if (!column_rst_n[column]) begin
             here_q[column]   <= 1'b0;
             onward_q[column] <= 1'b0;
           end else begin
@@ -256,7 +257,7 @@ module tsc_doc_path #(
         end
       end else begin : g_end
         always_ff @(posedge clk) begin
-          if (!rst_n) begin
+          if (!column_rst_n[column]) begin
             here_q[column] <= 1'b0;
           end else begin
             here_q[column] <= in_valid;

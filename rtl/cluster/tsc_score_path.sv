@@ -7,6 +7,8 @@ module tsc_score_path #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic [PARTITIONS/2-1:0]      column_rst_n,
+  input  logic                         east_rst_n,
 
   // Sequencer
   input  logic                         drain_start,
@@ -107,7 +109,7 @@ module tsc_score_path #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n[column]) begin
         read_q <= 2'b00;
       end else begin
         read_q[0] <= in_valid & (in_partition == 3'(column));
@@ -123,7 +125,7 @@ module tsc_score_path #(
 
     if (column < COLUMNS - 1) begin : g_pass
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!column_rst_n[column]) begin
           column_valid_q[column] <= 1'b0;
         end else begin
           column_valid_q[column] <= in_valid;
@@ -177,7 +179,7 @@ module tsc_score_path #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n[column]) begin
         merge_valid_q[column] <= 1'b0;
       end else begin
         merge_valid_q[column] <= west_valid | score_valid[column] | score_valid[column+COLUMNS];
@@ -207,7 +209,7 @@ module tsc_score_path #(
 
   // The last flag is restored by counting, since every drain has 32P beats
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       beat_q          <= 8'd0;
       write_pointer_q <= 5'd0;
     end else if (write) begin
@@ -235,7 +237,7 @@ module tsc_score_path #(
 
   // score_tready arrives late, so it only selects between precomputed values
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       read_pointer_q <= 5'd0;
       out_valid_q    <= 1'b0;
       done_q         <= 1'b0;
@@ -250,7 +252,7 @@ module tsc_score_path #(
 
   // The last flag is reset so that score_tlast is never unknown
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       out_last_q <= 1'b0;
     end else if (pop) begin
       out_last_q <= entry_q[read_pointer_q[3:0]][64];
@@ -272,14 +274,27 @@ module tsc_score_path #(
   // Credit return west, one register per column
   // ==========================================================================
 
+  // Bit 0 stands at the last column and the last bit at column 0
   logic [COLUMNS-1:0] credit_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= '0;
-    end else begin
-      credit_q <= {credit_q[COLUMNS-2:0], pop};
+  for (genvar stage = 0; stage < COLUMNS; stage++) begin : g_credit
+
+    logic in_credit;
+
+    if (stage == 0) begin : g_head
+      assign in_credit = pop;
+    end else begin : g_chain
+      assign in_credit = credit_q[stage-1];
     end
+
+    always_ff @(posedge clk) begin
+      if (!column_rst_n[COLUMNS-1-stage]) begin
+        credit_q[stage] <= 1'b0;
+      end else begin
+        credit_q[stage] <= in_credit;
+      end
+    end
+
   end
 
   assign credit_return = credit_q[COLUMNS-1];
