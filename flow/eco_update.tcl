@@ -178,13 +178,15 @@ if {[llength $unmapped]} {
 # Timing under the update
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches from the session, so the database
-# is written ahead of it. The timer sees the wires only through the SPEF,
-# read once for each corner.
+# Timing under the update reads the open extractor's SPEF with the update's
+# rules, as sign-off does: the router's own extraction read the cluster
+# lighter than sign-off, and a repair on it left a 33 ps setup miss.
 proc extract {} {
-    global tech build corners
-    extract_parasitics -ext_model_file $tech(rcx_rules)
-    write_spef $build/final.spef
+    global build corners
+    write_def $build/extract.def
+    set ::env(EXTRACT_DEF)  $build/extract.def
+    set ::env(EXTRACT_SPEF) $build/final.spef
+    exec openroad -threads $::env(THREADS) -no_splash -exit flow/extract.tcl > $build/logs/extract.log 2>@1
     foreach corner $corners {
         read_spef -corner $corner $build/final.spef
     }
@@ -206,7 +208,7 @@ proc limit_violations {} {
 proc misses {} {
     global eco
     puts "eco: [limit_violations] slew and capacitance violations"
-    return [expr {[worst max] < 0 || [worst min] < $eco(hold_margin) || [limit_violations] > 0}]
+    return [expr {[worst max] < 0 || [worst min] < 0 || [limit_violations] > 0}]
 }
 
 save_stage final
@@ -293,7 +295,14 @@ if {$repair || [llength $splits]} {
     if {[worst max] < 0 || [limit_violations] > 0} {
         repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -skip_gate_cloning
     }
-    if {[worst min] < $eco(hold_margin)} {
+
+    # Buffers only where sizing alone left a setup miss
+    if {[worst max] < 0} {
+        repair_timing -setup -setup_margin $eco(setup_margin)
+    }
+
+    # Hold is repaired only where it misses, to a small margin
+    if {[worst min] < 0} {
         repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin)
     }
 

@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# extract.tcl   Routed cluster parasitics with the kit's rules
+# extract.tcl   Routed parasitics with the kit's rules
 # ----------------------------------------------------------------------------
 
 source $::env(TECH_TCL)
 
-foreach lef [concat $tech(tech_lef) $tech(cell_lefs) $tech(macro_lefs) $::env(BLOCK_LEFS)] {
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
+foreach lef [concat $tech(tech_lef) $tech(cell_lefs) $tech(macro_lefs) $block_lefs] {
     read_lef $lef
 }
 read_def $::env(EXTRACT_DEF)

@@ -44,7 +44,7 @@ eco_inputs_tsc_cluster    = flow/tsc_cluster/settings.tcl flow/tsc_cluster/load.
 
 # $(call eco_env,LEVEL): the update's set-up on the level's ECO folder
 eco_env = env TECH_TCL=$(ECO_TECH_TCL) LEVEL=$(1) BUILD_DIR=build/$(1)_update \
-    FROZEN_DIR=$(eco_frozen_$(1)) FLOW_SDC=constraints/$(1).sdc $(eco_env_$(1))
+    FROZEN_DIR=$(eco_frozen_$(1)) FLOW_SDC=constraints/$(1).sdc THREADS=$(THREADS) $(eco_env_$(1))
 
 eco_inputs = $(eco_frozen_$(1))/final.odb constraints/$(1).sdc $(ECO_TECH_TCL) $(FLOW_COMMON) \
     $(eco_inputs_$(1))
@@ -57,7 +57,7 @@ $(ECO_TECH_TCL): $(ECO_TECH_DIR)/tech.mk
 
 build/%_update/eco.stamp: $(ECO_TECH_DIR)/tech.mk FORCE
 	@mkdir -p build/$*_update/logs
-	@$(STAMP) $@ --inputs $(call eco_inputs,$*) flow/eco_update.tcl \
+	@$(STAMP) $@ --inputs $(call eco_inputs,$*) flow/eco_update.tcl flow/extract.tcl \
 	    --outputs build/$*_update/final.odb build/$*_update/final.def build/$*_update/final.v \
 	    -- '$(call logged,$(call eco_env,$*) $(call layout,flow/eco_update.tcl),build/$*_update/logs/eco.log) && \
 	        $(CHECK_LOG) build/$*_update/logs/eco.log'

@@ -53,7 +53,7 @@ proc read_extracted {name} {
     global build
     set ::env(EXTRACT_DEF)  $build/$name.def
     set ::env(EXTRACT_SPEF) $build/$name.spef
-    exec openroad -threads $::env(THREADS) -no_splash -exit flow/tsc_cluster/extract.tcl \
+    exec openroad -threads $::env(THREADS) -no_splash -exit flow/extract.tcl \
         > $build/logs/extract_$name.log 2>@1
     estimate_parasitics -placement
     foreach corner {slow fast} {
