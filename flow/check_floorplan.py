@@ -12,7 +12,6 @@ from pathlib import Path
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION_SETTING = 0.52
 UTILIZATION_RANGE = (0.35, 0.65)
 ASPECT_RANGE = (0.95, 1.05)
 LARGEST_SIDE = 150.0
@@ -165,9 +164,6 @@ def main():
     check = Checker()
 
     # Settings of the flow
-    setting_utilization = float(settings.get("utilization", "0"))
-    check.result(abs(setting_utilization - UTILIZATION_SETTING) < 1e-6, "utilization setting",
-                 f"{setting_utilization:.2f} against {UTILIZATION_SETTING:.2f}")
     layers_ok = (settings.get("signal_layers", "").endswith(TOP_SIGNAL_LAYER)
                  and settings.get("clock_layers", "").endswith(TOP_SIGNAL_LAYER)
                  and settings.get("pin_layer") == PIN_LAYER)
@@ -187,6 +183,9 @@ def main():
             max(row[2] for row in rows) / units, (max(row[1] for row in rows)) / units + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     aspect = height / width
+    die_side = float(settings.get("die_side", "0"))
+    check.result(abs(width - die_side) < 1e-6 and abs(height - die_side) < 1e-6, "die side setting",
+                 f"{die_side:.2f} um against a die of {width:.2f} x {height:.2f} um")
     check.result(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1] and max(width, height) <= LARGEST_SIDE,
                  "outline", f"{width:.2f} x {height:.2f} um")
     missing = sorted({master for master, _ in design["components"].values() if master not in sizes})

@@ -22,17 +22,16 @@ proc macros_of {master} {
 # Die
 # ----------------------------------------------------------------------------
 
-# Core side from the starting utilization over cells and macros, with the
-# die rounded to the cluster's placement grid, so that every partition lands
-# on the cluster's rows and M5 tracks
+# The die is fixed, so that a change of the cell area moves no partition in
+# the cluster; the starting utilization that it gives is reported here and
+# held by the utilization check
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set margin   $setting(core_margin)
-set grid     $setting(die_grid)
-set die_side [expr {round((sqrt($cell_area / $setting(utilization)) + 2 * $margin) / $grid) * $grid}]
+set die_side $setting(die_side)
 set side     [expr {$die_side - 2 * $margin}]
 
 set core_width  $side

@@ -6,8 +6,7 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set setting(utilization)      0.52
-set setting(die_grid)         2.16
+set setting(die_side)         127.44
 set setting(core_margin)      1.08
 set setting(macro_halo)       1.5
 set setting(bank_lane)        12.0
