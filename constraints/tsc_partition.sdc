@@ -86,12 +86,6 @@ set outside [at_mean_arrival clk]
 # partition's edge, about 60 um and a repeater from the pin.
 set input_budget  500
 set output_budget 450
-
-# Every functional input comes from a channel register, whose clock to
-# output at FF is at least 33 ps (SDFHx1 at its fastest slew and lightest
-# load), 31 ps with the early derate. The scan and test inputs come from
-# the cluster's ports through buffers and keep 0.
-set input_hold 30
 if {$mode eq "shift"} {
     set input_budget  4000
     set output_budget 4000
@@ -99,21 +93,21 @@ if {$mode eq "shift"} {
 
 # Broadcast tree beats and control word
 set_input_delay  {*}$outside -max $input_budget [get_ports {tree_* ctl_*}]
-set_input_delay  {*}$outside -min $input_hold   [get_ports {tree_* ctl_*}]
+set_input_delay  {*}$outside -min 0             [get_ports {tree_* ctl_*}]
 
 # Document bus of the partition's row
 set_input_delay  {*}$outside -max $input_budget [get_ports doc_*]
-set_input_delay  {*}$outside -min $input_hold   [get_ports doc_*]
+set_input_delay  {*}$outside -min 0             [get_ports doc_*]
 
 # Score requests and responses
 set_input_delay  {*}$outside -max $input_budget [get_ports {score_read score_addr*}]
-set_input_delay  {*}$outside -min $input_hold   [get_ports {score_read score_addr*}]
+set_input_delay  {*}$outside -min 0             [get_ports {score_read score_addr*}]
 set_output_delay {*}$outside -max $output_budget [get_ports {score_valid score_data*}]
 set_output_delay {*}$outside -min 0              [get_ports {score_valid score_data*}]
 
 # Synchronous reset from the cluster's reset registers
 set_input_delay  {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay  {*}$outside -min $input_hold   [get_ports rst_n]
+set_input_delay  {*}$outside -min 0             [get_ports rst_n]
 
 # Test controls and scan chains
 set_input_delay  {*}$outside -max $input_budget [get_ports {scan_en test_mode scan_in*}]
