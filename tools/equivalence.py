@@ -48,9 +48,10 @@ def main():
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
-        # The RTL reads some arrays past their end, where it gives x (the
-        # reference's findings): an x there may take any value
-        "golden_x: dont_care",
+        # Keep an x of the reference free, never a don't-care, because every
+        # indexed read of the RTL stays inside its array and dont_care would
+        # pass any netlist value where a new out-of-range read gives x
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: [{clocks}]",
         f"constants: {{{held}}}",
