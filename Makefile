@@ -48,6 +48,7 @@ help:
 	@echo "make cluster-update-timing    the same for the cluster"
 	@echo "make ci-flow               synthesis, floorplan and global placement with checks"
 	@echo "make ci-equivalence        equivalence of the ci-flow netlist with the RTL"
+	@echo "make equivalence-rejects   the equivalence check on a changed gate and on an x"
 	@echo "make ci-floorplan-check    floorplan and scan targets of the placed partition"
 
 # ----------------------------------------------------------------------------
@@ -240,6 +241,44 @@ ci-equivalence: $(PARTITION)/global.stamp
 	    $(PARTITION)/logs/equivalence_netlist.log)
 	$(call equivalence,tsc_partition,$(EQUIVALENCE)/reference.v,$(EQUIVALENCE)/netlist.v,\
 	    $(PARTITION)/synthesis/stages,$(LIBS_SLOW) $(MACRO_LIBS),$(EQUIVALENCE)/run)
+
+# ----------------------------------------------------------------------------
+# Equivalence check rejects
+# ----------------------------------------------------------------------------
+
+# Both read the inputs of ci-equivalence. The check exits 1 on a difference
+# and 2 where it finds no answer, and anything above 2 means it did not run.
+EQUIVALENCE_REJECTS := build/equivalence_rejects
+REJECTS_STAGES      := $(PARTITION)/synthesis/stages
+REJECTS_LIBS         = $(LIBS_SLOW) $(MACRO_LIBS)
+
+equivalence-rejects: equivalence-rejects-gate equivalence-rejects-x
+
+$(EQUIVALENCE_REJECTS)/mutants.stamp: tests/flow/equivalence_mutants.py \
+                                      $(EQUIVALENCE)/reference.v $(EQUIVALENCE)/netlist.v
+	@mkdir -p $(@D)
+	python3 tests/flow/equivalence_mutants.py --reference $(EQUIVALENCE)/reference.v \
+	    --netlist $(EQUIVALENCE)/netlist.v --out $(@D)
+	@touch $@
+
+# One AND gate of the netlist made an OR
+equivalence-rejects-gate: $(EQUIVALENCE_REJECTS)/mutants.stamp
+	@$(call equivalence,tsc_partition,$(EQUIVALENCE)/reference.v,$(<D)/gate_netlist.v,\
+	    $(REJECTS_STAGES),$(REJECTS_LIBS),$(<D)/gate) > $(<D)/gate.log 2>&1; \
+	status=$$?; tail -1 $(<D)/gate.log; \
+	if [ $$status -ne 1 ]; then echo "equivalence check did not reject the changed gate"; exit 1; fi; \
+	echo "equivalence check rejects the changed gate"
+
+# The reference reads the loader's buffer bits one entry past a shortened
+# array, so it holds x at the last entry. An x that reaches a pin must never
+# pass, and a search that ends without an answer is enough to show that.
+equivalence-rejects-x: EQUIVALENCE_BUDGET := 150
+equivalence-rejects-x: $(EQUIVALENCE_REJECTS)/mutants.stamp
+	@$(call equivalence,tsc_partition,$(<D)/x_reference.v,$(EQUIVALENCE)/netlist.v,\
+	    $(REJECTS_STAGES),$(REJECTS_LIBS),$(<D)/x) > $(<D)/x.log 2>&1; \
+	status=$$?; tail -1 $(<D)/x.log; \
+	if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "equivalence check passed or did not run on an x"; exit 1; fi; \
+	echo "equivalence check does not pass the x of a read past its end"
 
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py --tech $(TECH_TCL) --settings flow/tsc_partition/settings.tcl
 

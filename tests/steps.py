@@ -21,6 +21,7 @@ CI = [
     ("six partitions",      "p6"),
     ("partition flow",      "ci-flow"),
     ("equivalence",         "ci-equivalence"),
+    ("equivalence, bad",    "equivalence-rejects"),
     ("floorplan check",     "ci-floorplan-check"),
     ("floorplan check, bad","floorplan-check-rejects"),
     ("partition early",     "ci-partition-early"),
