@@ -43,7 +43,7 @@ proc chain_loads {inst} {
     return $loads
 }
 
-# Walks back through hold buffers to the chain's driver
+# Walks back through hold buffers and the port buffers to the chain's driver
 proc chain_source {inst} {
     foreach term [$inst getITerms] {
         if {![$term isInputSignal]} {
@@ -56,7 +56,7 @@ proc chain_source {inst} {
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal]} {
                 set previous [$driver getInst]
-                if {[is_hold $previous]} {
+                if {[is_hold $previous] || [string match input* [$previous getName]]} {
                     return [chain_source $previous]
                 }
                 return [[$previous getMaster] getName]

@@ -14,6 +14,7 @@ cluster_wire_rc
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $setting(place_density)
+source flow/tsc_cluster/banks.tcl
 
 # ----------------------------------------------------------------------------
 # Core reset synchroniser

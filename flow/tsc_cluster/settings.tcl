@@ -55,6 +55,7 @@ set setting(m9_resistance)    8.9e-3
 # ----------------------------------------------------------------------------
 
 set setting(place_density)    0.60
+set setting(bank_reach)       40.0
 set setting(signal_rc_layers) {M4 M5}
 set setting(setup_margin)     10
 set setting(scan_chains)      4
