@@ -14,6 +14,7 @@ bind tsc_partition_control tsc_partition_control_checks u_checks (.*);
 bind tsc_tree_loader       tsc_tree_loader_checks       u_checks (.*);
 bind tsc_doc_path          tsc_doc_path_checks          u_checks (.*);
 bind tsc_score_path        tsc_score_path_checks        #(.FIFO_DEPTH(FIFO_DEPTH)) u_checks (.*);
+bind tsc_broadcast         tsc_broadcast_checks         u_checks (.*);
 
 // The register file checks sit in the macro models, whose pins stay in place
 // when the RTL above them is flattened
