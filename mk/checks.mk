@@ -55,17 +55,16 @@ CHECKS_PARTITION_DEF ?= $(call latest_def,build/tsc_partition)
 CHECKS_CLUSTER_DEF   ?= $(call latest_def,build/tsc_cluster)
 CHECKS_LEFS           = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_BLOCK_LEF)
 
-# Plan figures: 52% starting utilization of the partition, about 190,000
-# placed cells in all
+# Plan figures: 52% starting utilization of the partition, held to 51 to
+# 53%, and the requirements' estimate of about 190,000 cells, reported only
 UTILIZATION_START ?= 52
-UTILIZATION_SPAN  ?= 3
-CELLS_PLANNED     ?= 190000
-CELLS_SPAN_PCT    ?= 10
+UTILIZATION_SPAN  ?= 1
+CELLS_ESTIMATE    ?= 190000
 SLVT_MAX_PCT      ?= 32
 
 UTILIZATION = python3 tests/checks/utilization.py --lef $(CHECKS_LEFS) \
     --start-target $(UTILIZATION_START) --start-tolerance $(UTILIZATION_SPAN) \
-    --cells-target $(CELLS_PLANNED) --cells-tolerance $(CELLS_SPAN_PCT)
+    --cells-estimate $(CELLS_ESTIMATE)
 SLVT_SHARE  = python3 tests/checks/slvt_share.py --lef $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_BLOCK_LEF) \
     --max-pct $(SLVT_MAX_PCT)
 

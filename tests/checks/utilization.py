@@ -49,8 +49,7 @@ def main():
     parser.add_argument("--cluster", required=True, help="DEF of the cluster's latest stage")
     parser.add_argument("--start-target", type=float, required=True, help="partition starting utilization, %%")
     parser.add_argument("--start-tolerance", type=float, required=True, help="points either way")
-    parser.add_argument("--cells-target", type=int, required=True, help="planned placed cells in all")
-    parser.add_argument("--cells-tolerance", type=float, required=True, help="%% either way")
+    parser.add_argument("--cells-estimate", type=int, required=True, help="the requirements' estimate of cells in all")
     arguments = parser.parse_args()
 
     try:
@@ -96,12 +95,9 @@ def main():
     if verdict == "misses":
         problems.append(f"partition starting utilization {start_logic:.1f}% lies outside {low:.0f} to {high:.0f}%")
 
-    low_cells = arguments.cells_target * (1 - arguments.cells_tolerance / 100)
-    high_cells = arguments.cells_target * (1 + arguments.cells_tolerance / 100)
-    verdict = "meets" if low_cells <= total <= high_cells else "misses"
-    print(f"cells in all {total} {verdict} {low_cells:.0f} to {high_cells:.0f}")
-    if verdict == "misses":
-        problems.append(f"{total} cells in all lie outside {low_cells:.0f} to {high_cells:.0f}")
+    # The requirements give the cell count as an estimate, so it is reported
+    # and not held
+    print(f"cells in all {total}, against the requirements' estimate of about {arguments.cells_estimate}")
 
     for problem in problems:
         print(f"UTILIZATION FAIL: {problem}")
