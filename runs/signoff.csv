@@ -17,18 +17,18 @@ tsc_cluster,timed_endpoints,29126
 tsc_cluster,wire_length_um,838981
 tsc_partition,bench_workload_cycles,4640
 tsc_partition,bench_workload_trees,8
-tsc_partition,cell_area_um2,2342.96
-tsc_partition,core_area_um2,19110.3
-tsc_partition,die_area_um2,19712.2
+tsc_partition,cell_area_um2,2194.06
+tsc_partition,core_area_um2,15695.1
+tsc_partition,die_area_um2,16241
 tsc_partition,excepted_endpoints,0
 tsc_partition,exceptions,4
-tsc_partition,hold_slack_ns,0.007392
+tsc_partition,hold_slack_ns,0.011363
 tsc_partition,period_ns,0.943
-tsc_partition,power_mw,90.8263
-tsc_partition,setup_slack_ns,0.109219
+tsc_partition,power_mw,90.7923
+tsc_partition,setup_slack_ns,0.098827
 tsc_partition,synth_cells,9255
 tsc_partition,timed_endpoints,18284
-tsc_partition,wire_length_um,128910
+tsc_partition,wire_length_um,129795
 tsc_partition_update,bench_workload_cycles,4640
 tsc_partition_update,bench_workload_trees,8
 tsc_partition_update,cell_area_um2,2342.96
