@@ -4,6 +4,7 @@
 
 .PHONY: partition-update cluster-update signoff-partition-update signoff-cluster-update
 .PHONY: partition-update-check cluster-update-check eco-check-rejects
+.PHONY: eco-planted eco-planted-rejects
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -111,9 +112,11 @@ cluster-update: $(ECO_CLUSTER)/views.stamp
 # Changed share and banned cells
 # ----------------------------------------------------------------------------
 
+# $(call eco_compare,FROZEN_DEF,ECO_DEF)
+eco_compare = $(ECO_CHECK) --frozen $(1) --eco $(2) --banned $(ECO_TECH_DIR)/dont_use.txt --max-pct $(ECO_MAX_PCT)
+
 # $(call eco_check,LEVEL)
-eco_check = $(ECO_CHECK) --frozen $(eco_frozen_$(1))/final.def --eco build/$(1)_update/final.def \
-    --banned $(ECO_TECH_DIR)/dont_use.txt --max-pct $(ECO_MAX_PCT)
+eco_check = $(call eco_compare,$(eco_frozen_$(1))/final.def,build/$(1)_update/final.def)
 
 partition-update-check:
 	$(call eco_check,tsc_partition)
@@ -134,6 +137,72 @@ eco-check-rejects:
 	fi
 
 check-rejects: eco-check-rejects
+
+# ----------------------------------------------------------------------------
+# Planted banned cells
+# ----------------------------------------------------------------------------
+
+# The frozen designs hold no banned cell, so a copy of the partition gets a
+# few, and the ECO stage must find and replace them. The frozen folders are
+# only read.
+PLANT        := build/eco_planted
+PLANT_FROZEN := $(PLANT)/frozen
+PLANT_UPDATE := $(PLANT)/update
+
+plant_targets := $(PLANT_FROZEN)/% $(PLANT_UPDATE)/% eco-planted eco-planted-rejects
+$(plant_targets): THREADS = $(ECO_THREADS)
+$(plant_targets): PIN     = taskset -c $(ECO_CPUS)
+
+plant_env = $(call eco_env,tsc_partition) BUILD_DIR=$(PLANT_FROZEN)
+plant_eco_env = $(call eco_env,tsc_partition) FROZEN_DIR=$(PLANT_FROZEN) BUILD_DIR=$(PLANT_UPDATE)
+plant_eco_inputs = $(filter-out $(ECO_PARTITION_FROZEN)/final.odb,$(call eco_inputs,tsc_partition)) \
+    $(PLANT_FROZEN)/final.odb
+
+$(PLANT_FROZEN)/plant.stamp: $(ECO_TECH_DIR)/tech.mk FORCE
+	@mkdir -p $(PLANT_FROZEN)/logs
+	@$(STAMP) $@ --inputs $(ECO_PARTITION_FROZEN)/final.odb $(ECO_TECH_TCL) $(FLOW_COMMON) \
+	    flow/tsc_partition/settings.tcl flow/eco_plant.tcl \
+	    --outputs $(PLANT_FROZEN)/final.odb $(PLANT_FROZEN)/final.def $(PLANT_FROZEN)/final.v \
+	    -- '$(call logged,$(plant_env) $(call layout,flow/eco_plant.tcl),$(PLANT_FROZEN)/logs/plant.log)'
+
+$(PLANT_UPDATE)/eco.stamp: $(PLANT_FROZEN)/plant.stamp FORCE
+	@mkdir -p $(PLANT_UPDATE)/logs
+	@$(STAMP) $@ --inputs $(plant_eco_inputs) flow/eco_update.tcl flow/extract.tcl \
+	    --outputs $(PLANT_UPDATE)/final.odb $(PLANT_UPDATE)/final.def $(PLANT_UPDATE)/final.v \
+	    -- '$(call logged,$(plant_eco_env) $(call layout,flow/eco_update.tcl),$(PLANT_UPDATE)/logs/eco.log) && \
+	        $(CHECK_LOG) $(PLANT_UPDATE)/logs/eco.log'
+
+# The ECO must count exactly the planted cells, and the check must then
+# find none of them left
+eco-planted: $(PLANT_UPDATE)/eco.stamp
+	@swaps=$$(sed -n 's/^plant: \([0-9]*\) instances swapped to a banned twin, \([0-9]*\) to .*/\1/p' \
+	        $(PLANT_FROZEN)/logs/plant.log); \
+	splits=$$(sed -n 's/^plant: \([0-9]*\) instances swapped to a banned twin, \([0-9]*\) to .*/\2/p' \
+	        $(PLANT_FROZEN)/logs/plant.log); \
+	if [ -z "$$swaps" ] || [ $$((swaps + splits)) -eq 0 ]; then \
+	    echo "ECO FAIL: $(PLANT_FROZEN)/logs/plant.log names no planted cell"; exit 1; \
+	fi; \
+	grep "^plant: " $(PLANT_FROZEN)/logs/plant.log; \
+	if ! grep -q "^eco: [0-9]* cells banned, $$swaps instances swapped to a twin, $$splits to split" \
+	        $(PLANT_UPDATE)/logs/eco.log; then \
+	    grep "^eco: " $(PLANT_UPDATE)/logs/eco.log; \
+	    echo "ECO FAIL: the ECO did not replace the $$swaps swapped and $$splits split cells planted"; exit 1; \
+	fi; \
+	grep "^eco: \|^route: \|^timing: " $(PLANT_UPDATE)/logs/eco.log
+	$(call eco_compare,$(PLANT_FROZEN)/final.def,$(PLANT_UPDATE)/final.def)
+
+# The planted copy itself still holds its banned cells
+eco-planted-rejects: $(PLANT_FROZEN)/plant.stamp
+	@mkdir -p $(CHECKS_OUT)
+	@if $(call eco_compare,$(PLANT_FROZEN)/final.def,$(PLANT_FROZEN)/final.def) \
+	        > $(CHECKS_OUT)/eco_planted_rejects.log 2>&1; then \
+	    cat $(CHECKS_OUT)/eco_planted_rejects.log; echo "ECO check passed the planted copy"; exit 1; \
+	elif [ $$(grep -c "ECO FAIL" $(CHECKS_OUT)/eco_planted_rejects.log) -ne 1 ] || \
+	        ! grep -q "ECO FAIL: [1-9][0-9]* banned instances left" $(CHECKS_OUT)/eco_planted_rejects.log; then \
+	    cat $(CHECKS_OUT)/eco_planted_rejects.log; echo "ECO check failed the planted copy for another reason"; exit 1; \
+	else \
+	    grep "ECO FAIL" $(CHECKS_OUT)/eco_planted_rejects.log; echo "ECO check rejects the planted copy"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Sign-off
