@@ -25,6 +25,7 @@ set eco(hold_margin)    5
 set eco(rebuffer_above) 20
 set eco(inverter)       INVx1_ASAP7_75t
 set eco(route_passes)   16
+set eco(slew_buffer)    BUFx6f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Loading
@@ -192,6 +193,49 @@ proc extract {} {
     }
 }
 
+# The buffer stands at the corner of the driver-to-load route that lies on
+# a row, so that it splits the wire; beside the driver it left 333 ps of
+# slew on a 180 um net, whose far half runs in a channel without rows
+proc on_row {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc slew_buffers {} {
+    global eco reports
+    report_check_types -max_slew -violators > $reports/eco_slew.rpt
+    set handle [open $reports/eco_slew.rpt]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set count 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin    [get_pins $name]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        lassign [[sta::sta_to_db_inst [get_property $driver instance]] getLocation] x_driver y_driver
+        lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x_load y_load
+        set place [list $x_driver $y_driver]
+        foreach corner [list [list $x_driver $y_load] [list $x_load $y_driver]] {
+            if {[on_row {*}$corner]} {
+                set place $corner
+                break
+            }
+        }
+        insert_buffer -buffer_cell $eco(slew_buffer) -load_pins $name \
+            -location [lmap value $place {ord::dbu_to_microns $value}] \
+            -buffer_name eco_slew -net_name eco_slew_net
+        incr count
+    }
+    puts "eco: $count slew misses buffered at a corner of their route"
+}
+
 proc worst {side} {
     global corners
     set slack 1.0
@@ -294,6 +338,13 @@ if {$repair || [llength $splits]} {
     }
     if {[worst max] < 0 || [limit_violations] > 0} {
         repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -skip_gate_cloning
+    }
+
+    # A slew miss that sizing leaves gets a strong buffer on its route, one
+    # load pin at a time: a long net of the document row bus reaches 344 ps
+    # of slew under the update
+    if {[limit_violations] > 0} {
+        slew_buffers
     }
 
     # Buffers only where sizing alone left a setup miss
