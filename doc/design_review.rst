@@ -242,3 +242,232 @@ leaves of the tree after next are queued was not measured. A mutant of the
 sequencer's copy of the leaf queue still survives; reading the RTL shows it
 is equivalent, because the count it changes is read only when the push it
 sticks is also set.
+
+A review of the landed design after the first sign-off of both levels gave
+the seven findings below. The design was then reworked, and the table gives
+each finding with its fix and the run that covers it (run record 09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The partition's starting utilization was 42.8% against the plan's
+       52%, because three stacked feature banks set its side at 140.4 um.
+     - High
+     - The banks stand in columns of two with facing pairs at the middle of
+       both edges, and the die is 127.44 um (specification 6.1). Both
+       levels were closed again on the smaller outlines.
+     - ``make check-utilization``: 52.1% at the floorplan. Sign-off of both
+       levels with their ``die_area_um2`` goals (16,241 and 168,804 um2).
+   * - F2
+     - 3,613 of the partition's 15,310 routed cells were hold buffers:
+       2,141 on scan shift paths, 641 behind input ports, 726 at macro pins
+       and 105 on functional paths.
+     - Medium
+     - Scan chains run through the flops of one clock gate at a time, so a
+       shift hop no longer carries the skew between gated branches. A
+       minimum input delay of 30 ps from the channel register's clock to
+       output was tried and failed sign-off, since the specification's port
+       limits allow no minimum above 0, so the input class stays. The macro
+       class is set by the macros' 50 ps hold time.
+     - ``make hold-classes``: 1,481 hold buffers in 12,761 routed cells (64
+       scan, 646 port, 642 macro, 129 functional). Partition sign-off hold
+       +11.4 ps at FF.
+   * - F3
+     - The cluster kept +9.3 ps of setup at SS, and under the kit update the
+       synchronised core reset missed by 32.9 ps from the middle gap to the
+       score port's registers in the east strip.
+     - High
+     - Each region has its own registered copy of the synchroniser's last
+       stage (specification 4.6), and the channel register banks stand in
+       the gaps beside their pins. Port latencies are unchanged.
+     - ``+test=reset_core``, ``+test=reset_apb``, the four-state reset
+       simulation, and the cluster's sign-off on both kits (run record 09).
+   * - F4
+     - The landing equivalence took an x of the RTL as don't-care. A
+       reference that read one entry past a shortened array passed against
+       the real netlist.
+     - Medium
+     - No leniency is left: the reference holds no x, since each of its 17
+       indexed reads stays inside its array for every index value
+       (tools/README.rst).
+     - ``make ci-equivalence`` under the strict setting, and ``make
+       equivalence-rejects``, which requires a failure on a changed gate
+       and on a read past the end.
+   * - F5
+     - The cluster flow kept its own copies of the generic stages
+       (scan_stitch, place_detail, route_global).
+     - Low
+     - One script a stage, with each level's settings in its own
+       configuration and its own steps in small scripts that the stage
+       sources.
+     - Both levels' flows rebuilt from the merged scripts (run record 09).
+   * - F6
+     - Four cluster mutants survived and were called unreachable, two of
+       them an inverted write clock at a two-port macro.
+     - Low
+     - Bound checks in ``make bench-checks`` catch the inverted write clock
+       (every write lands on a rising read edge) and guard the conditions
+       that make the other survivors equivalent. Sign-off's own bench may
+       not reach inside the design, so its count stays 26 of 30. The
+       arguments for each survivor are below.
+     - ``make bench-checks`` (12 runs), and the mutant netlist run with the
+       write check bound in, which fails on both clock mutants.
+   * - F7
+     - The cell total stood as a pending miss, though the requirements give
+       the count as an estimate.
+     - Low
+     - The total is reported as a figure against the estimate, and the
+       specification gives the corrected plan (section 8.3).
+     - ``make check-utilization``.
+
+The eight mutants that survive the cluster's sign-off run are given below
+with the reason that no test at the ports can see them.
+
+=======================================  ===================================================================
+Mutant                                   Reason
+=======================================  ===================================================================
+Write clock of a two-port macro          Every write input comes from registers of the same rising edge,
+inverted (leaf store, odd score bank)    so the falling edge stores the same word half a cycle early. A read
+                                         would see it only on the same word in the same cycle, which never
+                                         happens (checked by ``a_no_same_word`` in every run).
+Lost reset of ``head_ctl_start`` and     The leaked value reaches the column banks only while their own
+``head_tree_valid``                      reset is low, since both reset inputs of the head assert on one
+                                         edge (checked by ``a_resets_together``).
+``push`` stuck at 1 in the leaf queue    ``count_next`` is read only when ``push_final`` is high, and
+copy                                     ``push`` is then 1 (checked by ``a_final_is_push``).
+Reset value of ``run_index`` 126         Every reader gives the same value for 126 and 127.
+One crossbar read request stuck at 1     The extra read belongs to a level that is not valid, whose result
+                                         is never used. Reasoned, not proved.
+Prefetch hold register loads every       During a hold the leaf macro's read data is held by its model, so
+cycle                                    the register takes the value that it would have kept. Reasoned,
+                                         not proved, and a fault for a macro that does not hold its data.
+=======================================  ===================================================================
+
+A fresh review of the revised floorplan (specification sections 5 and 6),
+given only the requirements and those sections before the new layouts were
+signed off, worked area, pin, crossbar, channel and clock cases. Its
+findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The trunk has one tap a column, 139 um apart, so at about 50 ps per
+       100 um the taps of the first and last column differ by about 210 ps,
+       against the 20 ps left for tap mismatch.
+     - High
+     - Not a fault of the floorplan. The tree builder pads the earlier taps
+       up to the latest, and the final stage balances the branches on
+       extracted wires (specification 6.4).
+     - ``make check-clock-cluster``: 41.0 ps of skew at SS and 55.3 ps at
+       FF across the cluster, insertion 503.3 ps.
+   * - P2
+     - The channel use, clock and cycle figures in sections 6.3 and 6.4 came
+       from the earlier outline.
+     - High
+     - The sections now give the figures of the new layouts, each with its
+       run.
+     - Run record 09.
+   * - P3
+     - A die derived from the netlist's area moves every partition when the
+       cells grow by 8%, and one step more takes the cluster over its
+       173,000 um2.
+     - Medium
+     - The die side is a fixed setting (127.44 um), and the utilization is
+       reported as a result.
+     - ``make ci-floorplan-check`` (die side setting) and ``make
+       check-utilization`` (51 to 53%).
+   * - P4
+     - 1,600 um2 of cells for the partition looked small against 22,000
+       planned cells.
+     - Medium
+     - Not a fault. The synthesized partition has 9,255 cells and 4,049
+       registers (specification 8.3), and its routed area is 2,194 um2.
+     - Partition synthesis and sign-off (``cell_area_um2``).
+   * - P5
+     - The channels keep no rows, yet output and trunk buffers stand in the
+       centre channel, and the logic's share of the area outside the
+       partitions counts the channels.
+     - Medium
+     - The output buffers stand on short pin rows in the centre channel,
+       which the floorplan makes for them. The trunk buffers stand in the
+       gaps and the strips.
+     - ``make cluster-place`` and the cluster's sign-off (placement and
+       routing checks).
+   * - P6
+     - Cycle B and the basis of the 10% derate on the macros' typical views
+       were missing.
+     - Medium
+     - The macros have typical views only, so every figure through a macro
+       is an estimate (specification 5). Cycles A and C bind, since cycle B
+       is the macro's own read.
+     - ``make partition-cycles`` and the kit update margin run.
+   * - P7
+     - 25 ps of insertion margin for the kit update may be short, and the
+       ECO limit of 5% rules out a new tree.
+     - Medium
+     - The ECO keeps the tree. The update's timing is read on its own
+       extraction at both levels.
+     - ``make cluster-update`` and the update sign-off (run record 09).
+   * - P8
+     - The partitions' M6 straps and the cluster's M7 to M9 grid, and the
+       split of the 3% drop, were not stated in the sections reviewed.
+     - Medium
+     - Not a fault. Section 7 gives the grid and the split (0.8% and
+       2.2%).
+     - ``make check-ir`` and the ``ir`` check of both sign-off runs.
+   * - P9
+     - The 500 um broadcast hop had no timing figure.
+     - Medium
+     - The hop is now about 430 um, with its banks drawn into the gaps.
+     - Cluster sign-off setup at SS (run record 09).
+   * - P10
+     - The partition's scan pins were said to be on its inner edge and the
+       cluster's on the outer edges.
+     - Low
+     - Not a fault: the partition's scan pins are on its inner edge, and the
+       cluster's ports of the partitions' chains are on the cluster's outer
+       edges.
+     - ``make ci-floorplan-check`` (pin sides).
+   * - P11
+     - The 144 nm period was called the common period of the M4 and M5
+       pitches, which are both 48 nm.
+     - Low
+     - Corrected: along x the M4 grid steps 36 nm and M5 48 nm, whose
+       common period is 144 nm.
+     - The partition's detailed route (no violation).
+   * - P12
+     - The document pins are 141.7 nm apart, 2.95 tracks, not three.
+     - Low
+     - The text says about three tracks.
+     - ``make ci-floorplan-check``.
+   * - P13
+     - Port budgets counted from the mean clock arrival are not stated in
+       the requirements.
+     - Low
+     - Not a fault: the locked limits count them so (finding R2).
+     - The ``sdc`` check of both sign-off runs.
+   * - P14
+     - With six partitions the same 2:1 outline leaves 139 um of width.
+     - Low
+     - The outline is drawn again for P = 6 (specification 6.2).
+     - ``make p6`` (function only).
+   * - P15
+     - 149 pins over the macros reach the logic only through M5 and M6 over
+       them.
+     - Low
+     - Not a fault: the macros block M1 to M4 only.
+     - The partition's detailed route (no violation).

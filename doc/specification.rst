@@ -290,6 +290,7 @@ tsc_status               Tile and hold counters, busy, error events and the pres
 tsc_cdc_handshake        Four-phase request and acknowledge crossing with held data
 tsc_sync                 Two-flop synchronizer
 tsc_reset_sync           Reset synchronizer of each domain, with the test bypass
+tsc_reset_copy           Regional copy of the core reset synchronizer's last stage
 tsc_clock_gate           Wrapper of the kit's integrated clock gate with test enable
 SRAM wrappers            One per macro type
 =======================  ==============================================================
@@ -426,6 +427,34 @@ in the core as a pending bit until a status copy has taken it, and the APB
 side sets its flag when that copy arrives. The events therefore need no
 toggle synchronizers of their own.
 
+The core reset ``rst_n`` passes three flops of ``clk`` in ``u_core_reset``,
+which sits in the middle column gap. The third stage is repeated in every
+region of the core logic, each copy taking the second stage, so that all
+copies release on the same edge and no reset path crosses the die in one
+cycle. The copies are listed in the table below.
+
+=============================  ============================================================
+Copy                           Registers reset
+=============================  ============================================================
+``u_west_reset``               Sequencer, channel head, document and score request heads,
+                               status, both handshakes, ``tree_credit`` and ``doc_tready``
+``u_east_reset``               Skid FIFO and stream master, ``score_tvalid``
+``g_column_reset[c].u_reset``  Document row-bus banks and score request, merge and credit
+                               registers of column c
+``u_core_reset``               Partition reset chain (channel head, then each column bank)
+=============================  ============================================================
+
+Each copy is placed among the registers that it resets, in the west strip,
+the east strip or the column gap west of its column at the centre channel.
+The stream handshake outputs are gated by their region's copy. Every copy
+is a scan flop with the same test bypass as the synchronizer
+(``tsc_reset_copy``), so in test mode the pin resets every region at the
+next clock edge. The copies were added after the RTL freeze, because the
+single synchronised reset reached the score port's registers in the east
+strip in one cycle from the middle gap and missed setup by 32.9 ps under
+the late kit update (run record 08). The latency of every port is
+unchanged.
+
 When the core reset ends, the core waits for a fresh configuration copy and
 starts no tile until it has arrived, so a core reset alone keeps the
 programmed T and enable. The copy is present one cycle after it lands. The
@@ -485,34 +514,67 @@ it. Each macro is instantiated only through its wrapper in ``rtl/sram/``.
 6.1 Partition
 -------------
 
-The feature banks are 42 um tall with all pins on one long edge. Four in a
-column would need 168 um, so three stand in a column on each of the west
-and east sides, with their pin edges toward the centre and the west column
-mirrored. The remaining two stand as a facing pair at the middle of the
-outer edge, across a 12 um pin lane that opens toward the centre. The level
-stages and the crossbar sit in the centre. The farthest bank pin is about
-126 um of wire from the stage registers, measured from the bank's pin edge
-in the placed design. The two level 6 and level 7 node macros face each
-other across a 10 um lane in the strip along the inner edge, west of the
-tree pins. The leaf macro faces the two stacked score banks across a lane
-east of the tree pins, under the score pins.
+The partition is sized by its starting utilization of 52%, taken over the
+macros (6,571 um2 from their LEF sizes) and the cells (1,600 um2 at
+synthesis). The core is therefore 125.28 um square (15,695 um2, 464 rows of
+0.27 um), and a margin of 1.08 um gives a die of 127.44 um square (16,241
+um2). The die side is a whole multiple of 2.16 um, the common multiple of
+the row height and of the 0.432 um column grid of section 6.2, so that every
+partition lands on the cluster's rows and M5 tracks. The floorplan derives
+the side from the netlist in the same way and reports 52.1%.
 
-The partition's side is set by the bank columns and not by its area. Three
-banks and a 4.08 um gap beside each take 138.24 um (512 rows), which is the
-core of 138.24 um square (19,110 um2), and a margin of 1.08 um gives a die
-of 140.4 um. The cells (1,600 um2 at synthesis) and the macros (6,571 um2
-from their LEF sizes) take 8,171 um2, so the utilization is 42.8% at the
-floorplan and 45.7% after placement. The 52% starting utilization of the
-plan cannot be reached at this outline, because it would need a core of
-125 um, which cannot hold a column of three banks. The plan had assumed
-22,000 cells (about 3,500 um2) and a side of about 140 um. The side is the
-same, and the difference leaves placement room (section 10).
+The feature banks are 42 um tall with all pins on one long edge. Three in a
+column would need 126 um plus their gaps, more than the core, so the banks
+stand in columns of two. The table below gives the arrangement, with the
+pin edge of every macro facing the logic beside it.
+
+=======================  ==============  ===========  ==============================================
+Macros                   Place           Orientation  Reason
+=======================  ==============  ===========  ==============================================
+Banks 0 and 1            West column     MY           pin edge faces east into the centre
+Banks 4 and 5            East column     R0           pin edge faces west into the centre
+Banks 7 and 6            Outer edge      MY, R0       facing pair across a 12 um lane at the middle
+Banks 2 and 3            Inner edge      MY, R0       facing pair across a 12 um lane at the middle
+Level 6 and 7 nodes      Northwest       MY, R0       facing across a 10 um lane, under the tree pins
+Leaf and score banks     Northeast       MY, R0       leaf faces the two stacked score banks across
+                                                      a 10 um lane, under the score pins
+=======================  ==============  ===========  ==============================================
+
+The two banks of a column stand 1.62 um apart (the 1.5 um halo rounded up
+to whole rows), so a column is 85.62 um tall. The northeast stack of score
+banks (two of 16.8 um and a gap) stands on the east column with one halo,
+and its top at 123.72 um sets the pin strip along the inner edge to
+2.64 um. The inner pair, the node macros and the leaf macro share that top.
+The level stages, the crossbar and the node buffers sit in the cross-shaped
+area between the four bank groups, 35 um tall between the pairs and 20 um
+wide beside them. The leaf macro's pin edge stands 56 nm past a multiple of
+144 nm, the common period along x of the M4 grid (36 nm) and the M5 tracks
+(48 nm), because the router found no clean access to its pins at two other
+phases.
+
+The farthest bank pin is 105.8 um of wire from the stage registers (bank 0,
+the southwest corner), against 126 um on the earlier outline of three-bank
+columns. The placed partition (``make partition-cycles``) gives the budgets
+of cycles A and C at that bank in the table below, at the slow corner with
+the clock period of 943 ps.
+
+=======  ==========================================  ========  =====
+Cycle    Path                                        Arrival   Slack
+=======  ==========================================  ========  =====
+A        stage register, crossbar, bank address pin  632 ps    226 ps
+C        bank byte register, compare, stage register 589 ps    288 ps
+=======  ==========================================  ========  =====
 
 The inner edge (north in R0) carries the tree, control, score, scan and
-clock pins, with the clock pin at its centre, in a pin strip of 5.4 um. The
-outer edge carries the 266 document pins (data, beat index and valid). The
-pins are on M5. Signals use M1 to M6, and the power grid ends in M6 straps,
-which are the partition's supply pins.
+clock pins, on M5. From west to east these are the tree control and node
+word (78 pins over the node macros, 3.1 to 39.5 um), the scan and test pins
+(40.5 to 57.7 um), the clock pin at the centre (63.72 um), the leaf word
+(64 pins, 87.9 to 110.1 um) and the score port (71 pins over the leaf and
+score banks, 111.1 to 125.4 um). The outer edge carries the 266 document
+pins (data, beat index and valid), 133 on each side of the outer pair
+(20.8 to 39.5 um and 87.9 to 106.6 um, about three M5 tracks apart). Signals use
+M1 to M6, and the power grid ends in M6 straps, which are the partition's
+supply pins.
 
 6.2 Cluster
 -----------
@@ -547,17 +609,18 @@ table below gives them and the outline that follows.
 ======================  ==========  ===========================================
 Item                    Size (um)   Derivation
 ======================  ==========  ===========================================
-Partition die           140.40      Section 6.1
+Partition die           127.44      Section 6.1
 Channel                 11.88       44 rows
 Column gap              11.664      27 x 0.432
 West strip              24.192      56 x 0.432
 East strip              12.096      28 x 0.432
-Outline width           632.88      24.192 + 4 x 140.40 + 3 x 11.664 + 12.096
-Outline height          316.44      3 x 11.88 + 2 x 140.40
+Outline width           581.04      24.192 + 4 x 127.44 + 3 x 11.664 + 12.096
+Outline height          290.52      3 x 11.88 + 2 x 127.44
 ======================  ==========  ===========================================
 
-The outline is exactly 2:1. The top-level logic (15,018 cells at synthesis,
-2,270 um2) takes about 5% of the 42,000 um2 outside the partitions, so the
+The outline is exactly 2:1 and takes 168,804 um2, within the 173,000 um2
+planned at the RTL freeze. The top-level logic (15,222 cells at synthesis,
+2,270 um2) takes about 6% of the 38,900 um2 outside the partitions, so the
 channels are sized by their wires and not by their cells. The tree and
 document links enter on the west edge, the scores leave on the east edge,
 and the clock, reset and APB pins are at the southwest corner, on M4. The
@@ -586,32 +649,34 @@ The centre channel's count is made of the tree beat (136 wires with its beat
 index, buffer and valid), the control word (4), the score requests (6), the
 score merge (65), and the reset and test controls.
 
-The global route of the placed cluster (``make cluster-place``) measured the
-use in the table below, at the worst cut across each channel.
+The global route of the cluster (``make cluster-global-route``, run record
+09) measured the use in the table below, at the worst cut across each
+channel.
 
 =======  ==================  =====
 Channel  M4 and M6 tracks    Share
 =======  ==================  =====
-South    221 of 432          51%
-Centre   212 of 432          49%
-North    199 of 432          46%
+South    176 of 432          41%
+Centre   199 of 432          46%
+North    175 of 432          41%
 =======  ==================  =====
 
-The longest broadcast hop, from the channel head to the last column's
-register bank, is about 500 um and is given one full cycle.
+The longest broadcast hop, from the channel head in the west strip to the
+last column's register bank in the gap west of that column, is about 430 um
+and is given one full cycle.
 
 6.4 Clock
 ---------
 
 The clock pin is at the southwest corner. A trunk of large buffers on M7 and
-M6 runs north in the west strip to the centre channel (about 160 um) and then
-east along it (about 530 um to the last column), with a tap at each column
+M6 runs north in the west strip to the centre channel (about 145 um) and then
+east along it (about 490 um to the last column), with a tap at each column
 that drives the clock pins of its two partitions and the channel flops
 nearby. The tree builder balances the trunk against each partition's own
 insertion delay.
 
 The insertion budget of 595 ps from the ``clk`` pin is split into about
-350 ps for the trunk of about 700 um, 220 ps inside the partition from its
+350 ps for the trunk of about 640 um, 220 ps inside the partition from its
 clock pin to the farthest flop or macro, and 25 ps of margin for the wire
 capacitance of the late kit update. The skew budget is 80 ps within a
 partition and 100 ps across the cluster, which leaves 20 ps for the mismatch
@@ -623,12 +688,19 @@ The trunk and column nets are routed at six times the least spacing, which
 halves the coupling to the channel buses beside them, and the trunk, column
 and tap buffers are SLVT. The routed layout is extracted with the kit's
 rules and every branch is balanced on that extraction to the latest branch
-without pad buffers. The signed-off cluster measures 533.7 ps of insertion
-and 51.2 ps of skew at the slow corner (``make check-clock-cluster``).
+without pad buffers. The cluster on the 52% outline measures 503.3 ps of
+insertion and 41.0 ps of skew at the slow corner, and 55.3 ps of skew at
+the fast corner (``make check-clock-cluster``, run record 09). Inside the
+partition the skew is 25.3 ps at the slow corner.
 
 The core reset synchroniser sits in the middle column gap below the centre
-channel, fed from the ``rst_n`` pin by repeaters, so that its outputs reach
-both strips within a cycle. Each partition's output pins face a short row
+channel, fed from the ``rst_n`` pin by repeaters, so that each regional copy
+of its last stage (section 4.6) is within one register hop of it. Each
+column's channel register banks stand in the column gaps beside the pins
+they serve: the tree broadcast and the document row banks west of the
+column, by the partitions' tree and document pins, and the score request,
+merge and credit stages east of it, under the score pins. The placement
+draws them there after global placement. Each partition's output pins face a short row
 of cells in the centre channel, where one buffer for each output takes the
 long wire, so that no partition output drives a channel hop.
 
@@ -776,36 +848,44 @@ of a LOAD.
 8.3 Cells
 ---------
 
-The plan counted 22,000 cells per partition and 14,000 in the top-level
-logic, 190,000 in all with eight partitions, and 104 macros. The measured
-counts are given in the table below.
+The requirements estimate the design at about 190,000 cells, from 22,000
+cells per partition and 14,000 in the top-level logic. The estimate is not
+a limit. The synthesized counts correct it: a partition grows from 9,255
+synthesized cells to about 12,800 placed cells with the clock tree, hold
+and timing repair and the port buffers, and the top-level logic from 15,222
+to about 29,300. The corrected plan at P = 8 is therefore about 131,000
+placed cells and 104 macros. The measured counts (run record 09) are given
+in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 30 20
+   :widths: 20 25 25 15 15
 
    * - Level
      - Synthesis
-     - Placed
-     - Plan
+     - Routed
+     - Estimate
+     - Corrected plan
    * - Partition
      - 9,255 cells, 4,049 registers, 13 macros
-     - 15,310 cells routed, 3,613 of them hold buffers
-     - 22,000 cells
+     - 12,761 cells, 1,481 of them hold buffers
+     - 22,000
+     - 12,800
    * - Top-level logic
-     - 15,009 cells, 5,538 registers
-     - 27,228 cells routed
-     - 14,000 cells
+     - 15,222 cells, 5,565 registers
+     - 29,259 cells
+     - 14,000
+     - 29,300
    * - Cluster at P = 8
-     - 89,012 cells, 104 macros
-     - 149,708 cells routed
-     - 190,000 cells
+     - 89,262 cells, 104 macros
+     - 131,347 cells
+     - 190,000
+     - 131,000
 
-The partition came out at less than half of the planned count. Its height
-is fixed by its banks (section 6.1), so the smaller count lowers the
-utilization and leaves the outline as planned. P stays 8, which is the only value that meets the
-throughput target. The design is neither padded to the planned count nor
-cut in function.
+The partition came out at less than half of the estimate. Its outline is
+set by the 52% starting utilization over its macros and cells (section
+6.1). P stays 8, which is the only value that meets the throughput target.
+The design is neither padded to the estimate nor cut in function.
 
 9 Sign-off
 ==========

@@ -120,8 +120,8 @@ if {[llength $nodes] != 2 || [llength $leaf] != 1 || [llength $score] != 2} {
 }
 
 # The router found no clean access to the leaf macro's pins with its pin
-# edge 112 or 120 nm past a multiple of 144 nm (the common period of the M4
-# and M5 tracks), and routed it clean at 56 nm. Each movable two-port macro
+# edge 112 or 120 nm past a multiple of 144 nm (the common period along x
+# of the M4 grid and the M5 tracks), and routed it clean at 56 nm. Each movable two-port macro
 # therefore moves west until its pin edge stands at that phase.
 proc pin_edge_on_phase {x edge} {
     set phase [expr {round(($x + $edge) * 1000) % 144}]
