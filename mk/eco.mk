@@ -209,7 +209,9 @@ eco-planted-rejects: $(PLANT_FROZEN)/plant.stamp
 # ----------------------------------------------------------------------------
 
 signoff-partition-update:
-	$(PIN) signoff run signoff/tsc_partition_update.toml -j $(ECO_JOBS) --out build/signoff/tsc_partition_update
+	$(PIN) signoff run signoff/tsc_partition_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/tsc_partition_update
 
 signoff-cluster-update:
-	$(PIN) signoff run signoff/tsc_cluster_update.toml -j $(ECO_JOBS) --out build/signoff/tsc_cluster_update
+	$(PIN) signoff run signoff/tsc_cluster_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/tsc_cluster_update

@@ -2,7 +2,9 @@
 # signoff.mk   Both levels to GDS, sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_CPUS  ?= 0-14
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-partition signoff-cluster signoff-record
 
@@ -11,10 +13,12 @@ signoff:
 
 # The cluster's levels check looks for the partition's run in build/signoff
 signoff-partition:
-	signoff run signoff/tsc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/tsc_partition
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tsc_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/tsc_partition
 
 signoff-cluster:
-	signoff run signoff/tsc_cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/tsc_cluster
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tsc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/tsc_cluster
 
 # Renews runs/signoff.csv from whole runs, to be committed
 signoff-record:

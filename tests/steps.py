@@ -5,11 +5,13 @@
 
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "steps"
+PRINT = threading.Lock()
 
 # Step name, make target
 CI = [
@@ -29,66 +31,88 @@ CI = [
 ]
 
 # Every level from a clean checkout to GDS, the sign-off command, the kit
-# update's ECO on each level and its sign-off, then the project's own scripts
+# update's ECO on each level and its sign-off, then the project's own
+# scripts. Each wave runs its chains side by side, each chain in order, on
+# cores of its own; a chain stops at its first failure.
 SIGNOFF = [
-    ("partition to GDS",       "partition-gds"),
-    ("partition views",        "partition-views"),
-    ("partition sign-off",     "signoff-partition"),
-    ("cluster to GDS",         "cluster-gds"),
-    ("cluster views",          "cluster-hand-off"),
-    ("cluster sign-off",       "signoff-cluster"),
-    ("partition ECO",          "partition-update"),
-    ("partition ECO check",    "partition-update-check"),
-    ("partition ECO sign-off", "signoff-partition-update"),
-    ("cluster ECO",            "cluster-update"),
-    ("cluster ECO check",      "cluster-update-check"),
-    ("cluster ECO sign-off",   "signoff-cluster-update"),
-    ("partition scan shift",   "scan-sim-partition"),
-    ("cluster scan shift",     "scan-sim-cluster"),
-    ("reset, four states",     "reset-sim"),
-    ("utilization and cells",  "check-utilization"),
-    ("SLVT share",             "check-slvt"),
-    ("partition clock",        "check-clock-partition"),
-    ("cluster clock",          "check-clock-cluster"),
-    ("static drop split",      "check-ir"),
-    ("flat timing",            "check-flat-timing"),
-    ("partition kit update",   "partition-update-timing"),
-    ("cluster kit update",     "cluster-update-timing"),
-    ("rejected inputs",        "check-rejects"),
-]
+    [[("partition to GDS",       "partition-gds",            {}),
+      ("partition views",        "partition-views",          {})]],
+    [[("partition sign-off",     "signoff-partition",        {"SIGNOFF_CPUS": "0-3", "SIGNOFF_JOBS": "4"})],
+     [("cluster to GDS",         "cluster-gds",              {"CLUSTER_CPUS": "7-14", "CLUSTER_THREADS": "8"}),
+      ("cluster views",          "cluster-hand-off",         {"CLUSTER_CPUS": "7-14", "CLUSTER_THREADS": "8"})],
+     [("partition ECO",          "partition-update",         {"ECO_CPUS": "4-6", "ECO_THREADS": "3"}),
+      ("partition ECO check",    "partition-update-check",   {}),
+      ("partition ECO sign-off", "signoff-partition-update", {"ECO_CPUS": "4-6", "ECO_JOBS": "3"})]],
+    [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-6", "SIGNOFF_JOBS": "7"})],
+     [("cluster ECO",            "cluster-update",           {"ECO_CPUS": "7-14", "ECO_THREADS": "4"}),
+      ("cluster ECO check",      "cluster-update-check",     {}),
+      ("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "7-14", "ECO_JOBS": "8"})]],
+] + [[[step]] for step in [
+    ("partition scan shift",   "scan-sim-partition",       {}),
+    ("cluster scan shift",     "scan-sim-cluster",         {}),
+    ("reset, four states",     "reset-sim",                {}),
+    ("utilization and cells",  "check-utilization",        {}),
+    ("SLVT share",             "check-slvt",               {}),
+    ("partition clock",        "check-clock-partition",    {}),
+    ("cluster clock",          "check-clock-cluster",      {}),
+    ("static drop split",      "check-ir",                 {}),
+    ("flat timing",            "check-flat-timing",        {}),
+    ("partition kit update",   "partition-update-timing",  {}),
+    ("cluster kit update",     "cluster-update-timing",    {}),
+    ("rejected inputs",        "check-rejects",            {})]]
 
 SETS = {"ci": CI, "signoff": SIGNOFF}
 
 
-def run_step(name, target):
+def run_step(name, target, settings):
     log = LOGS / f"{target}.log"
     start = time.monotonic()
+    command = ["make", "-C", str(ROOT), target] + [f"{key}={value}" for key, value in settings.items()]
     with open(log, "w") as handle:
-        result = subprocess.run(["make", "-C", str(ROOT), target],
-                                stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     verdict = "PASS" if result.returncode == 0 else "FAIL"
-    print(f"{verdict}  {name:<22} {seconds:7.1f} s  ({log.relative_to(ROOT)})", flush=True)
+    lines = [f"{verdict}  {name:<22} {seconds:7.1f} s  ({log.relative_to(ROOT)})"]
     if result.returncode != 0:
-        lines = log.read_text(errors="replace").splitlines()
-        for line in lines[-25:]:
-            print(f"      {line}")
+        tail = log.read_text(errors="replace").splitlines()[-25:]
+        lines += [f"      {line}" for line in tail]
+    with PRINT:
+        print("\n".join(lines), flush=True)
     return result.returncode == 0
+
+
+def run_chain(chain, only, results):
+    for position, (name, target, settings) in enumerate(chain):
+        if only and target not in only:
+            continue
+        passed = run_step(name, target, settings)
+        results.append(passed)
+        if not passed:
+            for later_name, later_target, _ in chain[position + 1:]:
+                if not only or later_target in only:
+                    with PRINT:
+                        print(f"FAIL  {later_name:<22}     not run, an earlier step of its chain failed", flush=True)
+                    results.append(False)
+            return
 
 
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
     steps = SETS[sys.argv[1]]
     only = set(sys.argv[2:])
-    passed = 0
-    failed = 0
-    for name, target in steps:
-        if only and target not in only:
-            continue
-        if run_step(name, target):
-            passed += 1
-        else:
-            failed += 1
+    results = []
+    if steps and isinstance(steps[0], tuple):
+        for name, target in steps:
+            run_chain([(name, target, {})], only, results)
+    else:
+        for wave in steps:
+            threads = [threading.Thread(target=run_chain, args=(chain, only, results)) for chain in wave]
+            for thread in threads:
+                thread.start()
+            for thread in threads:
+                thread.join()
+    passed = sum(results)
+    failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
