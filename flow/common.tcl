@@ -64,6 +64,21 @@ proc load_stage {name {corners slow}} {
 }
 
 # ----------------------------------------------------------------------------
+# Level hooks
+# ----------------------------------------------------------------------------
+
+# A generic stage hands a step to the level where its settings name a
+# command for it, and returns whether it did. An empty command drops the
+# step at that level.
+proc level_hook {step args} {
+    if {![info exists ::setting(hook,$step)]} {
+        return 0
+    }
+    uplevel #0 [concat $::setting(hook,$step) $args]
+    return 1
+}
+
+# ----------------------------------------------------------------------------
 # Timing summary
 # ----------------------------------------------------------------------------
 

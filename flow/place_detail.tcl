@@ -4,17 +4,22 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+level_hook procedures
 
 load_stage global
+level_hook wire_rc
 
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# A buffer at every input, so that no port drives logic straight away.
-# rst_n, ctl_run, ctl_start, score_read and tree_valid fed gates of the pin
-# registers' enables and resets, and the cluster sees each input as one pin.
-buffer_ports -inputs
+if {![level_hook port_buffers]} {
+    # A buffer at every input, so that no port drives logic straight away.
+    # rst_n, ctl_run, ctl_start, score_read and tree_valid fed gates of the
+    # pin registers' enables and resets, and the cluster sees each input as
+    # one pin.
+    buffer_ports -inputs
+}
 
 # ----------------------------------------------------------------------------
 # Setup repair

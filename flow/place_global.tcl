@@ -4,14 +4,17 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+level_hook procedures
 
 load_stage grid
+level_hook wire_rc
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $setting(place_density)
+level_hook global_placement
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -23,10 +26,12 @@ source flow/scan_stitch.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew, capacitance and fan-out, the scan enable's tree among them; the new
-# buffers are legalized with the rest in the next stage
-estimate_parasitics -placement
-repair_design
+if {![level_hook global_repair]} {
+    # Slew, capacitance and fan-out, the scan enable's tree among them; the
+    # new buffers are legalized with the rest in the next stage
+    estimate_parasitics -placement
+    repair_design
+}
 global_connect
 
 # ----------------------------------------------------------------------------

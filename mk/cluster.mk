@@ -112,14 +112,16 @@ $(CLUSTER)/grid.stamp: $(CLUSTER)/scan.stamp FORCE
 
 $(CLUSTER)/global.stamp: $(CLUSTER)/grid.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/grid.def $(CLUSTER)/grid.v $(cluster_inputs) \
-	    flow/tsc_cluster/load.tcl flow/tsc_cluster/place_global.tcl flow/scan_stitch.tcl \
-	    --outputs $(CLUSTER)/global.odb -- '$(call cluster_stage,flow/tsc_cluster/place_global.tcl,place_global)'
+	    flow/tsc_cluster/load.tcl flow/place_global.tcl flow/tsc_cluster/reset_synchroniser.tcl \
+	    flow/tsc_cluster/place_global.tcl flow/scan_stitch.tcl \
+	    --outputs $(CLUSTER)/global.odb -- '$(call cluster_stage,flow/place_global.tcl,place_global)'
 
 $(CLUSTER)/placed.stamp: $(CLUSTER)/global.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/global.def $(CLUSTER)/global.v $(cluster_inputs) flow/tsc_cluster/load.tcl \
-	    flow/tsc_cluster/place_detail.tcl flow/tsc_cluster/congestion.tcl flow/tsc_cluster/channels.tcl \
+	    flow/place_detail.tcl flow/tsc_cluster/place_detail.tcl flow/tsc_cluster/congestion.tcl \
+	    flow/tsc_cluster/channels.tcl \
 	    --outputs $(CLUSTER)/placed.odb $(CLUSTER)/reports/congestion.rpt \
-	    -- '$(call cluster_stage,flow/tsc_cluster/place_detail.tcl,place_detail) && \
+	    -- '$(call cluster_stage,flow/place_detail.tcl,place_detail) && \
 	        $(call cluster_stage,flow/tsc_cluster/congestion.tcl,congestion)'
 
 cluster-cts:          $(CLUSTER)/cts.stamp
@@ -136,14 +138,14 @@ $(CLUSTER)/cts.stamp: $(CLUSTER)/placed.stamp FORCE
 
 $(CLUSTER)/global_route.stamp: $(CLUSTER)/cts.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/cts.def $(CLUSTER)/cts.v $(cluster_route_inputs) \
-	    flow/tsc_cluster/route_global.tcl flow/tsc_cluster/channels.tcl \
+	    flow/route_global.tcl flow/tsc_cluster/route_channels.tcl flow/tsc_cluster/channels.tcl \
 	    --outputs $(CLUSTER)/global_route.odb $(CLUSTER)/reports/route_channels.rpt \
-	    -- '$(call cluster_stage,flow/tsc_cluster/route_global.tcl,route_global)'
+	    -- '$(call cluster_stage,flow/route_global.tcl,route_global)'
 
 $(CLUSTER)/routed.stamp: $(CLUSTER)/global_route.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/global_route.def $(CLUSTER)/global_route.v $(cluster_route_inputs) \
-	    flow/tsc_cluster/route_detail.tcl --outputs $(CLUSTER)/routed.odb \
-	    -- '$(call cluster_stage,flow/tsc_cluster/route_detail.tcl,route_detail)'
+	    flow/route_detail.tcl --outputs $(CLUSTER)/routed.odb \
+	    -- '$(call cluster_stage,flow/route_detail.tcl,route_detail)'
 
 $(CLUSTER)/final.stamp: $(CLUSTER)/routed.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/routed.def $(CLUSTER)/routed.v $(cluster_route_inputs) \

@@ -139,3 +139,43 @@ set setting(route_adjustment)      0.2
 set setting(route_iterations)      50
 set setting(route_top_layer)       M7
 set setting(route_end_iteration)   64
+
+# ----------------------------------------------------------------------------
+# Generic stages
+# ----------------------------------------------------------------------------
+
+# Loading, wire prices and reports of the cluster
+set setting(hook,procedures)       {source flow/tsc_cluster/load.tcl}
+set setting(hook,wire_rc)          cluster_wire_rc
+set setting(hook,load_corners)     load_cluster
+set setting(hook,timing_summary)   report_cluster_timing
+
+# Global and legal placement
+set setting(hook,global_placement) {source flow/tsc_cluster/reset_synchroniser.tcl}
+set setting(hook,global_repair)    {source flow/tsc_cluster/place_global.tcl}
+set setting(hook,port_buffers)     {source flow/tsc_cluster/place_detail.tcl}
+
+# Global route. The placement stage's channel report is congestion.rpt, so
+# this stage's reports take names of their own.
+set setting(congestion_report)     route_congestion
+set setting(route_timing_report)   global_route
+set setting(hook,route_usage)      {source flow/tsc_cluster/route_channels.tcl}
+set setting(hook,route_checks)     check_cluster_constraints
+
+# No area or clock arrival report at global route, since the cluster's
+# clock report (report_cluster_clock) comes from the tree and final stages
+set setting(hook,route_reports)    {}
+
+# Slew and load were repaired with the tree. A second repair_design at
+# global route buffered 6,000 nets into and over the partitions for sharper
+# edges, which no limit asks for, and its 7,800 buffers in the gaps
+# overflowed the incremental route. Hold is left to the tree stage and to
+# the final stage's extracted wires: the global routes price the trunk's
+# hops at up to twice their extracted delay, and a hold repair there put
+# 300 ps of delay cells on score_tready's paths, which then missed setup by
+# 220 ps.
+set setting(route_design_repair)   0
+set setting(route_hold_repair)     0
+
+# The supply grid is not checked again once routed
+set setting(hook,routed_checks)    {}

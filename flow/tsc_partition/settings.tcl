@@ -78,3 +78,12 @@ set setting(route_end_iteration) 64
 
 set setting(eco_setup_margin) 10
 set setting(eco_hold_margin)  5
+
+# ----------------------------------------------------------------------------
+# Generic stages
+# ----------------------------------------------------------------------------
+
+set setting(congestion_report)   congestion
+set setting(route_timing_report) global
+set setting(route_design_repair) 1
+set setting(route_hold_repair)   1
