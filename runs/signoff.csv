@@ -1,20 +1,20 @@
 name,figure,value
 tsc_cluster,bench_workload_cycles,4640
 tsc_cluster,bench_workload_trees,8
-tsc_cluster,cell_area_um2,3924.89
-tsc_cluster,core_area_um2,200269
-tsc_cluster,die_area_um2,200269
-tsc_cluster,excepted_endpoints,2536
+tsc_cluster,cell_area_um2,3968.06
+tsc_cluster,core_area_um2,168804
+tsc_cluster,die_area_um2,168804
+tsc_cluster,excepted_endpoints,2550
 tsc_cluster,exceptions,15
-tsc_cluster,hold_slack_ns,0.010202
+tsc_cluster,hold_slack_ns,0.0122
 tsc_cluster,max_delays_ns,4.9
 tsc_cluster,period_ns,0.943
-tsc_cluster,power_mw,740.749
+tsc_cluster,power_mw,739.766
 tsc_cluster,scoring_overhead_cycles,4128
-tsc_cluster,setup_slack_ns,0.009322
-tsc_cluster,synth_cells,15066
-tsc_cluster,timed_endpoints,29126
-tsc_cluster,wire_length_um,838981
+tsc_cluster,setup_slack_ns,0.019159
+tsc_cluster,synth_cells,15222
+tsc_cluster,timed_endpoints,29152
+tsc_cluster,wire_length_um,722993
 tsc_partition,bench_workload_cycles,4640
 tsc_partition,bench_workload_trees,8
 tsc_partition,cell_area_um2,2194.06
@@ -31,16 +31,16 @@ tsc_partition,timed_endpoints,18284
 tsc_partition,wire_length_um,129795
 tsc_partition_update,bench_workload_cycles,4640
 tsc_partition_update,bench_workload_trees,8
-tsc_partition_update,cell_area_um2,2342.96
-tsc_partition_update,core_area_um2,19110.3
-tsc_partition_update,die_area_um2,19712.2
+tsc_partition_update,cell_area_um2,2194.06
+tsc_partition_update,core_area_um2,15695.1
+tsc_partition_update,die_area_um2,16241
 tsc_partition_update,eco_changed_pct,0
 tsc_partition_update,excepted_endpoints,0
 tsc_partition_update,exceptions,4
-tsc_partition_update,hold_slack_ns,0.009959
+tsc_partition_update,hold_slack_ns,0.014074
 tsc_partition_update,period_ns,0.943
-tsc_partition_update,power_mw,90.9199
-tsc_partition_update,setup_slack_ns,0.093737
+tsc_partition_update,power_mw,90.879
+tsc_partition_update,setup_slack_ns,0.084698
 tsc_partition_update,synth_cells,9255
 tsc_partition_update,timed_endpoints,18284
-tsc_partition_update,wire_length_um,128910
+tsc_partition_update,wire_length_um,129795

@@ -128,7 +128,6 @@ sources.VDD = [
     ["M9", 8.600, 175.600], ["M9", 8.600, 179.600], ["M9", 8.600, 183.600], ["M9", 8.600, 187.600], ["M9", 8.600, 191.600],
     ["M9", 8.600, 218.800], ["M9", 8.600, 222.800], ["M9", 8.600, 226.800], ["M9", 8.600, 230.800], ["M9", 8.600, 234.800],
     ["M9", 8.600, 262.000], ["M9", 8.600, 266.000], ["M9", 8.600, 270.000], ["M9", 8.600, 274.000], ["M9", 8.600, 278.000],
-    ["M9", 8.600, 305.200], ["M9", 8.600, 309.200], ["M9", 8.600, 313.200],
     ["M9", 51.800, 2.800], ["M9", 51.800, 6.800], ["M9", 51.800, 10.800], ["M9", 51.800, 14.800], ["M9", 51.800, 18.800],
     ["M9", 51.800, 46.000], ["M9", 51.800, 50.000], ["M9", 51.800, 54.000], ["M9", 51.800, 58.000], ["M9", 51.800, 62.000],
     ["M9", 51.800, 89.200], ["M9", 51.800, 93.200], ["M9", 51.800, 97.200], ["M9", 51.800, 101.200], ["M9", 51.800, 105.200],
@@ -136,7 +135,6 @@ sources.VDD = [
     ["M9", 51.800, 175.600], ["M9", 51.800, 179.600], ["M9", 51.800, 183.600], ["M9", 51.800, 187.600], ["M9", 51.800, 191.600],
     ["M9", 51.800, 218.800], ["M9", 51.800, 222.800], ["M9", 51.800, 226.800], ["M9", 51.800, 230.800], ["M9", 51.800, 234.800],
     ["M9", 51.800, 262.000], ["M9", 51.800, 266.000], ["M9", 51.800, 270.000], ["M9", 51.800, 274.000], ["M9", 51.800, 278.000],
-    ["M9", 51.800, 305.200], ["M9", 51.800, 309.200], ["M9", 51.800, 313.200],
     ["M9", 95.000, 2.800], ["M9", 95.000, 6.800], ["M9", 95.000, 10.800], ["M9", 95.000, 14.800], ["M9", 95.000, 18.800],
     ["M9", 95.000, 46.000], ["M9", 95.000, 50.000], ["M9", 95.000, 54.000], ["M9", 95.000, 58.000], ["M9", 95.000, 62.000],
     ["M9", 95.000, 89.200], ["M9", 95.000, 93.200], ["M9", 95.000, 97.200], ["M9", 95.000, 101.200], ["M9", 95.000, 105.200],
@@ -144,7 +142,6 @@ sources.VDD = [
     ["M9", 95.000, 175.600], ["M9", 95.000, 179.600], ["M9", 95.000, 183.600], ["M9", 95.000, 187.600], ["M9", 95.000, 191.600],
     ["M9", 95.000, 218.800], ["M9", 95.000, 222.800], ["M9", 95.000, 226.800], ["M9", 95.000, 230.800], ["M9", 95.000, 234.800],
     ["M9", 95.000, 262.000], ["M9", 95.000, 266.000], ["M9", 95.000, 270.000], ["M9", 95.000, 274.000], ["M9", 95.000, 278.000],
-    ["M9", 95.000, 305.200], ["M9", 95.000, 309.200], ["M9", 95.000, 313.200],
     ["M9", 138.200, 2.800], ["M9", 138.200, 6.800], ["M9", 138.200, 10.800], ["M9", 138.200, 14.800], ["M9", 138.200, 18.800],
     ["M9", 138.200, 46.000], ["M9", 138.200, 50.000], ["M9", 138.200, 54.000], ["M9", 138.200, 58.000], ["M9", 138.200, 62.000],
     ["M9", 138.200, 89.200], ["M9", 138.200, 93.200], ["M9", 138.200, 97.200], ["M9", 138.200, 101.200], ["M9", 138.200, 105.200],
@@ -152,7 +149,6 @@ sources.VDD = [
     ["M9", 138.200, 175.600], ["M9", 138.200, 179.600], ["M9", 138.200, 183.600], ["M9", 138.200, 187.600], ["M9", 138.200, 191.600],
     ["M9", 138.200, 218.800], ["M9", 138.200, 222.800], ["M9", 138.200, 226.800], ["M9", 138.200, 230.800], ["M9", 138.200, 234.800],
     ["M9", 138.200, 262.000], ["M9", 138.200, 266.000], ["M9", 138.200, 270.000], ["M9", 138.200, 274.000], ["M9", 138.200, 278.000],
-    ["M9", 138.200, 305.200], ["M9", 138.200, 309.200], ["M9", 138.200, 313.200],
     ["M9", 181.400, 2.800], ["M9", 181.400, 6.800], ["M9", 181.400, 10.800], ["M9", 181.400, 14.800], ["M9", 181.400, 18.800],
     ["M9", 181.400, 46.000], ["M9", 181.400, 50.000], ["M9", 181.400, 54.000], ["M9", 181.400, 58.000], ["M9", 181.400, 62.000],
     ["M9", 181.400, 89.200], ["M9", 181.400, 93.200], ["M9", 181.400, 97.200], ["M9", 181.400, 101.200], ["M9", 181.400, 105.200],
@@ -160,7 +156,6 @@ sources.VDD = [
     ["M9", 181.400, 175.600], ["M9", 181.400, 179.600], ["M9", 181.400, 183.600], ["M9", 181.400, 187.600], ["M9", 181.400, 191.600],
     ["M9", 181.400, 218.800], ["M9", 181.400, 222.800], ["M9", 181.400, 226.800], ["M9", 181.400, 230.800], ["M9", 181.400, 234.800],
     ["M9", 181.400, 262.000], ["M9", 181.400, 266.000], ["M9", 181.400, 270.000], ["M9", 181.400, 274.000], ["M9", 181.400, 278.000],
-    ["M9", 181.400, 305.200], ["M9", 181.400, 309.200], ["M9", 181.400, 313.200],
     ["M9", 224.600, 2.800], ["M9", 224.600, 6.800], ["M9", 224.600, 10.800], ["M9", 224.600, 14.800], ["M9", 224.600, 18.800],
     ["M9", 224.600, 46.000], ["M9", 224.600, 50.000], ["M9", 224.600, 54.000], ["M9", 224.600, 58.000], ["M9", 224.600, 62.000],
     ["M9", 224.600, 89.200], ["M9", 224.600, 93.200], ["M9", 224.600, 97.200], ["M9", 224.600, 101.200], ["M9", 224.600, 105.200],
@@ -168,7 +163,6 @@ sources.VDD = [
     ["M9", 224.600, 175.600], ["M9", 224.600, 179.600], ["M9", 224.600, 183.600], ["M9", 224.600, 187.600], ["M9", 224.600, 191.600],
     ["M9", 224.600, 218.800], ["M9", 224.600, 222.800], ["M9", 224.600, 226.800], ["M9", 224.600, 230.800], ["M9", 224.600, 234.800],
     ["M9", 224.600, 262.000], ["M9", 224.600, 266.000], ["M9", 224.600, 270.000], ["M9", 224.600, 274.000], ["M9", 224.600, 278.000],
-    ["M9", 224.600, 305.200], ["M9", 224.600, 309.200], ["M9", 224.600, 313.200],
     ["M9", 267.800, 2.800], ["M9", 267.800, 6.800], ["M9", 267.800, 10.800], ["M9", 267.800, 14.800], ["M9", 267.800, 18.800],
     ["M9", 267.800, 46.000], ["M9", 267.800, 50.000], ["M9", 267.800, 54.000], ["M9", 267.800, 58.000], ["M9", 267.800, 62.000],
     ["M9", 267.800, 89.200], ["M9", 267.800, 93.200], ["M9", 267.800, 97.200], ["M9", 267.800, 101.200], ["M9", 267.800, 105.200],
@@ -176,7 +170,6 @@ sources.VDD = [
     ["M9", 267.800, 175.600], ["M9", 267.800, 179.600], ["M9", 267.800, 183.600], ["M9", 267.800, 187.600], ["M9", 267.800, 191.600],
     ["M9", 267.800, 218.800], ["M9", 267.800, 222.800], ["M9", 267.800, 226.800], ["M9", 267.800, 230.800], ["M9", 267.800, 234.800],
     ["M9", 267.800, 262.000], ["M9", 267.800, 266.000], ["M9", 267.800, 270.000], ["M9", 267.800, 274.000], ["M9", 267.800, 278.000],
-    ["M9", 267.800, 305.200], ["M9", 267.800, 309.200], ["M9", 267.800, 313.200],
     ["M9", 311.000, 2.800], ["M9", 311.000, 6.800], ["M9", 311.000, 10.800], ["M9", 311.000, 14.800], ["M9", 311.000, 18.800],
     ["M9", 311.000, 46.000], ["M9", 311.000, 50.000], ["M9", 311.000, 54.000], ["M9", 311.000, 58.000], ["M9", 311.000, 62.000],
     ["M9", 311.000, 89.200], ["M9", 311.000, 93.200], ["M9", 311.000, 97.200], ["M9", 311.000, 101.200], ["M9", 311.000, 105.200],
@@ -184,7 +177,6 @@ sources.VDD = [
     ["M9", 311.000, 175.600], ["M9", 311.000, 179.600], ["M9", 311.000, 183.600], ["M9", 311.000, 187.600], ["M9", 311.000, 191.600],
     ["M9", 311.000, 218.800], ["M9", 311.000, 222.800], ["M9", 311.000, 226.800], ["M9", 311.000, 230.800], ["M9", 311.000, 234.800],
     ["M9", 311.000, 262.000], ["M9", 311.000, 266.000], ["M9", 311.000, 270.000], ["M9", 311.000, 274.000], ["M9", 311.000, 278.000],
-    ["M9", 311.000, 305.200], ["M9", 311.000, 309.200], ["M9", 311.000, 313.200],
     ["M9", 354.200, 2.800], ["M9", 354.200, 6.800], ["M9", 354.200, 10.800], ["M9", 354.200, 14.800], ["M9", 354.200, 18.800],
     ["M9", 354.200, 46.000], ["M9", 354.200, 50.000], ["M9", 354.200, 54.000], ["M9", 354.200, 58.000], ["M9", 354.200, 62.000],
     ["M9", 354.200, 89.200], ["M9", 354.200, 93.200], ["M9", 354.200, 97.200], ["M9", 354.200, 101.200], ["M9", 354.200, 105.200],
@@ -192,7 +184,6 @@ sources.VDD = [
     ["M9", 354.200, 175.600], ["M9", 354.200, 179.600], ["M9", 354.200, 183.600], ["M9", 354.200, 187.600], ["M9", 354.200, 191.600],
     ["M9", 354.200, 218.800], ["M9", 354.200, 222.800], ["M9", 354.200, 226.800], ["M9", 354.200, 230.800], ["M9", 354.200, 234.800],
     ["M9", 354.200, 262.000], ["M9", 354.200, 266.000], ["M9", 354.200, 270.000], ["M9", 354.200, 274.000], ["M9", 354.200, 278.000],
-    ["M9", 354.200, 305.200], ["M9", 354.200, 309.200], ["M9", 354.200, 313.200],
     ["M9", 397.400, 2.800], ["M9", 397.400, 6.800], ["M9", 397.400, 10.800], ["M9", 397.400, 14.800], ["M9", 397.400, 18.800],
     ["M9", 397.400, 46.000], ["M9", 397.400, 50.000], ["M9", 397.400, 54.000], ["M9", 397.400, 58.000], ["M9", 397.400, 62.000],
     ["M9", 397.400, 89.200], ["M9", 397.400, 93.200], ["M9", 397.400, 97.200], ["M9", 397.400, 101.200], ["M9", 397.400, 105.200],
@@ -200,7 +191,6 @@ sources.VDD = [
     ["M9", 397.400, 175.600], ["M9", 397.400, 179.600], ["M9", 397.400, 183.600], ["M9", 397.400, 187.600], ["M9", 397.400, 191.600],
     ["M9", 397.400, 218.800], ["M9", 397.400, 222.800], ["M9", 397.400, 226.800], ["M9", 397.400, 230.800], ["M9", 397.400, 234.800],
     ["M9", 397.400, 262.000], ["M9", 397.400, 266.000], ["M9", 397.400, 270.000], ["M9", 397.400, 274.000], ["M9", 397.400, 278.000],
-    ["M9", 397.400, 305.200], ["M9", 397.400, 309.200], ["M9", 397.400, 313.200],
     ["M9", 440.600, 2.800], ["M9", 440.600, 6.800], ["M9", 440.600, 10.800], ["M9", 440.600, 14.800], ["M9", 440.600, 18.800],
     ["M9", 440.600, 46.000], ["M9", 440.600, 50.000], ["M9", 440.600, 54.000], ["M9", 440.600, 58.000], ["M9", 440.600, 62.000],
     ["M9", 440.600, 89.200], ["M9", 440.600, 93.200], ["M9", 440.600, 97.200], ["M9", 440.600, 101.200], ["M9", 440.600, 105.200],
@@ -208,7 +198,6 @@ sources.VDD = [
     ["M9", 440.600, 175.600], ["M9", 440.600, 179.600], ["M9", 440.600, 183.600], ["M9", 440.600, 187.600], ["M9", 440.600, 191.600],
     ["M9", 440.600, 218.800], ["M9", 440.600, 222.800], ["M9", 440.600, 226.800], ["M9", 440.600, 230.800], ["M9", 440.600, 234.800],
     ["M9", 440.600, 262.000], ["M9", 440.600, 266.000], ["M9", 440.600, 270.000], ["M9", 440.600, 274.000], ["M9", 440.600, 278.000],
-    ["M9", 440.600, 305.200], ["M9", 440.600, 309.200], ["M9", 440.600, 313.200],
     ["M9", 483.800, 2.800], ["M9", 483.800, 6.800], ["M9", 483.800, 10.800], ["M9", 483.800, 14.800], ["M9", 483.800, 18.800],
     ["M9", 483.800, 46.000], ["M9", 483.800, 50.000], ["M9", 483.800, 54.000], ["M9", 483.800, 58.000], ["M9", 483.800, 62.000],
     ["M9", 483.800, 89.200], ["M9", 483.800, 93.200], ["M9", 483.800, 97.200], ["M9", 483.800, 101.200], ["M9", 483.800, 105.200],
@@ -216,7 +205,6 @@ sources.VDD = [
     ["M9", 483.800, 175.600], ["M9", 483.800, 179.600], ["M9", 483.800, 183.600], ["M9", 483.800, 187.600], ["M9", 483.800, 191.600],
     ["M9", 483.800, 218.800], ["M9", 483.800, 222.800], ["M9", 483.800, 226.800], ["M9", 483.800, 230.800], ["M9", 483.800, 234.800],
     ["M9", 483.800, 262.000], ["M9", 483.800, 266.000], ["M9", 483.800, 270.000], ["M9", 483.800, 274.000], ["M9", 483.800, 278.000],
-    ["M9", 483.800, 305.200], ["M9", 483.800, 309.200], ["M9", 483.800, 313.200],
     ["M9", 527.000, 2.800], ["M9", 527.000, 6.800], ["M9", 527.000, 10.800], ["M9", 527.000, 14.800], ["M9", 527.000, 18.800],
     ["M9", 527.000, 46.000], ["M9", 527.000, 50.000], ["M9", 527.000, 54.000], ["M9", 527.000, 58.000], ["M9", 527.000, 62.000],
     ["M9", 527.000, 89.200], ["M9", 527.000, 93.200], ["M9", 527.000, 97.200], ["M9", 527.000, 101.200], ["M9", 527.000, 105.200],
@@ -224,23 +212,13 @@ sources.VDD = [
     ["M9", 527.000, 175.600], ["M9", 527.000, 179.600], ["M9", 527.000, 183.600], ["M9", 527.000, 187.600], ["M9", 527.000, 191.600],
     ["M9", 527.000, 218.800], ["M9", 527.000, 222.800], ["M9", 527.000, 226.800], ["M9", 527.000, 230.800], ["M9", 527.000, 234.800],
     ["M9", 527.000, 262.000], ["M9", 527.000, 266.000], ["M9", 527.000, 270.000], ["M9", 527.000, 274.000], ["M9", 527.000, 278.000],
-    ["M9", 527.000, 305.200], ["M9", 527.000, 309.200], ["M9", 527.000, 313.200],
     ["M9", 570.200, 2.800], ["M9", 570.200, 6.800], ["M9", 570.200, 10.800], ["M9", 570.200, 14.800], ["M9", 570.200, 18.800],
     ["M9", 570.200, 46.000], ["M9", 570.200, 50.000], ["M9", 570.200, 54.000], ["M9", 570.200, 58.000], ["M9", 570.200, 62.000],
     ["M9", 570.200, 89.200], ["M9", 570.200, 93.200], ["M9", 570.200, 97.200], ["M9", 570.200, 101.200], ["M9", 570.200, 105.200],
     ["M9", 570.200, 132.400], ["M9", 570.200, 136.400], ["M9", 570.200, 140.400], ["M9", 570.200, 144.400], ["M9", 570.200, 148.400],
     ["M9", 570.200, 175.600], ["M9", 570.200, 179.600], ["M9", 570.200, 183.600], ["M9", 570.200, 187.600], ["M9", 570.200, 191.600],
     ["M9", 570.200, 218.800], ["M9", 570.200, 222.800], ["M9", 570.200, 226.800], ["M9", 570.200, 230.800], ["M9", 570.200, 234.800],
-    ["M9", 570.200, 262.000], ["M9", 570.200, 266.000], ["M9", 570.200, 270.000], ["M9", 570.200, 274.000], ["M9", 570.200, 278.000],
-    ["M9", 570.200, 305.200], ["M9", 570.200, 309.200], ["M9", 570.200, 313.200],
-    ["M9", 613.400, 2.800], ["M9", 613.400, 6.800], ["M9", 613.400, 10.800], ["M9", 613.400, 14.800], ["M9", 613.400, 18.800],
-    ["M9", 613.400, 46.000], ["M9", 613.400, 50.000], ["M9", 613.400, 54.000], ["M9", 613.400, 58.000], ["M9", 613.400, 62.000],
-    ["M9", 613.400, 89.200], ["M9", 613.400, 93.200], ["M9", 613.400, 97.200], ["M9", 613.400, 101.200], ["M9", 613.400, 105.200],
-    ["M9", 613.400, 132.400], ["M9", 613.400, 136.400], ["M9", 613.400, 140.400], ["M9", 613.400, 144.400], ["M9", 613.400, 148.400],
-    ["M9", 613.400, 175.600], ["M9", 613.400, 179.600], ["M9", 613.400, 183.600], ["M9", 613.400, 187.600], ["M9", 613.400, 191.600],
-    ["M9", 613.400, 218.800], ["M9", 613.400, 222.800], ["M9", 613.400, 226.800], ["M9", 613.400, 230.800], ["M9", 613.400, 234.800],
-    ["M9", 613.400, 262.000], ["M9", 613.400, 266.000], ["M9", 613.400, 270.000], ["M9", 613.400, 274.000], ["M9", 613.400, 278.000],
-    ["M9", 613.400, 305.200], ["M9", 613.400, 309.200], ["M9", 613.400, 313.200]
+    ["M9", 570.200, 262.000], ["M9", 570.200, 266.000], ["M9", 570.200, 270.000], ["M9", 570.200, 274.000], ["M9", 570.200, 278.000]
 ]
 sources.VSS = [
     ["M9", 27.000, 24.400], ["M9", 27.000, 28.400], ["M9", 27.000, 32.400], ["M9", 27.000, 36.400], ["M9", 27.000, 40.400],
@@ -249,105 +227,78 @@ sources.VSS = [
     ["M9", 27.000, 154.000], ["M9", 27.000, 158.000], ["M9", 27.000, 162.000], ["M9", 27.000, 166.000], ["M9", 27.000, 170.000],
     ["M9", 27.000, 197.200], ["M9", 27.000, 201.200], ["M9", 27.000, 205.200], ["M9", 27.000, 209.200], ["M9", 27.000, 213.200],
     ["M9", 27.000, 240.400], ["M9", 27.000, 244.400], ["M9", 27.000, 248.400], ["M9", 27.000, 252.400], ["M9", 27.000, 256.400],
-    ["M9", 27.000, 283.600], ["M9", 27.000, 287.600], ["M9", 27.000, 291.600], ["M9", 27.000, 295.600], ["M9", 27.000, 299.600],
     ["M9", 70.200, 24.400], ["M9", 70.200, 28.400], ["M9", 70.200, 32.400], ["M9", 70.200, 36.400], ["M9", 70.200, 40.400],
     ["M9", 70.200, 67.600], ["M9", 70.200, 71.600], ["M9", 70.200, 75.600], ["M9", 70.200, 79.600], ["M9", 70.200, 83.600],
     ["M9", 70.200, 110.800], ["M9", 70.200, 114.800], ["M9", 70.200, 118.800], ["M9", 70.200, 122.800], ["M9", 70.200, 126.800],
     ["M9", 70.200, 154.000], ["M9", 70.200, 158.000], ["M9", 70.200, 162.000], ["M9", 70.200, 166.000], ["M9", 70.200, 170.000],
     ["M9", 70.200, 197.200], ["M9", 70.200, 201.200], ["M9", 70.200, 205.200], ["M9", 70.200, 209.200], ["M9", 70.200, 213.200],
     ["M9", 70.200, 240.400], ["M9", 70.200, 244.400], ["M9", 70.200, 248.400], ["M9", 70.200, 252.400], ["M9", 70.200, 256.400],
-    ["M9", 70.200, 283.600], ["M9", 70.200, 287.600], ["M9", 70.200, 291.600], ["M9", 70.200, 295.600], ["M9", 70.200, 299.600],
     ["M9", 113.400, 24.400], ["M9", 113.400, 28.400], ["M9", 113.400, 32.400], ["M9", 113.400, 36.400], ["M9", 113.400, 40.400],
     ["M9", 113.400, 67.600], ["M9", 113.400, 71.600], ["M9", 113.400, 75.600], ["M9", 113.400, 79.600], ["M9", 113.400, 83.600],
     ["M9", 113.400, 110.800], ["M9", 113.400, 114.800], ["M9", 113.400, 118.800], ["M9", 113.400, 122.800], ["M9", 113.400, 126.800],
     ["M9", 113.400, 154.000], ["M9", 113.400, 158.000], ["M9", 113.400, 162.000], ["M9", 113.400, 166.000], ["M9", 113.400, 170.000],
     ["M9", 113.400, 197.200], ["M9", 113.400, 201.200], ["M9", 113.400, 205.200], ["M9", 113.400, 209.200], ["M9", 113.400, 213.200],
     ["M9", 113.400, 240.400], ["M9", 113.400, 244.400], ["M9", 113.400, 248.400], ["M9", 113.400, 252.400], ["M9", 113.400, 256.400],
-    ["M9", 113.400, 283.600], ["M9", 113.400, 287.600], ["M9", 113.400, 291.600], ["M9", 113.400, 295.600], ["M9", 113.400, 299.600],
     ["M9", 156.600, 24.400], ["M9", 156.600, 28.400], ["M9", 156.600, 32.400], ["M9", 156.600, 36.400], ["M9", 156.600, 40.400],
     ["M9", 156.600, 67.600], ["M9", 156.600, 71.600], ["M9", 156.600, 75.600], ["M9", 156.600, 79.600], ["M9", 156.600, 83.600],
     ["M9", 156.600, 110.800], ["M9", 156.600, 114.800], ["M9", 156.600, 118.800], ["M9", 156.600, 122.800], ["M9", 156.600, 126.800],
     ["M9", 156.600, 154.000], ["M9", 156.600, 158.000], ["M9", 156.600, 162.000], ["M9", 156.600, 166.000], ["M9", 156.600, 170.000],
     ["M9", 156.600, 197.200], ["M9", 156.600, 201.200], ["M9", 156.600, 205.200], ["M9", 156.600, 209.200], ["M9", 156.600, 213.200],
     ["M9", 156.600, 240.400], ["M9", 156.600, 244.400], ["M9", 156.600, 248.400], ["M9", 156.600, 252.400], ["M9", 156.600, 256.400],
-    ["M9", 156.600, 283.600], ["M9", 156.600, 287.600], ["M9", 156.600, 291.600], ["M9", 156.600, 295.600], ["M9", 156.600, 299.600],
     ["M9", 199.800, 24.400], ["M9", 199.800, 28.400], ["M9", 199.800, 32.400], ["M9", 199.800, 36.400], ["M9", 199.800, 40.400],
     ["M9", 199.800, 67.600], ["M9", 199.800, 71.600], ["M9", 199.800, 75.600], ["M9", 199.800, 79.600], ["M9", 199.800, 83.600],
     ["M9", 199.800, 110.800], ["M9", 199.800, 114.800], ["M9", 199.800, 118.800], ["M9", 199.800, 122.800], ["M9", 199.800, 126.800],
     ["M9", 199.800, 154.000], ["M9", 199.800, 158.000], ["M9", 199.800, 162.000], ["M9", 199.800, 166.000], ["M9", 199.800, 170.000],
     ["M9", 199.800, 197.200], ["M9", 199.800, 201.200], ["M9", 199.800, 205.200], ["M9", 199.800, 209.200], ["M9", 199.800, 213.200],
     ["M9", 199.800, 240.400], ["M9", 199.800, 244.400], ["M9", 199.800, 248.400], ["M9", 199.800, 252.400], ["M9", 199.800, 256.400],
-    ["M9", 199.800, 283.600], ["M9", 199.800, 287.600], ["M9", 199.800, 291.600], ["M9", 199.800, 295.600], ["M9", 199.800, 299.600],
     ["M9", 243.000, 24.400], ["M9", 243.000, 28.400], ["M9", 243.000, 32.400], ["M9", 243.000, 36.400], ["M9", 243.000, 40.400],
     ["M9", 243.000, 67.600], ["M9", 243.000, 71.600], ["M9", 243.000, 75.600], ["M9", 243.000, 79.600], ["M9", 243.000, 83.600],
     ["M9", 243.000, 110.800], ["M9", 243.000, 114.800], ["M9", 243.000, 118.800], ["M9", 243.000, 122.800], ["M9", 243.000, 126.800],
     ["M9", 243.000, 154.000], ["M9", 243.000, 158.000], ["M9", 243.000, 162.000], ["M9", 243.000, 166.000], ["M9", 243.000, 170.000],
     ["M9", 243.000, 197.200], ["M9", 243.000, 201.200], ["M9", 243.000, 205.200], ["M9", 243.000, 209.200], ["M9", 243.000, 213.200],
     ["M9", 243.000, 240.400], ["M9", 243.000, 244.400], ["M9", 243.000, 248.400], ["M9", 243.000, 252.400], ["M9", 243.000, 256.400],
-    ["M9", 243.000, 283.600], ["M9", 243.000, 287.600], ["M9", 243.000, 291.600], ["M9", 243.000, 295.600], ["M9", 243.000, 299.600],
     ["M9", 286.200, 24.400], ["M9", 286.200, 28.400], ["M9", 286.200, 32.400], ["M9", 286.200, 36.400], ["M9", 286.200, 40.400],
     ["M9", 286.200, 67.600], ["M9", 286.200, 71.600], ["M9", 286.200, 75.600], ["M9", 286.200, 79.600], ["M9", 286.200, 83.600],
     ["M9", 286.200, 110.800], ["M9", 286.200, 114.800], ["M9", 286.200, 118.800], ["M9", 286.200, 122.800], ["M9", 286.200, 126.800],
     ["M9", 286.200, 154.000], ["M9", 286.200, 158.000], ["M9", 286.200, 162.000], ["M9", 286.200, 166.000], ["M9", 286.200, 170.000],
     ["M9", 286.200, 197.200], ["M9", 286.200, 201.200], ["M9", 286.200, 205.200], ["M9", 286.200, 209.200], ["M9", 286.200, 213.200],
     ["M9", 286.200, 240.400], ["M9", 286.200, 244.400], ["M9", 286.200, 248.400], ["M9", 286.200, 252.400], ["M9", 286.200, 256.400],
-    ["M9", 286.200, 283.600], ["M9", 286.200, 287.600], ["M9", 286.200, 291.600], ["M9", 286.200, 295.600], ["M9", 286.200, 299.600],
     ["M9", 329.400, 24.400], ["M9", 329.400, 28.400], ["M9", 329.400, 32.400], ["M9", 329.400, 36.400], ["M9", 329.400, 40.400],
     ["M9", 329.400, 67.600], ["M9", 329.400, 71.600], ["M9", 329.400, 75.600], ["M9", 329.400, 79.600], ["M9", 329.400, 83.600],
     ["M9", 329.400, 110.800], ["M9", 329.400, 114.800], ["M9", 329.400, 118.800], ["M9", 329.400, 122.800], ["M9", 329.400, 126.800],
     ["M9", 329.400, 154.000], ["M9", 329.400, 158.000], ["M9", 329.400, 162.000], ["M9", 329.400, 166.000], ["M9", 329.400, 170.000],
     ["M9", 329.400, 197.200], ["M9", 329.400, 201.200], ["M9", 329.400, 205.200], ["M9", 329.400, 209.200], ["M9", 329.400, 213.200],
     ["M9", 329.400, 240.400], ["M9", 329.400, 244.400], ["M9", 329.400, 248.400], ["M9", 329.400, 252.400], ["M9", 329.400, 256.400],
-    ["M9", 329.400, 283.600], ["M9", 329.400, 287.600], ["M9", 329.400, 291.600], ["M9", 329.400, 295.600], ["M9", 329.400, 299.600],
     ["M9", 372.600, 24.400], ["M9", 372.600, 28.400], ["M9", 372.600, 32.400], ["M9", 372.600, 36.400], ["M9", 372.600, 40.400],
     ["M9", 372.600, 67.600], ["M9", 372.600, 71.600], ["M9", 372.600, 75.600], ["M9", 372.600, 79.600], ["M9", 372.600, 83.600],
     ["M9", 372.600, 110.800], ["M9", 372.600, 114.800], ["M9", 372.600, 118.800], ["M9", 372.600, 122.800], ["M9", 372.600, 126.800],
     ["M9", 372.600, 154.000], ["M9", 372.600, 158.000], ["M9", 372.600, 162.000], ["M9", 372.600, 166.000], ["M9", 372.600, 170.000],
     ["M9", 372.600, 197.200], ["M9", 372.600, 201.200], ["M9", 372.600, 205.200], ["M9", 372.600, 209.200], ["M9", 372.600, 213.200],
     ["M9", 372.600, 240.400], ["M9", 372.600, 244.400], ["M9", 372.600, 248.400], ["M9", 372.600, 252.400], ["M9", 372.600, 256.400],
-    ["M9", 372.600, 283.600], ["M9", 372.600, 287.600], ["M9", 372.600, 291.600], ["M9", 372.600, 295.600], ["M9", 372.600, 299.600],
     ["M9", 415.800, 24.400], ["M9", 415.800, 28.400], ["M9", 415.800, 32.400], ["M9", 415.800, 36.400], ["M9", 415.800, 40.400],
     ["M9", 415.800, 67.600], ["M9", 415.800, 71.600], ["M9", 415.800, 75.600], ["M9", 415.800, 79.600], ["M9", 415.800, 83.600],
     ["M9", 415.800, 110.800], ["M9", 415.800, 114.800], ["M9", 415.800, 118.800], ["M9", 415.800, 122.800], ["M9", 415.800, 126.800],
     ["M9", 415.800, 154.000], ["M9", 415.800, 158.000], ["M9", 415.800, 162.000], ["M9", 415.800, 166.000], ["M9", 415.800, 170.000],
     ["M9", 415.800, 197.200], ["M9", 415.800, 201.200], ["M9", 415.800, 205.200], ["M9", 415.800, 209.200], ["M9", 415.800, 213.200],
     ["M9", 415.800, 240.400], ["M9", 415.800, 244.400], ["M9", 415.800, 248.400], ["M9", 415.800, 252.400], ["M9", 415.800, 256.400],
-    ["M9", 415.800, 283.600], ["M9", 415.800, 287.600], ["M9", 415.800, 291.600], ["M9", 415.800, 295.600], ["M9", 415.800, 299.600],
     ["M9", 459.000, 24.400], ["M9", 459.000, 28.400], ["M9", 459.000, 32.400], ["M9", 459.000, 36.400], ["M9", 459.000, 40.400],
     ["M9", 459.000, 67.600], ["M9", 459.000, 71.600], ["M9", 459.000, 75.600], ["M9", 459.000, 79.600], ["M9", 459.000, 83.600],
     ["M9", 459.000, 110.800], ["M9", 459.000, 114.800], ["M9", 459.000, 118.800], ["M9", 459.000, 122.800], ["M9", 459.000, 126.800],
     ["M9", 459.000, 154.000], ["M9", 459.000, 158.000], ["M9", 459.000, 162.000], ["M9", 459.000, 166.000], ["M9", 459.000, 170.000],
     ["M9", 459.000, 197.200], ["M9", 459.000, 201.200], ["M9", 459.000, 205.200], ["M9", 459.000, 209.200], ["M9", 459.000, 213.200],
     ["M9", 459.000, 240.400], ["M9", 459.000, 244.400], ["M9", 459.000, 248.400], ["M9", 459.000, 252.400], ["M9", 459.000, 256.400],
-    ["M9", 459.000, 283.600], ["M9", 459.000, 287.600], ["M9", 459.000, 291.600], ["M9", 459.000, 295.600], ["M9", 459.000, 299.600],
     ["M9", 502.200, 24.400], ["M9", 502.200, 28.400], ["M9", 502.200, 32.400], ["M9", 502.200, 36.400], ["M9", 502.200, 40.400],
     ["M9", 502.200, 67.600], ["M9", 502.200, 71.600], ["M9", 502.200, 75.600], ["M9", 502.200, 79.600], ["M9", 502.200, 83.600],
     ["M9", 502.200, 110.800], ["M9", 502.200, 114.800], ["M9", 502.200, 118.800], ["M9", 502.200, 122.800], ["M9", 502.200, 126.800],
     ["M9", 502.200, 154.000], ["M9", 502.200, 158.000], ["M9", 502.200, 162.000], ["M9", 502.200, 166.000], ["M9", 502.200, 170.000],
     ["M9", 502.200, 197.200], ["M9", 502.200, 201.200], ["M9", 502.200, 205.200], ["M9", 502.200, 209.200], ["M9", 502.200, 213.200],
     ["M9", 502.200, 240.400], ["M9", 502.200, 244.400], ["M9", 502.200, 248.400], ["M9", 502.200, 252.400], ["M9", 502.200, 256.400],
-    ["M9", 502.200, 283.600], ["M9", 502.200, 287.600], ["M9", 502.200, 291.600], ["M9", 502.200, 295.600], ["M9", 502.200, 299.600],
     ["M9", 545.400, 24.400], ["M9", 545.400, 28.400], ["M9", 545.400, 32.400], ["M9", 545.400, 36.400], ["M9", 545.400, 40.400],
     ["M9", 545.400, 67.600], ["M9", 545.400, 71.600], ["M9", 545.400, 75.600], ["M9", 545.400, 79.600], ["M9", 545.400, 83.600],
     ["M9", 545.400, 110.800], ["M9", 545.400, 114.800], ["M9", 545.400, 118.800], ["M9", 545.400, 122.800], ["M9", 545.400, 126.800],
     ["M9", 545.400, 154.000], ["M9", 545.400, 158.000], ["M9", 545.400, 162.000], ["M9", 545.400, 166.000], ["M9", 545.400, 170.000],
     ["M9", 545.400, 197.200], ["M9", 545.400, 201.200], ["M9", 545.400, 205.200], ["M9", 545.400, 209.200], ["M9", 545.400, 213.200],
-    ["M9", 545.400, 240.400], ["M9", 545.400, 244.400], ["M9", 545.400, 248.400], ["M9", 545.400, 252.400], ["M9", 545.400, 256.400],
-    ["M9", 545.400, 283.600], ["M9", 545.400, 287.600], ["M9", 545.400, 291.600], ["M9", 545.400, 295.600], ["M9", 545.400, 299.600],
-    ["M9", 588.600, 24.400], ["M9", 588.600, 28.400], ["M9", 588.600, 32.400], ["M9", 588.600, 36.400], ["M9", 588.600, 40.400],
-    ["M9", 588.600, 67.600], ["M9", 588.600, 71.600], ["M9", 588.600, 75.600], ["M9", 588.600, 79.600], ["M9", 588.600, 83.600],
-    ["M9", 588.600, 110.800], ["M9", 588.600, 114.800], ["M9", 588.600, 118.800], ["M9", 588.600, 122.800], ["M9", 588.600, 126.800],
-    ["M9", 588.600, 154.000], ["M9", 588.600, 158.000], ["M9", 588.600, 162.000], ["M9", 588.600, 166.000], ["M9", 588.600, 170.000],
-    ["M9", 588.600, 197.200], ["M9", 588.600, 201.200], ["M9", 588.600, 205.200], ["M9", 588.600, 209.200], ["M9", 588.600, 213.200],
-    ["M9", 588.600, 240.400], ["M9", 588.600, 244.400], ["M9", 588.600, 248.400], ["M9", 588.600, 252.400], ["M9", 588.600, 256.400],
-    ["M9", 588.600, 283.600], ["M9", 588.600, 287.600], ["M9", 588.600, 291.600], ["M9", 588.600, 295.600], ["M9", 588.600, 299.600],
-    ["M9", 631.800, 24.400], ["M9", 631.800, 28.400], ["M9", 631.800, 32.400], ["M9", 631.800, 36.400], ["M9", 631.800, 40.400],
-    ["M9", 631.800, 67.600], ["M9", 631.800, 71.600], ["M9", 631.800, 75.600], ["M9", 631.800, 79.600], ["M9", 631.800, 83.600],
-    ["M9", 631.800, 110.800], ["M9", 631.800, 114.800], ["M9", 631.800, 118.800], ["M9", 631.800, 122.800], ["M9", 631.800, 126.800],
-    ["M9", 631.800, 154.000], ["M9", 631.800, 158.000], ["M9", 631.800, 162.000], ["M9", 631.800, 166.000], ["M9", 631.800, 170.000],
-    ["M9", 631.800, 197.200], ["M9", 631.800, 201.200], ["M9", 631.800, 205.200], ["M9", 631.800, 209.200], ["M9", 631.800, 213.200],
-    ["M9", 631.800, 240.400], ["M9", 631.800, 244.400], ["M9", 631.800, 248.400], ["M9", 631.800, 252.400], ["M9", 631.800, 256.400],
-    ["M9", 631.800, 283.600], ["M9", 631.800, 287.600], ["M9", 631.800, 291.600], ["M9", 631.800, 295.600], ["M9", 631.800, 299.600]
+    ["M9", 545.400, 240.400], ["M9", 545.400, 244.400], ["M9", 545.400, 248.400], ["M9", 545.400, 252.400], ["M9", 545.400, 256.400]
 ]
 
 # ---------------------------------------------------------------------------
