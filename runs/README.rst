@@ -41,6 +41,26 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 20   tsc_cluster    kit update ECO, router stopped  n/a       n/a       n/a      0          2,511  n/a                 08
 21   tsc_cluster    kit update ECO, sign-off FAIL   -32.9 s   -32.9     n/a      0          0      see record          08
                     (2, stopped before DRC)
+22   tsc_partition  routed, 52% floorplan, leaf     n/a       n/a       n/a      0          462    see record          09
+                    pins at 120 nm phase
+23   tsc_partition  routed, leaf pins at 112 nm     +74.1     0         +10.9    0          364    see record          09
+24   tsc_partition  routed, sign-off FAIL (sdc,     +63.4 s   0         +11.3 s  0          0      2,166 um2, 52.1%    09
+                    record), 30 ps input minimum
+25   tsc_partition  routed, sign-off PASS           +98.8 s   0         +11.4 s  0          0      2,194 um2, 52.1%    09
+26   tsc_cluster    detailed placement, landed      -140.2    -201.3    none     none run   none   n/a                 09
+                    design placed again
+27   tsc_cluster    detailed placement, 52%         -1,259.3  -4,799.3  none     none run   none   n/a                 09
+                    outline, banks free
+28   tsc_cluster    detailed placement, banks       +13.6     0         none     none run   none   n/a                 09
+                    drawn into the gaps
+29   tsc_cluster    routed, sign-off FAIL (ir       +19.2 s   0         +12.2 s  0          0      3,968 um2           09
+                    sources off the die)
+30   tsc_partition  kit update ECO, no change,      +84.7 s   0         +14.1 s  0          0      2,194 um2, 52.1%    09
+                    sign-off PASS
+31   tsc_cluster    kit update ECO, slew buffer     +29.9     0         +11.8    0          0      see record          09
+                    beside the driver, 1 slew miss
+32   tsc_cluster    kit update ECO, slew buffer     +29.9     0         +11.8    0          0      see record          09
+                    at the route's corner
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
