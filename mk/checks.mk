@@ -12,7 +12,7 @@ check-rejects: scan-sim-rejects reset-sim-rejects check-layout-rejects check-ir-
 # Settings
 # ----------------------------------------------------------------------------
 
-CHECKS_OUT     ?= /var/cache/grapevine-tsc/checks
+CHECKS_OUT     ?= build/checks
 CHECKS_THREADS ?= 4
 CHECKS_CPUS    ?= 11-14
 CHECKS_PIN     := taskset -c $(CHECKS_CPUS)
