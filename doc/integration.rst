@@ -5,73 +5,128 @@ grapevine-tsc integration
 1 Block
 =======
 
-The tree scorer cluster ``tsc_cluster`` is a hard block of 632.88 x 316.44 um
+The tree scorer cluster ``tsc_cluster`` is a hard block of 581.04 x 290.52 um
 on the ASAP7 PDK. It contains eight instances of the hardened scoring
-partition ``tsc_partition`` (140.4 um square) in two rows, 104 SRAM macros
+partition ``tsc_partition`` (127.44 um square) in two rows, 104 SRAM macros
 inside the partitions, and about 15,000 cells of its own. Its ports and
 registers are specified in ``doc/interface.rst``, and its design and
 floorplan in ``doc/specification.rst``. Both levels are routed to GDS with
-their hand-off views, and both give SIGNOFF PASS on the base kit (run
-record 08). The partition also signs off on the updated kit of section 9,
-and the cluster's kit update ECO is still open (``signoff/pending``).
+their hand-off views. Both give SIGNOFF PASS on the base kit and, after
+the kit update ECO, on the updated kit (run record 09).
 
 2 Hand-off views
 ================
 
 Every view is built by ``make`` from a clean checkout into ``build/``, which
-is not part of the repository. The table below gives each view, the target
-that builds it and its state.
+is not part of the repository. The table below gives each build of a level
+and its state.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 30 22
 
-   * - View
+   * - Build
      - Target
-     - File
+     - Files
      - State
-   * - Partition netlist, synthesized
+   * - Partition, synthesized
      - ``make partition-synth``
      - ``build/tsc_partition/synth.v``
      - Built
-   * - Partition GDS, routed netlist and DEF
+   * - Partition, routed
      - ``make partition-gds``
      - ``build/tsc_partition/final.gds``, ``final.v``, ``final.def``
-     - Built and signed off
-   * - Partition LEF, Liberty per corner, SPEF, SDC
-     - ``make partition-views``
-     - ``build/tsc_partition/views/``
-     - Built from the routed partition, one session a corner
-   * - Cluster netlist, synthesized
+     - Signed off
+   * - Cluster, synthesized
      - ``make cluster-synth``
      - ``build/tsc_cluster/synth.v``
      - Built, partitions as black boxes
-   * - Cluster GDS, routed netlist and DEF
+   * - Cluster, routed
      - ``make cluster-gds``
      - ``build/tsc_cluster/final.gds``, ``final.v``, ``final.def``
-     - Built and signed off
-   * - Cluster LEF, Liberty per corner, SPEF, SDC
-     - ``make cluster-hand-off``
-     - ``build/tsc_cluster/views/``
-     - Built from the routed cluster, one session a corner
+     - Signed off
    * - Partition after the kit update ECO
      - ``make partition-update``
      - ``build/tsc_partition_update/``
-     - Built and signed off on the updated kit
+     - Signed off on the updated kit
    * - Cluster after the kit update ECO
      - ``make cluster-update``
      - ``build/tsc_cluster_update/``
-     - Not closed, router violations left
-   * - Constraints
-     - none
-     - ``constraints/tsc_cluster.sdc``, ``constraints/tsc_partition.sdc``
-     - Written, one file for all modes
+     - Signed off on the updated kit
 
-The constraint files select their mode from the environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``). Without it they give the flow's
-mode, which is ``func`` with the scan enable left free. They take the mean
-clock arrival of section 4 from a Tcl procedure of the sign-off
+The constraint files (``constraints/tsc_partition.sdc``,
+``constraints/tsc_cluster.sdc``) select their mode from the environment
+variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it they give the
+flow's mode, which is ``func`` with the scan enable left free. They take
+the mean clock arrival of section 4 from a Tcl procedure of the sign-off
 installation.
+
+2.1 Hand-off sets
+-----------------
+
+``make views`` collects the hand-off of each level, frozen and after the kit
+update ECO, into ``build/views/LEVEL/`` and ``build/views/LEVEL_update/``
+(``make views-partition``, ``views-cluster``, ``views-partition-update`` and
+``views-cluster-update`` build one set). A set starts from the level's final
+database and fails at once where that database is missing. Views that the
+level's own flow wrote after its final database are copied as they stand.
+Otherwise every corner is written afresh from the database into the
+hand-off folder, one session a corner, so that each Liberty view keeps its
+own corner's clock to output. The table below gives the files of one set
+(``LEVEL`` is ``tsc_partition`` or ``tsc_cluster``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 12 10
+
+   * - View
+     - File
+     - Written by
+     - Corners
+     - Estimate
+   * - GDS
+     - ``LEVEL.gds``
+     - the level's GDS merge (``flow/gds.py``, ``flow/tsc_cluster/merge_gds.py``)
+     - none
+     - no
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``flow/abstract.tcl``, ``flow/tsc_cluster/views.tcl``, ``flow/eco_views.tcl``
+     - none
+     - no
+   * - Gate netlist
+     - ``LEVEL.v``
+     - the same scripts
+     - none
+     - no
+   * - Timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the same scripts, one session a corner
+     - slow, typical, fast
+     - yes
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the same scripts
+     - slow, typical, fast
+     - no
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``flow/views_sdc.tcl`` with ``SIGNOFF_MODE`` set, one session a mode
+     - all
+     - no
+
+The kit has one set of extraction rules, so the three SPEF files of a set
+hold the same wires. The ECO'd sets are extracted with the updated rules
+(wire capacitance raised by 15% on M1 to M7). The constraints are written
+as the timing views are, without the input drivers, which belong to the
+level above, and after the clock tree.
+
+The SRAM macros have typical timing views only. Every Liberty view of both
+levels therefore rests on the typical macro models wherever a port's path
+starts or ends at a macro, and its slow and fast figures for such arcs are
+estimates. The cluster's Liberty views contain the partition's, so they are
+estimates as well, and so is every slack of either level that passes a
+macro. GDS, LEF, netlist, SPEF and SDC do not depend on the macro timing.
 
 3 Clocks
 ========
@@ -94,10 +149,10 @@ planned as about 350 ps in the cluster's trunk, which runs north in the west
 strip and east along the centre channel, 220 ps inside a partition from its
 clock pin at the centre of its inner edge, and 25 ps of margin for the kit
 update. The skew must stay at or below 100 ps across the cluster and 80 ps
-within a partition. Inside a partition the tree arrives at 169 ps with
-23.8 ps of skew at the slow corner (the partition's sign-off run). Across
-the signed-off cluster the insertion is 533.7 ps and the skew 51.2 ps at the
-slow corner, 66.4 ps at the fast corner (``make check-clock-cluster``). The two clocks cross only through the handshakes and
+within a partition. Inside a partition the skew is 25.3 ps at the slow
+corner (``make check-clock-partition``). Across the cluster the insertion
+is 503.3 ps and the skew 41.0 ps at the slow corner, 55.3 ps at the fast
+corner (``make check-clock-cluster``, run record 09). The two clocks cross only through the handshakes and
 synchronizers of the block, and the constraints bound each crossing to
 900 ps of transport delay with no hold check.
 
@@ -165,8 +220,8 @@ Chains       Clock    Flops                                     Length
 ===========  =======  ========================================  ============
 2p           clk      Partition p, its first chain              2,024
 2p + 1       clk      Partition p, its second chain             2,025
-16, 17, 18   clk      The cluster's own core flops              1,796, 1,797, 1,797
-19           pclk     The cluster's own APB flops               148
+16, 17, 18   clk      The cluster's own core flops              1,805 each
+19           pclk     The cluster's own APB flops               150
 ===========  =======  ========================================  ============
 
 Each flop takes its scan input from the inverted output (QN) of the flop

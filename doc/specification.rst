@@ -933,14 +933,38 @@ extraction rules alike (``make tech VARIANT=update``).
 
 The ECO runs on the frozen databases of both levels. It must leave no banned
 instance, move no macro, port or partition, and change at most 5% of the
-other standard-cell instances at each level, which is about 570 of the
-11,472 placed cells of a partition and about 750 in the top-level logic at
-its synthesis count. Every target of this specification still applies.
+other standard-cell instances at each level, which is about 640 of the
+12,761 routed cells of a partition and about 1,460 of the 29,259 of the
+top-level logic. Every target of this specification still applies.
 
-The frozen design leaves room for the update in three ways. The banned cells
+The frozen design leaves room for the update in two ways. The banned cells
 are on the dont-use list of every stage from the first synthesis, so the
-placed partition holds none of them and the ECO has none to replace. The
-placed partition keeps +66 ps of setup slack when its wires carry the added
-capacitance, against +76 ps without it. The partition's utilization of
-45.7% leaves room for upsizing near the drivers of the long broadcast,
-crossbar and score-merge nets.
+frozen layouts hold none of them and the ECO has none to replace. The
+replacement is shown on a planted copy of the partition instead (``make
+eco-planted``). Before the layouts were frozen, the kit update margin run
+(``make partition-update-timing cluster-update-timing``) found no path that
+misses with the added capacitance. Its worst paths are given in the table
+below.
+
+=========  =======================================  ==========  ==========
+Level      Worst path under the update              Setup (ps)  Hold (ps)
+=========  =======================================  ==========  ==========
+Partition  leaf stage to the accumulator's sum      +79.4       +14.4
+Cluster    ``score_tready`` to the score port data  +1.0        +11.7
+=========  =======================================  ==========  ==========
+
+The ECO stage (``flow/eco_update.tcl``) times each level on the open
+extractor's SPEF with the update's rules, as sign-off does. It repairs slew
+by sizing, then with a strong buffer at the corner of the route that lies
+on a row, setup by sizing before buffering, and hold only where it misses,
+and it routes again only the nets that it touched. The measured results
+(run record 09) are given below.
+
+=========  =============================  =====================  ================
+Level      Change                         Stage timing           Share changed
+=========  =============================  =====================  ================
+Partition  none                           setup +59.8, hold      0%
+                                          +14.1 ps
+Cluster    one buffer on a document row   setup +29.9, hold      0.003% (1 of
+           bus net with 344 ps of slew    +11.8 ps               29,267)
+=========  =============================  =====================  ================

@@ -35,6 +35,7 @@ CI = [
 # scripts. Each wave runs its chains side by side, each chain in order, on
 # cores of its own; a chain stops at its first failure.
 SIGNOFF = [
+    [[("kit update variant",     "tech-check",               {})]],
     [[("partition to GDS",       "partition-gds",            {}),
       ("partition views",        "partition-views",          {})]],
     [[("partition sign-off",     "signoff-partition",        {"SIGNOFF_CPUS": "0-3", "SIGNOFF_JOBS": "4"})],
@@ -48,6 +49,8 @@ SIGNOFF = [
       ("cluster ECO check",      "cluster-update-check",     {}),
       ("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "7-14", "ECO_JOBS": "8"})]],
 ] + [[[step]] for step in [
+    ("hand-off views",         "views",                    {}),
+    ("planted ECO",            "eco-planted",              {}),
     ("partition scan shift",   "scan-sim-partition",       {}),
     ("cluster scan shift",     "scan-sim-cluster",         {}),
     ("reset, four states",     "reset-sim",                {}),
@@ -59,6 +62,7 @@ SIGNOFF = [
     ("flat timing",            "check-flat-timing",        {}),
     ("partition kit update",   "partition-update-timing",  {}),
     ("cluster kit update",     "cluster-update-timing",    {}),
+    ("own scripts, update",    "update-checks",            {}),
     ("rejected inputs",        "check-rejects",            {})]]
 
 SETS = {"ci": CI, "signoff": SIGNOFF}
