@@ -102,12 +102,14 @@ IR_CORNER           ?= SS
 IR_TOTAL_PCT        ?= 3.0
 IR_PARTITION_REPORT ?= build/signoff/tsc_partition/report.json
 IR_CLUSTER_REPORT   ?= build/signoff/tsc_cluster/report.json
+IR_PARTITION_CONFIG ?= signoff/tsc_partition.toml
+IR_CLUSTER_CONFIG   ?= signoff/tsc_cluster.toml
 
 IR_SPLIT = python3 tests/checks/ir_split.py --corner $(IR_CORNER) --total-pct $(IR_TOTAL_PCT)
 
 check-ir:
-	$(IR_SPLIT) --level tsc_partition $(IR_PARTITION_REPORT) signoff/tsc_partition.toml \
-	    --level tsc_cluster $(IR_CLUSTER_REPORT) signoff/tsc_cluster.toml
+	$(IR_SPLIT) --level tsc_partition $(IR_PARTITION_REPORT) $(IR_PARTITION_CONFIG) \
+	    --level tsc_cluster $(IR_CLUSTER_REPORT) $(IR_CLUSTER_CONFIG)
 
 check-ir-rejects:
 	@mkdir -p $(CHECKS_OUT)
