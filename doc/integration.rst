@@ -202,8 +202,9 @@ cycle. The effect of each reset alone is given in section 7 of
 With ``test_mode`` high the synchronizers are bypassed, and each pin resets
 its domain at the next clock edge. Both resets should overlap at power-up,
 so that each crossing starts from a known state on both sides. The core
-reset of the cluster's own logic is driven from one flop to every register,
-and the layout must give it a buffer tree.
+reset of the cluster's own logic is driven by a copy of the synchronizer's
+last stage in each region (the west strip, the east strip and each column's
+channel banks), and each copy's tree stays inside its region.
 
 6 Scan chains
 =============
@@ -291,15 +292,13 @@ installed kit into ``build/tech/update``, with the dont-use list and the
 layer RC values. ``make partition-update-timing`` times the placed
 partition with it.
 
-The frozen design left room for the update in three ways. The banned cells
-are on the dont-use list of every stage from the first synthesis, so the
-placed layouts of both levels contain none of them. The placed partition
-keeps +66 ps of setup slack with the added capacitance, against +76 ps
-without it. The partition's utilization of 45.7% leaves room to upsize the
-drivers of the long broadcast, crossbar and score-merge nets. The ECO must
-change at most 5% of the other standard cells of each level, which is about
-570 cells in a partition. ``make partition-update`` and ``make
-cluster-update`` take the update as an ECO on each level's frozen database
-(``flow/eco_update.tcl``). The partition needed no change and signs off on
-the updated kit with +93.7 ps of setup and +10.0 ps of hold. The cluster's
-ECO does not close yet (run record 08).
+The banned cells are on the dont-use list of every stage from the first
+synthesis, so the frozen layouts of both levels contain none of them. The
+ECO must change at most 5% of the other standard cells of each level.
+``make partition-update`` and ``make cluster-update`` take the update as an
+ECO on each level's frozen database (``flow/eco_update.tcl``), timed on the
+update's own extraction. The partition needs no change. The cluster's ECO
+adds one buffer to a document row bus net whose slew exceeded the limit
+under the update. Both levels give SIGNOFF PASS on the updated kit (run
+record 10), and their hand-off sets are built by ``make views``
+(section 2.1).
