@@ -17,6 +17,10 @@ CHECKS_THREADS ?= 4
 CHECKS_CPUS    ?= 11-14
 CHECKS_PIN     := taskset -c $(CHECKS_CPUS)
 
+# Set-up that the timing sessions read. Another variant's is named here and
+# never through TECH_TCL, whose set-up rule would then rewrite the base one.
+CHECKS_TECH_TCL ?= $(TECH_TCL)
+
 # Latest netlist of a level; a level with none gives its final netlist's
 # path, so that the check fails on the missing file
 latest_netlist = $(or $(firstword $(wildcard $(addprefix $(1)/,final.v placed.v global.v))),$(1)/final.v)
@@ -137,7 +141,7 @@ CHECKS_CLUSTER_SPEF     ?= build/tsc_cluster/views/tsc_cluster_slow.spef
 CLOCK_LIMITS = --max-insertion 595 --max-skew-partition 80 --max-skew-cluster 100
 
 # $(call sta_session,SCRIPT,TOP,NETLISTS,SDC,MODE,CORNER,TOP_SPEF,BLOCK_SPEF,OUT,LOG)
-sta_session = env TECH_TCL=$(TECH_TCL) CHECK_TOP=$(strip $(2)) CHECK_NETLISTS="$(strip $(3))" \
+sta_session = env TECH_TCL=$(CHECKS_TECH_TCL) CHECK_TOP=$(strip $(2)) CHECK_NETLISTS="$(strip $(3))" \
     CHECK_SDC=$(strip $(4)) CHECK_MODE=$(strip $(5)) CHECK_CORNER=$(strip $(6)) \
     CHECK_TOP_SPEF="$(strip $(7))" CHECK_BLOCK_SPEF="$(strip $(8))" CHECK_OUT=$(strip $(9)) \
     $(CHECKS_PIN) sta -threads $(CHECKS_THREADS) -no_splash -exit $(1) > $(strip $(10)) 2>&1 || \
