@@ -15,6 +15,23 @@ tsc_cluster,setup_slack_ns,0.019159
 tsc_cluster,synth_cells,15222
 tsc_cluster,timed_endpoints,29152
 tsc_cluster,wire_length_um,722993
+tsc_cluster_update,bench_workload_cycles,4640
+tsc_cluster_update,bench_workload_trees,8
+tsc_cluster_update,cell_area_um2,3968.21
+tsc_cluster_update,core_area_um2,168804
+tsc_cluster_update,die_area_um2,168804
+tsc_cluster_update,eco_changed_pct,0.00341763
+tsc_cluster_update,excepted_endpoints,2550
+tsc_cluster_update,exceptions,15
+tsc_cluster_update,hold_slack_ns,0.011874
+tsc_cluster_update,max_delays_ns,4.9
+tsc_cluster_update,period_ns,0.943
+tsc_cluster_update,power_mw,741.018
+tsc_cluster_update,scoring_overhead_cycles,4128
+tsc_cluster_update,setup_slack_ns,0.018765
+tsc_cluster_update,synth_cells,15222
+tsc_cluster_update,timed_endpoints,29152
+tsc_cluster_update,wire_length_um,722995
 tsc_partition,bench_workload_cycles,4640
 tsc_partition,bench_workload_trees,8
 tsc_partition,cell_area_um2,2194.06
