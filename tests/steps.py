@@ -33,7 +33,10 @@ CI = [
 # Every level from a clean checkout to GDS, the sign-off command, the kit
 # update's ECO on each level and its sign-off, then the project's own
 # scripts. Each wave runs its chains side by side, each chain in order, on
-# cores of its own; a chain stops at its first failure.
+# cores of its own; a chain stops at its first failure. A stage's stamp
+# holds its command, cores and threads included, so both ECO stages take
+# the same ones: the cluster's ECO with other cores ran the partition's ECO
+# again and rewrote its GDS after the partition's sign-off had judged it.
 SIGNOFF = [
     [[("kit update variant",     "tech-check",               {})]],
     [[("partition to GDS",       "partition-gds",            {}),
@@ -45,7 +48,7 @@ SIGNOFF = [
       ("partition ECO check",    "partition-update-check",   {}),
       ("partition ECO sign-off", "signoff-partition-update", {"ECO_CPUS": "4-6", "ECO_JOBS": "3"})]],
     [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-6", "SIGNOFF_JOBS": "7"})],
-     [("cluster ECO",            "cluster-update",           {"ECO_CPUS": "7-14", "ECO_THREADS": "4"}),
+     [("cluster ECO",            "cluster-update",           {"ECO_CPUS": "4-6", "ECO_THREADS": "3"}),
       ("cluster ECO check",      "cluster-update-check",     {}),
       ("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "7-14", "ECO_JOBS": "8"})]],
 ] + [[[step]] for step in [

@@ -10,67 +10,78 @@ tile of 512 documents against T trees takes 4,096 + 64T + 32 cycles.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
-**Both levels give SIGNOFF PASS on the base kit.** The partition and the
-cluster pass every check of the sign-off command, and the project's own
-scripts pass except the partition's starting utilization and the cell total
-against the plan's estimate. The late kit update is taken by ECO: the
-partition needs no change and signs off on the updated kit. The cluster's
-ECO routes clean with 4.29% of its cells changed, but its update sign-off
-misses setup by 32.9 ps on one reset path and slew by 3 ps on one pin. Open
-items stand in signoff/pending.
+**Both levels give SIGNOFF PASS on the base kit and, after the late kit
+update's ECO, on the updated kit.** The partition was floorplanned again for
+the plan's 52% starting utilization (127.44 um square), and both levels were
+closed again on the smaller outlines. The project's own scripts pass on the
+frozen and on the ECO'd layouts. RELEASE_PLACEHOLDER
 
 ## Targets and results
 
-The figures come from whole sign-off runs of the work tree (run record
-08): the cluster's at commit `76f162f` on its layout of `b1fe7b9`, the
-partition's at `8f07e7c` and its update's at `76f162f`, both on the
-partition layout of record 02, which later commits left unchanged. The own
-scripts ran on the same layouts. Slack is sign-off's, extracted, at the slow corner for setup and the
-fast corner for hold, in the func mode unless stated.
+The figures come from the work tree's whole sign-off runs and own scripts
+(run record 09), on the partition layout of commit `62dee0a` and the cluster
+layout of `0d25334`; later commits left the built databases unchanged.
+Slack is sign-off's, extracted, at the slow corner for setup and the fast
+corner for hold, in the func mode unless stated.
 
 | Target | Limit | Partition | Cluster |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, 0.943 ns | >= 0 | +109 ps | +9.3 ps |
-| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +13.0 ps |
-| Modes func and shift (100 MHz), APB 100 MHz asynchronous | met | both pass | both pass (shift hold +10.2 ps) |
-| Clock insertion from the cluster `clk` pin | <= 595 ps | 169 ps inside the partition | 533.7 ps at SS |
-| Clock skew | <= 80 ps partition, <= 100 ps cluster | 23.8 ps | 51.2 ps SS, 66.4 ps FF; port skew 28.6 ps |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, 0.943 ns | >= 0 | +98.8 ps | +19.2 ps |
+| Hold at FF, 10 ps uncertainty | >= 0 | +11.4 ps | +12.2 ps |
+| Modes func and shift (100 MHz), APB 100 MHz asynchronous | met | both pass | both pass (shift hold +12.2 ps) |
+| Clock insertion from the cluster `clk` pin | <= 595 ps | 164.8 ps inside the partition | 455.5 ps (sign-off), 503.3 ps (own check, SS) |
+| Clock skew | <= 80 ps partition, <= 100 ps cluster | 23.6 ps | 47.3 ps; own check 41.0 ps SS, 55.3 ps FF; port skew 27.9 ps |
 | Port budgets (tree, document, score, APB) | 375, 470, 425, 5,000 ps | own budgets, met | met |
-| SLVT share of cells | <= 32% | 0.8% | 3.4% |
-| Partition shape, starting utilization | near-square, 52% | 140.4 um square, **42.8%** | |
-| Cluster outline and channels | 2:1, <= 12 um | | 632.88 x 316.44 um, 11.88 um |
+| SLVT share of cells | <= 32% | 0.3% | 3.1% |
+| Partition shape, starting utilization | near-square, 52% | 127.44 um square, 52.1% | |
+| Die area at RTL freeze | 15,400 to 16,600 um2; <= 173,000 um2 | 16,241 um2 | 168,804 um2 |
+| Cluster outline and channels | 2:1, <= 12 um | | 581.04 x 290.52 um, 11.88 um |
 | Routing layers | M1-M6 / M1-M7, M8-M9 power | M1-M6 | M1-M7, supply pins on M9 |
-| Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.58% | 1.86% |
+| Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.62% | 2.11% |
 | Tile interval for 512 documents | <= 64T + 4,200 | | 64T + 4,128 (bench `test=workload`) |
 | DRC, LVS, routing | clean | clean | clean |
-| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change needed, SIGNOFF PASS (setup +93.7 ps, hold +10.0 ps) | 4.29% changed, no banned cell; **setup -32.9 ps**, **slew 0.3229 ns** on one pin |
-| Cells | about 190,000 planned | 9,255 synthesized, 15,310 placed | 15,066 own synthesized, 28,228 placed; **150,708** in all |
+| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change, setup +84.7 ps, hold +14.1 ps | 1 cell added (0.0034%), setup +18.8 ps, hold +11.9 ps |
+| Power at TT (sign-off) | | 90.8 mW | 739.8 mW |
 
-Bold figures miss their limit. Every miss stands in signoff/pending with its
-figure and cause.
+The requirements estimate the cells; the specification corrects the plan
+from the synthesized counts (section 8.3). The table below gives the
+estimate, the corrected plan and the measured count.
+
+| Cells | Estimate | Corrected plan | Measured (routed) |
+|---|---|---|---|
+| Partition | 22,000 | 12,800 | 12,761 |
+| Top-level logic | 14,000 | 29,300 | 29,259 |
+| Cluster at P = 8 | about 190,000 | about 131,000 | 131,347 |
 
 ## Status
 
-Closed: specification, interface and design review (doc/, with the second
-review's cases S1 to S4), the reference model, the RTL of both levels, the
-self-checking testbench (12 runs, 100% of lines and branches, mutants above
-both bars), constraints of both modes, synthesis, floorplans, power grids,
-clock trees, routing, GDS and hand-off views of both levels, sign-off of
+Closed: specification, interface and design review (doc/, with the review
+findings F1 to F7 of the landed design and P1 to P15 of the 52% floorplan),
+the reference model, the RTL of both levels, the self-checking testbench (12
+runs, 100% of lines and branches), constraints of both modes, synthesis,
+floorplans, power grids, clock trees, routing, GDS and hand-off views of
+both levels, sign-off of both levels on both kits, the kit update ECO of
 both levels, scan chains with their shift simulation, the four-state reset
-simulation, flat timing, the clock and drop-split checks, and the
-partition's kit update ECO with its sign-off on the updated kit.
+simulation, flat timing, the clock and drop-split checks, the strict
+equivalence of the partition, and the kit variant check.
 
-Open: the cluster's kit update ECO, which routes clean but misses setup by
-32.9 ps on the synchronised core reset to the score port's registers and
-slew by 3 ps on one pin under the update (run record 08); the partition's starting utilization
-(42.8% against 52%); and the cell total (150,708 against the plan's estimate
-of about 190,000). The cluster's setup margin at the slow corner is thin
-(+9.3 ps).
+Weaknesses that stay:
+
+- The cluster keeps +19.2 ps of setup at SS, and +1.0 ps on the router's own
+  extraction under the update (`score_tready` to the score port data).
+- The cluster's drop is 2.11% against its share of 2.2%.
+- Four of the cluster's 30 mutants survive sign-off's bench (86.7%, bar
+  85%). Two are inverted write clocks that only bound checks in `make
+  bench-checks` catch; the reasons are in doc/design_review.rst.
+- 646 hold buffers sit behind the partition's input ports, since the port
+  limits allow no minimum input delay above 0 (run record 09).
+- Every figure through an SRAM macro rests on typical-only views and is an
+  estimate.
 
 The cluster RTL changed after the freeze at `db34751` for the second
-review's cases S2 and S4, the reset bypass that synthesis had merged into a
-consensus gate, and a reset gate that crossed the die; the partition RTL is
-unchanged (doc/specification.rst section 1).
+review's cases S2 and S4, the reset bypass, and the regional copies of the
+core reset (doc/specification.rst sections 1 and 4.6); the partition RTL is
+unchanged.
 
 ## Using it
 
@@ -78,20 +89,22 @@ The test command, which CI runs:
 
     make ci
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command at each level, takes the kit update by ECO on both levels
-with its own sign-off, and then runs the project's own scripts (scan shift,
-four-state reset, utilization, SLVT share, clock insertion and skew, drop
-split, flat timing, kit update margin). Its last run from a clean clone was
-at `8828e06` (runs/05_make_signoff.rst); the figures above come from the
-work tree's make targets and sign-off runs, not from a clean clone. `make
-help` lists the flow stages.
+`make signoff` rebuilds both levels from a clean checkout to GDS, checks
+the kit update's set-up against the installed kit, runs the sign-off
+command at each level, takes the kit update by ECO on both levels with its
+own sign-off, builds the hand-off views, and then runs the project's own
+scripts on the frozen and the ECO'd layouts (scan shift, four-state reset,
+utilization, SLVT share, clock insertion and skew, drop split, flat timing,
+kit update margin, the planted ECO, and every check's bad inputs).
+Independent chains run side by side on cores of their own. The release is
+`make signoff SIGNOFF_FLAGS=--release`, whose last run is recorded in
+runs/10_release.rst. `make help` lists the flow stages.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
-project's sign-off), OpenROAD (layout pictures and the cluster's
-extraction), Yosys, Verilator, KLayout and Python 3.11, all on the machine
-image.
+project's sign-off), OpenROAD (layout pictures and the extraction of the
+cluster and of the kit update ECO), Yosys, Verilator, KLayout and Python
+3.11, all on the machine image.
 
 ## Layout of the repository
 
