@@ -61,6 +61,12 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
                     beside the driver, 1 slew miss
 32   tsc_cluster    kit update ECO, slew buffer     +29.9     0         +11.8    0          0      see record          09
                     at the route's corner
+33   all            make signoff --release, FAIL    see 10    see 10    see 10   0          0      see record          10
+                    (cluster update: levels,
+                    record), commit 03cff6a
+34   all            make signoff --release,         +18.8 s   0         +11.4 s  0          0      see record          10
+                    SIGNOFF PASS on all four,
+                    commit 9503b05
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before

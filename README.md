@@ -14,13 +14,27 @@ tile of 512 documents against T trees takes 4,096 + 64T + 32 cycles.
 update's ECO, on the updated kit.** The partition was floorplanned again for
 the plan's 52% starting utilization (127.44 um square), and both levels were
 closed again on the smaller outlines. The project's own scripts pass on the
-frozen and on the ECO'd layouts. RELEASE_PLACEHOLDER
+frozen and on the ECO'd layouts. Release 1.0 is commit `9503b05`, signed
+off by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run
+record 10).
+
+## Release 1.0
+
+`make signoff SIGNOFF_FLAGS=--release` was run on a clean clone of commit
+`9503b05` with an empty home folder (run record 10). It rebuilt both levels
+from the RTL to GDS, took the kit update by ECO on both, and gave SIGNOFF
+PASS with the release bars on every configuration: `tsc_partition`,
+`tsc_partition_update`, `tsc_cluster` and `tsc_cluster_update`. Its
+databases were byte-identical to the work tree's, and the project's own
+scripts passed on the frozen and the ECO'd layouts. An earlier run at
+`03cff6a` failed the cluster's update sign-off, because the cluster's ECO
+ran the partition's ECO again with other threads and rewrote its GDS after
+its sign-off; `9503b05` fixes the steps.
 
 ## Targets and results
 
-The figures come from the work tree's whole sign-off runs and own scripts
-(run record 09), on the partition layout of commit `62dee0a` and the cluster
-layout of `0d25334`; later commits left the built databases unchanged.
+The figures come from the release run's sign-off reports (run record 10)
+and the work tree's own scripts on the same databases (run record 09).
 Slack is sign-off's, extracted, at the slow corner for setup and the fast
 corner for hold, in the func mode unless stated.
 
@@ -40,7 +54,7 @@ corner for hold, in the func mode unless stated.
 | Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.62% | 2.11% |
 | Tile interval for 512 documents | <= 64T + 4,200 | | 64T + 4,128 (bench `test=workload`) |
 | DRC, LVS, routing | clean | clean | clean |
-| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change, setup +84.7 ps, hold +14.1 ps | 1 cell added (0.0034%), setup +18.8 ps, hold +11.9 ps |
+| Kit update ECO (banned cells, +15% wire capacitance) | no banned cell, <= 5% changed, all targets | no change, SIGNOFF PASS, setup +84.7 ps, hold +14.1 ps | 1 cell added (0.0034%), SIGNOFF PASS, setup +18.8 ps, hold +11.9 ps, skew 61.1 ps, drop 2.12% |
 | Power at TT (sign-off) | | 90.8 mW | 739.8 mW |
 
 The requirements estimate the cells; the specification corrects the plan
@@ -77,6 +91,9 @@ Weaknesses that stay:
   limits allow no minimum input delay above 0 (run record 09).
 - Every figure through an SRAM macro rests on typical-only views and is an
   estimate.
+- The ECO'd hand-off views take their SPEF from the router's extraction with
+  the update's rules; the ECO stage, flat timing and sign-off read the open
+  extraction.
 
 The cluster RTL changed after the freeze at `db34751` for the second
 review's cases S2 and S4, the reset bypass, and the regional copies of the
