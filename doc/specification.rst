@@ -36,9 +36,10 @@ reasons: the second review's cases S2 and S4 (``doc/design_review.rst``), the
 crossing failure of the reset bypass in the first cluster sign-off run, and
 a reset gate that crossed the die to the score port. The partition's RTL is
 unchanged. The die outlines follow from the floorplan targets in
-section 6: the partition die is 140.40 um square, set by its columns of three
-feature banks (the 52% starting utilization is not reachable at that
-outline), and the cluster die is 632.88 x 316.44 um, exactly 2:1.
+section 6: the partition die is 127.44 um square at the 52% starting
+utilization, with the feature banks in columns of two, and the cluster die
+is 581.04 x 290.52 um, exactly 2:1. The regional copies of the core reset
+(section 4.6) were added after the freeze for the late kit update.
 
 2 Data formats
 ==============
@@ -739,9 +740,9 @@ why the split is set at 0.63 V.
 ----------
 
 The budgets below are set at the slow corner with on-chip variation. The
-measured column gives the placed partition with ideal clocks (``make
-partition-place`` and ``make partition-cycles``), and the other items wait
-for the clock tree, routing and sign-off.
+measured column gives the placed partition with ideal clocks for the level
+cycles (``make partition-cycles``), and the sign-off runs and own scripts of
+run records 09 and 10 for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -752,13 +753,13 @@ for the clock tree, routing and sign-off.
      - Measured
    * - Core period
      - 0.943 ns, uncertainty 30 ps setup and 10 ps hold
-     - Partition met, worst slack +76 ps
+     - Met: +98.8 ps in the partition, +19.2 ps in the cluster (sign-off)
    * - Level cycle A (node select to bank pins)
      - under 0.70 ns with the farthest bank
-     - 638 ps (g_bank[0])
+     - 654 ps (g_bank[3]), 632 ps (g_bank[0], the farthest)
    * - Level cycle C (bank register to child index)
      - under 0.60 ns
-     - 632 ps (g_bank[2]), 609 ps (g_bank[0])
+     - 608 ps (g_bank[5]), 589 ps (g_bank[0])
    * - Tree beat landing
      - 6 cycles after the port, equal in every partition
      - Landing cycle q + 5, written into the sixth register
@@ -767,16 +768,16 @@ for the clock tree, routing and sign-off.
      - No hold at 5 cycles late, holds counted at 9
    * - Clock insertion from the clk pin
      - at most 595 ps
-     - Not yet measured
+     - 503.3 ps (``make check-clock-cluster``)
    * - Clock skew
      - at most 80 ps in a partition, 100 ps in the cluster
-     - Not yet measured
+     - 25.3 ps in the partition, 41.0 ps in the cluster at SS
    * - Static IR drop
      - 0.8% in the partition, 2.2% in the cluster
-     - Not yet measured
+     - 0.62% and 2.11%
    * - SLVT share
      - at most 32% of cells at each level
-     - 0.1% of the placed partition, 0.3% of the cluster's synthesis
+     - 0.3% of the routed partition, 3.1% of the cluster's own cells
 
 A cycle leaves 913 ps for a path once the 30 ps setup uncertainty is taken.
 Cycle A ends at the address pins of a macro, whose setup of 50 ps becomes
@@ -790,13 +791,13 @@ and OAI cells that a compare and select would otherwise use. Cycle B reads
 the macro (218 ps, 240 ps derated) and selects the byte into a register at
 the bank's pin edge, and it is not critical.
 
-The placed partition meets cycle A at every bank. It misses the cycle C
-budget at three banks, by 32 ps at g_bank[2], 9 ps at g_bank[0] and 1 ps at
-g_bank[5], which are the banks with the longest wire to the stages. Cycle C
+On the 52% outline the placed partition meets cycle A at every bank. It
+misses the cycle C budget at one bank, by 8 ps at g_bank[5] in the east
+column. Cycle C
 runs from the bank's bin register through four repeaters, the crossbar's
 AND-OR of eight bank bytes (about four logic levels) and the 8-bit compare
 (about five levels) into the child index. The clock is still met with at
-least 242 ps of slack on cycle C, and the whole partition keeps +66 ps with
+least 268 ps of slack on cycle C, and the whole partition keeps +79.4 ps with
 the update's 15% more wire capacitance (``make partition-update-timing``).
 The margin that the budget was meant to keep is therefore held by the clock,
 and the design was not changed for it. The miss stays recorded here, and
