@@ -18,6 +18,13 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 
 VARIANT   ?= base
+
+# Core period in ps at which synthesis, layout, the ECO and the own checks
+# close and time both levels: the 1.20 GHz grade. The SDC reads it as
+# CORE_PERIOD and takes 943 ps without it, so sign-off runs unset it and
+# each configuration names its own.
+CLOSURE_PERIOD ?= 833
+export CORE_PERIOD := $(CLOSURE_PERIOD)
 TECH_DIR  := build/tech/$(VARIANT)
 TECH_TCL  := $(TECH_DIR)/tech.tcl
 STAMP     := python3 flow/stamp.py

@@ -15,7 +15,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The core period is 943 ps (1.06 GHz) unless CORE_PERIOD names another,
+# such as 833 ps for the 1.20 GHz grade
 set core_period 943.0
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 set apb_period  10000.0
 if {$mode eq "shift"} {
     set core_period 10000.0

@@ -15,7 +15,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Clock
 # ----------------------------------------------------------------------------
 
+# The core period is 943 ps (1.06 GHz) unless CORE_PERIOD names another,
+# such as 833 ps for the 1.20 GHz grade
 set clock_period 943.0
+if {[info exists ::env(CORE_PERIOD)]} {
+    set clock_period $::env(CORE_PERIOD)
+}
 if {$mode eq "shift"} {
     set clock_period 10000.0
 }

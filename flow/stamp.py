@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -15,6 +16,9 @@ def digest(inputs, outputs, settings, command):
     total.update(" ".join(command).encode())
     total.update(b"\0")
     total.update(settings.encode())
+    # The core period reaches every stage through the SDC, from make's
+    # environment, so it counts as a setting of each
+    total.update(b"\0period\0" + os.environ.get("CORE_PERIOD", "").encode())
     for name in outputs:
         total.update(b"\0out\0" + name.encode())
     for name in sorted(set(inputs)):

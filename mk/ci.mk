@@ -19,7 +19,7 @@ ci-model:
 	python3 -m unittest discover -s model -v
 
 ci-cluster-function:
-	signoff run signoff/tsc_cluster.toml --only $(FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/cluster_function
+	env -u CORE_PERIOD signoff run signoff/tsc_cluster.toml --only $(FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/cluster_function
 
 ci-partition-function:
-	signoff run signoff/tsc_partition.toml --only $(FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/partition_function
+	env -u CORE_PERIOD signoff run signoff/tsc_partition.toml --only $(FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/partition_function

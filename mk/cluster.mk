@@ -221,7 +221,7 @@ cluster-routed-image: $(CLUSTER)/final.stamp
 # ----------------------------------------------------------------------------
 
 ci-cluster-early: $(CLUSTER)/synth.stamp
-	$(PIN) signoff run -j $(THREADS) signoff/tsc_cluster.toml --early $(CLUSTER)/synth.v --out $(CI_OUT)/cluster_early
+	$(PIN) env -u CORE_PERIOD signoff run -j $(THREADS) signoff/tsc_cluster.toml --early $(CLUSTER)/synth.v --out $(CI_OUT)/cluster_early
 
 ci-partition-early: $(CLUSTER_PARTITION)/global.stamp
-	$(PIN) signoff run -j $(THREADS) signoff/tsc_partition.toml --early $(PARTITION)/global.def --out $(CI_OUT)/partition_early
+	$(PIN) env -u CORE_PERIOD signoff run -j $(THREADS) signoff/tsc_partition.toml --early $(PARTITION)/global.def --out $(CI_OUT)/partition_early

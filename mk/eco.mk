@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: partition-update cluster-update signoff-partition-update signoff-cluster-update
+.PHONY: signoff-partition-grade signoff-cluster-grade
 .PHONY: partition-update-check cluster-update-check eco-check-rejects
 .PHONY: eco-planted eco-planted-rejects
 
@@ -25,7 +26,7 @@ ECO_PARTITION := build/tsc_partition_update
 ECO_CLUSTER   := build/tsc_cluster_update
 
 eco_targets := $(ECO_PARTITION)/% $(ECO_CLUSTER)/% partition-update cluster-update \
-               signoff-partition-update signoff-cluster-update
+               signoff-partition-update signoff-cluster-update signoff-partition-grade signoff-cluster-grade
 $(eco_targets): THREADS = $(ECO_THREADS)
 $(eco_targets): PIN     = taskset -c $(ECO_CPUS)
 
@@ -209,9 +210,18 @@ eco-planted-rejects: $(PLANT_FROZEN)/plant.stamp
 # ----------------------------------------------------------------------------
 
 signoff-partition-update:
-	$(PIN) signoff run signoff/tsc_partition_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_partition_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_partition_update
 
 signoff-cluster-update:
-	$(PIN) signoff run signoff/tsc_cluster_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_cluster_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_cluster_update
+
+# The same ECO'd databases at the 1.20 GHz grade
+signoff-partition-grade:
+	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_partition_grade.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/tsc_partition_grade
+
+signoff-cluster-grade:
+	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_cluster_grade.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/tsc_cluster_grade

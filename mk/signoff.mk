@@ -13,14 +13,14 @@ signoff:
 
 # The cluster's levels check looks for the partition's run in build/signoff
 signoff-partition:
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tsc_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	taskset -c $(SIGNOFF_CPUS) env -u CORE_PERIOD signoff run signoff/tsc_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_partition
 
 signoff-cluster:
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tsc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	taskset -c $(SIGNOFF_CPUS) env -u CORE_PERIOD signoff run signoff/tsc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_cluster
 
 # Renews runs/signoff.csv from whole runs, to be committed
 signoff-record:
-	signoff run signoff/tsc_partition.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/tsc_partition
-	signoff run signoff/tsc_cluster.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/tsc_cluster
+	env -u CORE_PERIOD signoff run signoff/tsc_partition.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/tsc_partition
+	env -u CORE_PERIOD signoff run signoff/tsc_cluster.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/tsc_cluster

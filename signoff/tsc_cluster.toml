@@ -27,11 +27,13 @@ sdc  = ["constraints/tsc_cluster.sdc"]
 # Hardened partition and macros, with simulation models of our own
 # ---------------------------------------------------------------------------
 
+# The partition's run on the base kit gives its power and levels
 [[macro]]
 name = "tsc_partition"
 lef  = "build/tsc_partition/views/tsc_partition.lef"
 gds  = "build/tsc_partition/final.gds"
 lib  = { slow = "build/tsc_partition/views/tsc_partition_slow.lib", typical = "build/tsc_partition/views/tsc_partition_typical.lib", fast = "build/tsc_partition/views/tsc_partition_fast.lib" }
+report = "build/signoff/tsc_partition/report.json"
 
 [[macro]]
 name  = "fakeram_256x64"

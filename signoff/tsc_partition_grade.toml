@@ -1,0 +1,144 @@
+# ---------------------------------------------------------------------------
+# tsc_partition_grade.toml    Partition sign-off at 1.20 GHz on the updated kit
+# ---------------------------------------------------------------------------
+
+include  = "signoff/tsc_partition.limits.toml"
+design   = "designs/tsc_partition.json"
+patience = 2
+
+[files]
+synth = "build/tsc_partition/synth.v"
+def   = "build/tsc_partition_update/final.def"
+gds   = "build/tsc_partition_update/final.gds"
+
+# ---------------------------------------------------------------------------
+# Updated kit
+# ---------------------------------------------------------------------------
+
+# The update keeps the kit's Liberty and raises wire capacitance by 15% on
+# M1 to M7. Its extraction rules are written by flow/tech/setup.py
+# (make build/update/tech/update/tech.mk) and serve every corner, as the
+# kit's one set of rules does.
+[[corner]]
+name = "SS"
+role = "slow"
+rc   = "max"
+rcx  = "build/update/tech/update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc   = "nom"
+rcx  = "build/update/tech/update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc   = "min"
+rcx  = "build/update/tech/update/rcx_patterns.rules"
+
+# ---------------------------------------------------------------------------
+# Frozen design
+# ---------------------------------------------------------------------------
+
+# The update needs no change in the partition, so its layout is the frozen
+# one byte for byte, and sign-off does not compare a layout with itself. The
+# netlist is held instead, every cell and connection of it. Pins, outline and
+# macro places are compared by make partition-update-check.
+[frozen]
+start  = "build/tsc_partition/final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the kit update is taken as an ECO on the signed-off partition"
+
+# ---------------------------------------------------------------------------
+# Grade and ECO targets
+# ---------------------------------------------------------------------------
+
+# The grade's core period, and at most 5% of the standard cells changed; moves are counted by the
+# project's own check
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
+[[goal]]
+figure = "eco_changed_pct"
+value  = "100.0 * (cells_added + cells_removed + cells_resized) / placed_cells"
+max    = 5.0
+
+# ---------------------------------------------------------------------------
+# Modes at the 1.20 GHz grade
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsc_partition.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsc_partition.sdc"]
+
+# The workload runs at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# ---------------------------------------------------------------------------
+# Macros, with simulation models of our own
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ---------------------------------------------------------------------------
+# Port budgets of the partition inside the cluster
+# ---------------------------------------------------------------------------
+
+# Every input is registered at the pins and every output leaves a flop, so
+# the cluster's column registers take most of the cycle across the channel
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's reset is synchronous and already synchronised in the cluster, so nothing inside needs the test bypass; the port stays for a uniform test interface"
