@@ -31,10 +31,11 @@ file mkdir $views
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The update's rules serve every corner, as the kit's one set does
-extract_parasitics -ext_model_file $tech(rcx_rules)
-write_spef $views/${level}_$corner.spef
-read_spef $views/${level}_$corner.spef
+# The ECO stage's open extraction with the update's rules, which sign-off
+# also reads, serves every corner. The router's own extraction read the
+# cluster 29 ps lighter.
+read_spef $build/final.spef
+file copy -force $build/final.spef $views/${level}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views

@@ -9,6 +9,7 @@ set database $::env(CLASS_DB)
 set flow_sdc $::env(FLOW_SDC)
 set out      $::env(CLASS_OUT)
 set near_ps  [expr {[info exists ::env(CLASS_NEAR_PS)] ? $::env(CLASS_NEAR_PS) : 50.0}]
+file mkdir [file dirname $out]
 
 # ----------------------------------------------------------------------------
 # Loading, slow corner
@@ -96,7 +97,6 @@ foreach end $ends {
 # Report
 # ----------------------------------------------------------------------------
 
-file mkdir [file dirname $out]
 set report [open $out w]
 proc emit {text} {
     global report

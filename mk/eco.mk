@@ -61,6 +61,7 @@ build/%_update/eco.stamp: $(ECO_TECH_DIR)/tech.mk FORCE
 	@mkdir -p build/$*_update/logs
 	@$(STAMP) $@ --inputs $(call eco_inputs,$*) flow/eco_update.tcl flow/extract.tcl \
 	    --outputs build/$*_update/final.odb build/$*_update/final.def build/$*_update/final.v \
+	    build/$*_update/final.spef \
 	    -- '$(call logged,$(call eco_env,$*) $(call layout,flow/eco_update.tcl),build/$*_update/logs/eco.log) && \
 	        $(CHECK_LOG) build/$*_update/logs/eco.log'
 
@@ -93,8 +94,8 @@ build/%_update/gds.stamp: build/%_update/eco.stamp FORCE
 # One corner a session, so that each Liberty view keeps its corner's
 # clock-to-output
 build/%_update/views.stamp: build/%_update/gds.stamp FORCE
-	@$(STAMP) $@ --inputs build/$*_update/final.odb build/$*_update/final.gds $(call eco_inputs,$*) \
-	    flow/eco_views.tcl \
+	@$(STAMP) $@ --inputs build/$*_update/final.odb build/$*_update/final.spef build/$*_update/final.gds \
+	    $(call eco_inputs,$*) flow/eco_views.tcl \
 	    --outputs build/$*_update/views/$*.lef build/$*_update/views/$*.v build/$*_update/views/$*.sdc \
 	    build/$*_update/views/$*.gds \
 	    $(foreach corner,$(ECO_CORNERS),build/$*_update/views/$*_$(corner).lib build/$*_update/views/$*_$(corner).spef) \

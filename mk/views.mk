@@ -41,8 +41,10 @@ views_env_tsc_cluster_update := PARTITION_VIEWS=$(VIEWS)/tsc_partition_update
 views_database_tsc_partition        := build/tsc_partition/final.odb build/tsc_partition/final.def
 views_database_tsc_cluster          := build/tsc_cluster/final.odb build/tsc_cluster/final.def \
                                        build/tsc_cluster/final.spef
-views_database_tsc_partition_update := build/tsc_partition_update/final.odb build/tsc_partition_update/final.def
-views_database_tsc_cluster_update   := build/tsc_cluster_update/final.odb build/tsc_cluster_update/final.def
+views_database_tsc_partition_update := build/tsc_partition_update/final.odb build/tsc_partition_update/final.def \
+                                       build/tsc_partition_update/final.spef
+views_database_tsc_cluster_update   := build/tsc_cluster_update/final.odb build/tsc_cluster_update/final.def \
+                                       build/tsc_cluster_update/final.spef
 
 views_blocks_tsc_cluster        := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/tsc_partition/tsc_partition_$(corner).lib)
 views_blocks_tsc_cluster_update := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/tsc_partition_update/tsc_partition_$(corner).lib)
