@@ -218,6 +218,11 @@ proc slew_buffers {} {
             continue
         }
         set pin    [get_pins $name]
+        # A driver's own pin is mended by the buffers on its loads, which
+        # the report lists beside it
+        if {[get_property $pin direction] eq "output"} {
+            continue
+        }
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         lassign [[sta::sta_to_db_inst [get_property $driver instance]] getLocation] x_driver y_driver
         lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x_load y_load
