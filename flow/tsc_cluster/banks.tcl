@@ -46,14 +46,26 @@ proc side_range {column side} {
     return [list [$box xMax] [expr {[$box xMax] + $gap}]]
 }
 
-# y range around the centre channel or along an outer channel
+# The score stream's pins on the east edge
+set score_low  $die_ymax
+set score_high 0
+foreach term [$block getBTerms] {
+    if {[string match score_t* [$term getName]]} {
+        set score_low  [expr {min($score_low, [[$term getBBox] yMin])}]
+        set score_high [expr {max($score_high, [[$term getBBox] yMax])}]
+    }
+}
+
+# y range around the centre channel, along an outer channel, or beside the
+# score pins
 proc band_range {band} {
-    global column_box channel reach die_ymax
+    global column_box channel reach die_ymax score_low score_high
     set box [dict get $column_box 0]
     switch $band {
         centre { return [list [expr {[$box yMax] - $reach}] [expr {[$box yMax] + $channel + $reach}]] }
         south  { return [list 0 [expr {$channel + $reach}]] }
         north  { return [list [expr {$die_ymax - $channel - $reach}] $die_ymax] }
+        score  { return [list [expr {$score_low - $reach}] [expr {$score_high + $reach}]] }
     }
 }
 
@@ -74,11 +86,24 @@ proc bank_of {name} {
         set width [dict get {data_q 256 beat_q 9 target_q 2 here_q 1 onward_q 1} $register]
         return [list [expr {$bit / $width}] west [expr {$row == 0 ? "south" : "north"}]]
     }
-    if {[regexp {^u_score_path\.(merge_data_q|column_address_q|column_partition_q|column_valid_q|merge_valid_q|credit_q)\[(\d+)\]} \
+    if {[regexp {^u_score_path\.(merge_data_q|column_address_q|column_partition_q|column_valid_q|merge_valid_q)\[(\d+)\]} \
             $plain -> register bit]} {
         set width [dict get {merge_data_q 64 column_address_q 5 column_partition_q 3 column_valid_q 1
-                             merge_valid_q 1 credit_q 1} $register]
+                             merge_valid_q 1} $register]
         return [list [expr {$bit / $width}] east centre]
+    }
+    # The credit chain runs west from the stream master, so its first
+    # stage stands at the last column
+    if {[regexp {^u_score_path\.credit_q\[(\d+)\]} $plain -> stage]} {
+        return [list [expr {$::columns - 1 - $stage}] east centre]
+    }
+    # The skid FIFO and the stream master stand in the east strip beside
+    # the score pins, so that score_tready reaches its 70 loads there. Left
+    # free, the placer put the FIFO in the last column's west gap, 140 um
+    # from the pins, and score_tready missed setup by 20 ps at 833 ps.
+    if {[regexp {^u_score_path\.(entry_q|out_data_q|out_valid_q|out_last_q|read_pointer_q|write_pointer_q|beat_q|done_q)} \
+            $plain]} {
+        return [list [expr {$::columns - 1}] east score]
     }
     if {[regexp {^u_score_path\.g_request\[(\d+)\]\.} $plain -> column]} {
         return [list $column east centre]
