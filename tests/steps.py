@@ -31,12 +31,14 @@ CI = [
 ]
 
 # Every level from a clean checkout to GDS, the sign-off command, the kit
-# update's ECO on each level and its sign-off, then the project's own
-# scripts. Each wave runs its chains side by side, each chain in order, on
-# cores of its own; a chain stops at its first failure. A stage's stamp
-# holds its command, cores and threads included, so both ECO stages take
-# the same ones: the cluster's ECO with other cores ran the partition's ECO
-# again and rewrote its GDS after the partition's sign-off had judged it.
+# update's ECO on each level and its sign-off at 1.06 GHz and at the
+# 1.20 GHz grade, then the project's own scripts. Each wave runs its chains
+# side by side, each chain in order, on cores of its own; a chain stops at
+# its first failure. A stage's stamp holds its command, cores and threads
+# included, so both ECO stages take the same ones: the cluster's ECO with
+# other cores ran the partition's ECO again and rewrote its GDS after the
+# partition's sign-off had judged it.
+ECO = {"ECO_CPUS": "4-6", "ECO_THREADS": "3"}
 SIGNOFF = [
     [[("kit update variant",     "tech-check",               {})]],
     [[("partition to GDS",       "partition-gds",            {}),
@@ -44,13 +46,15 @@ SIGNOFF = [
     [[("partition sign-off",     "signoff-partition",        {"SIGNOFF_CPUS": "0-3", "SIGNOFF_JOBS": "4"})],
      [("cluster to GDS",         "cluster-gds",              {"CLUSTER_CPUS": "7-14", "CLUSTER_THREADS": "8"}),
       ("cluster views",          "cluster-hand-off",         {"CLUSTER_CPUS": "7-14", "CLUSTER_THREADS": "8"})],
-     [("partition ECO",          "partition-update",         {"ECO_CPUS": "4-6", "ECO_THREADS": "3"}),
-      ("partition ECO check",    "partition-update-check",   {}),
-      ("partition ECO sign-off", "signoff-partition-update", {"ECO_CPUS": "4-6", "ECO_JOBS": "3"})]],
-    [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-6", "SIGNOFF_JOBS": "7"})],
-     [("cluster ECO",            "cluster-update",           {"ECO_CPUS": "4-6", "ECO_THREADS": "3"}),
-      ("cluster ECO check",      "cluster-update-check",     {}),
-      ("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "7-14", "ECO_JOBS": "8"})]],
+     [("partition ECO",          "partition-update",         ECO),
+      ("partition ECO check",    "partition-update-check",   {})]],
+    [[("partition ECO sign-off", "signoff-partition-update", {"ECO_CPUS": "0-3", "ECO_JOBS": "4"})],
+     [("partition grade",        "signoff-partition-grade",  {"ECO_CPUS": "7-10", "ECO_JOBS": "4"})],
+     [("cluster ECO",            "cluster-update",           ECO),
+      ("cluster ECO check",      "cluster-update-check",     {})]],
+    [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-4", "SIGNOFF_JOBS": "5"})],
+     [("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "5-9", "ECO_JOBS": "5"})],
+     [("cluster grade",          "signoff-cluster-grade",    {"ECO_CPUS": "10-14", "ECO_JOBS": "5"})]],
 ] + [[[step]] for step in [
     ("hand-off views",         "views",                    {}),
     ("planted ECO",            "eco-planted",              {}),
