@@ -225,3 +225,22 @@ ci-cluster-early: $(CLUSTER)/synth.stamp
 
 ci-partition-early: $(CLUSTER_PARTITION)/global.stamp
 	$(PIN) env -u CORE_PERIOD signoff run -j $(THREADS) signoff/tsc_partition.toml --early $(PARTITION)/global.def --out $(CI_OUT)/partition_early
+
+# ----------------------------------------------------------------------------
+# Channel delays
+# ----------------------------------------------------------------------------
+
+.PHONY: channel-budget
+
+# Longest channel at SS and shortest at FF from the column registers to the
+# partition pins, on the kit update's ECO'd cluster and its extraction: the
+# partition's input budgets are taken from them
+channel-budget:
+	@mkdir -p $(CHECKS_OUT)/channel
+	@for corner in slow fast; do \
+	    $(call logged,env TECH_TCL=$(ECO_TECH_TCL) CHANNEL_CORNER=$$corner CHANNEL_DB=$(ECO_CLUSTER)/final.odb \
+	        CHANNEL_SPEF=$(ECO_CLUSTER)/final.spef PARTITION_VIEWS=$(ECO_PARTITION)/views FLOW_SDC=$(SDC_tsc_cluster) \
+	        CHANNEL_OUT=$(CHECKS_OUT)/channel/$$corner.rpt $(call layout,flow/tsc_cluster/channel_budget.tcl),\
+	        $(CHECKS_OUT)/channel/$$corner.log) || exit 1; \
+	    grep "^channel" $(CHECKS_OUT)/channel/$$corner.log; \
+	done
