@@ -86,36 +86,45 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every input is registered at the pins and every output comes from a flop,
-# so the cluster's channel takes most of the cycle. The broadcast, document
-# and score-request buses leave a column register in the channel beside the
-# partition's edge, about 60 um and a repeater from the pin.
-set input_budget  500
+# so the cluster's channel takes most of the cycle. Each input budget is the
+# longest channel from a column register's clock pin to the partition pin at
+# SS on the kit update's extraction, plus the cluster's 41 ps of clock skew
+# at SS, rounded up to 25 ps (make channel-budget).
+set tree_budget   475
+set doc_budget    425
+set score_budget  375
+set reset_budget  350
+set test_budget   500
 set output_budget 450
 if {$mode eq "shift"} {
-    set input_budget  4000
+    set tree_budget   4000
+    set doc_budget    4000
+    set score_budget  4000
+    set reset_budget  4000
+    set test_budget   4000
     set output_budget 4000
 }
 
 # Broadcast tree beats and control word
-set_input_delay  {*}$outside -max $input_budget [get_ports {tree_* ctl_*}]
-set_input_delay  {*}$outside -min 0             [get_ports {tree_* ctl_*}]
+set_input_delay  {*}$outside -max $tree_budget [get_ports {tree_* ctl_*}]
+set_input_delay  {*}$outside -min 0            [get_ports {tree_* ctl_*}]
 
 # Document bus of the partition's row
-set_input_delay  {*}$outside -max $input_budget [get_ports doc_*]
-set_input_delay  {*}$outside -min 0             [get_ports doc_*]
+set_input_delay  {*}$outside -max $doc_budget [get_ports doc_*]
+set_input_delay  {*}$outside -min 0           [get_ports doc_*]
 
 # Score requests and responses
-set_input_delay  {*}$outside -max $input_budget [get_ports {score_read score_addr*}]
-set_input_delay  {*}$outside -min 0             [get_ports {score_read score_addr*}]
+set_input_delay  {*}$outside -max $score_budget  [get_ports {score_read score_addr*}]
+set_input_delay  {*}$outside -min 0              [get_ports {score_read score_addr*}]
 set_output_delay {*}$outside -max $output_budget [get_ports {score_valid score_data*}]
 set_output_delay {*}$outside -min 0              [get_ports {score_valid score_data*}]
 
 # Synchronous reset from the cluster's reset registers
-set_input_delay  {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay  {*}$outside -min 0             [get_ports rst_n]
 
 # Test controls and scan chains
-set_input_delay  {*}$outside -max $input_budget [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$outside -min 0             [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$outside -max $test_budget   [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$outside -min 0              [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0              [get_ports scan_out*]

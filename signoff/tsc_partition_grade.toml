@@ -117,7 +117,51 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # ---------------------------------------------------------------------------
 
 # Every input is registered at the pins and every output leaves a flop, so
-# the cluster's column registers take most of the cycle across the channel
+# the cluster's column registers take most of the cycle across the channel.
+# Each input budget is the longest channel measured at SS on the kit
+# update's extraction plus the cluster's clock skew, as the SDC gives it.
+[[timing.port]]
+name      = "tree_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.475]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ctl_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.475]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "doc_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "score_read"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "score_addr*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
