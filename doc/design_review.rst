@@ -273,9 +273,10 @@ each finding with its fix and the run that covers it (run record 09).
      - Scan chains run through the flops of one clock gate at a time, so a
        shift hop no longer carries the skew between gated branches. A
        minimum input delay of 30 ps from the channel register's clock to
-       output was tried and failed sign-off, since the specification's port
-       limits allow no minimum above 0, so the input class stays. The macro
-       class is set by the macros' 50 ps hold time.
+       output was tried and failed sign-off, since the partition's own port
+       budgets in ``signoff/tsc_partition.toml`` allowed no minimum above 0,
+       so the input class stays (F11). The macro class is set by the
+       macros' 50 ps hold time.
      - ``make hold-classes``: 1,481 hold buffers in 12,761 routed cells (64
        scan, 646 port, 642 macro, 129 functional). Partition sign-off hold
        +11.4 ps at FF.

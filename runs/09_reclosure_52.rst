@@ -63,8 +63,12 @@ buffers against 926), but sign-off failed it::
    fail input_delay/func: ctl_buffer, ctl_first, ctl_run and 410 more: [0.03, 0.5] ns
         against the mean clock arrival at SS (min at most 0, max at least 0.5)
 
-The specification's port limits allow no minimum above 0, so the inputs
-keep 0 and the port class stays. The macro class is set by the macros'
+The partition's port budgets in ``signoff/tsc_partition.toml`` allow no
+minimum above 0, so the inputs keep 0 and the port class stays. Those
+budgets are the project's own, not locked limits, so a minimum above 0
+needs only a change of the project's configuration (correction made in
+release 1.1, run record 12, where the minimum is decided from the measured
+channel). The macro class is set by the macros'
 50 ps hold time. The partition's sign-off hold is +11.4 ps at FF, against
 +7.4 ps on the landed design.
 
