@@ -46,26 +46,14 @@ proc side_range {column side} {
     return [list [$box xMax] [expr {[$box xMax] + $gap}]]
 }
 
-# The score stream's pins on the east edge
-set score_low  $die_ymax
-set score_high 0
-foreach term [$block getBTerms] {
-    if {[string match score_t* [$term getName]]} {
-        set score_low  [expr {min($score_low, [[$term getBBox] yMin])}]
-        set score_high [expr {max($score_high, [[$term getBBox] yMax])}]
-    }
-}
-
-# y range around the centre channel, along an outer channel, or beside the
-# score pins
+# y range around the centre channel or along an outer channel
 proc band_range {band} {
-    global column_box channel reach die_ymax score_low score_high
+    global column_box channel reach die_ymax
     set box [dict get $column_box 0]
     switch $band {
         centre { return [list [expr {[$box yMax] - $reach}] [expr {[$box yMax] + $channel + $reach}]] }
         south  { return [list 0 [expr {$channel + $reach}]] }
         north  { return [list [expr {$die_ymax - $channel - $reach}] $die_ymax] }
-        score  { return [list [expr {$score_low - $reach}] [expr {$score_high + $reach}]] }
     }
 }
 
@@ -92,18 +80,11 @@ proc bank_of {name} {
                              merge_valid_q 1} $register]
         return [list [expr {$bit / $width}] east centre]
     }
-    # The credit chain runs west from the stream master, so its first
-    # stage stands at the last column
+    # The credit chain runs west from the stream master one column a
+    # stage, so its first stage stands in the last column's west gap and
+    # its last in the west strip beside the request issue
     if {[regexp {^u_score_path\.credit_q\[(\d+)\]} $plain -> stage]} {
-        return [list [expr {$::columns - 1 - $stage}] east centre]
-    }
-    # The skid FIFO and the stream master stand in the east strip beside
-    # the score pins, so that score_tready reaches its 70 loads there. Left
-    # free, the placer put the FIFO in the last column's west gap, 140 um
-    # from the pins, and score_tready missed setup by 20 ps at 833 ps.
-    if {[regexp {^u_score_path\.(entry_q|out_data_q|out_valid_q|out_last_q|read_pointer_q|write_pointer_q|beat_q|done_q)} \
-            $plain]} {
-        return [list [expr {$::columns - 1}] east score]
+        return [list [expr {$::columns - 1 - $stage}] west centre]
     }
     if {[regexp {^u_score_path\.g_request\[(\d+)\]\.} $plain -> column]} {
         return [list $column east centre]
