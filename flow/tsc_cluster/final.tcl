@@ -207,6 +207,12 @@ proc repair_round {round} {
     # within the margin, as long as setup at the slow corner keeps room for
     # them. repair_timing -hold here reworked the leaf trees and undid the
     # balance by 100 ps.
+    # The frozen layout is signed off at 943 ps on the base kit, and at the
+    # grade only after the kit update's ECO, which repairs setup at 833 ps
+    # once more. A pad therefore needs setup room at 943 ps. The score
+    # port's registers at the end of the trunk clock 60 ps after the mean at
+    # FF, and with room taken at 833 ps they were left 4 ps short of hold.
+    set frozen_credit [expr {943.0 - [get_property [get_clocks clk] period]}]
     set hold_pads 0
     set skipped 0
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $setting(routed_hold_margin) \
@@ -218,7 +224,7 @@ proc repair_round {round} {
         set count [expr {int(ceil(($setting(routed_hold_margin) - [get_property $path slack]) / \
             $setting(hold_buffer_delay)))}]
         set room [get_property $endpoint slack_max]
-        if {$room < $count * 2 * $setting(hold_buffer_delay) + $setting(routed_setup_guard)} {
+        if {$room + $frozen_credit < $count * 2 * $setting(hold_buffer_delay) + $setting(routed_setup_guard)} {
             incr skipped
             continue
         }
