@@ -193,9 +193,11 @@ proc extract {} {
     }
 }
 
-# The buffer stands at the corner of the driver-to-load route that lies on
-# a row, so that it splits the wire; beside the driver it left 333 ps of
-# slew on a 180 um net, whose far half runs in a channel without rows
+# The buffer stands half way along the driver-to-load route, or else at a
+# corner of it, wherever that lies on a row, so that it splits the wire.
+# Beside the driver it left 333 ps of slew on a 180 um net, whose far half
+# runs in a channel without rows, and at the corner of a straight route it
+# stood beside the load and split nothing.
 proc on_row {x y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
@@ -226,10 +228,21 @@ proc slew_buffers {} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         lassign [[sta::sta_to_db_inst [get_property $driver instance]] getLocation] x_driver y_driver
         lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x_load y_load
+        set dx [expr {$x_load - $x_driver}]
+        set dy [expr {$y_load - $y_driver}]
+        set half [expr {(abs($dx) + abs($dy)) / 2}]
+        set sx [expr {$dx < 0 ? -1 : 1}]
+        set sy [expr {$dy < 0 ? -1 : 1}]
+        set vertical_first [expr {$half <= abs($dy) ?
+            [list $x_driver [expr {$y_driver + $sy * $half}]] :
+            [list [expr {$x_driver + $sx * ($half - abs($dy))}] $y_load]}]
+        set horizontal_first [expr {$half <= abs($dx) ?
+            [list [expr {$x_driver + $sx * $half}] $y_driver] :
+            [list $x_load [expr {$y_driver + $sy * ($half - abs($dx))}]]}]
         set place [list $x_driver $y_driver]
-        foreach corner [list [list $x_driver $y_load] [list $x_load $y_driver]] {
-            if {[on_row {*}$corner]} {
-                set place $corner
+        foreach candidate [list $vertical_first $horizontal_first [list $x_driver $y_load] [list $x_load $y_driver]] {
+            if {[on_row {*}$candidate]} {
+                set place $candidate
                 break
             }
         }
@@ -238,7 +251,26 @@ proc slew_buffers {} {
             -buffer_name eco_slew -net_name eco_slew_net
         incr count
     }
-    puts "eco: $count slew misses buffered at a corner of their route"
+    puts "eco: $count slew misses buffered along their route"
+}
+
+# Hold pads of the frozen layout on paths short of setup under the update
+proc pads_on_misses {} {
+    set pads [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name [get_property $pin instance]]
+            if {[string match hold_pad* $name]} {
+                dict set pads $name 1
+            }
+        }
+    }
+    return [dict keys $pads]
 }
 
 proc worst {side} {
@@ -333,6 +365,17 @@ if {$repair || [llength $splits]} {
         split_gate {*}$entry
     }
 
+    # The frozen layout's hold pads were sized for the base kit at 943 ps.
+    # Those on paths short of setup under the update go, and the hold repair
+    # below puts back only the delay that the update's fast corner needs,
+    # where setup leaves room. At the score port's registers, two pads an
+    # endpoint left 6 ps of setup that sizing could not recover.
+    set pads [pads_on_misses]
+    if {[llength $pads]} {
+        remove_buffers {*}$pads
+        puts "eco: [llength $pads] hold pads of the frozen layout taken off paths short of setup"
+    }
+
     # Each repair runs only for its own kind of miss, since a hold repair
     # also pads endpoints that already meet it
     # A handful of slew misses under the update are mended by sizing with
@@ -348,7 +391,9 @@ if {$repair || [llength $splits]} {
     # A slew miss that sizing leaves gets a strong buffer on its route, one
     # load pin at a time: a long net of the document row bus reaches 344 ps
     # of slew under the update
-    if {[limit_violations] > 0} {
+    # A buffer can leave the wire ahead of it still too long, so the
+    # buffering is repeated on what remains, three times at most
+    for {set pass 0} {$pass < 3 && [limit_violations] > 0} {incr pass} {
         slew_buffers
     }
 
