@@ -37,13 +37,16 @@ def main():
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     height = int(die.group(4)) / units
 
-    # Each net takes every other strap and every other row, so that the two
-    # nets form a checkerboard with rows half a pitch apart
+    # Each net takes the straps and rows on a lattice of the bump pitch, the
+    # second net's lattice half a pitch along in both directions, so that the
+    # two nets form a checkerboard whatever the strap pitch
     half = arguments.pitch / 2
     step = arguments.pad / (arguments.points - 1)
     lines = []
     for index, net in enumerate(["VDD", "VSS"]):
-        columns = straps(text, net)[index % 2::2]
+        found = straps(text, net)
+        origin = found[0] + index * half
+        columns = [x for x in found if abs((x - origin) / arguments.pitch - round((x - origin) / arguments.pitch)) < 1e-6]
         rows = []
         y = half / 2 + index * half
         while y < height:

@@ -37,12 +37,14 @@ set pair_half    [expr {($setting(m7_width) + $setting(m7_spacing)) / 2}]
 add_pdn_stripe -grid core -layer M7 -width $setting(m7_width) -spacing $setting(m7_spacing) \
     -pitch $column_pitch -offset [expr {$gap_middle - $pair_half}]
 
-# M8 carries no signal, so its straps stand at half the M9 pitch: the
-# partitions draw 91 mW each, and at the M9 pitch their pins dropped 2.9%
+# M8 and M9 carry no signal, so both stand in pairs every 10.8 um, as wide
+# as the rules allow: M8 at its 2.0 um maximum, M9 at 2.2 um, since each M9
+# pair keeps its straps 3.2 um apart on the bump lines. With 1.6 um straps
+# and M9 pairs every 21.6 um, the partitions' pins dropped 2.26% at 1.20 GHz.
 add_pdn_stripe -grid core -layer M8 -width $setting(m8_width) -spacing $setting(m8_spacing) \
     -pitch $setting(m8_pitch) -offset $setting(m8_offset)
 add_pdn_stripe -grid core -layer M9 -width $setting(m9_width) -spacing $setting(m9_spacing) \
-    -pitch $setting(m9_pitch) -offset [expr {$setting(m9_pitch) / 4}] -extend_to_boundary
+    -pitch $setting(m9_pitch) -offset $setting(m9_offset) -extend_to_boundary
 
 # The rails stand only in the strips and column gaps, so these stacks close
 # no channel track. V6 and V8 need the wider cut pitch of the rule deck.
