@@ -38,6 +38,8 @@ set setting(rail_pitch)       0.54
 set setting(m7_width)         0.544
 set setting(m7_spacing)       0.544
 set setting(m7_pitch)         10.8
+set setting(gap_pair_margin)  1.2
+set setting(partition_m7_intervals) 12
 set setting(m8_width)         2.0
 set setting(m8_spacing)       1.0
 set setting(m8_pitch)         10.8
