@@ -34,30 +34,45 @@ tsc_cluster_update,timed_endpoints,29152
 tsc_cluster_update,wire_length_um,722995
 tsc_partition,bench_workload_cycles,4640
 tsc_partition,bench_workload_trees,8
-tsc_partition,cell_area_um2,2194.06
+tsc_partition,cell_area_um2,2197.75
 tsc_partition,core_area_um2,15695.1
 tsc_partition,die_area_um2,16241
 tsc_partition,excepted_endpoints,0
 tsc_partition,exceptions,4
-tsc_partition,hold_slack_ns,0.011363
+tsc_partition,hold_slack_ns,0.011375
 tsc_partition,period_ns,0.943
-tsc_partition,power_mw,90.7923
-tsc_partition,setup_slack_ns,0.098827
-tsc_partition,synth_cells,9255
+tsc_partition,power_mw,90.9327
+tsc_partition,setup_slack_ns,0.185438
+tsc_partition,synth_cells,9237
 tsc_partition,timed_endpoints,18284
-tsc_partition,wire_length_um,129795
+tsc_partition,wire_length_um,129340
+tsc_partition_grade,bench_workload_cycles,4640
+tsc_partition_grade,bench_workload_trees,8
+tsc_partition_grade,cell_area_um2,2197.75
+tsc_partition_grade,core_area_um2,15695.1
+tsc_partition_grade,die_area_um2,16241
+tsc_partition_grade,eco_changed_pct,0
+tsc_partition_grade,excepted_endpoints,0
+tsc_partition_grade,exceptions,4
+tsc_partition_grade,hold_slack_ns,0.01446
+tsc_partition_grade,period_ns,0.833
+tsc_partition_grade,power_mw,97.2377
+tsc_partition_grade,setup_slack_ns,0.060426
+tsc_partition_grade,synth_cells,9237
+tsc_partition_grade,timed_endpoints,18284
+tsc_partition_grade,wire_length_um,129340
 tsc_partition_update,bench_workload_cycles,4640
 tsc_partition_update,bench_workload_trees,8
-tsc_partition_update,cell_area_um2,2194.06
+tsc_partition_update,cell_area_um2,2197.75
 tsc_partition_update,core_area_um2,15695.1
 tsc_partition_update,die_area_um2,16241
 tsc_partition_update,eco_changed_pct,0
 tsc_partition_update,excepted_endpoints,0
 tsc_partition_update,exceptions,4
-tsc_partition_update,hold_slack_ns,0.014074
+tsc_partition_update,hold_slack_ns,0.01446
 tsc_partition_update,period_ns,0.943
-tsc_partition_update,power_mw,90.879
-tsc_partition_update,setup_slack_ns,0.084698
-tsc_partition_update,synth_cells,9255
+tsc_partition_update,power_mw,91.0198
+tsc_partition_update,setup_slack_ns,0.170426
+tsc_partition_update,synth_cells,9237
 tsc_partition_update,timed_endpoints,18284
-tsc_partition_update,wire_length_um,129795
+tsc_partition_update,wire_length_um,129340
