@@ -218,11 +218,15 @@ signoff-cluster-update:
 	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_cluster_update.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_cluster_update
 
-# The same ECO'd databases at the 1.20 GHz grade
+# The same ECO'd databases at the 1.20 GHz grade. Their flags may differ
+# from the other configurations', so that a release at 1.06 GHz can run
+# them without --release while the grade stands open.
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff-partition-grade:
-	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_partition_grade.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_partition_grade.toml -j $(ECO_JOBS) $(GRADE_SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_partition_grade
 
 signoff-cluster-grade:
-	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_cluster_grade.toml -j $(ECO_JOBS) $(SIGNOFF_FLAGS) \
+	$(PIN) env -u CORE_PERIOD signoff run signoff/tsc_cluster_grade.toml -j $(ECO_JOBS) $(GRADE_SIGNOFF_FLAGS) \
 	    --out build/signoff/tsc_cluster_grade
