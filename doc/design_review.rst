@@ -327,6 +327,93 @@ each finding with its fix and the run that covers it (run record 09).
      - The total is reported as a figure against the estimate, and the
        specification gives the corrected plan (section 8.3).
      - ``make check-utilization``.
+   * - F8
+     - At 833 ps the cluster missed setup by 91 ps on the kit update:
+       ``score_tready`` reached the stream master's registers through two
+       HB4xp67 hold buffers (235 ps at SS) while the same endpoints kept
+       +37.7 ps of hold at FF.
+     - High
+     - The flow closes at 833 ps, so the hold repair keeps setup margin at
+       the grade. The frozen layout's pads are judged at 943 ps, and the
+       ECO takes those on paths short of setup at the grade off before its
+       own hold repair. The credit chain is drawn one column a stage.
+     - Run records 11 and 12. ``tsc_cluster_grade`` slack and electrical
+       checks, and the release run (run record 13).
+   * - F9
+     - The ECO'd hand-off views took their SPEF from the router's
+       extraction, while the ECO stage, flat timing and sign-off read the
+       open extraction, 29 ps heavier at the cluster.
+     - Medium
+     - The views read the ECO stage's open extraction (``final.spef``), so
+       the partition Liberty that the cluster reads is timed on it too.
+     - ``make views`` and ``make partition-update``: the view SPEF is the
+       ECO stage's file.
+   * - F10
+     - The partition kept +84.7 ps on the update at 943 ps, about -25 ps at
+       833 ps, and its slow Liberty gave the cluster a minimum period of
+       0.8636 ns at the partition's clock pin. The accumulator's adder was a
+       ripple of full adder cells (about 670 ps).
+     - High
+     - Synthesis at 833 ps builds the adder for the grade. The input budgets
+       are taken from the measured channel (specification 11.2).
+     - ``tsc_partition_grade`` (setup +60.4 ps at 833 ps in run record 12),
+       and the cluster's minimum period check at the grade.
+   * - F11
+     - Run record 09 and the README gave the partition's zero least input
+       delay as a locked limit. It is the project's own budget.
+     - Low
+     - Record and review row F2 corrected. A minimum was measured from the
+       channel (13.1 ps at FF) and kept at 0, since the column registers
+       clock up to 30 ps either side of the partitions' mean at FF. A 10 ps
+       minimum cut the port class from 553 to 498 hold buffers.
+     - Run record 12, ``make channel-budget`` and ``make hold-classes``.
+   * - F12
+     - The README gave the sign-off power as TT, while the locked power
+       corner is SS and the power reports read the SS libraries.
+     - Low
+     - The README gives the power at SS.
+     - The README's targets table and each configuration's power check.
+   * - F13
+     - The partition's 90.8 mW was 87.8 mW of macro power, 45.8 mW of it
+       from the macro Liberty at the workload's activity, so the cluster's
+       drop rises with the clock beyond its 2.2% share.
+     - Medium
+     - The grid is sized from the grade runs' power (specification 11.3).
+     - ``tsc_cluster_grade`` ir check and ``make check-ir`` at the grade.
+   * - G1
+     - Starting figures taken from the base kit understated the gap. On the
+       update the partition's minimum period is 0.8636 ns.
+     - High
+     - Every starting figure of the grade is stated on the update.
+     - Run record 11.
+   * - G2
+     - A cluster configuration that names no partition run counts the newest
+       one on the same GDS, and the partition's frozen and updated GDS are
+       byte-identical, so a grade run could feed the 1.06 GHz cluster.
+     - High
+     - Each cluster configuration names its partition run.
+     - The partition power in the notes of each cluster report of the
+       release run (run record 13).
+   * - G3
+     - The bench runs the workload at 0.943 ns unless told otherwise, and
+       both SDCs held 943 ps.
+     - High
+     - The SDC takes its period from ``CORE_PERIOD``; the grade
+       configurations set 833 ps and run the workload at 0.833 ns.
+     - The power check of both grade configurations.
+   * - G4
+     - The macro Liberty's power rises with the clock, so the cluster's drop
+       exceeds its share at the grade before any planning figure is scaled.
+     - Medium to high
+     - As F13.
+     - As F13.
+   * - G5
+     - A missed grade kept in the pending list cannot pass a ``--release``
+       run.
+     - Medium
+     - Where the grade is open, ``--release`` covers the four 1.06 GHz
+       configurations and the grade configurations run without it.
+     - The release run's record (run record 13).
 
 The eight mutants that survive the cluster's sign-off run are given below
 with the reason that no test at the ports can see them.

@@ -559,12 +559,12 @@ columns. The placed partition (``make partition-cycles``) gives the budgets
 of cycles A and C at that bank in the table below, at the slow corner with
 the clock period of 943 ps.
 
-=======  ==========================================  ========  =====
-Cycle    Path                                        Arrival   Slack
-=======  ==========================================  ========  =====
-A        stage register, crossbar, bank address pin  632 ps    226 ps
-C        bank byte register, compare, stage register 589 ps    288 ps
-=======  ==========================================  ========  =====
+=======  ===========================================  ========  ======
+Cycle    Path                                         Arrival   Slack
+=======  ===========================================  ========  ======
+A        stage register, crossbar, bank address pin   632 ps    226 ps
+C        bank byte register, compare, stage register  589 ps    288 ps
+=======  ===========================================  ========  ======
 
 The inner edge (north in R0) carries the tree, control, score, scan and
 clock pins, on M5. From west to east these are the tree control and node
@@ -716,11 +716,10 @@ partition and 533 mA in the cluster. The power of the logic is taken from
 the activity of the testbench's sustained workload run.
 
 Each partition has M1 and M2 rails, M5 and M6 straps, and rings on M3 and
-M4 around its macros. The cluster joins the partitions' M6 pins with M7 straps, with one more M7
-pair in the middle of every column gap and strip, and carries an M8 and M9
-mesh with M8 at half the M9 pitch (10.8 um), fed from a regular bump pattern
-on M9 that is given to the sign-off analysis as the power sources. The
-signed-off cluster drops 1.86% (11.7 mV) at the slow corner.
+M4 around its macros. The cluster joins the partitions' M6 pins with M7
+straps and carries an M8 and M9 mesh, fed from a regular bump pattern on M9 that is given to the sign-off
+analysis as the power sources. Section 11.3 gives the grid as sized for the
+1.20 GHz grade.
 
 The drops of the two levels add, so the 3% limit (18.9 mV) is divided
 between them. The partition takes 0.8% (5.0 mV) and the cluster 2.2%
@@ -899,12 +898,12 @@ tests every partition in place.
 
 Each level is timed in two modes. The table below gives them.
 
-=======  ==================================  ============================
+=======  ==================================  ============================================
 Mode     Controls                            Clocks
-=======  ==================================  ============================
-func     ``scan_en`` = 0, ``test_mode`` = 0  ``clk`` 1.06 GHz, ``pclk`` 100 MHz
+=======  ==================================  ============================================
+func     ``scan_en`` = 0, ``test_mode`` = 0  ``clk`` 1.06 GHz or 1.20 GHz, ``pclk`` 100 MHz
 shift    ``scan_en`` = 1, ``test_mode`` = 1  both 100 MHz
-=======  ==================================  ============================
+=======  ==================================  ============================================
 
 Setup and hold are checked in both modes at the slow and fast corners, with
 extracted parasitics and 5% on-chip variation. Power and IR drop are
@@ -955,11 +954,15 @@ Cluster    ``score_tready`` to the score port data  +1.0        +11.7
 =========  =======================================  ==========  ==========
 
 The ECO stage (``flow/eco_update.tcl``) times each level on the open
-extractor's SPEF with the update's rules, as sign-off does. It repairs slew
-by sizing, then with a strong buffer at the corner of the route that lies
-on a row, setup by sizing before buffering, and hold only where it misses,
-and it routes again only the nets that it touched. The measured results
-(run record 09) are given below.
+extractor's SPEF with the update's rules, as sign-off does. It first takes
+off the frozen layout's hold pads on paths short of setup, since the frozen
+layout pads hold with setup room judged at 943 ps (section 11.2). It then
+repairs slew by sizing, then with a strong buffer half way along the route
+where that lies on a row, setup by sizing before buffering, and hold only
+where it misses, and it routes again only the nets that it touched. The
+hand-off views of the ECO'd levels take the same SPEF. The measured results
+of release 1.0 (run record 09) are given below; those of release 1.1 are in
+section 11.4.
 
 =========  =============================  =====================  ================
 Level      Change                         Stage timing           Share changed
@@ -969,3 +972,114 @@ Partition  none                           setup +59.8, hold      0%
 Cluster    one buffer on a document row   setup +29.9, hold      0.003% (1 of
            bus net with 344 ps of slew    +11.8 ps               29,267)
 =========  =============================  =====================  ================
+
+11 Speed grade of 1.20 GHz
+==========================
+
+11.1 Targets
+------------
+
+Release 1.1 closes the same layouts at a faster grade of 1.20 GHz (period
+0.833 ns), so that one layout of each level signs off at both grades on the
+updated kit and at 1.06 GHz on the base kit. The core clock's setup
+uncertainty stays 30 ps and its hold uncertainty 10 ps, at SS 0.63 V 100 C
+with 5% OCV and the 10% derate on the macros' typical views, and hold is
+also checked at FF. The shift clock and ``pclk`` stay at 100 MHz.
+
+Every other target is unchanged. The port budgets stay in absolute time,
+since the external delays do not scale with the grade. The table below
+gives the core period and what it leaves of the cycle at each grade.
+
+=======================================  ============  ============
+Item                                     1.06 GHz      1.20 GHz
+=======================================  ============  ============
+Core period                              943 ps        833 ps
+Cycle less the setup uncertainty         913 ps        803 ps
+Tree link input, cycle left inside       538 ps        428 ps
+Document stream input, cycle left        443 ps        333 ps
+Score stream input, cycle left           488 ps        378 ps
+=======================================  ============  ============
+
+Each SDC takes its core period from the variable ``CORE_PERIOD`` in ps
+(943 without it). The flow closes both levels at 833 ps (make's
+``CLOSURE_PERIOD``). The sign-off configurations of 1.06 GHz leave the
+variable unset, and ``tsc_partition_grade`` and ``tsc_cluster_grade`` set
+it to 833 in their func mode, carry a ``period_ns`` goal of at most 0.833
+and run the power workload at 0.833 ns. Each cluster configuration names
+the partition run whose power and level check it counts:
+``tsc_partition`` for the base kit, ``tsc_partition_update`` for the update
+and ``tsc_partition_grade`` for the grade.
+
+11.2 Timing
+-----------
+
+Closing at 833 ps lets synthesis build the accumulator's adder as a carry
+network for the grade, where it had built a ripple of full adder cells for
+943 ps. The partition's input budgets are taken from the channel measured on
+the ECO'd cluster (``make channel-budget``), as the longest path at SS from a
+column register's clock pin to the partition pin plus the cluster's 41 ps of
+clock skew, rounded up to 25 ps. They are given below.
+
+==============================  ============  ===========  ===========
+Partition inputs                Channel (ps)  Budget (ps)  Left inside
+==============================  ============  ===========  ===========
+``tree_*``, ``ctl_*``           423           475          328 ps
+``doc_*``                       381           425          378 ps
+``score_read``, ``score_addr``  331           375          428 ps
+``rst_n``                       297           350          453 ps
+test inputs                     n/a           500          303 ps
+==============================  ============  ===========  ===========
+
+The least input delay stays 0. The shortest channel at FF is 13 ps, and the
+column registers clock up to 30 ps either side of the partitions' mean at
+FF, so a larger minimum would make the partition's hold depend on one
+cluster tree.
+
+The score stream's registers in the cluster hang on the tap at the east end
+of the trunk. The trunk's wire delay falls little at FF while the pad
+buffers of the nearer taps speed up, so those registers clock about 60 ps
+after the mean at FF, and ``score_tready``, whose least input delay is 0,
+needs hold delay there that costs twice as much setup at SS. The frozen
+layout takes whole pads where setup at 943 ps leaves room for them. The
+kit update's ECO takes off the pads on paths short of setup at 833 ps and
+repairs hold again on the update's extraction, so the ECO'd layout meets
+both grades.
+
+11.3 Power and drop
+-------------------
+
+The grid is sized from the power of the grade runs at SS, with the workload
+at 0.833 ns. A partition draws 97.2 mW, of which 93.6 mW is macro power: the
+42 mW of planning power and 51.6 mW from the macro Liberty at the
+workload's activity, which rises with the clock. The cluster draws
+793.9 mW, 777.9 mW of it in the partitions' macros.
+
+On the grid of release 1.0 the cluster dropped 2.62% at the grade, against
+its 2.2% share. The worst points were the rows at the mouth of the second
+column gap on VSS (16.2 mV), which hung on 7 um of rail from one VSS strap
+because the added gap pair met the regular pitch and was left out there,
+and the partitions' M6 pins on VDD (12.0 mV), which the core's 10.8 um M7
+straps reached up to 6 um along M6. The bump pattern at its 43.2 um pitch
+is unchanged. The grid now has the parts below.
+
+=====  =====================================================================
+Layer  Straps
+=====  =====================================================================
+M7     pairs of 0.544 um every 10.8 um; one more pair at the east end of the
+       rows of every column gap and in both strips; 13 pairs over each
+       partition, at both edges, on the centre line and evenly between
+M8     pairs of 2.0 um every 10.8 um (1.6 um before)
+M9     pairs of 2.2 um every 10.8 um (1.6 um every 21.6 um before), every
+       bump on its strap
+=====  =====================================================================
+
+The drops at SS are given below. The project's own drop split (``make
+check-ir``) also judges the grade with the macros' planning power scaled by
+the clock, 4.53 mW for a single-port and 2.26 mW for a two-port macro.
+
+=========  ================  =================  =============
+Level      Share             1.06 GHz           1.20 GHz
+=========  ================  =================  =============
+Partition  0.8% (5.0 mV)     0.62%              0.68%
+Cluster    2.2% (13.9 mV)    see section 11.4   1.81% (11.4 mV)
+=========  ================  =================  =============
