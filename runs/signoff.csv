@@ -1,37 +1,54 @@
 name,figure,value
 tsc_cluster,bench_workload_cycles,4640
 tsc_cluster,bench_workload_trees,8
-tsc_cluster,cell_area_um2,3968.06
+tsc_cluster,cell_area_um2,4010.91
 tsc_cluster,core_area_um2,168804
 tsc_cluster,die_area_um2,168804
 tsc_cluster,excepted_endpoints,2550
 tsc_cluster,exceptions,15
-tsc_cluster,hold_slack_ns,0.0122
+tsc_cluster,hold_slack_ns,0.009145
 tsc_cluster,max_delays_ns,4.9
 tsc_cluster,period_ns,0.943
-tsc_cluster,power_mw,739.766
+tsc_cluster,power_mw,741.072
 tsc_cluster,scoring_overhead_cycles,4128
-tsc_cluster,setup_slack_ns,0.019159
-tsc_cluster,synth_cells,15222
+tsc_cluster,setup_slack_ns,0.090502
+tsc_cluster,synth_cells,15124
 tsc_cluster,timed_endpoints,29152
-tsc_cluster,wire_length_um,722993
+tsc_cluster,wire_length_um,717941
+tsc_cluster_grade,bench_workload_cycles,4640
+tsc_cluster_grade,bench_workload_trees,8
+tsc_cluster_grade,cell_area_um2,4022.62
+tsc_cluster_grade,core_area_um2,168804
+tsc_cluster_grade,die_area_um2,168804
+tsc_cluster_grade,eco_changed_pct,1.02213
+tsc_cluster_grade,excepted_endpoints,2550
+tsc_cluster_grade,exceptions,15
+tsc_cluster_grade,hold_slack_ns,0.005408
+tsc_cluster_grade,max_delays_ns,4.9
+tsc_cluster_grade,period_ns,0.833
+tsc_cluster_grade,power_mw,793.859
+tsc_cluster_grade,scoring_overhead_cycles,4128
+tsc_cluster_grade,setup_slack_ns,0.00994
+tsc_cluster_grade,synth_cells,15124
+tsc_cluster_grade,timed_endpoints,29152
+tsc_cluster_grade,wire_length_um,718052
 tsc_cluster_update,bench_workload_cycles,4640
 tsc_cluster_update,bench_workload_trees,8
-tsc_cluster_update,cell_area_um2,3968.21
+tsc_cluster_update,cell_area_um2,4022.62
 tsc_cluster_update,core_area_um2,168804
 tsc_cluster_update,die_area_um2,168804
-tsc_cluster_update,eco_changed_pct,0.00341763
+tsc_cluster_update,eco_changed_pct,1.02213
 tsc_cluster_update,excepted_endpoints,2550
 tsc_cluster_update,exceptions,15
-tsc_cluster_update,hold_slack_ns,0.011874
+tsc_cluster_update,hold_slack_ns,0.005408
 tsc_cluster_update,max_delays_ns,4.9
 tsc_cluster_update,period_ns,0.943
-tsc_cluster_update,power_mw,741.018
+tsc_cluster_update,power_mw,742.324
 tsc_cluster_update,scoring_overhead_cycles,4128
-tsc_cluster_update,setup_slack_ns,0.018765
-tsc_cluster_update,synth_cells,15222
+tsc_cluster_update,setup_slack_ns,0.11994
+tsc_cluster_update,synth_cells,15124
 tsc_cluster_update,timed_endpoints,29152
-tsc_cluster_update,wire_length_um,722995
+tsc_cluster_update,wire_length_um,718052
 tsc_partition,bench_workload_cycles,4640
 tsc_partition,bench_workload_trees,8
 tsc_partition,cell_area_um2,2197.75
