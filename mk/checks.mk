@@ -109,22 +109,50 @@ IR_CLUSTER_REPORT   ?= build/signoff/tsc_cluster/report.json
 IR_PARTITION_CONFIG ?= signoff/tsc_partition.toml
 IR_CLUSTER_CONFIG   ?= signoff/tsc_cluster.toml
 
-IR_SPLIT = python3 tests/checks/ir_split.py --corner $(IR_CORNER) --total-pct $(IR_TOTAL_PCT)
+# The 1.20 GHz grade, judged with each macro's planning power scaled from
+# the locked 4 mW and 2 mW by the clock, 1.20 over 1.06 GHz
+IR_GRADE_PARTITION_REPORT ?= build/signoff/tsc_partition_grade/report.json
+IR_GRADE_CLUSTER_REPORT   ?= build/signoff/tsc_cluster_grade/report.json
+IR_GRADE_PARTITION_CONFIG ?= signoff/tsc_partition_grade.toml
+IR_GRADE_CLUSTER_CONFIG   ?= signoff/tsc_cluster_grade.toml
+IR_GRADE_PLANNING         ?= fakeram_256x64=4.53 fakeregfile_64x64=2.26 fakeregfile_128x64=2.26 \
+                             fakeregfile_32x46=2.26
 
+IR_SPLIT = python3 tests/checks/ir_split.py --corner $(IR_CORNER) --total-pct $(IR_TOTAL_PCT)
+IR_GRADE = $(IR_SPLIT) --label grade --planning-mw $(IR_GRADE_PLANNING)
+
+# Both lines run, so that each gives its verdict
 check-ir:
+	@failed=0; \
 	$(IR_SPLIT) --level tsc_partition $(IR_PARTITION_REPORT) $(IR_PARTITION_CONFIG) \
-	    --level tsc_cluster $(IR_CLUSTER_REPORT) $(IR_CLUSTER_CONFIG)
+	    --level tsc_cluster $(IR_CLUSTER_REPORT) $(IR_CLUSTER_CONFIG) || failed=1; \
+	$(IR_GRADE) --level tsc_partition $(IR_GRADE_PARTITION_REPORT) $(IR_GRADE_PARTITION_CONFIG) \
+	    --level tsc_cluster $(IR_GRADE_CLUSTER_REPORT) $(IR_GRADE_CLUSTER_CONFIG) || failed=1; \
+	test $$failed -eq 0
+
+# A partition over its share, a cluster within its share only at the locked
+# planning power, and a cluster run that counted no power for its partitions
+IR_CASES := tests/cases/ir_grade
 
 check-ir-rejects:
 	@mkdir -p $(CHECKS_OUT)
-	@if $(IR_SPLIT) --level tsc_partition tests/cases/ir_over_partition.json signoff/tsc_partition.toml \
-	        > $(CHECKS_OUT)/ir_rejects.log 2>&1; then \
-	    cat $(CHECKS_OUT)/ir_rejects.log; echo "drop check passed tests/cases/ir_over_partition.json"; exit 1; \
-	elif ! grep -q "IR FAIL: tsc_partition: ir_drop_pct" $(CHECKS_OUT)/ir_rejects.log; then \
-	    cat $(CHECKS_OUT)/ir_rejects.log; echo "drop check failed for another reason"; exit 1; \
-	else \
-	    echo "rejects tests/cases/ir_over_partition.json: $$(grep -m1 'IR FAIL' $(CHECKS_OUT)/ir_rejects.log)"; \
-	fi
+	@for case in "$(IR_SPLIT) --level tsc_partition tests/cases/ir_over_partition.json signoff/tsc_partition.toml\
+	        |IR FAIL: tsc_partition: ir_drop_pct" \
+	    "$(IR_GRADE) --level tsc_partition $(IR_CASES)/partition/report.json $(IR_GRADE_PARTITION_CONFIG) \
+	        --level tsc_cluster $(IR_CASES)/cluster/report.json $(IR_GRADE_CLUSTER_CONFIG)\
+	        |IR FAIL: grade: tsc_cluster: ir_drop_pct" \
+	    "$(IR_GRADE) --level tsc_partition $(IR_CASES)/partition/report.json $(IR_GRADE_PARTITION_CONFIG) \
+	        --level tsc_cluster $(IR_CASES)/uncounted/report.json $(IR_GRADE_CLUSTER_CONFIG)\
+	        |IR FAIL: grade: tsc_cluster: macro power"; do \
+	    command=$${case%|*}; reason=$${case##*|}; log=$(CHECKS_OUT)/ir_rejects.log; \
+	    if $$command > $$log 2>&1; then \
+	        cat $$log; echo "drop check passed: $$command"; exit 1; \
+	    elif [ $$(grep -c "IR FAIL" $$log) -ne 1 ] || ! grep -q "$$reason" $$log; then \
+	        cat $$log; echo "drop check failed for another reason: $$command"; exit 1; \
+	    else \
+	        echo "rejects: $$(grep -m1 'IR FAIL' $$log)"; \
+	    fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Clock tree and flat timing
