@@ -168,8 +168,12 @@ CHECKS_CLUSTER_SPEF     ?= build/tsc_cluster/views/tsc_cluster_slow.spef
 
 CLOCK_LIMITS = --max-insertion 595 --max-skew-partition 80 --max-skew-cluster 100
 
+# The frozen layouts are timed at 943 ps, where they are signed off on the
+# base kit; the ECO'd ones at the grade, as update-checks sets
+CHECKS_PERIOD ?= 943
+
 # $(call sta_session,SCRIPT,TOP,NETLISTS,SDC,MODE,CORNER,TOP_SPEF,BLOCK_SPEF,OUT,LOG)
-sta_session = env TECH_TCL=$(CHECKS_TECH_TCL) CHECK_TOP=$(strip $(2)) CHECK_NETLISTS="$(strip $(3))" \
+sta_session = env CORE_PERIOD=$(CHECKS_PERIOD) TECH_TCL=$(CHECKS_TECH_TCL) CHECK_TOP=$(strip $(2)) CHECK_NETLISTS="$(strip $(3))" \
     CHECK_SDC=$(strip $(4)) CHECK_MODE=$(strip $(5)) CHECK_CORNER=$(strip $(6)) \
     CHECK_TOP_SPEF="$(strip $(7))" CHECK_BLOCK_SPEF="$(strip $(8))" CHECK_OUT=$(strip $(9)) \
     $(CHECKS_PIN) sta -threads $(CHECKS_THREADS) -no_splash -exit $(1) > $(strip $(10)) 2>&1 || \

@@ -17,7 +17,7 @@ UPDATE_CHECKS := check-flat-timing check-clock-partition check-clock-cluster che
 # Both levels' ECO'd files and the update's set-up, each named outright, so
 # that a missing one fails the check that reads it. The parasitics are the
 # open extractor's with the update's rules, which the ECO and sign-off time.
-update_checks_inputs := CHECKS_OUT=$(UPDATE_CHECKS_OUT) CHECKS_TECH_TCL=$(ECO_TECH_TCL) \
+update_checks_inputs := CHECKS_OUT=$(UPDATE_CHECKS_OUT) CHECKS_TECH_TCL=$(ECO_TECH_TCL) CHECKS_PERIOD=$$CORE_PERIOD \
     CHECKS_PARTITION_ROUTED=$(ECO_PARTITION)/final.v  CHECKS_PARTITION_SPEF=$(ECO_PARTITION)/final.spef \
     CHECKS_CLUSTER_ROUTED=$(ECO_CLUSTER)/final.v      CHECKS_CLUSTER_SPEF=$(ECO_CLUSTER)/final.spef \
     CHECKS_PARTITION_NETLIST=$(ECO_PARTITION)/final.v CHECKS_CLUSTER_NETLIST=$(ECO_CLUSTER)/final.v \
