@@ -11,9 +11,10 @@ extraction with the update's rules is marked ``r``.
 1 Partition
 ===========
 
-Synthesis at 833 ps built the accumulator's adder as a faster carry network
-than the ripple of full adder cells that it built for 943 ps, with no
-change of RTL. The leaf-to-sum class then left the list of paths within
+Synthesis at 833 ps built the accumulator's adder from four LVT and SLVT
+full adder cells with a majority gate on the carry, where it had built five
+RVT full adder cells in a row for 943 ps, with no change of RTL. The path
+from the leaf register to the sum is 152 ps shorter. The leaf-to-sum class then left the list of paths within
 50 ps of setup, and the partition's minimum period at its clock pin fell
 below the grade.
 
