@@ -71,14 +71,16 @@ foreach {from to} $twins {
 # ----------------------------------------------------------------------------
 
 # No cell of the design has a banned six-input twin of the same pins. An
-# AOI32 equals the banned AOI33 with B3 on the net of B2, so that is
-# planted. The AOI33 is one site wider, so the gate chosen has a free site
-# or a filler to its right, and that filler is removed.
-set small  AOI32xp33_ASAP7_75t_R
-set large  AOI33xp33_ASAP7_75t_R
+# AOI32 equals the banned AOI33 with B3 on the net of B2, and an OAI32 the
+# OAI33, so the first of them that the netlist holds is planted; synthesis
+# at 833 ps left no AOI32 in the partition. The six-input gate is one site
+# wider, so the gate chosen has a free site or a filler to its right, and
+# that filler is removed.
+set pairs {
+    AOI32xp33_ASAP7_75t_R AOI33xp33_ASAP7_75t_R
+    OAI32xp33_ASAP7_75t_R OAI33xp33_ASAP7_75t_R
+}
 set repeat {B3 B2}
-must_be_banned $large
-set width [[$db findMaster $large] getWidth]
 
 # "ok" and the fillers under the widened box, or nothing where a cell or
 # the end of the row is in the way
@@ -119,17 +121,24 @@ proc room {inst width} {
 
 set chosen  NULL
 set removed {}
-foreach name [connected_instances $small] {
-    set inst [$block findInst $name]
-    set found [room $inst $width]
-    if {[llength $found]} {
-        set chosen  $inst
-        set removed [lrange $found 1 end]
+foreach {small large} $pairs {
+    must_be_banned $large
+    set width [[$db findMaster $large] getWidth]
+    foreach name [connected_instances $small] {
+        set inst [$block findInst $name]
+        set found [room $inst $width]
+        if {[llength $found]} {
+            set chosen  $inst
+            set removed [lrange $found 1 end]
+            break
+        }
+    }
+    if {$chosen ne "NULL"} {
         break
     }
 }
 if {$chosen eq "NULL"} {
-    error "plant: no $small with room for $large"
+    error "plant: no [join [dict keys $pairs] { or }] with room for its six-input twin"
 }
 
 set name     [$chosen getName]
