@@ -11,8 +11,9 @@ partition ``tsc_partition`` (127.44 um square) in two rows, 104 SRAM macros
 inside the partitions, and about 15,000 cells of its own. Its ports and
 registers are specified in ``doc/interface.rst``, and its design and
 floorplan in ``doc/specification.rst``. Both levels are routed to GDS with
-their hand-off views. Both give SIGNOFF PASS on the base kit and, after
-the kit update ECO, on the updated kit (run record 09).
+their hand-off views. Both are signed off at 1.06 GHz on the base kit and,
+after the kit update ECO, at 1.06 GHz and at the 1.20 GHz grade on the
+updated kit (run record 13).
 
 2 Hand-off views
 ================
@@ -48,18 +49,19 @@ and its state.
    * - Partition after the kit update ECO
      - ``make partition-update``
      - ``build/tsc_partition_update/``
-     - Signed off on the updated kit
+     - Signed off on the updated kit at 1.06 and 1.20 GHz
    * - Cluster after the kit update ECO
      - ``make cluster-update``
      - ``build/tsc_cluster_update/``
-     - Signed off on the updated kit
+     - Signed off on the updated kit at 1.06 and 1.20 GHz
 
 The constraint files (``constraints/tsc_partition.sdc``,
 ``constraints/tsc_cluster.sdc``) select their mode from the environment
 variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it they give the
 flow's mode, which is ``func`` with the scan enable left free. They take
-the mean clock arrival of section 4 from a Tcl procedure of the sign-off
-installation.
+the core period in ps from ``CORE_PERIOD`` (943 without it, 833 for the
+grade), and the mean clock arrival of section 4 from a Tcl procedure of the
+sign-off installation.
 
 2.1 Hand-off sets
 -----------------
@@ -116,10 +118,13 @@ own corner's clock to output. The table below gives the files of one set
      - no
 
 The kit has one set of extraction rules, so the three SPEF files of a set
-hold the same wires. The ECO'd sets are extracted with the updated rules
-(wire capacitance raised by 15% on M1 to M7). The constraints are written
+hold the same wires. The ECO'd sets take the ECO stage's open extraction
+with the updated rules (wire capacitance raised by 15% on M1 to M7), which
+sign-off and the flat timing check also read. The constraints are written
 as the timing views are, without the input drivers, which belong to the
-level above, and after the clock tree.
+level above, and after the clock tree. They carry the period at which make
+closes the levels, 833 ps; ``make views CLOSURE_PERIOD=943`` writes them
+at 1.06 GHz.
 
 The SRAM macros have typical timing views only. Every Liberty view of both
 levels therefore rests on the typical macro models wherever a port's path
@@ -140,6 +145,9 @@ Clock  func      shift          Uncertainty     Domain
 =====  ========  =============  ==============  ========================================
 clk    1.06 GHz  100 MHz        30 ps setup,    Partitions, sequencer, streams, status
        (943 ps)                 10 ps hold
+       or 1.20
+       GHz (833
+       ps)
 pclk   100 MHz   100 MHz        30 ps setup,    APB slave and its registers
                                 10 ps hold
 =====  ========  =============  ==============  ========================================
@@ -179,11 +187,13 @@ Scan ports in func       4 ns, no hold check
 Stream and APB in shift  4 ns, no hold check
 =======================  ==========================================================
 
-Inside the block the partition's ports have 500 ps of input delay and
-450 ps of output delay in func and 4 ns in shift, counted from the mean
-clock arrival in the same way. The tree, document and score-request buses
-leave a column register in the channel beside the partition's edge, so
-these budgets leave the channel most of the cycle.
+Inside the block the partition's inputs have 475 ps of input delay for the
+tree and control buses, 425 ps for the document bus, 375 ps for the score
+requests, 350 ps for the core reset and 500 ps for the test inputs, and its
+outputs 450 ps of output delay, all in func and 4 ns in shift, counted from
+the mean clock arrival in the same way. Each input budget is the measured
+channel from the column register to the partition pin plus the cluster's
+clock skew (``make channel-budget``, specification section 11.2).
 
 5 Resets
 ========
@@ -243,7 +253,7 @@ flop of a synchronizer.
 The block has one supply, VDD and VSS. The partition's supply pins are its
 M6 straps (0.288 um wide at a pitch of 5.4 um), and the cluster's M7 straps
 run over the partitions and connect to them. The cluster's supply pins are
-its M9 straps (1.6 um wide at a pitch of 21.6 um). The chip feeds them
+its M9 straps (pairs of 2.2 um every 10.8 um). The chip feeds them
 through a regular bump pattern on M9, which sign-off takes as the power
 sources. M8 and M9 carry power only. The flow gives M8 and M9 a sheet
 resistance of its own, because the kit leaves it at zero, which would stop
@@ -252,8 +262,10 @@ the drop analysis.
 The static IR drop must stay at or below 3% of 0.63 V at the slow corner,
 measured from the bumps. The drops of the two levels add, so the limit is
 divided as 0.8% (5.0 mV) in the partition and 2.2% (13.9 mV) in the cluster,
-as section 7 of ``doc/specification.rst`` derives. The signed-off layouts
-drop 0.58% in the partition and 1.86% in the cluster (``make check-ir``).
+as section 7 of ``doc/specification.rst`` derives. At the 1.20 GHz grade
+the partition drops 0.68% and the cluster 1.81% at SS (run record 13), and
+``make check-ir`` also judges the grade with the macros' planning power
+scaled by the clock.
 
 8 Macros
 ========
@@ -299,6 +311,31 @@ ECO must change at most 5% of the other standard cells of each level.
 ECO on each level's frozen database (``flow/eco_update.tcl``), timed on the
 update's own extraction. The partition needs no change. The cluster's ECO
 adds one buffer to a document row bus net whose slew exceeded the limit
-under the update. Both levels give SIGNOFF PASS on the updated kit (run
-record 10), and their hand-off sets are built by ``make views``
-(section 2.1).
+under the update. In release 1.1 the partition again needs no change, and
+the cluster's ECO takes 46 of the frozen layout's hold pads off paths short
+of setup at 833 ps and repairs hold and slew again (1.02% of its cells
+changed). The hand-off sets are built by ``make views`` (section 2.1).
+
+10 Speed grade
+==============
+
+Release 1.1 adds a 1.20 GHz grade of the same layouts on the updated kit,
+the kit that is taped out. The grade changes only the core period, to
+833 ps at SS 0.63 V 100 C with 5% OCV, 30 ps of setup and 10 ps of hold
+uncertainty, hold also at FF. ``pclk`` and the shift clock stay at 100 MHz,
+and the port budgets stay in absolute time, so the chip's external delays
+are the same at both grades. The clock and port figures at 833 ps are given
+below, from the ECO'd layouts on the update's extraction.
+
+=====================================  ======================================
+Figure                                 At 833 ps on the updated kit
+=====================================  ======================================
+Setup, worst at SS                     +9.9 ps (sign-off), +9.2 ps (flat)
+Hold, worst at FF                      +5.4 ps (sign-off), +6.4 ps (flat)
+Partition's minimum period at its pin  met at 833 ps (sign-off slack check)
+Score stream input, cycle left inside  378 ps of the 803 ps after uncertainty
+=====================================  ======================================
+
+The score stream's registers clock about 60 ps after the mean arrival at FF,
+at the east end of the trunk, so ``score_tready`` needs hold delay inside
+the block. The chip's own least input delay on ``score_tready`` stays 0.

@@ -1013,9 +1013,10 @@ and ``tsc_partition_grade`` for the grade.
 11.2 Timing
 -----------
 
-Closing at 833 ps lets synthesis build the accumulator's adder as a carry
-network for the grade, where it had built a ripple of full adder cells for
-943 ps. The partition's input budgets are taken from the channel measured on
+Closing at 833 ps lets synthesis build the accumulator's adder for the
+grade: four LVT and SLVT full adder cells with a majority gate on the
+carry, where it had built five RVT full adder cells in a row for 943 ps,
+152 ps faster from the leaf register to the sum. The partition's input budgets are taken from the channel measured on
 the ECO'd cluster (``make channel-budget``), as the longest path at SS from a
 column register's clock pin to the partition pin plus the cluster's 41 ps of
 clock skew, rounded up to 25 ps. They are given below.
@@ -1081,5 +1082,31 @@ the clock, 4.53 mW for a single-port and 2.26 mW for a two-port macro.
 Level      Share             1.06 GHz           1.20 GHz
 =========  ================  =================  =============
 Partition  0.8% (5.0 mV)     0.62%              0.68%
-Cluster    2.2% (13.9 mV)    see section 11.4   1.81% (11.4 mV)
+Cluster    2.2% (13.9 mV)    1.62%              1.81% (11.4 mV)
 =========  ================  =================  =============
+
+11.4 Results
+------------
+
+Both levels were rebuilt from a clean checkout and signed off by ``make
+signoff SIGNOFF_FLAGS=--release`` (run record 13). The results of the six
+configurations are given below, setup at SS and hold at FF in the func
+mode, power and drop at SS.
+
+========================  ======  ========  =========  ========  ========  =====  ============
+Configuration             Kit     Period    Setup      Hold      Power     Drop   Verdict
+========================  ======  ========  =========  ========  ========  =====  ============
+``tsc_partition``         base    0.943 ns  +185.4 ps  +11.4 ps  90.9 mW   0.62%  SIGNOFF PASS
+``tsc_partition_update``  update  0.943 ns  +170.4 ps  +14.5 ps  91.0 mW   0.62%  SIGNOFF PASS
+``tsc_partition_grade``   update  0.833 ns  +60.4 ps   +14.5 ps  97.2 mW   0.68%  SIGNOFF PASS
+``tsc_cluster``           base    0.943 ns  +90.5 ps   +9.1 ps   741.1 mW  1.62%  SIGNOFF PASS
+``tsc_cluster_update``    update  0.943 ns  +119.9 ps  +5.4 ps   742.3 mW  1.65%  SIGNOFF PASS
+``tsc_cluster_grade``     update  0.833 ns  +9.9 ps    +5.4 ps   793.9 mW  1.81%  SIGNOFF PASS
+========================  ======  ========  =========  ========  ========  =====  ============
+
+The partition's ECO changes no cell. The cluster's ECO takes 46 of the
+frozen layout's hold pads off paths short of setup at 833 ps, adds 247
+cells and resizes 9 (1.02% of its cells), with no banned cell left and
+no macro, port or partition moved. The project's flat timing across the
+hierarchy reads +9.2 ps of setup and +6.4 ps of hold on the ECO'd layouts at
+833 ps with the update's extraction.

@@ -67,10 +67,44 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 34   all            make signoff --release,         +18.8 s   0         +11.4 s  0          0      see record          10
                     SIGNOFF PASS on all four,
                     commit 9503b05
+35   both           release 1.0 layouts at 833 ps   see 11    see 11    see 11   n/a        n/a    n/a                 11
+                    on the update, slack only
+36   tsc_partition  routed, closed at 833 ps,       +34.4     0         +12.4    0          0      see record          12
+                    500 ps input budgets
+37   tsc_partition  routed, 10 ps least input       +39.2     0         +10.9    0          0      see record          12
+                    delay (not kept)
+38   tsc_partition  routed, budgets from the        +23.0     0         +13.4    0          0      2,198 um2, 52.1%    12
+                    measured channel
+39   tsc_cluster    routed at 833 ps, score path    -20.5     -159.7    +15.0    0          0      see record          12
+                    left to the placer
+40   tsc_cluster    routed, FIFO in the east        +4.8      0         +12.3    0          0      see record          12
+                    strip; ECO +3.3, slew FAIL
+41   tsc_cluster    routed, stream master alone     -113.9    -6,282.6  +12.0    0          0      see record          12
+                    in the east strip
+42   tsc_cluster    global route, FIFO in the       n/a       n/a       n/a      1,055      n/a    n/a                 12
+                    strip, new budgets
+43   tsc_cluster    routed, stream master in the    -73.4     -1,832.3  +15.0    0          0      see record          12
+                    last gap
+44   tsc_cluster    global route, banks drawn       n/a       n/a       n/a      18% die    n/a    n/a                 12
+                    after incremental placement
+45   tsc_cluster    routed, credit chain drawn;     +11.1     0         -4.3 s   0          0      see record          12
+                    1.06 GHz hold FAIL
+46   tsc_cluster    kit update ECO at 833 ps,       +11.4 s   0         +6.7 s   0          0      see record          12
+                    frozen pads taken off
+47   tsc_cluster    routed, grade grid, drop        -30.6     -395.1    +9.8     293 edges  0      4,011 um2           13
+                    1.81% at 1.20 GHz
+48   tsc_cluster    kit update ECO, grade           +9.9 s    0         +5.4 s   0          0      4,023 um2           13
+                    sign-off slack
+49   tsc_partition  sign-off PASS on all three      +60.4 s   0         +11.4 s  0          0      2,198 um2, 52.1%    13
+                    configurations
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
-the clock tree with ideal clocks and no hold repair. Runs 12 to 16 give
+the clock tree with ideal clocks and no hold repair. From run 35 on, the
+flow closes at 833 ps and its own figures are at that period; sign-off's
+are at the period of the configuration that the record names. Run 47's
+overflow is the global router's count of congested gcell edges, which
+detailed routing cleared. Runs 12 to 16 give
 sign-off's worst over both modes (``--only clocks,slack,electrical,ir,
 crossings``); the setup misses of runs 13, 14 and 16 are in shift mode, and
 run 16 keeps +9.3 ps of func setup at SS. Run 7's figures were
