@@ -97,6 +97,10 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
                     sign-off slack
 49   tsc_partition  sign-off PASS on all three      +60.4 s   0         +11.4 s  0          0      2,198 um2, 52.1%    13
                     configurations
+50   all            make signoff --release,         +9.9 s    0         +5.4 s   0          0      see record          13
+                    SIGNOFF PASS on all six,
+                    planted ECO FAIL, commit
+                    6485782
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
