@@ -59,7 +59,9 @@ configurations.
 
 ## Targets and results
 
-The figures come from the sign-off reports of the release 1.1 run (run record 13): the 1.06 GHz columns are the frozen layouts on the base kit, the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack is
+The figures come from the sign-off reports of the release 1.1 run (run
+record 13): the 1.06 GHz columns are the frozen layouts on the base kit,
+the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack is
 sign-off's, extracted, at the slow corner for setup and the fast corner for
 hold, in the func mode. Power and drop are at SS, where the targets stand.
 
