@@ -134,7 +134,7 @@ build/%/grid.stamp: build/%/scan.stamp FORCE
 
 build/%/global.stamp: build/%/grid.stamp FORCE
 	@$(STAMP) $@ --inputs build/$*/grid.def build/$*/grid.v $(layout_inputs) flow/place_global.tcl \
-	    flow/scan_stitch.tcl --outputs build/$*/global.odb -- '$(call stage,place_global)'
+	    flow/spares.tcl flow/scan_stitch.tcl --outputs build/$*/global.odb -- '$(call stage,place_global)'
 
 build/%/placed.stamp: build/%/global.stamp FORCE
 	@$(STAMP) $@ --inputs build/$*/global.def build/$*/global.v $(layout_inputs) flow/place_detail.tcl \

@@ -116,3 +116,52 @@ proc check_constraints {} {
     }
     puts "CHECK PASS constraints: check_setup is clean"
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every group whole and fixed, its gates and ties under dont_touch, its
+# flops free of it and clocked, and every spare input still on a tie
+proc check_spares {} {
+    set block [ord::get_db_block]
+    set faults {}
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        incr count
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        set flop [string match *_flop_* $name]
+        if {$flop == [$inst isDoNotTouch]} {
+            lappend faults "$name [expr {$flop ? {carries} : {lacks}}] dont_touch"
+        }
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set pin [[$term getMTerm] getName]
+            set net [$term getNet]
+            if {$net eq "NULL"} {
+                lappend faults "$name/$pin is open"
+            } elseif {$pin ni {CLK SE SI} && ![string match spare_*_tie_*_lo [$net getName]]} {
+                lappend faults "$name/$pin is on [$net getName], not on a tie"
+            }
+        }
+    }
+    set expected [expr {$::setting(spare_groups) * 13}]
+    if {$count != $expected} {
+        lappend faults "$count spare cells and ties, $expected expected"
+    }
+    foreach fault [lrange $faults 0 19] {
+        puts "CHECK FAIL spares: $fault"
+    }
+    if {[llength $faults]} {
+        error "spare cells changed ([llength $faults] faults)"
+    }
+    puts "CHECK PASS spares: $count spare cells and ties fixed and free"
+}

@@ -62,6 +62,7 @@ global_connect
 
 check_constraints
 check_macros
+check_spares
 check_supplies
 
 # ----------------------------------------------------------------------------

@@ -86,6 +86,7 @@ if {[misses]} {
 
 check_constraints
 check_macros
+check_spares
 check_supplies
 check_grid
 

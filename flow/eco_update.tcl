@@ -513,6 +513,7 @@ if {[llength [info procs check_cluster_constraints]]} {
     check_constraints
 }
 check_macros
+check_spares
 check_supplies
 check_grid
 

@@ -44,6 +44,7 @@ check_placement -verbose
 global_connect
 check_constraints
 check_macros
+check_spares
 check_supplies
 check_grid
 

@@ -17,10 +17,16 @@ global_placement -timing_driven -density $setting(place_density)
 level_hook global_placement
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Spare cells and scan chains
 # ----------------------------------------------------------------------------
 
+# The spare flops join the chains, so they come first. The spare gates and
+# ties take dont_touch only once their supplies are connected, because
+# global_connect passes over dont_touch cells.
+source flow/spares.tcl
 source flow/scan_stitch.tcl
+global_connect
+set_dont_touch [get_cells $spare_gates]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -40,6 +46,7 @@ global_connect
 
 check_constraints
 check_macros
+check_spares
 check_supplies
 
 estimate_parasitics -placement

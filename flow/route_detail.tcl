@@ -43,6 +43,7 @@ set faults [check_wiring]
 puts "route: $faults wiring faults"
 
 check_supplies
+check_spares
 if {![level_hook routed_checks]} {
     check_grid
 }

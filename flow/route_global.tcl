@@ -66,6 +66,7 @@ if {![level_hook route_checks]} {
     check_macros
 }
 check_supplies
+check_spares
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -113,7 +113,8 @@ $(CLUSTER)/grid.stamp: $(CLUSTER)/scan.stamp FORCE
 $(CLUSTER)/global.stamp: $(CLUSTER)/grid.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/grid.def $(CLUSTER)/grid.v $(cluster_inputs) \
 	    flow/tsc_cluster/load.tcl flow/place_global.tcl flow/tsc_cluster/banks.tcl \
-	    flow/tsc_cluster/reset_synchroniser.tcl flow/tsc_cluster/place_global.tcl flow/scan_stitch.tcl \
+	    flow/tsc_cluster/reset_synchroniser.tcl flow/tsc_cluster/place_global.tcl flow/spares.tcl \
+	    flow/scan_stitch.tcl \
 	    --outputs $(CLUSTER)/global.odb -- '$(call cluster_stage,flow/place_global.tcl,place_global)'
 
 $(CLUSTER)/placed.stamp: $(CLUSTER)/global.stamp FORCE

@@ -339,5 +339,6 @@ report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout 
     -format full_clock_expanded                               > $reports/cts_hold.rpt
 report_design_area
 report_cluster_timing cts
+check_spares
 
 save_stage cts

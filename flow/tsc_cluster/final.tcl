@@ -272,6 +272,7 @@ for {set round 1} {$round <= $setting(routed_rounds)} {incr round} {
 check_placement -verbose
 check_cluster_constraints
 check_supplies
+check_spares
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -64,6 +64,7 @@ set setting(setup_margin)     10
 set setting(scan_chains)      4
 set setting(scan_clock_chains) {clk 3 pclk 1}
 set setting(scan_first_port)  [expr {2 * $setting(partitions)}]
+set setting(spare_groups)   80
 set setting(reset_cells)      u_core_reset.*
 set setting(reset_drop)       10.0
 set setting(reset_port)       rst_n

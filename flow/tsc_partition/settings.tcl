@@ -48,6 +48,7 @@ set setting(cap_margin)       10
 set setting(scan_chains)      2
 set setting(scan_clock_chains) {clk 2}
 set setting(scan_first_port)  0
+set setting(spare_groups)   32
 
 # ----------------------------------------------------------------------------
 # Clock tree
