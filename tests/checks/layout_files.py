@@ -17,6 +17,7 @@ class Master:
     kind: str = ""
     width: float = 0.0
     height: float = 0.0
+    pins: dict = field(default_factory=dict)
 
     @property
     def area(self):
@@ -30,15 +31,18 @@ class Layout:
     die: tuple
     rows: list = field(default_factory=list)
     components: list = field(default_factory=list)
+    places: dict = field(default_factory=dict)
+    nets: dict = field(default_factory=dict)
 
 
 def read_lefs(paths):
-    """Masters by name: LEF class and size in um."""
+    """Masters by name: LEF class, size in um and pin directions."""
     masters = {}
     for path in paths:
         if not Path(path).is_file():
             raise LayoutError(f"{path} not found")
         master = None
+        pin = None
         for line in open(path):
             words = line.split()
             if not words:
@@ -48,7 +52,14 @@ def read_lefs(paths):
                 masters[master.name] = master
             elif master is None:
                 continue
-            elif words[0] == "CLASS":
+            elif words[0] == "PIN":
+                pin = words[1]
+                master.pins[pin] = ""
+            elif words[0] == "DIRECTION" and pin is not None:
+                master.pins[pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "CLASS" and pin is None:
                 master.kind = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "SIZE":
                 master.width = float(words[1])
@@ -59,9 +70,38 @@ def read_lefs(paths):
 
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", re.S | re.M)
+PLACE = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
-def read_def(path):
+def read_nets(text, path):
+    """Signal nets by name, each a list of (instance, pin); ports as PIN."""
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise LayoutError(f"{path}: no NETS section")
+    nets = {}
+    name = None
+    header = ""
+    for line in section.group(2).splitlines():
+        words = line.split(None, 2)
+        if words and words[0] == "-" and len(words) > 1:
+            name = words[1]
+            header = words[2] if len(words) > 2 else ""
+        elif name is not None:
+            header += " " + line
+        else:
+            continue
+        # The connections end where the first option or the semicolon starts
+        end = re.search(r"(^|\s)[+;]", header)
+        if end:
+            nets[name] = CONNECTION.findall(header[:end.start()])
+            name = None
+    if len(nets) != int(section.group(1)):
+        raise LayoutError(f"{path}: {len(nets)} nets read, {section.group(1)} declared")
+    return nets
+
+
+def read_def(path, connections=False):
     if not Path(path).is_file():
         raise LayoutError(f"{path} not found")
     text = Path(path).read_text()
@@ -88,8 +128,13 @@ def read_def(path):
         name, master, rest = match.groups()
         status = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)", rest)
         layout.components.append((name, master, status.group(1) if status else "UNPLACED"))
+        place = PLACE.search(rest)
+        if place:
+            layout.places[name] = (int(place.group(2)), int(place.group(3)), place.group(4))
     if len(layout.components) != int(section.group(1)):
         raise LayoutError(f"{path}: {len(layout.components)} components read, {section.group(1)} declared")
+    if connections:
+        layout.nets = read_nets(text, path)
     return layout
 
 
