@@ -2,9 +2,9 @@
 # spares.mk   Spare cells kept by the ECO and their reach
 # ----------------------------------------------------------------------------
 
-.PHONY: check-spares check-spares-rejects check-spares-synthetic
+.PHONY: check-spares check-spares-rejects check-spare-reach check-spare-reach-rejects check-spares-synthetic
 
-check-rejects: check-spares-rejects
+check-rejects: check-spares-rejects check-spare-reach-rejects
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -18,16 +18,25 @@ SPARES_PARTITION_ECO    ?= build/tsc_partition_update/final.def
 SPARES_CLUSTER_FROZEN   ?= build/tsc_cluster/final.def
 SPARES_CLUSTER_ECO      ?= build/tsc_cluster_update/final.def
 
+# Greatest distance from a cell's centre to the nearest free spare of each
+# kind. The cluster's cells stand only in its strips, gaps and channels, so
+# its groups lie further apart.
+REACH_PARTITION_UM ?= 40
+REACH_CLUSTER_UM   ?= 80
+
 SPARES      = python3 tests/checks/spares.py
+SPARE_REACH = python3 tests/checks/spare_reach.py --lef $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_BLOCK_LEF)
 SPARE_CASES = python3 tests/checks/spare_cases.py
 
 # Bad inputs and the line that each must fail with
 spares_shifted_reason := SPARES FAIL: tsc_partition: spare_\S+ placement
 spares_rewired_reason := SPARES FAIL: tsc_partition: spare_\S+ pin \S+ on \S+, was spare_
 spares_none_reason    := SPARES FAIL: tsc_partition: \S+ holds 0 spare cells and 0 ties
+spares_reach_reason    = REACH FAIL: tsc_partition: distance to a free \S+ spare \S+ um at \S+, over $(REACH_PARTITION_UM) um
 
 spares_against_frozen = $(SPARES) --level $(SPARES_PARTITION_FROZEN)
 spares_bare           = $(SPARES_REJECTS)/bare
+spares_west           = $(SPARES_REJECTS)/west_cleared.def
 
 # $(call spares_reject,NAME,COMMAND,REASON): the check must fail once, with
 # a line that matches the reason
@@ -59,10 +68,25 @@ check-spares-rejects:
 	@$(call spares_reject,bare,$(SPARES) --level $(spares_bare)_frozen.def $(spares_bare)_eco.def,$(spares_none_reason))
 
 # ----------------------------------------------------------------------------
+# Reach of the free spares
+# ----------------------------------------------------------------------------
+
+check-spare-reach:
+	$(SPARE_REACH) --layout $(SPARES_PARTITION_FROZEN) $(REACH_PARTITION_UM) \
+	    --layout $(SPARES_PARTITION_ECO) $(REACH_PARTITION_UM) \
+	    --layout $(SPARES_CLUSTER_FROZEN) $(REACH_CLUSTER_UM) --layout $(SPARES_CLUSTER_ECO) $(REACH_CLUSTER_UM)
+
+# The frozen partition without the groups of its west half
+check-spare-reach-rejects:
+	@mkdir -p $(SPARES_REJECTS)
+	@$(SPARE_CASES) clear --region west $(SPARES_PARTITION_FROZEN) $(spares_west)
+	@$(call spares_reject,west,$(SPARE_REACH) --layout $(spares_west) $(REACH_PARTITION_UM),$(spares_reach_reason))
+
+# ----------------------------------------------------------------------------
 # Layouts without spares
 # ----------------------------------------------------------------------------
 
-# The check and its bad inputs on copies of the four layouts with spare
+# Both checks and their bad inputs on copies of the four layouts with spare
 # groups laid at fill cells on a square grid, for layouts that hold none.
 # The groups are not legally placed and serve these checks only.
 SPARES_SYNTHETIC        := $(SPARES_OUT)/synthetic
@@ -79,7 +103,7 @@ check-spares-synthetic:
 	    $(SPARES_SYNTHETIC)/tsc_cluster.def
 	$(SPARE_CASES) groups --lef $(CELL_LEFS) --pitch $(SPARES_CLUSTER_PITCH) $(SPARES_CLUSTER_ECO) \
 	    $(SPARES_SYNTHETIC)/tsc_cluster_update.def
-	$(MAKE) --no-print-directory check-spares check-spares-rejects \
+	$(MAKE) --no-print-directory check-spares check-spare-reach check-spares-rejects check-spare-reach-rejects \
 	    CHECKS_OUT=$(SPARES_SYNTHETIC) \
 	    SPARES_PARTITION_FROZEN=$(SPARES_SYNTHETIC)/tsc_partition.def \
 	    SPARES_PARTITION_ECO=$(SPARES_SYNTHETIC)/tsc_partition_update.def \
