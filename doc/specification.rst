@@ -941,7 +941,11 @@ The frozen design leaves room for the update in two ways. The banned cells
 are on the dont-use list of every stage from the first synthesis, so the
 frozen layouts hold none of them and the ECO has none to replace. The
 replacement is shown on a planted copy of the partition instead (``make
-eco-planted``). Before the layouts were frozen, the kit update margin run
+eco-planted``). The copy gets a short chain of new cells in the filler space
+nearest the core's centre, a tie, three SLVT cells below unit drive and an
+AOI33, so that it holds the same banned cells whatever gates synthesis
+chose. The ECO must swap the three to their LVT twins and split the AOI33.
+Before the layouts were frozen, the kit update margin run
 (``make partition-update-timing cluster-update-timing``) found no path that
 misses with the added capacitance. Its worst paths are given in the table
 below.

@@ -10,162 +10,123 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set banned [lsearch -all -inline -not $tech(dont_use) {*\**}]
 
-# Two hold buffers of the partition drive nothing, so only cells with
-# every signal pin connected are taken
-proc connected_instances {master} {
-    global block
-    set names {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} {
-            continue
+# ----------------------------------------------------------------------------
+# Planted cells
+# ----------------------------------------------------------------------------
+
+# The planted cells are new ones in filler space, so the copy holds them
+# whatever gates synthesis and repair chose. Each of the three SLVT cells
+# has an allowed LVT twin of the same footprint, and the six-input gate has
+# none, so the ECO must swap three and split one. A tie drives the chain,
+# and the gate's output drives nothing.
+set planted {
+    planted_tie        TIELOx1_ASAP7_75t_R     -
+    planted_inverter_0 INVxp33_ASAP7_75t_SL    swap
+    planted_inverter_1 INVxp67_ASAP7_75t_SL    swap
+    planted_buffer     HB1xp67_ASAP7_75t_SL    swap
+    planted_gate       AOI33xp33_ASAP7_75t_R   split
+}
+set wiring {
+    planted_low   {planted_tie L}        {planted_inverter_0 A planted_gate B1 planted_gate B2 planted_gate B3}
+    planted_net_0 {planted_inverter_0 Y} {planted_inverter_1 A}
+    planted_net_1 {planted_inverter_1 Y} {planted_buffer A}
+    planted_net_2 {planted_buffer Y}     {planted_gate A1 planted_gate A2 planted_gate A3}
+    planted_out   {planted_gate Y}       {}
+}
+
+set width 0
+foreach {name master action} $planted {
+    if {[$db findMaster $master] eq "NULL"} {
+        error "plant: no cell $master in the kit"
+    }
+    if {($action ne "-") != ($master in $banned)} {
+        error "plant: $master is [expr {$action eq "-" ? "banned" : "not banned"}] in the update"
+    }
+    incr width [[$db findMaster $master] getWidth]
+}
+
+# ----------------------------------------------------------------------------
+# Filler space
+# ----------------------------------------------------------------------------
+
+proc physical_only {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isFiller] || [string match DECAP* [$master getName]]}]
+}
+
+# Runs of abutting fill and decap cells in each row, the run nearest the
+# core's centre wide enough for every planted cell
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[physical_only $inst]} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+
+set core     [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set chosen   {}
+set distance {}
+dict for {y cells} $rows {
+    set run {}
+    set right {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell left end inst
+        if {$right ne {} && $left != $right} {
+            set run {}
         }
-        set open 0
-        foreach term [$inst getITerms] {
-            if {[[$term getMTerm] getSigType] ni {POWER GROUND} && [$term getNet] eq "NULL"} {
-                set open 1
+        lappend run $cell
+        set right $end
+        while {[llength $run] > 1 && $right - [lindex $run 1 0] >= $width} {
+            set run [lrange $run 1 end]
+        }
+        set start [lindex $run 0 0]
+        if {$right - $start >= $width} {
+            set away [expr {abs(($start + $right) / 2 - $centre_x) + abs($y - $centre_y)}]
+            if {$distance eq {} || $away < $distance} {
+                set chosen   $run
+                set distance $away
             }
         }
-        if {!$open} {
-            lappend names [$inst getName]
-        }
     }
-    return [lsort $names]
+}
+if {![llength $chosen]} {
+    error "plant: no row has [ord::dbu_to_microns $width] um of abutting filler space"
 }
 
-proc must_be_banned {master} {
-    global banned db
-    if {[$db findMaster $master] eq "NULL" || $master ni $banned} {
-        error "plant: $master is not a banned cell of the kit"
-    }
+set x      [lindex $chosen 0 0]
+set y      [[[lindex $chosen 0 2] getBBox] yMin]
+set orient [[lindex $chosen 0 2] getOrient]
+foreach cell $chosen {
+    odb::dbInst_destroy [lindex $cell 2]
 }
 
 # ----------------------------------------------------------------------------
-# Twin swaps
+# Cells and nets
 # ----------------------------------------------------------------------------
 
-# Each flavour of a cell has the same footprint and pins, so the frozen
-# wires still reach every pin
-set twins {
-    INVxp33_ASAP7_75t_L INVxp33_ASAP7_75t_SL
-    INVxp67_ASAP7_75t_L INVxp67_ASAP7_75t_SL
-    HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
+foreach {name master action} $planted {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+    puts "plant: $name $master at [ord::dbu_to_microns [lindex [$inst getLocation] 0]]\
+        [ord::dbu_to_microns $y] um[expr {$action eq "-" ? "" : ", to $action"}]"
 }
 
-set swapped 0
-foreach {from to} $twins {
-    must_be_banned $to
-    set names [connected_instances $from]
-    if {![llength $names]} {
-        error "plant: no instance of $from"
+foreach {net driver loads} $wiring {
+    set wire [odb::dbNet_create $block $net]
+    foreach {name pin} [concat $driver $loads] {
+        [[$block findInst $name] findITerm $pin] connect $wire
     }
-    set inst [$block findInst [lindex $names 0]]
-    if {![$inst swapMaster [$db findMaster $to]]} {
-        error "plant: [$inst getName] does not take $to"
-    }
-    puts "plant: [$inst getName] $from to $to"
-    incr swapped
 }
+global_connect
 
-# ----------------------------------------------------------------------------
-# Six-input gate
-# ----------------------------------------------------------------------------
-
-# No cell of the design has a banned six-input twin of the same pins. An
-# AOI32 equals the banned AOI33 with B3 on the net of B2, and an OAI32 the
-# OAI33, so the first of them that the netlist holds is planted; synthesis
-# at 833 ps left no AOI32 in the partition. The six-input gate is one site
-# wider, so the gate chosen has a free site or a filler to its right, and
-# that filler is removed.
-set pairs {
-    AOI32xp33_ASAP7_75t_R AOI33xp33_ASAP7_75t_R
-    OAI32xp33_ASAP7_75t_R OAI33xp33_ASAP7_75t_R
-}
-set repeat {B3 B2}
-
-# "ok" and the fillers under the widened box, or nothing where a cell or
-# the end of the row is in the way
-proc room {inst width} {
-    global block
-    set box [$inst getBBox]
-    set left   [$box xMin]
-    set right  [expr {$left + $width}]
-    set bottom [$box yMin]
-    set top    [$box yMax]
-    set inside 0
-    foreach row [$block getRows] {
-        set span [$row getBBox]
-        if {[$span yMin] == $bottom && [$span xMin] <= $left && [$span xMax] >= $right} {
-            set inside 1
-        }
-    }
-    if {!$inside} {
-        return {}
-    }
-    set fillers {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} {
-            continue
-        }
-        set shape [$other getBBox]
-        if {[$shape xMin] >= $right || [$shape xMax] <= $left ||
-            [$shape yMin] >= $top || [$shape yMax] <= $bottom} {
-            continue
-        }
-        if {![[$other getMaster] isFiller]} {
-            return {}
-        }
-        lappend fillers $other
-    }
-    return [list ok {*}$fillers]
-}
-
-set chosen  NULL
-set removed {}
-foreach {small large} $pairs {
-    must_be_banned $large
-    set width [[$db findMaster $large] getWidth]
-    foreach name [connected_instances $small] {
-        set inst [$block findInst $name]
-        set found [room $inst $width]
-        if {[llength $found]} {
-            set chosen  $inst
-            set removed [lrange $found 1 end]
-            break
-        }
-    }
-    if {$chosen ne "NULL"} {
-        break
-    }
-}
-if {$chosen eq "NULL"} {
-    error "plant: no [join [dict keys $pairs] { or }] with room for its six-input twin"
-}
-
-set name     [$chosen getName]
-set orient   [$chosen getOrient]
-set location [$chosen getLocation]
-set pins     {}
-foreach term [$chosen getITerms] {
-    if {[$term getNet] ne "NULL"} {
-        dict set pins [[$term getMTerm] getName] [$term getNet]
-    }
-}
-dict set pins [lindex $repeat 0] [dict get $pins [lindex $repeat 1]]
-
-foreach filler $removed {
-    odb::dbInst_destroy $filler
-}
-odb::dbInst_destroy $chosen
-set gate [odb::dbInst_create $block [$db findMaster $large] $name]
-$gate setOrient $orient
-$gate setLocation {*}$location
-$gate setPlacementStatus PLACED
-dict for {pin net} $pins {
-    [$gate findITerm $pin] connect $net
-}
-puts "plant: $name $small to $large, [lindex $repeat 0] on [[dict get $pins [lindex $repeat 0]] getName],\
-    [llength $removed] fillers removed"
-
-puts "plant: $swapped instances swapped to a banned twin, 1 to a banned six-input gate"
+set swaps  [llength [lsearch -all -exact $planted swap]]
+set splits [llength [lsearch -all -exact $planted split]]
+puts "plant: $swaps banned instances to swap to a twin, $splits to split, [llength $chosen] fill cells removed"
 
 save_stage final

@@ -174,15 +174,15 @@ $(PLANT_UPDATE)/eco.stamp: $(PLANT_FROZEN)/plant.stamp FORCE
 	    -- '$(call logged,$(plant_eco_env) $(call layout,flow/eco_update.tcl),$(PLANT_UPDATE)/logs/eco.log) && \
 	        $(CHECK_LOG) $(PLANT_UPDATE)/logs/eco.log'
 
-# The ECO must count exactly the planted cells, and the check must then
-# find none of them left
+# At least one twin swap and one split are planted. The ECO must count
+# exactly the planted cells, and the check must then find none of them left
 eco-planted: $(PLANT_UPDATE)/eco.stamp
-	@swaps=$$(sed -n 's/^plant: \([0-9]*\) instances swapped to a banned twin, \([0-9]*\) to .*/\1/p' \
+	@swaps=$$(sed -n 's/^plant: \([0-9]*\) banned instances to swap to a twin, \([0-9]*\) to split.*/\1/p' \
 	        $(PLANT_FROZEN)/logs/plant.log); \
-	splits=$$(sed -n 's/^plant: \([0-9]*\) instances swapped to a banned twin, \([0-9]*\) to .*/\2/p' \
+	splits=$$(sed -n 's/^plant: \([0-9]*\) banned instances to swap to a twin, \([0-9]*\) to split.*/\2/p' \
 	        $(PLANT_FROZEN)/logs/plant.log); \
-	if [ -z "$$swaps" ] || [ $$((swaps + splits)) -eq 0 ]; then \
-	    echo "ECO FAIL: $(PLANT_FROZEN)/logs/plant.log names no planted cell"; exit 1; \
+	if [ -z "$$swaps" ] || [ "$$swaps" -eq 0 ] || [ "$$splits" -eq 0 ]; then \
+	    echo "ECO FAIL: $(PLANT_FROZEN)/logs/plant.log names no planted twin swap or no planted split"; exit 1; \
 	fi; \
 	grep "^plant: " $(PLANT_FROZEN)/logs/plant.log; \
 	if ! grep -q "^eco: [0-9]* cells banned, $$swaps instances swapped to a twin, $$splits to split" \
