@@ -918,7 +918,13 @@ project's own scripts cover flat timing across the hierarchy, skew,
 insertion delay, utilization, SLVT share, the split of the static drop, a
 scan shift simulation through every chain, a four-state reset simulation in
 which no control output is unknown after reset, and the kit update's timing
-margin. ``make signoff`` runs them after the sign-off command.
+margin. Two more cover the spare cells. The spare check (``make
+check-spares``) fails where a spare cell or tie of the frozen layout differs
+in master, place or nets in the kit update ECO's layout, and where a level
+holds no spare. The spare reach (``make check-spare-reach``) measures from
+every cell to the nearest free spare of each kind, on the frozen and the
+ECO'd layouts, and fails above 40 um in the partition and 80 um in the
+cluster. ``make signoff`` runs them after the sign-off command.
 
 10 Late kit update
 ==================

@@ -67,6 +67,8 @@ SIGNOFF = [
     ("cluster clock",          "check-clock-cluster",      {}),
     ("static drop split",      "check-ir",                 {}),
     ("flat timing",            "check-flat-timing",        {}),
+    ("spare cells",            "check-spares",             {}),
+    ("spare reach",            "check-spare-reach",        {}),
     ("partition kit update",   "partition-update-timing",  {}),
     ("cluster kit update",     "cluster-update-timing",    {}),
     ("own scripts, update",    "update-checks",            {}),

@@ -142,12 +142,13 @@ update by ECO on both levels and signs the ECO'd layouts off at 1.06 GHz
 and at the 1.20 GHz grade, builds the hand-off views, and then runs the
 project's own scripts on the frozen and the ECO'd layouts (scan shift,
 four-state reset, utilization, SLVT share, clock insertion and skew, drop
-split at both grades, flat timing, kit update margin, the planted ECO, and
-every check's bad inputs). Independent chains run side by side on cores of
-their own. The release is `make signoff SIGNOFF_FLAGS=--release`, whose
-last run is recorded in runs/13_grade_signoff.rst; `GRADE_SIGNOFF_FLAGS`
-sets the grade configurations' flags apart. `make help` lists the flow
-stages, and `CLOSURE_PERIOD` the period at which the flow closes.
+split at both grades, flat timing, kit update margin, the planted ECO, the
+spare cells that the ECO must keep and their reach, and every check's bad
+inputs). Independent chains run side by side on cores of their own. The
+release is `make signoff SIGNOFF_FLAGS=--release`, whose last run is
+recorded in runs/13_grade_signoff.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
+configurations' flags apart. `make help` lists the flow stages, and
+`CLOSURE_PERIOD` the period at which the flow closes.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
