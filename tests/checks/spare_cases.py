@@ -228,7 +228,7 @@ def rewire(arguments):
     name = first_gate(layout)
     found = sorted((pin, net) for net, connections in layout.nets.items()
                    for instance, pin in connections if instance == name)
-    inputs = [(pin, net) for pin, net in found if pin not in ("Y",)]
+    inputs = [(pin, net) for pin, net in found if pin != "Y"]
     if not inputs:
         raise LayoutError(f"{name} has no connected input")
     pin, tie = inputs[0]

@@ -96,7 +96,7 @@ class Netlist:
             return (self.is_tie_net(self.net(name, FLOP_DATA))
                     and (output is None or self.chain_only(output, (name, FLOP_OUTPUT))))
         for pin, direction in master.pins.items():
-            if direction in ("INOUT",) or pin in ("VDD", "VSS"):
+            if direction == "INOUT" or pin in ("VDD", "VSS"):
                 continue
             net = self.net(name, pin)
             if is_output(master, pin):
