@@ -918,7 +918,13 @@ project's own scripts cover flat timing across the hierarchy, skew,
 insertion delay, utilization, SLVT share, the split of the static drop, a
 scan shift simulation through every chain, a four-state reset simulation in
 which no control output is unknown after reset, and the kit update's timing
-margin. ``make signoff`` runs them after the sign-off command.
+margin. Two more cover the spare cells. The spare check (``make
+check-spares``) fails where a spare cell or tie of the frozen layout differs
+in master, place or nets in the kit update ECO's layout, and where a level
+holds no spare. The spare reach (``make check-spare-reach``) measures from
+every cell to the nearest free spare of each kind, on the frozen and the
+ECO'd layouts, and fails above 40 um in the partition and 80 um in the
+cluster. ``make signoff`` runs them after the sign-off command.
 
 10 Late kit update
 ==================
@@ -941,7 +947,11 @@ The frozen design leaves room for the update in two ways. The banned cells
 are on the dont-use list of every stage from the first synthesis, so the
 frozen layouts hold none of them and the ECO has none to replace. The
 replacement is shown on a planted copy of the partition instead (``make
-eco-planted``). Before the layouts were frozen, the kit update margin run
+eco-planted``). The copy gets a short chain of new cells in the filler space
+nearest the core's centre, a tie, three SLVT cells below unit drive and an
+AOI33, so that it holds the same banned cells whatever gates synthesis
+chose. The ECO must swap the three to their LVT twins and split the AOI33.
+Before the layouts were frozen, the kit update margin run
 (``make partition-update-timing cluster-update-timing``) found no path that
 misses with the added capacitance. Its worst paths are given in the table
 below.
