@@ -370,7 +370,17 @@ if {$repair || [llength $splits]} {
     # below puts back only the delay that the update's fast corner needs,
     # where setup leaves room. At the score port's registers, two pads an
     # endpoint left 6 ps of setup that sizing could not recover.
-    set pads [pads_on_misses]
+    # Spare flops keep every pin, so a pad ahead of one stays
+    set spare_inputs [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match spare_g*_flop_* [$inst getName]]} {
+            dict set spare_inputs [$inst getName] [[[$inst findITerm SI] getNet] getName]
+        }
+    }
+    set pads [lmap pad [pads_on_misses] {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pad/Y]] -filter "direction == input"]
+        expr {[llength [lsearch -all -glob [lmap load $loads {get_full_name $load}] spare_*]] ? [continue] : $pad}
+    }]
     if {[llength $pads]} {
         remove_buffers {*}$pads
         puts "eco: [llength $pads] hold pads of the frozen layout taken off paths short of setup"
@@ -406,6 +416,35 @@ if {$repair || [llength $splits]} {
     if {[worst min] < 0} {
         repair_timing -hold -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin)
     }
+
+    # dont_touch on a spare flop does not keep the hold repair off its scan
+    # input, so a buffer that the repair put there goes again and the input
+    # returns to its frozen net. The hold margin of these hops is left to
+    # sign-off.
+    set restored 0
+    dict for {name frozen_net} $spare_inputs {
+        set term [[$block findInst $name] findITerm SI]
+        while {[[$term getNet] getName] ne $frozen_net} {
+            set net [$term getNet]
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "NULL" || [dict exists $start [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+                error "eco: $name/SI is on [$net getName], not behind a repair buffer"
+            }
+            $term disconnect
+            $term connect [[$driver findITerm A] getNet]
+            if {![llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]]} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                incr restored
+            }
+        }
+    }
+    puts "eco: $restored repair buffers ahead of spare flops taken off"
 
     # The repairs shift a few neighbours by a site or two to make room.
     # Moving those back left the router with violations it could not clear
