@@ -1120,3 +1120,93 @@ cells and resizes 9 (1.02% of its cells), with no banned cell left and
 no macro, port or partition moved. The project's flat timing across the
 hierarchy reads +9.2 ps of setup and +6.4 ps of hold on the ECO'd layouts at
 833 ps with the update's extraction.
+
+12 Spare cells
+==============
+
+12.1 Groups
+-----------
+
+Release 1.2 places spare cells in the base layers of both levels, so that a
+logic fix after tape-out can be made in the metal layers alone. The spares
+stand in groups, and every group holds the same cells in one row, 5.78 um
+long. The cells are taken from the kinds that the kit update allows, at
+RVT, which leaks least and is never banned, and at drives that suit a
+short local fix. The table below gives the content of a group.
+
+===========  ========================  =====  =====================================
+Instance     Cell                      Count  Use
+===========  ========================  =====  =====================================
+``inv_0``    ``INVx1_ASAP7_75t_R``     1      inversion of a status or control bit
+``inv_1``    ``INVx2_ASAP7_75t_R``     1      inversion with a longer output wire
+``nand2_0``  ``NAND2xp5_ASAP7_75t_R``  1      gating, with the inverters for AND
+``nor2_0``   ``NOR2xp67_ASAP7_75t_R``  1      gating, with the inverters for OR
+``aoi22_0``  ``AOI22xp5_ASAP7_75t_R``  1      two-way select or enable
+``oai22_0``  ``OAI22xp5_ASAP7_75t_R``  1      two-way select, active-low
+``ao21_0``   ``AO21x1_ASAP7_75t_R``    1      set or hold term of a register input
+``xor2_0``   ``XOR2xp5_ASAP7_75t_R``   1      polarity change or compare bit
+``buf_0``    ``BUFx4_ASAP7_75t_R``     1      repeater for a rerouted net
+``flop_0``   ``SDFHx1_ASAP7_75t_R``    2      added state, the design's own flop
+``tie_0``    ``TIELOx1_ASAP7_75t_R``   2      tie-off of the group's inputs
+===========  ========================  =====  =====================================
+
+Every spare instance is named ``spare_gNN_KIND_K``, where NN is the group's
+number, and every input of a spare gate and the D pin of a spare flop is
+tied low. The first tie cell serves the inverters, the NAND2, the NOR2 and
+the AOI22 (10 inputs), and the second serves the rest (12 inputs), so that
+a tie never drives more than 12 pins and stays in its own group. The gate
+outputs are left open. The tie cells are not counted as spare cells.
+
+The spare flops are clocked by ``clk`` ahead of every clock gate, and their
+scan enable is taken from the enable's tree at the nearest functional flop.
+They are stitched into the scan chains by location with the other flops, so
+that a flop taken into use is already scanned, and the clock tree builder
+balances them with the rest. A spare flop with a tied clock would fail the
+stitch and leave an unclocked register for the constraint check.
+
+12.2 Amount and spread
+----------------------
+
+Each level holds at least 2% of its placed standard cells as spare cells.
+The groups are spread after global placement by the farthest-point rule:
+the first group goes to the cell nearest the centre of the logic, and each
+further group to the cell farthest from every group so far. This bounds
+the longest way from any cell to a group, and it puts groups wherever logic
+sits: in the partition on the cross between the bank groups and along the
+pin strips, and in the cluster in the west and east strips, the column gaps
+and the channel heads. Each group is then placed in the nearest free span
+of its length in a row, clear of the taps, the macros and their halos.
+
+=========  ======  ===========  ====  =========================================
+Level      Groups  Spare cells  Ties  Longest way to a group at placement
+=========  ======  ===========  ====  =========================================
+Partition  32      352          64    20.5 um
+Cluster    80      880          160   41.5 um
+=========  ======  ===========  ====  =========================================
+
+The reach of the spares is measured on the routed layouts by the spare
+reach check of section 9.
+
+12.3 Treatment by stage
+-----------------------
+
+The spares are fixed in place from the moment they are created. The spare
+gates and ties take dont_touch once their supplies are connected, because
+global connection passes over dont_touch cells. The spare flops never take
+dont_touch, which would stop the scan stitch, the buffering of the scan
+enable and the clock tree builder. Every later stage checks that each group
+is whole, fixed and still tied, and stops otherwise. The table below gives
+the treatment by stage.
+
+=======================  ===================================================
+Stage                    Spare cells
+=======================  ===================================================
+Global placement         created, placed fixed, tied, flops stitched, then
+                         dont_touch on the gates and ties
+Detailed placement       not moved (fixed)
+Clock tree               spare flops balanced with the other flops
+Timing and hold repair   gates untouched (dont_touch), flops checked by name
+Kit update ECO           no change; ``make check-spares`` compares every
+                         spare's cell, place and pins with the frozen layout
+Metal-only ECO           the spares it uses lose their ties and dont_touch
+=======================  ===================================================
