@@ -131,26 +131,46 @@ for {set step 0} {$step <= $steps} {incr step} {
     lappend trunk_cells $name
 }
 
-# East along the centre channel; every node drives the next node, its own
-# tap and, but for the east strip, the pins of its column's partitions
-set node_nets {}
-for {set node 0} {$node < $nodes} {incr node} {
-    if {$node > 0} {
-        set name "clock_trunk_east_$node"
-        set net [clock_buffer $name $setting(trunk_buffer) \
-            [lindex $node_x $node] [lindex $node_y $node] $net]
+# Express run east along the centre channel to the hub, the middle node,
+# with no load on the way. The trunk spreads from the hub both ways, so the
+# two ends of the channel, where the port registers stand, lie the same
+# number of hops from the clock pin. Fed from the west end instead, the
+# east tap had four hops of wire more than the west one and was balanced
+# by pad buffers at the slow corner only: wire delay falls by 15% at the
+# fast corner and cell delay by 45%, so the east tap clocked 40 ps late
+# there.
+set hub [expr {$nodes / 2}]
+for {set node 1} {$node <= $hub} {incr node} {
+    set name "clock_trunk_east_$node"
+    set net [clock_buffer $name $setting(trunk_buffer) [lindex $node_x $node] [lindex $node_y $node] $net]
+    lappend trunk_nets $net
+    lappend trunk_cells $name
+}
+set node_nets [lrepeat $nodes {}]
+lset node_nets $hub $net
+
+# From the hub to both ends; every node drives the next one outward and its
+# own tap
+foreach {direction step} {east 1 west -1} {
+    set net [lindex $node_nets $hub]
+    for {set node [expr {$hub + $step}]} {$node >= 0 && $node < $nodes} {incr node $step} {
+        set name "clock_trunk_${direction}_$node"
+        set net [clock_buffer $name $setting(trunk_buffer) [lindex $node_x $node] [lindex $node_y $node] $net]
         lappend trunk_nets $net
         lappend trunk_cells $name
+        lset node_nets $node $net
     }
-    lappend node_nets $net
 }
 
-# Column drivers, at the node west of their column
+# Column drivers, at the node one hop from the hub on their side, which
+# stands at the edge of both of its columns: every column is then the same
+# number of hops from the clock pin
 set column_nets {}
 for {set column 0} {$column < $columns} {incr column} {
     set name "clock_column_$column"
+    set source [expr {$column < $hub ? $hub - 1 : $hub + 1}]
     set column_net [clock_buffer $name $setting(column_buffer) \
-        [lindex $node_x $column] [lindex $node_y $column] [lindex $node_nets $column]]
+        [lindex $node_x $source] [lindex $node_y $source] [lindex $node_nets $source]]
     foreach term [dict get $column_pins $column] {
         $term connect $column_net
     }
