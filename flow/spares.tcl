@@ -37,12 +37,9 @@ foreach {kind master} $spare_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Group sites
+# Placed logic
 # ----------------------------------------------------------------------------
 
-# Farthest-point order over the placed logic: each new group goes to the
-# cell that is farthest from every group so far, which bounds the longest
-# way from any cell to a group.
 set points {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
@@ -64,39 +61,6 @@ set count [llength $xs]
 if {$count == 0} {
     error "spares: no placed cell to spread the groups over"
 }
-
-set mean_x [expr {[tcl::mathop::+ {*}$xs] / $count}]
-set mean_y [expr {[tcl::mathop::+ {*}$ys] / $count}]
-set nearest 0
-set best -1
-for {set i 0} {$i < $count} {incr i} {
-    set d [expr {abs([lindex $xs $i] - $mean_x) + abs([lindex $ys $i] - $mean_y)}]
-    if {$best < 0 || $d < $best} {
-        set best $d
-        set nearest $i
-    }
-}
-set sites [list [list [lindex $xs $nearest] [lindex $ys $nearest]]]
-set reach [lrepeat $count 1e18]
-while {1} {
-    lassign [lindex $sites end] site_x site_y
-    set far 0
-    set far_distance -1
-    for {set i 0} {$i < $count} {incr i} {
-        set d [expr {min([lindex $reach $i], abs([lindex $xs $i] - $site_x) + abs([lindex $ys $i] - $site_y))}]
-        lset reach $i $d
-        if {$d > $far_distance} {
-            set far_distance $d
-            set far $i
-        }
-    }
-    if {[llength $sites] == $setting(spare_groups)} {
-        break
-    }
-    lappend sites [list [lindex $xs $far] [lindex $ys $far]]
-}
-puts [format "spares: %d group sites, every placed cell within %.1f um of one" \
-    [llength $sites] [ord::dbu_to_microns $far_distance]]
 
 # ----------------------------------------------------------------------------
 # Free row spans
@@ -204,15 +168,47 @@ proc nearest_enable {x y} {
 set clock [[$block findBTerm clk] getNet]
 set spare_flops {}
 set spare_gates {}
-set group 0
-foreach site $sites {
-    set slot [free_slot {*}$site]
+
+# Farthest-point order over the placed logic: each new group goes to the
+# free span nearest the cell that is farthest from every group so far,
+# which bounds the longest way from any cell to a group. The distances
+# count from where a group lands, since a crowded target can push it a
+# long way, and no cell is a target twice.
+set mean_x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+set mean_y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+set target 0
+set best 1e18
+for {set i 0} {$i < $count} {incr i} {
+    set d [expr {abs([lindex $xs $i] - $mean_x) + abs([lindex $ys $i] - $mean_y)}]
+    if {$d < $best} {
+        set best $d
+        set target $i
+    }
+}
+set reach  [lrepeat $count 1e18]
+set picked [lrepeat $count 0]
+for {set group 0} {$group < $setting(spare_groups)} {incr group} {
+    set slot [free_slot [lindex $xs $target] [lindex $ys $target]]
     if {![llength $slot]} {
-        error "spares: no free row span for group $group near $site"
+        error "spares: no free row span for group $group"
     }
     lassign $slot x row
     set y [[$row getBBox] yMin]
     take_box $x $y [expr {$x + $group_width}] [expr {$y + $row_height}]
+    lset picked $target 1
+    set centre_x [expr {$x + $group_width / 2}]
+    set centre_y [expr {$y + $row_height / 2}]
+    set far_distance -1
+    set next_distance -1
+    for {set i 0} {$i < $count} {incr i} {
+        set d [expr {min([lindex $reach $i], abs([lindex $xs $i] - $centre_x) + abs([lindex $ys $i] - $centre_y))}]
+        lset reach $i $d
+        set far_distance [expr {max($far_distance, $d)}]
+        if {$d > $next_distance && ![lindex $picked $i]} {
+            set next_distance $d
+            set target $i
+        }
+    }
 
     set prefix [format "spare_g%02d" $group]
     set enable [nearest_enable $x $y]
@@ -248,7 +244,7 @@ foreach site $sites {
             lappend spare_gates [$inst getName]
         }
     }
-    incr group
 }
+puts [format "spares: every placed cell within %.1f um of a group" [ord::dbu_to_microns $far_distance]]
 puts [format "spares: %d groups of %d cells, %.2f um wide, %d flops on %s" $group \
     [expr {[llength $spare_cells] / 2}] [ord::dbu_to_microns $group_width] [llength $spare_flops] [$clock getName]]
