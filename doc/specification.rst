@@ -671,10 +671,13 @@ and is given one full cycle.
 
 The clock pin is at the southwest corner. A trunk of large buffers on M7 and
 M6 runs north in the west strip to the centre channel (about 145 um) and then
-east along it (about 490 um to the last column), with a tap at each column
-that drives the clock pins of its two partitions and the channel flops
-nearby. The tree builder balances the trunk against each partition's own
-insertion delay.
+east along it without a load to the middle column gap, from where it spreads
+east and west. Each node of the trunk drives a tap for the cluster's flops
+nearby (in the west strip, the column gaps and the east strip), and the
+column drivers, which feed the clock pins of a column's two partitions,
+stand one gap from the middle on their side. Both ends of the channel are
+then four trunk hops from the clock pin and every column three. The tree
+builder balances the taps against each partition's own insertion delay.
 
 The insertion budget of 595 ps from the ``clk`` pin is split into about
 350 ps for the trunk of about 640 um, 220 ps inside the partition from its
@@ -1047,14 +1050,16 @@ FF, so a larger minimum would make the partition's hold depend on one
 cluster tree.
 
 The score stream's registers in the cluster hang on the tap at the east end
-of the trunk. The trunk's wire delay falls little at FF while the pad
-buffers of the nearer taps speed up, so those registers clock about 60 ps
-after the mean at FF, and ``score_tready``, whose least input delay is 0,
-needs hold delay there that costs twice as much setup at SS. The frozen
-layout takes whole pads where setup at 943 ps leaves room for them. The
-kit update's ECO takes off the pads on paths short of setup at 833 ps and
-repairs hold again on the update's extraction, so the ECO'd layout meets
-both grades.
+of the trunk, and ``score_tready`` has a least input delay of 0. Wire delay
+falls to about 0.8 of its SS value at FF and cell delay to about 0.5, so a
+tap whose delay is mostly trunk wire clocks late at FF against taps that
+are balanced with pad buffers. Release 1.1 fed the trunk from the west end,
+and those registers clocked about 30 ps after the mean at FF. Release 1.2
+feeds it from the middle (section 6.4), which halves the largest wire
+difference between taps (run record 15). The frozen layout takes whole hold
+pads where setup at 943 ps leaves room for them. The kit update's ECO takes
+off the pads on paths short of setup at 833 ps and repairs hold again on
+the update's extraction.
 
 11.3 Power and drop
 -------------------

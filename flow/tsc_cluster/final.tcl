@@ -209,9 +209,9 @@ proc repair_round {round} {
     # balance by 100 ps.
     # The frozen layout is signed off at 943 ps on the base kit, and at the
     # grade only after the kit update's ECO, which repairs setup at 833 ps
-    # once more. A pad therefore needs setup room at 943 ps. The score
-    # port's registers at the end of the trunk clock 60 ps after the mean at
-    # FF, and with room taken at 833 ps they were left 4 ps short of hold.
+    # once more. A pad therefore needs setup room at 943 ps. With the room
+    # taken at 833 ps, the score port's registers were left 4 ps short of
+    # hold.
     set frozen_credit [expr {943.0 - [get_property [get_clocks clk] period]}]
     set hold_pads 0
     set skipped 0
