@@ -414,6 +414,74 @@ each finding with its fix and the run that covers it (run record 09).
      - Where the grade is open, ``--release`` covers the four 1.06 GHz
        configurations and the grade configurations run without it.
      - The release run's record (run record 13).
+   * - H1
+     - The score port's registers at the east end of the cluster's clock
+       trunk clocked about 30 ps after the mean at FF, because the nearer
+       taps were balanced with pad buffers while the far tap's delay was
+       wire. Grade setup (+9.9 ps) and FF hold (+5.4 ps) both sat on that
+       port.
+     - Medium
+     - The trunk is fed from the middle of the channel, so both ends are
+       four hops from the clock pin (specification 6.4). Judged after the
+       kit update ECO, the worse of the port's grade setup and FF hold rose
+       from +5.4 to +8.7 ps, and the trunk was kept.
+     - Run record 15, and the grade configuration's slack check in the
+       release 1.2 runs.
+   * - H2
+     - The release 1.1 run failed its planted kit update ECO step, because
+       the fixture looked for an AOI32 that synthesis at 833 ps did not
+       build.
+     - Medium
+     - The fixture creates its own banned cells in filler space near the
+       core's centre, so it depends on no gate that synthesis chooses.
+     - ``make eco-planted`` in the release run.
+   * - K1
+     - Spares marked dont_touch at insertion stop the scan stitch, the scan
+       enable's buffering, the tree builder and the global supply
+       connection.
+     - High
+     - Spare flops never carry dont_touch. Spare gates and ties take it
+       after their ties and the global connection are made. Every later
+       stage checks the groups, and the kit update ECO puts back any repair
+       buffer ahead of a spare flop (specification 12.3).
+     - The stage checks (``CHECK PASS spares``), ``make check-spares`` and
+       its bad inputs (run record 14).
+   * - K2
+     - Spare flops with a tied clock, or hung on a leaf after the tree,
+       break the stitch, the constraint check or the chains, and free flops
+       in the partition form an ungated branch that can raise the skew.
+     - High
+     - Spare flops are clocked by ``clk`` ahead of the clock gates, placed
+       before the stitch and balanced by the tree builder. The partition's
+       skew at the tree is 9.6 ps against its 80 ps limit.
+     - Scan shift simulation of both levels (4,113 and 38,629 flops on the
+       chains), ``make check-clock-partition`` and ``check-clock-cluster``
+       (run record 14).
+   * - K3
+     - Incremental routing of an ECO moves untouched nets and the clock
+       trunk, and a proof of equivalence, base layers and DRC does not see
+       it.
+     - High
+     - The metal-only ECO routes the touched nets in a scratch session with
+       every other net held as special wiring, and splices them back.
+     - The DEF wire comparison of the planted metal-only ECO on both levels
+       (run record 16).
+   * - K4
+     - A metal-only ECO proven on the frozen layout says nothing of the kit
+       update ECO's layout, which is taped out.
+     - High
+     - The proof runs on copies of the kit update ECO's layouts, with their
+       DEF as the frozen start and their netlist with the change as the
+       equivalence reference.
+     - The planted metal-only ECO on both levels (run record 16).
+   * - K5
+     - A clock tree judged at the frozen layout's final stage is judged where
+       the grade is not signed off.
+     - Medium
+     - The trial tree was taken through the kit update ECO and judged by the
+       grade configuration's slack check and the frozen layout's 1.06 GHz
+       hold.
+     - Run record 15.
 
 The eight mutants that survive the cluster's sign-off run are given below
 with the reason that no test at the ports can see them.
