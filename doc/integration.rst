@@ -154,8 +154,9 @@ pclk   100 MHz   100 MHz        30 ps setup,    APB slave and its registers
 
 The insertion delay from the ``clk`` pin must stay at or below 595 ps. It is
 planned as about 350 ps in the cluster's trunk, which runs north in the west
-strip and east along the centre channel, 220 ps inside a partition from its
-clock pin at the centre of its inner edge, and 25 ps of margin for the kit
+strip, east along the centre channel to the middle gap and from there both
+ways, 220 ps inside a partition from its clock pin at the centre of its
+inner edge, and 25 ps of margin for the kit
 update. The skew must stay at or below 100 ps across the cluster and 80 ps
 within a partition. Inside a partition the skew is 25.3 ps at the slow
 corner (``make check-clock-partition``). Across the cluster the insertion
@@ -336,6 +337,30 @@ Partition's minimum period at its pin  met at 833 ps (sign-off slack check)
 Score stream input, cycle left inside  378 ps of the 803 ps after uncertainty
 =====================================  ======================================
 
-The score stream's registers clock about 60 ps after the mean arrival at FF,
-at the east end of the trunk, so ``score_tready`` needs hold delay inside
-the block. The chip's own least input delay on ``score_tready`` stays 0.
+The score stream's registers hang on the east end of the clock trunk. In
+release 1.2 the trunk is fed from the middle of the channel, and those
+registers clock near the mean arrival at FF (run record 15). The chip's own
+least input delay on ``score_tready`` stays 0.
+
+11 Spare cells
+==============
+
+Release 1.2 holds spare cells in the base layers of both levels, so that a
+late logic fix can be made in the metal layers alone. Every spare instance
+is named ``spare_gNN_KIND_K`` and stands in a group of eleven spare cells
+and two tie cells in one row. The table below gives the groups of each
+level.
+
+=========  ======  ===========  ====  =================================
+Level      Groups  Spare cells  Ties  Spare flops in the scan chains
+=========  ======  ===========  ====  =================================
+Partition  32      352          64    64, on ``clk``, both chains
+Cluster    80      880          160   160, on ``clk``, the core chains
+=========  ======  ===========  ====  =================================
+
+The spare flops are part of the scan chains and shift with them, so a
+pattern set written for the chains must count them. Their data inputs are
+tied low, so they capture 0. The spare gates' outputs are open and drive
+nothing. A metal-only change is written as a patch and made by the
+metal-only ECO stage (specification section 13) on the kit update ECO's
+layout, the layout that is taped out.
