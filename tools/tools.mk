@@ -44,3 +44,7 @@ EQUIVALENCE_BUDGET ?= 600
 # $(call equivalence,TOP,REFERENCE,NETLIST,STAGES,LIBS,FOLDER)
 equivalence = python3 tools/equivalence.py --top $(1) --reference $(2) --netlist $(3) \
     --stages $(4) --libs $(5) --folder $(6) --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
+
+# $(call netlist_equivalence,TOP,GOLDEN,CANDIDATE,LIBS,FOLDER[,CLOCKS])
+netlist_equivalence = python3 tools/netlist_equivalence.py --top $(1) --golden $(2) --candidate $(3) \
+    --libs $(4) --folder $(5) $(if $(6),--clock $(6)) --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
