@@ -224,30 +224,51 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_points {name} {
-    global joins
+proc port_centre {port} {
+    set box [$port getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The places that a gate's pin is wired to: the drivers of an input's net,
+# or the loads of an output's net, with the pins that the patch connects to
+# it and the gates already mapped
+proc pin_points {name pin net} {
+    global joins mapped gates_by_name
+    set output [expr {$pin in {Y QN}}]
     set points {}
-    set net [find_object Net $name]
-    if {$net ne "NULL"} {
-        foreach term [$net getITerms] {
-            lappend points [centre [$term getInst]]
+    set object [find_object Net $net]
+    if {$object ne "NULL"} {
+        foreach term [$object getITerms] {
+            if {[$term isOutputSignal] != $output} {
+                lappend points [centre [$term getInst]]
+            }
         }
-        foreach port [$net getBTerms] {
-            set box [$port getBBox]
-            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        foreach port [$object getBTerms] {
+            if {([$port getIoType] eq "INPUT") != $output} {
+                lappend points [port_centre $port]
+            }
         }
     }
-    foreach join $joins {
-        if {[lindex $join 1] eq $name} {
-            lappend points [centre [[find_pin [lindex $join 0]] getInst]]
+    if {$output} {
+        foreach join $joins {
+            if {[lindex $join 1] eq $net} {
+                lappend points [centre [[find_pin [lindex $join 0]] getInst]]
+            }
+        }
+    }
+    dict for {other spare} $mapped {
+        if {$other eq $name} {
+            continue
+        }
+        dict for {other_pin other_net} [dict get $gates_by_name $other pins] {
+            if {$other_net eq $net && ($other_pin in {Y QN}) != $output} {
+                lappend points [centre $spare]
+            }
         }
     }
     return $points
 }
 
-# Each gate goes to the free spare of its kind nearest the mean place of the
-# pins on its nets. A gate whose nets are all new takes the places of the
-# gates that it shares a net with, once they are mapped.
 set gates_by_name [dict create]
 foreach gate $gates {
     if {[dict exists $gates_by_name [dict get $gate name]]} {
@@ -256,57 +277,71 @@ foreach gate $gates {
     dict set gates_by_name [dict get $gate name] $gate
 }
 
+# The gate takes the free spare of its kind nearest the mean of those
+# places, and returns 0 while it has none
 set mapped    [dict create]
 set distances [dict create]
-set pending   $gates
+proc place_gate {gate} {
+    global free spares mapped distances
+    set name [dict get $gate name]
+    set kind [dict get $gate kind]
+    set points {}
+    dict for {pin net} [dict get $gate pins] {
+        lappend points {*}[pin_points $name $pin $net]
+    }
+    if {![llength $points]} {
+        return 0
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    if {[dict exists $mapped $name]} {
+        dict lappend free $kind [dict get $mapped $name]
+        dict unset mapped $name
+    }
+    set candidates [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}]
+    if {![llength $candidates]} {
+        if {[dict exists $spares $kind]} {
+            set reason "all [dict get $spares $kind] spares of this kind are in use"
+        } else {
+            set reason "the layout holds no spare of this kind"
+        }
+        error "metal: no free spare of kind $kind for gate $name: $reason"
+    }
+    set best {}
+    foreach spare $candidates {
+        lassign [centre $spare] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+            set best [list $spare $distance]
+        }
+    }
+    lassign $best spare distance
+    dict set free $kind [lsearch -all -inline -not -exact $candidates $spare]
+    dict set mapped $name $spare
+    dict set distances $name [ord::dbu_to_microns $distance]
+    return 1
+}
+
+# Gates wired only to other new gates wait for those. Two more rounds then
+# place each gate again between all its neighbours, since a gate mapped
+# early saw only the layout's side of its nets.
+set pending $gates
 while {[llength $pending]} {
     set next {}
-    set progress 0
     foreach gate $pending {
-        set name [dict get $gate name]
-        set kind [dict get $gate kind]
-        set points {}
-        dict for {pin net} [dict get $gate pins] {
-            lappend points {*}[net_points $net]
-            dict for {other spare} $mapped {
-                if {$net in [dict values [dict get $gates_by_name $other pins]]} {
-                    lappend points [centre $spare]
-                }
-            }
-        }
-        if {![llength $points]} {
+        if {![place_gate $gate]} {
             lappend next $gate
-            continue
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-        set candidates [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}]
-        if {![llength $candidates]} {
-            if {[dict exists $spares $kind]} {
-                set reason "all [dict get $spares $kind] spares of this kind are in use"
-            } else {
-                set reason "the layout holds no spare of this kind"
-            }
-            error "metal: no free spare of kind $kind for gate $name: $reason"
-        }
-        set best {}
-        foreach spare $candidates {
-            lassign [centre $spare] sx sy
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$best eq {} || $distance < [lindex $best 1]} {
-                set best [list $spare $distance]
-            }
-        }
-        lassign $best spare distance
-        dict set free $kind [lsearch -all -inline -not -exact $candidates $spare]
-        dict set mapped $name $spare
-        dict set distances $name [ord::dbu_to_microns $distance]
-        set progress 1
     }
-    if {!$progress} {
+    if {[llength $next] == [llength $pending]} {
         error "metal: gates [lmap gate $next {dict get $gate name}] share no net with the layout"
     }
     set pending $next
+}
+for {set round 0} {$round < 2} {incr round} {
+    foreach gate $gates {
+        place_gate $gate
+    }
 }
 
 # ----------------------------------------------------------------------------
