@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=600, help="wall-clock budget in seconds")
+    parser.add_argument("--expect-difference", action="store_true",
+                        help="pass only where the candidate is seen to differ")
     arguments = parser.parse_args()
 
     # eqcheck refuses a path through a link and inputs in its own folder
@@ -47,6 +49,7 @@ def main():
         "mode: replace",
         "golden_x: free",
         f"clock: [{clocks}]",
+        *(["crossings: best_effort"] if len(arguments.clock) > 1 else []),
         f"constants: {{{held}}}",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.budget}",
@@ -59,7 +62,21 @@ def main():
     verdict = "equivalent" if result.returncode == 0 else f"not proved (eqcheck exit {result.returncode})"
     print(f"equivalence: {arguments.top} {arguments.candidate} against {arguments.golden} {verdict}; "
           f"job in {folder}")
-    return result.returncode
+    if not arguments.expect_difference:
+        return result.returncode
+
+    # A difference shows as exit 1 with a trace, or as exit 2 where the
+    # search names the points that differ but finds no run that reaches them
+    log = folder / "eqcheck.log"
+    differing = [line for line in log.read_text(errors="replace").splitlines()
+                 if "points that differ" in line] if log.is_file() else []
+    if result.returncode == 1 or (result.returncode == 2 and differing):
+        for line in differing:
+            print(f"equivalence: {line.split('diagnosis: ', 1)[-1]}")
+        print(f"equivalence: {arguments.candidate} differs from {arguments.golden}")
+        return 0
+    print(f"equivalence: {arguments.candidate} is not seen to differ from {arguments.golden}")
+    return 1
 
 
 if __name__ == "__main__":

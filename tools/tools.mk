@@ -48,3 +48,7 @@ equivalence = python3 tools/equivalence.py --top $(1) --reference $(2) --netlist
 # $(call netlist_equivalence,TOP,GOLDEN,CANDIDATE,LIBS,FOLDER[,CLOCKS])
 netlist_equivalence = python3 tools/netlist_equivalence.py --top $(1) --golden $(2) --candidate $(3) \
     --libs $(4) --folder $(5) $(if $(6),--clock $(6)) --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET)
+
+# $(call netlist_difference,TOP,GOLDEN,CANDIDATE,LIBS,FOLDER[,CLOCKS]): passes
+# only where the candidate is seen to differ
+netlist_difference = $(call netlist_equivalence,$(1),$(2),$(3),$(4),$(5),$(6)) --expect-difference
