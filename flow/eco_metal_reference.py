@@ -68,8 +68,19 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--map", help="the ECO stage's map of gates onto spare cells")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    # Each new register takes the name of the spare flop that the stage used
+    # for it, and that spare in the reference a name of its own, so that the
+    # checker pairs the register with the spare by name
+    spare_of = {}
+    if arguments.map:
+        for line in Path(arguments.map).read_text().splitlines()[1:]:
+            words = line.split()
+            if len(words) >= 3 and words[1] == "flop":
+                spare_of[words[0]] = words[2]
 
     try:
         cuts, cut_nets, joins, gates = read_patch(arguments.patch)
@@ -93,6 +104,7 @@ def main():
         if match:
             declared.add(plain(match.group(1)))
 
+    renamed = {spare: f"{spare}_free" for spare in spare_of.values()}
     pending_cuts = set(cuts)
     pending_joins = dict(joins)
     edited = []
@@ -102,6 +114,8 @@ def main():
             edited.append(statement)
             continue
         name = plain(match.group(2))
+        if name in renamed:
+            statement = statement.replace(match.group(2), verilog(renamed.pop(name)), 1)
 
         def replace(pin_match):
             pin, net = pin_match.group(1), pin_match.group(2)
@@ -127,8 +141,8 @@ def main():
                                statement)
         edited.append(statement)
 
-    if pending_cuts or pending_joins:
-        print(f"reference: pins not found: {sorted(pending_cuts | set(pending_joins))}")
+    if pending_cuts or pending_joins or renamed:
+        print(f"reference: pins or spares not found: {sorted(pending_cuts | set(pending_joins) | set(renamed))}")
         return 1
 
     # A wire for every net the netlist lacks, ahead of its first use
@@ -147,7 +161,8 @@ def main():
         # The netlist reader takes no behavioural register, so a new one is
         # the kit's plain flop on the clock port
         if kind == "flop":
-            lines.append(f" {REGISTER} eco_{name} (.CLK({arguments.clock}), .D({verilog(pins['D'])}), "
+            register = verilog(spare_of.get(name, f"eco_{name}"))
+            lines.append(f" {REGISTER} {register} (.CLK({arguments.clock}), .D({verilog(pins['D'])}), "
                          f".QN({verilog(pins['QN'])}));")
             continue
         expression = re.sub(r"[A-Z]\w*", lambda pin: verilog(pins[pin.group(0)]), expression)

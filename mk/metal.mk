@@ -99,14 +99,11 @@ metal_clocks_tsc_cluster   = clk pclk
 define metal_equivalence
 @mkdir -p build/$(1)_metal/equivalence
 python3 flow/eco_metal_reference.py --patch $(METAL_PATCH_$(1)) --netlist $(METAL_START_$(1))/final.v \
-    --top $(1) --out build/$(1)_metal/equivalence/reference.v
+    --top $(1) --map build/$(1)_metal/reports/metal_map.rpt --out build/$(1)_metal/equivalence/reference.v
 $(call netlist_equivalence,$(1),build/$(1)_metal/equivalence/reference.v,build/$(1)_metal/final.v,\
     $(metal_libs_$(1)),build/$(1)_metal/equivalence/run,$(metal_clocks_$(1)))
-@$(call netlist_equivalence,$(1),$(METAL_START_$(1))/final.v,build/$(1)_metal/final.v,\
-    $(metal_libs_$(1)),build/$(1)_metal/equivalence/unpatched,$(metal_clocks_$(1))) \
-    > build/$(1)_metal/equivalence/unpatched.log 2>&1; status=$$?; tail -1 build/$(1)_metal/equivalence/unpatched.log; \
-if [ $$status -ne 1 ]; then echo "metal: the patched netlist is not seen to differ from the kit update's"; exit 1; fi; \
-echo "metal: the patched netlist differs from the kit update's, as the patch means it to"
+$(call netlist_difference,$(1),$(METAL_START_$(1))/final.v,build/$(1)_metal/final.v,\
+    $(metal_libs_$(1)),build/$(1)_metal/equivalence/unpatched,$(metal_clocks_$(1)))
 endef
 
 partition-metal-equivalence: $(METAL_PARTITION)/eco.stamp
