@@ -123,11 +123,15 @@ metal_signoff = $(PIN) env -u CORE_PERIOD signoff run signoff/$(2).toml -j $(MET
 comma := ,
 
 # Equivalence with the generic patch, no base-layer change against the kit
-# update's layout, and timing on the update's extraction at 943 and 833 ps
+# update's layout, and timing on the update's extraction at 943 and 833 ps.
+# All three runs are made before the target fails, so that each gives its
+# figures.
 define metal_proof
-$(call metal_signoff,$(1),$(1)_metal,frozen)
-$(call metal_signoff,$(1),$(1)_metal,slack$(comma)electrical)
-$(call metal_signoff,$(1),$(1)_metal_grade,slack$(comma)electrical)
+@failed=0; \
+$(call metal_signoff,$(1),$(1)_metal,frozen) || failed=$$((failed + 1)); \
+$(call metal_signoff,$(1),$(1)_metal,slack$(comma)electrical) || failed=$$((failed + 1)); \
+$(call metal_signoff,$(1),$(1)_metal_grade,slack$(comma)electrical) || failed=$$((failed + 1)); \
+echo "metal: $$failed of 3 sign-off runs of $(1) failed"; test $$failed -eq 0
 endef
 
 partition-metal-proof: partition-metal-eco partition-metal-equivalence
