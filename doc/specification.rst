@@ -1110,3 +1110,112 @@ cells and resizes 9 (1.02% of its cells), with no banned cell left and
 no macro, port or partition moved. The project's flat timing across the
 hierarchy reads +9.2 ps of setup and +6.4 ps of hold on the ECO'd layouts at
 833 ps with the update's extraction.
+
+12 Metal-only ECO
+=================
+
+A late logic change is made in metal alone, on the spare cells that the
+flow places in both levels. The change is written as a patch, and the ECO
+stage (``make partition-metal-eco`` or ``make cluster-metal-eco``) maps it
+onto spare cells of the kit update ECO's layout, which is the layout that
+is taped out. It writes the patched DEF, GDS and netlist into
+``build/tsc_<level>_metal/``.
+
+12.1 Patch format
+-----------------
+
+A patch is a plain text file with one directive a line. A ``#`` starts a
+comment. Names are those of the layout's netlist, and a bracket that is
+part of a name may be given with or without its backslash. The directives
+are listed in the table below.
+
+===================================  =================================================
+Directive                            Meaning
+===================================  =================================================
+``gate NAME KIND PIN=NET ...``       New gate of a spare kind, with a net on every pin
+``cut pin INSTANCE/PIN``             The pin leaves its net
+``cut net NET``                      Every cell pin leaves the net
+``connect INSTANCE/PIN NET``         A pin left open by a cut joins the net
+===================================  =================================================
+
+A net that the layout lacks is made. Cuts are made first, then the gates,
+then the connections. Every net that the patch touches must end with one
+driver. The kinds and their pins are those of the spare group, as given in
+the table below.
+
+=========  ========================  ==================  ======
+Kind       Spare cell                Inputs              Output
+=========  ========================  ==================  ======
+``inv``    INVx1 or INVx2            A                   Y
+``buf``    BUFx4                     A                   Y
+``nand2``  NAND2xp5                  A, B                Y
+``nor2``   NOR2xp67                  A, B                Y
+``xor2``   XOR2xp5                   A, B                Y
+``aoi22``  AOI22xp5                  A1, A2, B1, B2      Y
+``oai22``  OAI22xp5                  A1, A2, B1, B2      Y
+``ao21``   AO21x1                    A1, A2, B           Y
+``flop``   SDFHx1                    D                   QN
+=========  ========================  ==================  ======
+
+A spare flop keeps its clock, scan enable and place in the scan chain, so a
+patch gives only its data input and a new name for its output. That name
+stands for the flop's own chain net, which the scan input of the next flop
+also reads. The output is inverted (QN).
+
+12.2 Stage
+----------
+
+Each gate takes the free spare of its kind nearest the mean place of the
+pins on its nets. A spare gate is free while every input is on a tie net and
+its output drives nothing, and a spare flop is free while its data input is
+on a tie net. The spare's inputs leave their tie nets and join the patch's
+nets. Spare gates carry dont_touch, which the stage lifts only on the
+spares that it uses and sets again after its edits. A patch that asks for a
+kind with no free spare stops the stage before anything is written.
+
+The nets whose pins changed are routed in a session of their own, read from
+the patched DEF, in which every other net is held as special wiring. The
+router moves routed wires of other nets to make way, the cluster's clock
+trunk included, whatever their wire type or dont_touch, but it never moves
+special wiring. The new wires are then spliced into the patched DEF, and the
+splice fails if any other net differs from the start layout. The stage adds,
+moves and removes no cell, and antennas are mended with metal alone.
+
+12.3 Proof
+----------
+
+The stage is proved on each level with a planted change, whose patch is
+kept in ``tests/cases/`` (``make partition-metal-proof`` and ``make
+cluster-metal-proof``). The partition's score valid register takes its next
+value only while the run bit, delayed once more in a spare flop, is set. The
+cluster's busy status bit stays set for one cycle after the score egress
+ends. Each change needs one spare flop and two spare gates.
+
+The patched netlist is proved equal to the kit update's netlist with the
+same change made in new cells (``flow/eco_metal_reference.py``), and it must
+be seen to differ from the kit update's netlist as it stands. The sign-off
+configurations ``tsc_<level>_metal`` and ``tsc_<level>_metal_grade`` compare
+the base layers with the kit update ECO's DEF and time the patched layout on
+the update's extraction at 943 ps and 833 ps. The results of the runs on the
+kit update ECO's layouts of release 1.2 are given in the table below, with
+the same checks on the unpatched layouts beside them.
+
+=====================================  ====================  ====================
+Item                                   Partition             Cluster
+=====================================  ====================  ====================
+Spares mapped (farthest from anchor)   3 (12.9 um)           3 (7.1 um)
+Nets routed, nets held                 7, 14,359             6, 30,411
+Router and rule violations             0 and 0               0 and 0
+Equivalence with the reference         exit 0                exit 0
+Difference from the unpatched netlist  exit 1                exit 2, points named
+Base layers, nets rerouted             0 changes, 7          0 changes, 6
+Setup and hold at 943 ps               +177.5, +7.5 ps       +106.3, -39.5 ps
+Unpatched at 943 ps                    +176.8, +7.2 ps       +106.3, -39.5 ps
+Setup and hold at 833 ps               +67.5, +7.5 ps        -3.7, -39.5 ps
+Unpatched at 833 ps                    +66.8, +7.2 ps        -3.7, -39.5 ps
+Electrical                             pass                  pass
+=====================================  ====================  ====================
+
+The cluster's misses are those of its kit update ECO. They lie on
+``score_tready`` into the score path's output registers, with the same
+figures and the same number of failing endpoints with and without the patch.
