@@ -441,6 +441,7 @@ foreach join $joins {
 foreach object $lifted {
     $object setDoNotTouch 1
 }
+puts "metal: dont_touch lifted for the edits and set again on [llength $lifted] cells and nets"
 
 # ----------------------------------------------------------------------------
 # Checks of the patched nets

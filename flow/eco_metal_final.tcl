@@ -25,16 +25,16 @@ set block [ord::get_db_block]
 # Spare gates
 # ----------------------------------------------------------------------------
 
-# A DEF carries no dont_touch, so the spare gates get it back, used or not
-set gates 0
+# A DEF carries no dont_touch, so the spare gates and their tie cells get it
+# back, used or not. The spare flops never carry it.
+set kept 0
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_g\d+_(.+)_\d+$} [$inst getName] -> kind] && $kind ne "tie" &&
-        ![[$inst getMaster] isSequential]} {
+    if {[string match spare_g* [$inst getName]] && ![[$inst getMaster] isSequential]} {
         $inst setDoNotTouch 1
-        incr gates
+        incr kept
     }
 }
-puts "metal: $gates spare gates kept dont_touch"
+puts "metal: $kept spare gates and tie cells kept dont_touch"
 
 # ----------------------------------------------------------------------------
 # Checks
