@@ -1203,19 +1203,21 @@ the same checks on the unpatched layouts beside them.
 =====================================  ====================  ====================
 Item                                   Partition             Cluster
 =====================================  ====================  ====================
-Spares mapped (farthest from anchor)   3 (12.9 um)           3 (7.1 um)
-Nets routed, nets held                 7, 14,359             6, 30,411
+Spares mapped (farthest from anchor)   3 (17.2 um)           3 (7.8 um)
+Nets routed, nets held                 7, 15,805             6, 27,670
 Router and rule violations             0 and 0               0 and 0
 Equivalence with the reference         exit 0                exit 0
 Difference from the unpatched netlist  exit 1                exit 2, points named
 Base layers, nets rerouted             0 changes, 7          0 changes, 6
-Setup and hold at 943 ps               +177.5, +7.5 ps       +106.3, -39.5 ps
-Unpatched at 943 ps                    +176.8, +7.2 ps       +106.3, -39.5 ps
-Setup and hold at 833 ps               +67.5, +7.5 ps        -3.7, -39.5 ps
-Unpatched at 833 ps                    +66.8, +7.2 ps        -3.7, -39.5 ps
+Setup and hold at 943 ps               +173.1, +11.4 ps      +100.7, +11.4 ps
+Unpatched at 943 ps                    +188.7, +11.4 ps      +100.7, +11.4 ps
+Setup and hold at 833 ps               +63.1, +11.4 ps       +0.3, +11.4 ps
+Unpatched at 833 ps                    +78.7, +11.4 ps       +0.3, +11.4 ps
 Electrical                             pass                  pass
 =====================================  ====================  ====================
 
-The cluster's misses are those of its kit update ECO. They lie on
-``score_tready`` into the score path's output registers, with the same
-figures and the same number of failing endpoints with and without the patch.
+On the partition the spare flop's data input is a new load about 60 um from
+the run register, whose output also enables the level 4 clock gate. That
+path becomes the worst for setup, 15.6 ps below the unpatched layout's worst
+at both periods. On the cluster the worst paths and their figures are those
+of the unpatched layout.
