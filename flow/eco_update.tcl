@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/slew_buffers.tcl
 if {[file exists flow/$level/load.tcl]} {
     source flow/$level/load.tcl
 }
@@ -193,67 +194,6 @@ proc extract {} {
     }
 }
 
-# The buffer stands half way along the driver-to-load route, or else at a
-# corner of it, wherever that lies on a row, so that it splits the wire.
-# Beside the driver it left 333 ps of slew on a 180 um net, whose far half
-# runs in a channel without rows, and at the corner of a straight route it
-# stood beside the load and split nothing.
-proc on_row {x y} {
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc slew_buffers {} {
-    global eco reports
-    report_check_types -max_slew -violators > $reports/eco_slew.rpt
-    set handle [open $reports/eco_slew.rpt]
-    set lines [split [read $handle] "\n"]
-    close $handle
-    set count 0
-    foreach line $lines {
-        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin    [get_pins $name]
-        # A driver's own pin is mended by the buffers on its loads, which
-        # the report lists beside it
-        if {[get_property $pin direction] eq "output"} {
-            continue
-        }
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        lassign [[sta::sta_to_db_inst [get_property $driver instance]] getLocation] x_driver y_driver
-        lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x_load y_load
-        set dx [expr {$x_load - $x_driver}]
-        set dy [expr {$y_load - $y_driver}]
-        set half [expr {(abs($dx) + abs($dy)) / 2}]
-        set sx [expr {$dx < 0 ? -1 : 1}]
-        set sy [expr {$dy < 0 ? -1 : 1}]
-        set vertical_first [expr {$half <= abs($dy) ?
-            [list $x_driver [expr {$y_driver + $sy * $half}]] :
-            [list [expr {$x_driver + $sx * ($half - abs($dy))}] $y_load]}]
-        set horizontal_first [expr {$half <= abs($dx) ?
-            [list [expr {$x_driver + $sx * $half}] $y_driver] :
-            [list $x_load [expr {$y_driver + $sy * ($half - abs($dx))}]]}]
-        set place [list $x_driver $y_driver]
-        foreach candidate [list $vertical_first $horizontal_first [list $x_driver $y_load] [list $x_load $y_driver]] {
-            if {[on_row {*}$candidate]} {
-                set place $candidate
-                break
-            }
-        }
-        insert_buffer -buffer_cell $eco(slew_buffer) -load_pins $name \
-            -location [lmap value $place {ord::dbu_to_microns $value}] \
-            -buffer_name eco_slew -net_name eco_slew_net
-        incr count
-    }
-    puts "eco: $count slew misses buffered along their route"
-}
-
 # Hold pads of the frozen layout on paths short of setup under the update
 proc pads_on_misses {} {
     set pads [dict create]
@@ -404,7 +344,7 @@ if {$repair || [llength $splits]} {
     # A buffer can leave the wire ahead of it still too long, so the
     # buffering is repeated on what remains, three times at most
     for {set pass 0} {$pass < 3 && [limit_violations] > 0} {incr pass} {
-        slew_buffers
+        slew_buffers $eco(slew_buffer) $reports/eco_slew.rpt eco
     }
 
     # Buffers only where sizing alone left a setup miss

@@ -150,7 +150,7 @@ $(CLUSTER)/routed.stamp: $(CLUSTER)/global_route.stamp FORCE
 
 $(CLUSTER)/final.stamp: $(CLUSTER)/routed.stamp FORCE
 	@$(STAMP) $@ --inputs $(CLUSTER)/routed.def $(CLUSTER)/routed.v $(cluster_route_inputs) \
-	    flow/tsc_cluster/final.tcl flow/tsc_cluster/final_shift.tcl flow/extract.tcl \
+	    flow/tsc_cluster/final.tcl flow/tsc_cluster/final_shift.tcl flow/extract.tcl flow/slew_buffers.tcl \
 	    --outputs $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef \
 	    -- '$(call cluster_stage,flow/tsc_cluster/final.tcl,final) && \
 	        $(call cluster_stage,flow/tsc_cluster/final_shift.tcl,final_shift)'

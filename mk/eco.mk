@@ -59,7 +59,7 @@ $(ECO_TECH_TCL): $(ECO_TECH_DIR)/tech.mk
 
 build/%_update/eco.stamp: $(ECO_TECH_DIR)/tech.mk FORCE
 	@mkdir -p build/$*_update/logs
-	@$(STAMP) $@ --inputs $(call eco_inputs,$*) flow/eco_update.tcl flow/extract.tcl \
+	@$(STAMP) $@ --inputs $(call eco_inputs,$*) flow/eco_update.tcl flow/slew_buffers.tcl flow/extract.tcl \
 	    --outputs build/$*_update/final.odb build/$*_update/final.def build/$*_update/final.v \
 	    build/$*_update/final.spef \
 	    -- '$(call logged,$(call eco_env,$*) $(call layout,flow/eco_update.tcl),build/$*_update/logs/eco.log) && \
@@ -169,7 +169,7 @@ $(PLANT_FROZEN)/plant.stamp: $(ECO_TECH_DIR)/tech.mk FORCE
 
 $(PLANT_UPDATE)/eco.stamp: $(PLANT_FROZEN)/plant.stamp FORCE
 	@mkdir -p $(PLANT_UPDATE)/logs
-	@$(STAMP) $@ --inputs $(plant_eco_inputs) flow/eco_update.tcl flow/extract.tcl \
+	@$(STAMP) $@ --inputs $(plant_eco_inputs) flow/eco_update.tcl flow/slew_buffers.tcl flow/extract.tcl \
 	    --outputs $(PLANT_UPDATE)/final.odb $(PLANT_UPDATE)/final.def $(PLANT_UPDATE)/final.v \
 	    -- '$(call logged,$(plant_eco_env) $(call layout,flow/eco_update.tcl),$(PLANT_UPDATE)/logs/eco.log) && \
 	        $(CHECK_LOG) $(PLANT_UPDATE)/logs/eco.log'

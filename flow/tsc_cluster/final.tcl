@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/slew_buffers.tcl
 source flow/tsc_cluster/load.tcl
 
 set ::clock_tree_built 1
@@ -203,6 +204,15 @@ proc repair_round {round} {
         repair_timing -setup -setup_margin $setting(routed_setup_margin)
     }
 
+    # Slew that no earlier repair saw on estimated wires. The reset bypass
+    # net, from one buffer in the middle gap to the column resets and a far
+    # repair buffer, read 354 ps here and 476 ps in sign-off.
+    set slew_passes 0
+    while {$slew_passes < 3 && [sta::max_slew_violation_count] > 0} {
+        slew_buffers BUFx6f_ASAP7_75t_R $reports/final_slew_${round}_$slew_passes.rpt final
+        incr slew_passes
+    }
+
     # Hold at the fast corner: delay buffers ahead of every register input
     # within the margin, as long as setup at the slow corner keeps room for
     # them. repair_timing -hold here reworked the leaf trees and undid the
@@ -246,7 +256,7 @@ proc repair_round {round} {
         -droute_end_iter     $setting(route_end_iteration) \
         -verbose             1
     puts "route: round $round, [check_wiring] wiring faults"
-    return [expr {[llength $removed] + $added + $port_count + $hold_pads}]
+    return [expr {[llength $removed] + $added + $port_count + $hold_pads + $slew_passes}]
 }
 
 # ----------------------------------------------------------------------------
