@@ -32,7 +32,8 @@ CI = [
 
 # Every level from a clean checkout to GDS, the sign-off command, the kit
 # update's ECO on each level and its sign-off at 1.06 GHz and at the
-# 1.20 GHz grade, then the project's own scripts. Each wave runs its chains
+# 1.20 GHz grade, the planted metal-only ECO on both ECO'd levels, then the
+# project's own scripts. Each wave runs its chains
 # side by side, each chain in order, on cores of its own; a chain stops at
 # its first failure. A stage's stamp holds its command, cores and threads
 # included, so both ECO stages take the same ones: the cluster's ECO with
@@ -55,6 +56,8 @@ SIGNOFF = [
     [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-4", "SIGNOFF_JOBS": "5"})],
      [("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "5-9", "ECO_JOBS": "5"})],
      [("cluster grade",          "signoff-cluster-grade",    {"ECO_CPUS": "10-14", "ECO_JOBS": "5"})]],
+    [[("partition metal ECO",    "partition-metal-proof",    {"METAL_CPUS": "0-6", "METAL_THREADS": "3", "METAL_JOBS": "7"})],
+     [("cluster metal ECO",      "cluster-metal-proof",      {"METAL_CPUS": "7-14", "METAL_THREADS": "3", "METAL_JOBS": "8"})]],
 ] + [[[step]] for step in [
     ("hand-off views",         "views",                    {}),
     ("planted ECO",            "eco-planted",              {}),
