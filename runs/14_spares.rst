@@ -61,7 +61,7 @@ simulation passes through both chains with 4,113 flops.
 =========
 
 With the release 1.1 clock trunk, the first cluster with spares closed at
-the final stage with -48.0 ps of setup at 833 ps and -36.3 ps of hold at FF,
+the final stage with -67.8 ps of setup at 833 ps and -36.3 ps of hold at FF,
 both on the score port. The reference pin of the port budgets, the register
 nearest the mean arrival, was now a spare flop 8.7 ps earlier at FF, and
 the east tap's tree was one level deeper. The kit update ECO left -46.3 ps
@@ -74,11 +74,15 @@ Cluster at 833 ps                    Setup (ps)  Hold (ps)  ECO changes
 ===================================  ==========  =========  ============
 Release 1.1, frozen                  -30.6       +9.8       n/a
 Release 1.1, kit update ECO          -0.5        +6.1       302
-Spares, release 1.1 trunk, frozen    -48.0       -36.3      n/a
+Spares, release 1.1 trunk, frozen    -67.8       -36.3      n/a
 Same, kit update ECO                 -2.1        -46.3      639
 Spares, trunk from the middle        +2.6        +12.1      n/a
 Same, kit update ECO                 +0.1        +11.4      2
+Slew repair at the final stage       +2.6        +12.1      n/a
+Same, kit update ECO                 +0.1        +11.4      1
 ===================================  ==========  =========  ============
+
+The last two rows are the layouts that are signed off (run record 17).
 
 The kit update ECO's hold repair first buffered the scan inputs of two spare
 flops, and the spare check failed. dont_touch on the spare flops does not

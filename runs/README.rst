@@ -101,6 +101,25 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
                     SIGNOFF PASS on all six,
                     planted ECO FAIL, commit
                     6485782
+51   tsc_partition  routed with 32 spare groups,    +20.5     0         +7.4     0          0      2,263 um2, 56.8%    14
+                    first placement rule
+52   tsc_cluster    routed with 80 spare groups,    -67.8     -860.0    -36.3    0          0      see record          14
+                    release 1.1 trunk
+53   tsc_cluster    kit update ECO of run 52,       -2.1      -2.1      -46.3    0          0      see record          14
+                    spare check FAIL
+54   tsc_partition  routed, final placement rule    +29.9     0         +10.8    0          0      2,349 um2, 57.4%    14
+55   tsc_cluster    trunk from the middle, no       +8.7 s    0         +12.0 s  0          0      see record          15
+                    spares, kit update ECO
+56   tsc_cluster    spares and trunk from the       +2.6      0         +12.1    0          0      see record          14
+                    middle, routed
+57   tsc_cluster    kit update ECO of run 56,       +0.1      0         +11.4    0          0      see record          14
+                    2 cells added
+58   tsc_cluster    sign-off of run 56, slew FAIL   n/a       n/a       n/a      0          0      see record          17
+                    (476 ps, reset bypass net)
+59   tsc_cluster    slew repair at the final        +2.6      0         +12.1    0          0      3,898 um2           17
+                    stage, ECO adds 1 cell
+60   both           planted metal-only ECO on the   see 16    see 16    see 16   n/a        0      n/a                 16
+                    kit update layouts
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
