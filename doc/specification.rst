@@ -1237,6 +1237,28 @@ Metal-only ECO           the spares it uses leave their ties, with
                          dont_touch lifted only around the edit
 =======================  ===================================================
 
+12.4 Results
+------------
+
+Both levels with their spares were signed off whole from the work tree
+(run record 17). The results of the six configurations are given below,
+setup at SS and hold at FF in the func mode, power and drop at SS.
+
+========================  ======  ========  =========  ========  ========  =====  ============
+Configuration             Kit     Period    Setup      Hold      Power     Drop   Verdict
+========================  ======  ========  =========  ========  ========  =====  ============
+``tsc_partition``         base    0.943 ns  +204.2 ps  +8.7 ps   91.1 mW   0.62%  SIGNOFF PASS
+``tsc_partition_update``  update  0.943 ns  +188.7 ps  +11.4 ps  91.2 mW   0.62%  SIGNOFF PASS
+``tsc_partition_grade``   update  0.833 ns  +78.7 ps   +11.4 ps  97.4 mW   0.68%  SIGNOFF PASS
+``tsc_cluster``           base    0.943 ns  +120.8 ps  +12.1 ps  743.3 mW  1.81%  SIGNOFF PASS
+``tsc_cluster_update``    update  0.943 ns  +100.7 ps  +11.4 ps  744.6 mW  1.85%  SIGNOFF PASS
+``tsc_cluster_grade``     update  0.833 ns  +0.3 ps    +11.4 ps  796.3 mW  2.03%  SIGNOFF PASS
+========================  ======  ========  =========  ========  ========  =====  ============
+
+The kit update ECO changes no cell of the partition and adds one buffer to
+the cluster, and no spare cell changes. The spare reach is 25.0 um in the
+partition and 75.2 um in the cluster.
+
 13 Metal-only ECO
 =================
 

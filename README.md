@@ -11,13 +11,59 @@ closed for a 1.20 GHz grade and signed off at 1.06 GHz as well.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
-**Release 1.1 closes both levels for a 1.20 GHz grade (0.833 ns) on the
-same outlines.** The one layout of each level, after the late kit update's
-ECO, is signed off on the updated kit at 1.06 GHz and at 1.20 GHz, and the
-frozen layout at 1.06 GHz on the base kit. All six sign-off
-configurations give SIGNOFF PASS with the release bars (run record 13), and
-the project's own scripts pass; one own step, the planted ECO, failed in the
-release run on a test fixture and passes from commit `dbea8cf`.
+**Release 1.2 puts spare cells into the base layers of both levels and adds
+a metal-only ECO stage; its clean release run is still to be made.** Both
+levels were rebuilt at 833 ps with 32 and 80 spare groups, the cluster's
+clock trunk now runs from the middle of the channel, and the kit update was
+taken by ECO again. From the work tree at commit `f15fc39`, the last commit
+that changes a layout stage, all six sign-off configurations give SIGNOFF
+PASS (run record 17), the spare check and the spare reach pass, and the
+planted metal-only ECO is proved on both kit update layouts (run record
+16). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout has not
+yet been run for 1.2. Release 1.1 (commit `6485782`) is the last release
+signed off by such a run.
+
+## Release 1.2
+
+The spare groups, each of eleven spare cells and two tie cells in one row,
+are placed after global placement and spread by the farthest-point rule
+over the placed logic (specification section 12). The spare flops are
+clocked by `clk`, scanned and balanced with the other flops. The metal-only
+ECO stage maps a patch onto the nearest free spares of the kit update ECO's
+layout and routes only the touched nets, with every other net held as
+special wiring (specification section 13). The table below gives the spare
+figures of the work-tree build.
+
+| Figure | Partition | Cluster |
+|---|---|---|
+| Groups, spare cells, ties | 32, 352, 64 | 80, 880, 160 |
+| Share of placed cells, taps not counted (counted) | 2.4% (1.97%) | 3.2% (2.30%) |
+| Spare reach, maximum and 95th percentile (limit) | 25.0 um, 17.4 um (40 um) | 75.2 um, 37.8 um (80 um) |
+| Spares changed by the kit update ECO | 0 | 0 |
+| Spare flops in the scan chains | 64 | 160 |
+| Cells with spares and ties, without | 14,863, 14,447 | 27,385, 26,345 |
+| Planted metal-only ECO: equivalence, base layers, routing | exit 0, no change, clean | exit 0, no change, clean |
+
+The table below compares the sign-off figures of release 1.2 (work tree,
+run record 17) with those of the release 1.1 run.
+
+| Configuration | Period | Setup 1.1 / 1.2 | Hold 1.1 / 1.2 | Power 1.1 / 1.2 | Drop 1.1 / 1.2 | Verdict 1.2 |
+|---|---|---|---|---|---|---|
+| `tsc_partition` | 0.943 ns | +185.4 / +204.2 ps | +11.4 / +8.7 ps | 90.9 / 91.1 mW | 0.62% / 0.62% | SIGNOFF PASS |
+| `tsc_partition_update` | 0.943 ns | +170.4 / +188.7 ps | +14.5 / +11.4 ps | 91.0 / 91.2 mW | 0.62% / 0.62% | SIGNOFF PASS |
+| `tsc_partition_grade` | 0.833 ns | +60.4 / +78.7 ps | +14.5 / +11.4 ps | 97.2 / 97.4 mW | 0.68% / 0.68% | SIGNOFF PASS |
+| `tsc_cluster` | 0.943 ns | +90.5 / +120.8 ps | +9.1 / +12.1 ps | 741.1 / 743.3 mW | 1.62% / 1.81% | SIGNOFF PASS |
+| `tsc_cluster_update` | 0.943 ns | +119.9 / +100.7 ps | +5.4 / +11.4 ps | 742.3 / 744.6 mW | 1.65% / 1.85% | SIGNOFF PASS |
+| `tsc_cluster_grade` | 0.833 ns | +9.9 / +0.3 ps | +5.4 / +11.4 ps | 793.9 / 796.3 mW | 1.81% / 2.03% | SIGNOFF PASS |
+
+Each loss has its cause in run record 17. The grade's setup of the cluster
+falls to +0.3 ps on the longest broadcast hop, which had taken time from the
+late east taps of the old trunk; the score port's hold at the grade rises
+from +5.4 to +11.4 ps. The cluster's drop rises by about 0.2 points, because
+the column drivers of each side now stand together in the gap beside the
+middle. The partition's hold falls by about 3 ps on its document bus into
+the bank macros, and the kit update ECO changes 1 cell of the cluster
+(0.004%) where release 1.1 changed 302.
 
 ## Release 1.1
 
@@ -29,7 +75,9 @@ SIGNOFF PASS with the release bars on all six configurations:
 `tsc_cluster`, `tsc_cluster_update` and `tsc_cluster_grade`. Its databases
 were byte-identical to the work tree's. Each cluster report counts its
 partitions with the power of the partition run that its configuration
-names.
+names. Release 1.1 is rebuilt from its own commit: check out `6485782`,
+link `build/` to an empty folder and run `make signoff
+SIGNOFF_FLAGS=--release`.
 
 One own step failed: the planted ECO, which swaps banned cells into a copy
 of the partition to exercise the ECO's replacement, looked for an AOI32 gate
@@ -59,75 +107,92 @@ configurations.
 
 ## Targets and results
 
-The figures come from the sign-off reports of the release 1.1 run (run
-record 13): the 1.06 GHz columns are the frozen layouts on the base kit,
-the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack is
-sign-off's, extracted, at the slow corner for setup and the fast corner for
-hold, in the func mode. Power and drop are at SS, where the targets stand.
+The figures come from the whole sign-off runs of release 1.2 in the work
+tree (run record 17): the 1.06 GHz columns are the frozen layouts on the
+base kit, the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack
+is sign-off's, extracted, at the slow corner for setup and the fast corner
+for hold, in the func mode. Power and drop are at SS, where the targets
+stand. Insertion and skew are the project's clock check's, port skew
+sign-off's.
 
 | Target | Limit | Partition, 1.06 GHz | Partition, 1.20 GHz | Cluster, 1.06 GHz | Cluster, 1.20 GHz |
 |---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +185.4 ps at 0.943 ns | +60.4 ps at 0.833 ns | +90.5 ps at 0.943 ns | +9.9 ps at 0.833 ns |
-| Hold at FF, 10 ps uncertainty | >= 0 | +11.4 ps | +14.5 ps | +9.1 ps | +5.4 ps |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | >= 0 | +204.2 ps at 0.943 ns | +78.7 ps at 0.833 ns | +120.8 ps at 0.943 ns | +0.3 ps at 0.833 ns |
+| Hold at FF, 10 ps uncertainty | >= 0 | +8.7 ps | +11.4 ps | +12.1 ps | +11.4 ps |
 | Partition's minimum period at its clock pin | <= period | | | met | met at 0.833 ns |
 | Modes func and shift (100 MHz), APB 100 MHz asynchronous | met | both pass | both pass | both pass | both pass |
-| Clock insertion from the cluster `clk` pin | <= 595 ps | 177.3 ps inside the partition | 183.6 ps | 463.6 ps | 480.9 ps |
-| Clock skew | <= 80 ps partition, <= 100 ps cluster | 19.6 ps | 19.8 ps | 51.3 ps, port skew 25.5 ps | 64.6 ps, port skew 31.8 ps |
+| Clock insertion from the cluster `clk` pin, at SS | <= 595 ps | 191.9 ps inside the partition | 197.5 ps | 531.1 ps | 556.9 ps |
+| Clock skew at SS | <= 80 ps partition, <= 100 ps cluster | 13.2 ps | 12.4 ps | 50.8 ps, port skew 12.7 ps | 50.8 ps, port skew 12.2 ps |
 | Port budgets (tree, document, score, APB) | 375, 470, 425, 5,000 ps | own budgets from the channel, met | met | met | met |
 | Partition shape, starting utilization | near-square, 52% | 127.44 um square, 52.1% | same layout | | |
 | Die area | 15,400 to 16,600 um2; <= 173,000 um2 | 16,241 um2 | 16,241 um2 | 168,804 um2 | 168,804 um2 |
 | Cluster outline and channels | 2:1, <= 12 um | | | 581.04 x 290.52 um, 11.88 um | same layout |
 | Routing layers | M1-M6 / M1-M7, M8-M9 power | M1-M6 | M1-M6 | M1-M7, supply pins on M9 | same |
-| Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.62% | 0.68% | 1.62% | 1.81% |
-| Power at SS (sign-off, workload at the period) | | 90.9 mW | 97.2 mW | 741.1 mW | 793.9 mW |
+| Static IR drop at SS, shared 0.8% + 2.2% | 3% | 0.62% | 0.68% | 1.81% | 2.03% |
+| Power at SS (sign-off, workload at the period) | | 91.1 mW | 97.4 mW | 743.3 mW | 796.3 mW |
 | Tile interval for 512 documents | <= 64T + 4,200 | | | 64T + 4,128 | 64T + 4,128 |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
-| Kit update ECO (banned cells, +15% wire capacitance, <= 5% changed) | all targets | | no change | | 1.02% changed (247 added, 46 removed, 9 resized); at 0.943 ns setup +119.9 ps, hold +5.4 ps, drop 1.65% |
+| Kit update ECO (banned cells, +15% wire capacitance, <= 5% changed) | all targets | | no change | | 0.004% changed (1 buffer added); at 0.943 ns setup +100.7 ps, hold +11.4 ps, drop 1.85% |
+| Spare cells, reach | >= 2% of placed cells; 40 um, 80 um | 2.4% (1.97% with taps), 25.0 um | unchanged by the ECO | 3.2% (2.30% with taps), 75.2 um | unchanged by the ECO |
 
 The requirements estimate the cells; the specification corrects the plan
 from the synthesized counts (section 8.3). The table below gives the
 estimate, the corrected plan and the measured count of the routed frozen
-layouts.
+layouts of release 1.2, with the spare cells and ties and without them.
 
-| Cells | Estimate | Corrected plan | Measured (routed) |
-|---|---|---|---|
-| Partition | 22,000 | 12,800 | 12,676 |
-| Top-level logic | 14,000 | 29,300 | 29,345 |
-| Cluster at P = 8 | about 190,000 | about 131,000 | 130,753 |
+| Cells | Estimate | Corrected plan | Measured (routed), with spares | Without spares |
+|---|---|---|---|---|
+| Partition | 22,000 | 12,800 | 14,863 | 14,447 |
+| Top-level logic | 14,000 | 29,300 | 27,385 | 26,345 |
+| Cluster at P = 8 | about 190,000 | about 131,000 | 146,289 | 141,921 |
 
 ## Status
 
-Closed: specification with the 1.20 GHz grade (section 11), interface,
-design review (doc/, with the review findings F1 to F13, G1 to G5 and P1 to
-P15), the reference model, the RTL of both levels, the self-checking
+Closed: specification with the 1.20 GHz grade (section 11), the spare cells
+(section 12) and the metal-only ECO (section 13), interface, design review
+(doc/, with the review findings F1 to F13, G1 to G5, H1, H2, K1 to K5 and
+P1 to P15), the reference model, the RTL of both levels, the self-checking
 testbench (12 runs, 100% of lines and branches), constraints of both modes
 and both grades, synthesis, floorplans, power grids, clock trees, routing,
-GDS and hand-off views of both levels, the kit update ECO of both levels,
-scan chains with their shift simulation, the four-state reset simulation,
-flat timing, the clock and drop-split checks, the strict equivalence of the
-partition, and the kit variant check.
+GDS and hand-off views of both levels, spare groups in both levels with
+their check and reach, the kit update ECO of both levels, the metal-only
+ECO stage proved on both levels, scan chains with their shift simulation,
+the four-state reset simulation, flat timing, the clock and drop-split
+checks, the strict equivalence of the partition, and the kit variant check.
+
+Open:
+
+- Release 1.2's run of `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout. The figures above come from whole sign-off runs in the work
+  tree (run record 17); release 1.1 stays the released design until that
+  run passes.
 
 Weaknesses that stay:
 
-- The cluster's setup at the grade is +9.9 ps at SS and its hold +5.4 ps at
-  FF, both on the score stream's port registers (`score_tready` and the
-  stream master). Those registers hang on the east end of the clock trunk
-  and clock about 60 ps after the mean at FF, so `score_tready` needs hold
-  delay that costs twice as much setup at SS. A clock tree balanced at both
-  corners was not tried.
+- The cluster's setup at the grade is +0.3 ps at SS, on the longest
+  broadcast hop into column 3, which the old trunk's late east taps had
+  helped (run record 17).
+- Counted with its tap cells, the partition's spare share is 1.97%, below
+  2%; without the taps, which hold no logic, it is 2.4%. The cluster's is
+  2.30% with taps and 3.2% without.
+- The cluster's spare reach is 75.2 um against 80 um: the centre channel
+  has no free row for a group, and its slew buffers between the gaps are
+  the farthest cells.
+- A metal-only patch names nets and instances of one synthesized netlist;
+  a new synthesis can rename them, so a patch is written against the
+  netlist that it is applied to. The stage maps each gate to the nearest
+  free spare and does not look at timing.
 - The frozen cluster meets 1.06 GHz only: its hold pads are judged at
   943 ps, and the kit update's ECO takes those on paths short of setup at
   833 ps off again. The grade is signed off on the ECO'd layout.
 - Four of the cluster's 30 mutants survive sign-off's bench (86.7%, bar
   85%). Two are inverted write clocks that only bound checks in `make
   bench-checks` catch; the reasons are in doc/design_review.rst.
-- The partition's least input delay stays 0, so 674 hold buffers sit behind
-  its input ports (run record 12); a 10 ps minimum removed 55 of them.
+- The partition's least input delay stays 0, so about 670 hold buffers sit
+  behind its input ports (run record 12); a 10 ps minimum removed 55 of
+  them.
 - Every figure through an SRAM macro rests on typical-only views and is an
   estimate.
-- The cluster's recorded sign-off figures were written by runs of the
-  figure checks (`--only`), not by whole runs; the release run compared
-  with them.
 
 ## Using it
 
@@ -139,16 +204,20 @@ The test command, which CI runs:
 them at 833 ps, checks the kit update's set-up against the installed kit,
 runs the sign-off command on the frozen layouts at 1.06 GHz, takes the kit
 update by ECO on both levels and signs the ECO'd layouts off at 1.06 GHz
-and at the 1.20 GHz grade, builds the hand-off views, and then runs the
-project's own scripts on the frozen and the ECO'd layouts (scan shift,
-four-state reset, utilization, SLVT share, clock insertion and skew, drop
-split at both grades, flat timing, kit update margin, the planted ECO, the
-spare cells that the ECO must keep and their reach, and every check's bad
-inputs). Independent chains run side by side on cores of their own. The
-release is `make signoff SIGNOFF_FLAGS=--release`, whose last run is
-recorded in runs/13_grade_signoff.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
+and at the 1.20 GHz grade, proves the planted metal-only ECO on both ECO'd
+levels, builds the hand-off views, and then runs the project's own scripts
+on the frozen and the ECO'd layouts (scan shift, four-state reset,
+utilization, SLVT share, clock insertion and skew, drop split at both
+grades, flat timing, kit update margin, the planted ECO, the spare cells
+that the ECO must keep and their reach, and every check's bad inputs).
+Independent chains run side by side on cores of their own. The release is
+`make signoff SIGNOFF_FLAGS=--release`, whose last run is recorded in
+runs/13_grade_signoff.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
 configurations' flags apart. `make help` lists the flow stages, and
-`CLOSURE_PERIOD` the period at which the flow closes.
+`CLOSURE_PERIOD` the period at which the flow closes. A metal-only change
+is made by `make partition-metal-eco` or `make cluster-metal-eco` with
+`METAL_PATCH_tsc_partition` or `METAL_PATCH_tsc_cluster` naming the patch
+(specification section 13).
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
