@@ -133,3 +133,19 @@ crossings``); the setup misses of runs 13, 14 and 16 are in shift mode, and
 run 16 keeps +9.3 ps of func setup at SS. Run 7's figures were
 later found to use estimated wires: the same database extracted reads
 -21.2 ps setup and -45.3 ps hold (run record 03).
+
+Layout pictures
+===============
+
+The pictures beside this file are written by the make targets below from
+the layouts of release 1.2 (flow commit ``f15fc39``). The placed pictures
+highlight the spare groups in green.
+
+==============================  =============================================================
+Picture                         Written by
+==============================  =============================================================
+``tsc_partition_placed.png``    ``make partition-image``
+``tsc_partition_routed.png``    ``make partition-routed-image``
+``tsc_cluster_placed.png``      ``make cluster-image CLUSTER_IMAGE_RESOLUTION=0.35``
+``tsc_cluster_routed.png``      ``make cluster-routed-image``
+==============================  =============================================================
