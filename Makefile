@@ -18,6 +18,7 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 
 VARIANT   ?= base
+FLOW_HOME ?= /opt/orfs/flow
 
 # Core period in ps at which synthesis, layout, the ECO and the own checks
 # close and time both levels: the 1.20 GHz grade. The SDC reads it as
