@@ -13,12 +13,13 @@ egress ends. Each change takes one spare flop and two spare gates.
 1 Method
 ========
 
-The first trials routed the touched nets in the layout's own session, as
-an incremental route. The router then moved wires of untouched neighbours,
-whatever their wire type or dont_touch. The stage therefore routes the
-touched nets in a session of its own, read from the patched DEF, with every
-other net held as special wiring, and splices the new wires into the DEF.
-The splice fails if any other net's wiring differs from the start.
+An incremental route in the layout's own session moves wires of untouched
+neighbours and the cluster's clock trunk, whatever their wire type or
+dont_touch, as the sign-off command's notes on ECOs record; that was not
+tried here. The stage routes the touched nets in a session of its own, read
+from the patched DEF, with every other net held as special wiring, and
+splices the new wires into the DEF. The splice fails if any other net's
+wiring differs from the start.
 
 The first partition change masked the ``score_valid`` output itself, and it
 missed that port's output budget by 0.3 ps at 943 ps. The change was moved
