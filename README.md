@@ -42,7 +42,7 @@ figures of the work-tree build.
 | Spares changed by the kit update ECO | 0 | 0 |
 | Spare flops in the scan chains | 64 | 160 |
 | Cells with spares and ties, without | 14,863, 14,447 | 27,385, 26,345 |
-| Planted metal-only ECO: equivalence, base layers, routing | exit 0, no change, clean | exit 0, no change, clean |
+| Planted metal-only ECO: equivalence, base layers, routing | exit 0, unchanged, clean | exit 0, unchanged, clean |
 
 The table below compares the sign-off figures of release 1.2 (work tree,
 run record 17) with those of the release 1.1 run.
@@ -58,8 +58,8 @@ run record 17) with those of the release 1.1 run.
 
 Each loss has its cause in run record 17. The grade's setup of the cluster
 falls to +0.3 ps on the longest broadcast hop, which had taken time from the
-late east taps of the old trunk; the score port's hold at the grade rises
-from +5.4 to +11.4 ps. The cluster's drop rises by about 0.2 points, because
+late east taps of the old trunk, while the worst hold at the grade rises
+from +5.4 to +11.4 ps and leaves the score port. The cluster's drop rises by about 0.2 points, because
 the column drivers of each side now stand together in the gap beside the
 middle. The partition's hold falls by about 3 ps on its document bus into
 the bank macros, and the kit update ECO changes 1 cell of the cluster
