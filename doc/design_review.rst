@@ -426,7 +426,7 @@ each finding with its fix and the run that covers it (run record 09).
        kit update ECO, the worse of the port's grade setup and FF hold rose
        from +5.4 to +8.7 ps, and the trunk was kept.
      - Run record 15, and the grade configuration's slack check in the
-       release 1.2 runs.
+       release 1.2 run (run record 18).
    * - H2
      - The release 1.1 run failed its planted kit update ECO step, because
        the fixture looked for an AOI32 that synthesis at 833 ps did not
@@ -434,7 +434,8 @@ each finding with its fix and the run that covers it (run record 09).
      - Medium
      - The fixture creates its own banned cells in filler space near the
        core's centre, so it depends on no gate that synthesis chooses.
-     - ``make eco-planted`` in the release run.
+     - ``make eco-planted`` passed in the release 1.2 run without being
+       run again (run record 18).
    * - K1
      - Spares marked dont_touch at insertion stop the scan stitch, the scan
        enable's buffering, the tree builder and the global supply

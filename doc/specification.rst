@@ -1241,8 +1241,11 @@ Metal-only ECO           the spares it uses leave their ties, with
 ------------
 
 Both levels with their spares were signed off whole from the work tree
-(run record 17). The results of the six configurations are given below,
-setup at SS and hold at FF in the func mode, power and drop at SS.
+(run record 17), and then rebuilt from a clean checkout of commit
+``8aac8e1`` and signed off by ``make signoff SIGNOFF_FLAGS=--release`` (run
+record 18), which gave byte-identical databases and the same figures. The
+results of the six configurations are given below, setup at SS and hold at
+FF in the func mode, power and drop at SS.
 
 ========================  ======  ========  =========  ========  ========  =====  ============
 Configuration             Kit     Period    Setup      Hold      Power     Drop   Verdict

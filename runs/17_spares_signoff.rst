@@ -100,5 +100,6 @@ all five bad variants.
 =========
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout was not run
-for release 1.2, so release 1.2 is not yet released. The cluster's figures
-here come from whole runs.
+for release 1.2 in this run, so release 1.2 was not yet released. The
+cluster's figures here come from whole runs. The release run was made
+later, at commit ``8aac8e1``, and passed (run record 18).

@@ -120,6 +120,9 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
                     stage, ECO adds 1 cell
 60   both           planted metal-only ECO on the   see 16    see 16    see 16   n/a        0      n/a                 16
                     kit update layouts
+61   all            make signoff --release,         +0.3 s    0         +8.7 s   0          0      see record          18
+                    SIGNOFF PASS on all six, 34
+                    of 34 steps, commit 8aac8e1
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before

@@ -11,17 +11,17 @@ closed for a 1.20 GHz grade and signed off at 1.06 GHz as well.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
-**Release 1.2 puts spare cells into the base layers of both levels and adds
-a metal-only ECO stage; its clean release run is still to be made.** Both
+**Release 1.2 (commit `8aac8e1`) puts spare cells into the base layers of
+both levels and adds a metal-only ECO stage; it is signed off.** Both
 levels were rebuilt at 833 ps with 32 and 80 spare groups, the cluster's
 clock trunk now runs from the middle of the channel, and the kit update was
-taken by ECO again. From the work tree at commit `f15fc39`, the last commit
-that changes a layout stage, all six sign-off configurations give SIGNOFF
-PASS (run record 17), the spare check and the spare reach pass, and the
-planted metal-only ECO is proved on both kit update layouts (run record
-16). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout has not
-yet been run for 1.2. Release 1.1 (commit `6485782`) is the last release
-signed off by such a run.
+taken by ECO again. `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of commit `8aac8e1` passed all 34 steps in one run (run record 18): SIGNOFF
+PASS with the release bars on all six configurations, the spare check and
+the spare reach, and the planted metal-only ECO proved on both kit update
+layouts. Its databases are byte-identical to the work-tree build of run
+record 17 (flow commit `f15fc39`, the last commit that changes a layout
+stage).
 
 ## Release 1.2
 
@@ -32,7 +32,7 @@ clocked by `clk`, scanned and balanced with the other flops. The metal-only
 ECO stage maps a patch onto the nearest free spares of the kit update ECO's
 layout and routes only the touched nets, with every other net held as
 special wiring (specification section 13). The table below gives the spare
-figures of the work-tree build.
+figures of the release run, which equal those of the work-tree build.
 
 | Figure | Partition | Cluster |
 |---|---|---|
@@ -44,8 +44,18 @@ figures of the work-tree build.
 | Cells with spares and ties, without | 14,863, 14,447 | 27,385, 26,345 |
 | Planted metal-only ECO: equivalence, base layers, routing | exit 0, unchanged, clean | exit 0, unchanged, clean |
 
-The table below compares the sign-off figures of release 1.2 (work tree,
-run record 17) with those of the release 1.1 run.
+`make signoff SIGNOFF_FLAGS=--release` was run on a clean clone of commit
+`8aac8e1` with an emptied environment and an empty home folder (run record
+18). It rebuilt both levels from the RTL to GDS, took the kit update by ECO,
+signed off all six configurations with the release bars, proved the
+planted metal-only ECO on both levels and ran every own script, and each
+of its 34 steps passed, the planted kit update ECO of finding H2 among
+them. Release 1.2 is rebuilt from its own commit: check out `8aac8e1`, link
+`build/` to an empty folder and run `make signoff SIGNOFF_FLAGS=--release`.
+
+The table below compares the sign-off figures of the release 1.2 run with
+those of the release 1.1 run; they equal the work-tree runs of run record
+17.
 
 | Configuration | Period | Setup 1.1 / 1.2 | Hold 1.1 / 1.2 | Power 1.1 / 1.2 | Drop 1.1 / 1.2 | Verdict 1.2 |
 |---|---|---|---|---|---|---|
@@ -107,8 +117,9 @@ configurations.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of release 1.2 in the work
-tree (run record 17): the 1.06 GHz columns are the frozen layouts on the
+The figures come from the release 1.2 run at commit `8aac8e1` (run record
+18), whose sign-off reports equal the work-tree runs of run record 17: the
+1.06 GHz columns are the frozen layouts on the
 base kit, the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack
 is sign-off's, extracted, at the slow corner for setup and the fast corner
 for hold, in the func mode. Power and drop are at SS, where the targets
@@ -122,7 +133,7 @@ sign-off's.
 | Partition's minimum period at its clock pin | <= period | | | met | met at 0.833 ns |
 | Modes func and shift (100 MHz), APB 100 MHz asynchronous | met | both pass | both pass | both pass | both pass |
 | Clock insertion from the cluster `clk` pin, at SS | <= 595 ps | 191.9 ps inside the partition | 197.5 ps | 531.1 ps | 556.9 ps |
-| Clock skew at SS | <= 80 ps partition, <= 100 ps cluster | 13.2 ps | 12.4 ps | 50.8 ps, port skew 12.7 ps | 50.8 ps, port skew 12.2 ps |
+| Clock skew at SS | <= 80 ps partition, <= 100 ps cluster | 13.2 ps | 12.4 ps | 50.8 ps, port skew 12.7 ps | 50.8 ps, port skew 14.8 ps |
 | Port budgets (tree, document, score, APB) | 375, 470, 425, 5,000 ps | own budgets from the channel, met | met | met | met |
 | Partition shape, starting utilization | near-square, 52% | 127.44 um square, 52.1% | same layout | | |
 | Die area | 15,400 to 16,600 um2; <= 173,000 um2 | 16,241 um2 | 16,241 um2 | 168,804 um2 | 168,804 um2 |
@@ -160,12 +171,12 @@ ECO stage proved on both levels, scan chains with their shift simulation,
 the four-state reset simulation, flat timing, the clock and drop-split
 checks, the strict equivalence of the partition, and the kit variant check.
 
-Open:
+Open: nothing of release 1.2. Its release run at commit `8aac8e1` passed
+every step (run record 18).
 
-- Release 1.2's run of `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout. The figures above come from whole sign-off runs in the work
-  tree (run record 17); release 1.1 stays the released design until that
-  run passes.
+Not run: DRC, LVS, power and drop on the patched metal-only ECO layouts,
+which are proofs on copies; they are signed off for slack, electrical and
+the frozen base layers only.
 
 Weaknesses that stay:
 
@@ -212,7 +223,7 @@ grades, flat timing, kit update margin, the planted ECO, the spare cells
 that the ECO must keep and their reach, and every check's bad inputs).
 Independent chains run side by side on cores of their own. The release is
 `make signoff SIGNOFF_FLAGS=--release`, whose last run is recorded in
-runs/13_grade_signoff.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
+runs/18_release_12.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
 configurations' flags apart. `make help` lists the flow stages, and
 `CLOSURE_PERIOD` the period at which the flow closes. A metal-only change
 is made by `make partition-metal-eco` or `make cluster-metal-eco` with
