@@ -364,3 +364,21 @@ tied low, so they capture 0. The spare gates' outputs are open and drive
 nothing. A metal-only change is written as a patch and made by the
 metal-only ECO stage (specification section 13) on the kit update ECO's
 layout, the layout that is taped out.
+
+12 Revision B
+=============
+
+Revision B of the cluster differs from revision A in the metal layers
+alone. Its base layers, pins, ports, outline and partition layout are those
+of the kit update ECO's cluster, so the two revisions share every mask up
+to the first via. Revision B adds the register REVISION at 0x018 and
+answers a write to a read-only register with ``apb_pslverr`` (interface
+sections 6.1, 6.2 and 6.4).
+
+Software tells the revisions apart with one read of 0x018. Revision A
+answers with ``apb_pslverr`` and read data 0, and revision B returns 1
+without error. A driver that writes TILES, HOLDS or PARTITIONS, which has no
+effect in either revision, sees an error in revision B.
+
+The hand-off views of revision B are written beside revision A's by ``make
+views``, in ``build/views/tsc_cluster_revb/``.

@@ -305,8 +305,29 @@ Registers are 32 bits wide at word addresses, and all 12 address bits are
 decoded. A read or write of an unmapped address completes with
 ``apb_pslverr`` high together with ``apb_pready``, returns read data 0 and
 has no effect. An address whose two low bits are not zero is unmapped.
-Reserved bits read as 0, and writes to them are ignored. A write to a
-read-only register or field completes without error and has no effect.
+Reserved bits read as 0, and writes to them are ignored without error.
+
+The cluster exists in two revisions, which differ in their register block
+alone (section 6.4). The response of each revision to every kind of
+transfer is given in the table below. A transfer with ``apb_pslverr`` high
+has no effect in either revision.
+
+==============================================  ===============  ===========================
+Transfer                                        Revision A       Revision B
+==============================================  ===============  ===========================
+Read of a mapped register                       no error         no error
+Write to CTRL or TREES (RW), reserved bits too  no error         no error
+Write to STATUS (W1C), reserved bits too        no error         no error
+Write to TILES, HOLDS or PARTITIONS (RO)        no error         ``apb_pslverr``
+Read of 0x018                                   ``apb_pslverr``  no error, reads 0x0000_0001
+Write to 0x018                                  ``apb_pslverr``  ``apb_pslverr``
+Read or write of any other unmapped address     ``apb_pslverr``  ``apb_pslverr``
+==============================================  ===============  ===========================
+
+Revision B answers a write to a read-only register with an error, because
+a write to a counter that is ignored without an error hides a driver fault.
+A write that errs leaves every register as it was, and the transfer that
+follows it, back to back or not, completes as it would alone.
 
 6.2 Register map
 ----------------
@@ -322,6 +343,7 @@ Offset  Name        Access  Content
 0x00C   TILES       RO      Tiles whose scores have all left since the core reset
 0x010   HOLDS       RO      Hold cycles since the core reset, saturating
 0x014   PARTITIONS  RO      The parameter PARTITIONS
+0x018   REVISION    RO      Revision of the register block, revision B only
 ======  ==========  ======  ==============================================
 
 The fields of the registers are given in the table below.
@@ -342,6 +364,7 @@ STATUS      [31:5]   reserved        RO      0
 TILES       [31:0]   tiles           RO      0       Count of completed tiles, modulo 2^32
 HOLDS       [31:0]   holds           RO      0       Count of hold cycles, stays at 2^32 - 1
 PARTITIONS  [31:0]   partitions      RO      P       6 or 8
+REVISION    [31:0]   revision        RO      1       1 in revision B. Unmapped in revision A
 ==========  =======  ==============  ======  ======  ==========================================
 
 A tile is counted in TILES in the cycle after its last score beat has been
@@ -384,6 +407,25 @@ is held until a status copy has taken it, and the flag is set when that copy
 arrives, so no event is lost. Writing 1 to a flag clears it, and writing 0
 has no effect. A flag set by an arriving copy in the same cycle as a clear
 stays set.
+
+6.4 Revisions
+-------------
+
+Revision A is the cluster of releases 1.0 to 1.2. Revision B is the same
+layout with a metal-only change to the register block, made on spare cells
+(specification section 14). The two revisions are given in the table below.
+
+========  ========================  ==================  =========================================
+Revision  Read of 0x018             REVISION            Write to a read-only register
+========  ========================  ==================  =========================================
+A         ``apb_pslverr``, data 0   not present         completes without error, no effect
+B         no error, 0x0000_0001     0x0000_0001         ``apb_pslverr``, no effect
+========  ========================  ==================  =========================================
+
+Software tells the revisions apart with one read of 0x018. An error
+response means revision A, and a read of 1 without error means revision B.
+Every other behaviour of the cluster, at every port, is the same in both
+revisions.
 
 7 Resets
 ========

@@ -1372,3 +1372,93 @@ the run register, whose output also enables the level 4 clock gate. That
 path becomes the worst for setup, 15.6 ps below the unpatched layout's worst
 at both periods. On the cluster the worst paths and their figures are those
 of the unpatched layout.
+
+14 Revision B
+=============
+
+Revision B changes the cluster's APB register block in the metal layers
+alone, on the layout that is taped out (the kit update ECO's). It adds the
+read-only register REVISION at 0x018, which reads 1, and answers a write to
+a read-only register (TILES, HOLDS, PARTITIONS, REVISION) with
+``apb_pslverr``. The register map and the error rule of both revisions are
+given in interface sections 6.1, 6.2 and 6.4. The partition and its layouts
+do not change.
+
+14.1 Change
+-----------
+
+Both parts of the change are gates in the fan-in of two existing ``pclk``
+registers, the error flop of the transfer (``u_apb_regs.error_q``) and bit 0
+of the read data register (``u_apb_regs.read_data_q[0]``). No register,
+port or clock is added. The spare flops are clocked by ``clk``, so a fix in
+the ``pclk`` domain that needed state could not be made in metal without
+taking a core spare out of its chain and clocking it from ``pclk``.
+
+Revision A's RTL, testbench, model and flow scripts stay as they are, so
+make rebuilds revision A and its databases unchanged. The change is kept in
+``eco/revision_b/``, which holds three files, listed in the table below.
+
+=================  ===========================================================
+File               Content
+=================  ===========================================================
+``rtl.patch``      The change to ``tsc_apb_regs.sv``
+``tb.patch``       The testbench checks that the change reverses, and new tests
+``design.json``    The design description of the patched copy
+=================  ===========================================================
+
+make copies the RTL and the testbench to ``build/revision_b/`` and applies
+both patches there (``make revision-b-copy``). The reference model holds no
+register behaviour and is the same for both revisions.
+
+14.2 Testbench
+--------------
+
+A metal-only change that alters behaviour at the ports cannot be tested by
+additions alone, because the testbench of revision A checks the behaviour
+that revision B reverses. The testbench patch changes exactly those checks
+and adds every new test inside the existing twelve runs. The reversed
+checks are listed in the table below.
+
+=============================================  ======================  ==================================
+Check                                          Revision A              Revision B
+=============================================  ======================  ==================================
+``registers``: writes to TILES, HOLDS and      no error, no effect     ``apb_pslverr``, value unchanged
+PARTITIONS
+Flag-bits helper: the same three writes        no error, no effect     ``apb_pslverr``, value unchanged
+``registers``: read of 0x018                   unmapped                REVISION reads 1 without error
+``registers`` and flag-bits helper: write      unmapped                errs, REVISION still reads 1
+of 0x018
+=============================================  ======================  ==================================
+
+14.3 Patch derivation
+---------------------
+
+No tool computes a functional patch, so ``flow/eco_derive.py`` derives it
+from the patched copy's synthesis (``make revision-b-derive``). It compares
+the next-state function of every register of the kit update ECO's netlist
+with the same register of the new synthesis, and implements only the
+changed logic in the spare kinds. Nets of the layout that already carry a
+needed function are reused, and each reuse is proved by comparing the two
+functions over their whole support. The load of every new or extended net
+is estimated from the places of the spares that the ECO stage will choose,
+and compared with the load at which its driver reaches the 320 ps slew
+limit at SS on the updated kit. A net over that load is driven through a
+group's buffer or a stronger kind. The derivation stops when a kind has no
+free spare.
+
+14.4 ECO
+--------
+
+The derived patch is made by the metal-only ECO stage of section 13.2 on a
+copy of the kit update ECO's layout, in ``build/tsc_cluster_revb/`` with
+stamps of its own (``make revision-b``). The planted proof of section 13.3
+keeps its own folder, so both can be built in one run.
+
+Revision B is signed off by the configurations ``tsc_cluster_revb`` (943
+ps) and ``tsc_cluster_revb_grade`` (833 ps), with the cluster's limits. The
+design is the patched copy, its synthesis is the reference of the
+equivalence check, and the frozen check compares the base layers, pins,
+ports and outline with the kit update ECO's DEF. The goals allow no added,
+removed, moved or resized cell, and bound the rerouted nets by the count of
+the stage's touched-net list, which holds the patch's nets, the tie nets of
+the spares used and the nets that the cuts leave.
