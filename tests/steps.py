@@ -28,12 +28,14 @@ CI = [
     ("floorplan check, bad","floorplan-check-rejects"),
     ("partition early",     "ci-partition-early"),
     ("cluster early",       "ci-cluster-early"),
+    ("revision B function", "revision-b-function"),
 ]
 
 # Every level from a clean checkout to GDS, the sign-off command, the kit
 # update's ECO on each level and its sign-off at 1.06 GHz and at the
-# 1.20 GHz grade, the planted metal-only ECO on both ECO'd levels, then the
-# project's own scripts. Each wave runs its chains
+# 1.20 GHz grade, the planted metal-only ECO on both ECO'd levels, revision
+# B's metal-only ECO and its sign-off at both periods, then the project's own
+# scripts. Each wave runs its chains
 # side by side, each chain in order, on cores of its own; a chain stops at
 # its first failure. A stage's stamp holds its command, cores and threads
 # included, so both ECO stages take the same ones: the cluster's ECO with
@@ -55,9 +57,13 @@ SIGNOFF = [
       ("cluster ECO check",      "cluster-update-check",     {})]],
     [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-4", "SIGNOFF_JOBS": "5"})],
      [("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "5-9", "ECO_JOBS": "5"})],
-     [("cluster grade",          "signoff-cluster-grade",    {"ECO_CPUS": "10-14", "ECO_JOBS": "5"})]],
+     [("cluster grade",          "signoff-cluster-grade",    {"ECO_CPUS": "10-14", "ECO_JOBS": "5"})],
+     [("revision B ECO",         "revision-b",               {})]],
     [[("partition metal ECO",    "partition-metal-proof",    {"METAL_CPUS": "0-6", "METAL_THREADS": "3", "METAL_JOBS": "7"})],
      [("cluster metal ECO",      "cluster-metal-proof",      {"METAL_CPUS": "7-14", "METAL_THREADS": "3", "METAL_JOBS": "8"})]],
+    [[("revision B electrical",  "revision-b-electrical",    {"REVB_CPUS_SIGNOFF": "0-6", "REVB_JOBS": "7"}),
+      ("revision B sign-off",    "signoff-cluster-revb",     {"REVB_CPUS_SIGNOFF": "0-6", "REVB_JOBS": "7"})],
+     [("revision B grade",       "signoff-cluster-revb-grade", {"REVB_CPUS_SIGNOFF": "7-14", "REVB_JOBS": "8"})]],
 ] + [[[step]] for step in [
     ("hand-off views",         "views",                    {}),
     ("planted ECO",            "eco-planted",              {}),
@@ -75,6 +81,7 @@ SIGNOFF = [
     ("partition kit update",   "partition-update-timing",  {}),
     ("cluster kit update",     "cluster-update-timing",    {}),
     ("own scripts, update",    "update-checks",            {}),
+    ("own scripts, revision B", "revision-b-checks",       {}),
     ("rejected inputs",        "check-rejects",            {})]]
 
 SETS = {"ci": CI, "signoff": SIGNOFF}
