@@ -35,9 +35,12 @@ CI = [
 # update's ECO on each level and its sign-off at 1.06 GHz and at the
 # 1.20 GHz grade, the planted metal-only ECO on both ECO'd levels, revision
 # B's metal-only ECO and its sign-off at both periods, then the project's own
-# scripts. Each wave runs its chains
-# side by side, each chain in order, on cores of its own; a chain stops at
-# its first failure. A stage's stamp holds its command, cores and threads
+# scripts. Each wave runs its chains side by side, each chain in order, on
+# cores of its own; a chain (a list) stops at its first failure, while the
+# steps of a tuple are independent and each runs whatever the one before
+# gave. Revision A's own scripts run, mostly on cores 11-14, beside revision B's
+# sign-off, and revision B's own scripts, which read its sign-off reports,
+# after it. A stage's stamp holds its command, cores and threads
 # included, so both ECO stages take the same ones: the cluster's ECO with
 # other cores ran the partition's ECO again and rewrote its GDS after the
 # partition's sign-off had judged it.
@@ -61,28 +64,29 @@ SIGNOFF = [
      [("revision B ECO",         "revision-b",               {})]],
     [[("partition metal ECO",    "partition-metal-proof",    {"METAL_CPUS": "0-6", "METAL_THREADS": "3", "METAL_JOBS": "7"})],
      [("cluster metal ECO",      "cluster-metal-proof",      {"METAL_CPUS": "7-14", "METAL_THREADS": "3", "METAL_JOBS": "8"})]],
-    [[("revision B electrical",  "revision-b-electrical",    {"REVB_CPUS_SIGNOFF": "0-6", "REVB_JOBS": "7"}),
-      ("revision B sign-off",    "signoff-cluster-revb",     {"REVB_CPUS_SIGNOFF": "0-6", "REVB_JOBS": "7"})],
-     [("revision B grade",       "signoff-cluster-revb-grade", {"REVB_CPUS_SIGNOFF": "7-14", "REVB_JOBS": "8"})]],
-] + [[[step]] for step in [
-    ("hand-off views",         "views",                    {}),
-    ("planted ECO",            "eco-planted",              {}),
-    ("partition scan shift",   "scan-sim-partition",       {}),
-    ("cluster scan shift",     "scan-sim-cluster",         {}),
-    ("reset, four states",     "reset-sim",                {}),
-    ("utilization and cells",  "check-utilization",        {}),
-    ("SLVT share",             "check-slvt",               {}),
-    ("partition clock",        "check-clock-partition",    {}),
-    ("cluster clock",          "check-clock-cluster",      {}),
-    ("static drop split",      "check-ir",                 {}),
-    ("flat timing",            "check-flat-timing",        {}),
-    ("spare cells",            "check-spares",             {}),
-    ("spare reach",            "check-spare-reach",        {}),
-    ("partition kit update",   "partition-update-timing",  {}),
-    ("cluster kit update",     "cluster-update-timing",    {}),
-    ("own scripts, update",    "update-checks",            {}),
-    ("own scripts, revision B", "revision-b-checks",       {}),
-    ("rejected inputs",        "check-rejects",            {})]]
+    [[("revision B electrical",  "revision-b-electrical",    {"REVB_CPUS_SIGNOFF": "0-5", "REVB_JOBS": "6"}),
+      ("revision B sign-off",    "signoff-cluster-revb",     {"REVB_CPUS_SIGNOFF": "0-5", "REVB_JOBS": "6"})],
+     [("revision B grade",       "signoff-cluster-revb-grade", {"REVB_CPUS_SIGNOFF": "6-10", "REVB_JOBS": "5"})],
+     (("hand-off views",         "views",                    {}),
+      ("planted ECO",            "eco-planted",              {}),
+      ("partition scan shift",   "scan-sim-partition",       {}),
+      ("cluster scan shift",     "scan-sim-cluster",         {}),
+      ("reset, four states",     "reset-sim",                {}),
+      ("utilization and cells",  "check-utilization",        {}),
+      ("SLVT share",             "check-slvt",               {}),
+      ("partition clock",        "check-clock-partition",    {}),
+      ("cluster clock",          "check-clock-cluster",      {}),
+      ("static drop split",      "check-ir",                 {}),
+      ("flat timing",            "check-flat-timing",        {}),
+      ("spare cells",            "check-spares",             {}),
+      ("spare reach",            "check-spare-reach",        {}),
+      ("partition kit update",   "partition-update-timing",  {}),
+      ("cluster kit update",     "cluster-update-timing",    {}),
+      ("own scripts, update",    "update-checks",            {}))],
+    [[("own scripts, revision B", "revision-b-checks",       {})]],
+    [[("spare reach, revision B", "revision-b-spare-reach",  {})]],
+    [[("rejected inputs",        "check-rejects",            {})]],
+]
 
 SETS = {"ci": CI, "signoff": SIGNOFF}
 
@@ -110,7 +114,7 @@ def run_chain(chain, only, results):
             continue
         passed = run_step(name, target, settings)
         results.append(passed)
-        if not passed:
+        if not passed and isinstance(chain, list):
             for later_name, later_target, _ in chain[position + 1:]:
                 if not only or later_target in only:
                     with PRINT:

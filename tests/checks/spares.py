@@ -36,7 +36,26 @@ def spare_state(layout):
     return spares
 
 
-def differences(frozen, eco):
+def read_map(path):
+    """Spare of every gate that a metal-only ECO mapped, the map's third column."""
+    names = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise LayoutError(f"{path} not read ({error.strerror})")
+    for line in lines:
+        words = line.split()
+        if len(words) < 3 or words[2] == "spare":
+            continue
+        if not SPARE.match(words[2]):
+            raise LayoutError(f"{path}: {words[2]} in the spare column is no spare cell")
+        names.add(words[2])
+    if not names:
+        raise LayoutError(f"{path} maps no gate to a spare")
+    return names
+
+
+def differences(frozen, eco, used=frozenset()):
     found = []
     for name in sorted(set(frozen) | set(eco)):
         if name not in eco:
@@ -50,6 +69,8 @@ def differences(frozen, eco):
             found.append(f"{name} master {after['master']}, was {before['master']}")
         if before["place"] != after["place"]:
             found.append(f"{name} placement {after['place']}, was {before['place']}")
+        if name in used:
+            continue
         for pin in sorted(set(before["pins"]) | set(after["pins"])):
             was = before["pins"].get(pin, "no net")
             now = after["pins"].get(pin, "no net")
@@ -62,9 +83,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("FROZEN_DEF", "ECO_DEF"),
                         help="frozen layout and the kit update ECO's layout of one level")
+    parser.add_argument("--used-map", metavar="MAP",
+                        help="spare map of a metal-only ECO, whose spares may change their pin connections")
     arguments = parser.parse_args()
 
     problems = []
+    used = set()
+    if arguments.used_map:
+        try:
+            used = read_map(arguments.used_map)
+        except LayoutError as error:
+            print(f"SPARES FAIL: {error}")
+            sys.exit(1)
+    unseen = set(used)
     for frozen_path, eco_path in arguments.level:
         try:
             frozen_layout = read_def(frozen_path, connections=True)
@@ -81,22 +112,39 @@ def main():
 
         ties = sum(1 for name in frozen if TIE.match(name))
         cells = len(frozen) - ties
-        found = differences(frozen, eco)
+        found = differences(frozen, eco, used)
         changed = len({line.split()[0] for line in found})
-        print(f"spares: {design} {cells} spare cells and {ties} ties, {changed} changed")
+        beyond = " outside the map" if used else ""
+        print(f"spares: {design} {cells} spare cells and {ties} ties, {changed} changed{beyond}")
         print(f"spares: {frozen_path} against {eco_path}")
         if cells == 0 or ties == 0:
             problems.append(f"{design}: {frozen_path} holds {cells} spare cells and {ties} ties")
+
+        # A mapped spare whose pins stayed as they were shows a map of
+        # another layout
+        for name in sorted(used & set(frozen) & set(eco)):
+            unseen.discard(name)
+            if frozen[name]["pins"] == eco[name]["pins"]:
+                problems.append(f"{design}: {name} is mapped in {arguments.used_map}, and its pins are unchanged")
+            else:
+                print(f"spares: {design} {name} rewired, mapped in {arguments.used_map}")
         for line in found[:SHOWN]:
             problems.append(f"{design}: {line}")
         if len(found) > SHOWN:
             problems.append(f"{design}: {len(found) - SHOWN} more differences")
 
+    for name in sorted(unseen):
+        problems.append(f"{name} is mapped in {arguments.used_map}, and is a spare of no level given")
+
     for problem in problems:
         print(f"SPARES FAIL: {problem}")
     if problems:
         sys.exit(1)
-    print("SPARES PASS: every spare cell and tie has the same master, place and nets after the ECO")
+    if used:
+        print(f"SPARES PASS: every spare cell and tie has the same master and place after the ECO, "
+              f"and only the {len(used)} spares of {arguments.used_map} changed nets")
+    else:
+        print("SPARES PASS: every spare cell and tie has the same master, place and nets after the ECO")
 
 
 if __name__ == "__main__":
