@@ -32,6 +32,38 @@ tsc_cluster_grade,setup_slack_ns,0.000264
 tsc_cluster_grade,synth_cells,15122
 tsc_cluster_grade,timed_endpoints,29472
 tsc_cluster_grade,wire_length_um,798161
+tsc_cluster_revb,bench_workload_cycles,4640
+tsc_cluster_revb,bench_workload_trees,8
+tsc_cluster_revb,cell_area_um2,3898.5
+tsc_cluster_revb,core_area_um2,168804
+tsc_cluster_revb,die_area_um2,168804
+tsc_cluster_revb,excepted_endpoints,2550
+tsc_cluster_revb,exceptions,15
+tsc_cluster_revb,hold_slack_ns,0.01143
+tsc_cluster_revb,max_delays_ns,4.9
+tsc_cluster_revb,period_ns,0.943
+tsc_cluster_revb,power_mw,744.596
+tsc_cluster_revb,scoring_overhead_cycles,4128
+tsc_cluster_revb,setup_slack_ns,0.100591
+tsc_cluster_revb,synth_cells,15125
+tsc_cluster_revb,timed_endpoints,29472
+tsc_cluster_revb,wire_length_um,798463
+tsc_cluster_revb_grade,bench_workload_cycles,4640
+tsc_cluster_revb_grade,bench_workload_trees,8
+tsc_cluster_revb_grade,cell_area_um2,3898.5
+tsc_cluster_revb_grade,core_area_um2,168804
+tsc_cluster_revb_grade,die_area_um2,168804
+tsc_cluster_revb_grade,excepted_endpoints,2550
+tsc_cluster_revb_grade,exceptions,15
+tsc_cluster_revb_grade,hold_slack_ns,0.01143
+tsc_cluster_revb_grade,max_delays_ns,4.9
+tsc_cluster_revb_grade,period_ns,0.833
+tsc_cluster_revb_grade,power_mw,796.34
+tsc_cluster_revb_grade,scoring_overhead_cycles,4128
+tsc_cluster_revb_grade,setup_slack_ns,0.000263
+tsc_cluster_revb_grade,synth_cells,15125
+tsc_cluster_revb_grade,timed_endpoints,29472
+tsc_cluster_revb_grade,wire_length_um,798463
 tsc_cluster_update,bench_workload_cycles,4640
 tsc_cluster_update,bench_workload_trees,8
 tsc_cluster_update,cell_area_um2,3898.5
