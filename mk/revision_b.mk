@@ -145,8 +145,9 @@ signoff-cluster-revb-grade: revision-b
 	$(call revb_signoff,tsc_cluster_revb_grade,$(SIGNOFF_FLAGS),tsc_cluster_revb_grade)
 
 # The patched copy's design description and bench runs, for the landing
-# checks; it needs no layout
-revision-b-function: $(REVB)/copy.stamp
+# checks. It needs no layout, but the configuration's corners name the
+# update's extraction rules, which must exist before the run reads them.
+revision-b-function: $(REVB)/copy.stamp build/update/tech/update/tech.mk
 	env -u CORE_PERIOD signoff run signoff/tsc_cluster_revb.toml --only design,bench -j $(CI_JOBS) \
 	    --out $(CI_OUT)/revision_b_function
 
