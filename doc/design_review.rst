@@ -484,6 +484,94 @@ each finding with its fix and the run that covers it (run record 09).
        hold.
      - Run record 15.
 
+A review of the revision B plan, given the requirements and the project at
+release 1.2, found the four faults M1 to M4, and the plan was fixed for
+each. L1 to L3 are limits of taking a change in metal on this layout, and
+L4 was found by the reach check on revision B. The table below gives each
+with its fix or the reason that it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 27 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The testbench checks writes to TILES, HOLDS and PARTITIONS without
+       error and probes 0x018 as unmapped, so on revision B the bench, the
+       gate simulation and the mutants fail, and the bench already holds its
+       twelve runs.
+     - High
+     - The testbench patch changes exactly the reversed checks (specification
+       14.2) and adds every new test inside the existing runs. 0x01C stays an
+       unmapped probe, and ``tb/`` stays equal to its locked copy.
+     - The bench, gate simulation and mutants of both revision B
+       configurations in the release run (run record 21), and the revision
+       B function step of ``make ci``.
+   * - M2
+     - The metal-only stage writes one folder per level, so revision B and
+       the planted proof would judge each other's layout in one run.
+     - High
+     - Revision B has its own folder ``build/tsc_cluster_revb/`` and stamps,
+       and the planted proof keeps ``build/tsc_cluster_metal/``.
+     - ``make cluster-metal-proof`` and ``make revision-b`` in one build
+       folder of the release run (run record 21).
+   * - M3
+     - A rerouted-net goal counted from the patch alone fails on the tie
+       nets of the used spares and the nets that cuts leave.
+     - Medium
+     - The goal is the count of the stage's touched-net list, and ``make
+       revision-b-touched`` holds both configurations to it.
+     - ``make revision-b-touched``, seen to fail on a goal of 27 against 25
+       touched nets (run record 20), and the frozen check and goals of both
+       revision B configurations (run record 21).
+   * - M4
+     - At SS the small spare kinds reach the 320 ps slew limit at 7 to
+       15 fF, so a spare driving a load far away, or a reused net of a weak
+       gate with a long new branch, breaks the electrical check.
+     - Medium
+     - The derivation estimates the load of every new or extended net from
+       the spares that the stage will choose and drives a net over its limit
+       through a buffer or a stronger kind (specification 14.3).
+     - The derivation's drive table (run record 19), the routed loads of
+       the patch against it (run record 20) and the electrical check of
+       both revision B configurations (run record 21).
+   * - L1
+     - The spare flops are clocked by ``clk`` only, so a ``pclk`` register
+       fix that needs state would clock a core spare from ``pclk`` in metal
+       and take it out of a core scan chain.
+     - Medium
+     - Open until a base-layer change. Revision B needs no new register.
+     - The derivation, which stops when a changed function needs a new
+       register (run record 19).
+   * - L2
+     - The partition's spare share is 1.97% of its placed cells when tap
+       cells are counted, under 2%.
+     - Low
+     - Open until a base-layer change.
+     - Specification 12.4.
+   * - L3
+     - The cluster's grade setup is +0.3 ps, so a metal change in any domain
+       can take it below 0 through coupling on held wires.
+     - Medium
+     - Revision B's ``clk`` setup and hold are measured at both periods and
+       compared with revision A's.
+     - The slack checks of both revision B configurations and the flat
+       timing of revision B at both periods (run records 20 and 21).
+   * - L4
+     - The patch takes the only AOI22, NAND2 and NOR2 spares of groups g01
+       and g30, which are the two nearest groups of 308 cells beside the
+       APB block, so the spares left free reach those cells at 95.8 um
+       against the 80 um target of the frozen layouts.
+     - Medium
+     - Open until a base-layer change adds spares near the APB block. The
+       stage maps each gate to the nearest free spare, and a later metal
+       change there needs longer wires or a buffer.
+     - ``make revision-b-spare-reach``, which fails (run record 20).
+
 The eight mutants that survive the cluster's sign-off run are given below
 with the reason that no test at the ports can see them.
 

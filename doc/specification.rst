@@ -1462,3 +1462,41 @@ ports and outline with the kit update ECO's DEF. The goals allow no added,
 removed, moved or resized cell, and bound the rerouted nets by the count of
 the stage's touched-net list, which holds the patch's nets, the tie nets of
 the spares used and the nets that the cuts leave.
+
+14.5 Results
+------------
+
+The derivation found exactly two changed registers, ``u_apb_regs.error_q``
+and ``u_apb_regs.read_data_q[0]``, and proved both patched next states
+equal to the revised synthesis over all their leaves (run record 19). The
+patch and the ECO that made it are summarized below (run record 20).
+
+==========================================  ===========================================
+Item                                        Revision B
+==========================================  ===========================================
+Gates in the patch                          11 (2 AOI22, 2 NAND2, 2 NOR2, 2 INV, AO21,
+                                            OAI22, BUF for drive)
+Spares used, groups                         11, 9 in g01 and 2 in g30
+Farthest spare from its cells               38.74 um
+Existing nets reused, each proved           11
+Nets rerouted, nets held                    25, 27,660
+Cells added, removed, moved, resized        0, 0, 0, 0
+Worst routed slew of the patch at SS        169.4 ps (limit 320 ps)
+Reach of the spares left free               95.8 um (target 80 um, finding L4)
+==========================================  ===========================================
+
+Revision B's sign-off figures equal revision A's within 0.07 ps of setup,
+as the table below gives them, setup at SS and hold at FF in the func mode,
+power and drop at SS. The figures come from the work-tree runs of run
+record 20.
+
+==========================  ========  ===================  ===================  ===================  ==============
+Configuration               Period    Setup, A / B         Hold, A / B          Power, A / B         Drop, A / B
+==========================  ========  ===================  ===================  ===================  ==============
+``tsc_cluster_revb``        0.943 ns  +100.7 / +100.6 ps   +11.4 / +11.4 ps     744.6 / 744.6 mW     1.85 / 1.85%
+``tsc_cluster_revb_grade``  0.833 ns  +0.264 / +0.263 ps   +11.4 / +11.4 ps     796.3 / 796.3 mW     2.03 / 2.03%
+==========================  ========  ===================  ===================  ===================  ==============
+
+The patch's wires lie in the south-west corner, beside the APB block, and
+the worst paths of both periods are revision A's. The grade's setup, the
+least margin of the cluster (finding L3), stays above 0.

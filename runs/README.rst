@@ -123,6 +123,11 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 61   all            make signoff --release,         +0.3 s    0         +8.7 s   0          0      see record          18
                     SIGNOFF PASS on all six, 34
                     of 34 steps, commit 8aac8e1
+62   tsc_cluster    revision B patch derived, 11    n/a       n/a       n/a      n/a        n/a    n/a                 19
+                    gates, 2 registers proved
+63   tsc_cluster    revision B metal-only ECO,      +0.3 s    0         +11.4 s  n/a        0      3,899 um2           20
+                    25 nets rerouted, figure
+                    checks pass, reach FAIL
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
@@ -151,4 +156,5 @@ Picture                         Written by
 ``tsc_partition_routed.png``    ``make partition-routed-image``
 ``tsc_cluster_placed.png``      ``make cluster-image CLUSTER_IMAGE_RESOLUTION=0.35``
 ``tsc_cluster_routed.png``      ``make cluster-routed-image``
+``tsc_cluster_revb.png``        ``make revision-b-image``, revision B of flow commit ``b370b22``
 ==============================  =============================================================

@@ -11,6 +11,16 @@ closed for a 1.20 GHz grade and signed off at 1.06 GHz as well.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
+**Release 1.3 adds revision B of the cluster, a change of its APB register
+block taken in the metal layers alone on the layout that is taped out.**
+REVISION at 0x018 reads 1, and a write to a read-only register completes
+with `apb_pslverr`. The patch of 11 spare gates was derived by script from
+the patched RTL and routed with every other wire held. Every sign-off
+check run on revision B in the work tree passed, with setup, hold, power
+and drop equal to revision A's within 0.07 ps of setup, and the spares left
+free near the APB block no longer meet the 80 um reach (finding L4). The
+state of its release run is given in the release 1.3 section below.
+
 **Release 1.2 (commit `8aac8e1`) puts spare cells into the base layers of
 both levels and adds a metal-only ECO stage; it is signed off.** Both
 levels were rebuilt at 833 ps with 32 and 80 spare groups, the cluster's
@@ -22,6 +32,61 @@ the spare reach, and the planted metal-only ECO proved on both kit update
 layouts. Its databases are byte-identical to the work-tree build of run
 record 17 (flow commit `f15fc39`, the last commit that changes a layout
 stage).
+
+## Release 1.3
+
+Revision B changes the cluster's APB register block (interface sections 6.1
+to 6.4, specification section 14). Software tells the revisions apart by one
+read of 0x018, which errs on revision A and returns 1 on revision B, and
+the two revisions differ in metal layers only (integration notes, section
+12). Revision A's RTL, testbench and flow stay as they are, and
+`eco/revision_b/` holds the RTL patch, the testbench patch and the design
+description of the patched copy, which make builds under
+`build/revision_b/`. `flow/eco_derive.py` derives the metal patch from the
+copy's synthesis, and the metal-only stage makes it on a copy of the kit
+update ECO's layout in `build/tsc_cluster_revb/`.
+
+![Revision B's patch](runs/tsc_cluster_revb.png)
+
+The picture shows the used spares and the 25 rerouted nets in the
+south-west corner (`make revision-b-image`). The table below gives revision
+B's targets, from the work-tree build of flow commit `b370b22` (run
+records 19 and 20).
+
+| Target | Limit | Revision B |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | at most the stage's 25 touched nets | 25 |
+| Changed registers, each proved | no new register | 2 (`error_q`, `read_data_q[0]`) |
+| Patch, spares used | | 11 gates on 11 spares of groups g01 and g30, at most 38.7 um away |
+| Worst routed slew of the patch at SS | 320 ps | 169.4 ps |
+| Setup at SS, 0.943 ns and 0.833 ns | >= 0 | +100.6 ps, +0.263 ps |
+| Hold at FF | >= 0 | +11.4 ps |
+| Power at SS, 0.943 ns and 0.833 ns | | 744.6 mW, 796.3 mW |
+| Static IR drop at SS | 3% | 1.85%, 2.03% at the grade |
+| DRC, LVS, equivalence with the patched RTL | clean | clean, match, proved |
+| Reach of the spares left free | 80 um | 95.8 um, missed (finding L4) |
+
+The comparison with revision A below takes revision A's figures from the
+release 1.2 run (run record 18) and revision B's from the runs that wrote
+`runs/signoff.csv`.
+
+| Configuration | Period | Setup A / B | Hold A / B | Power A / B | Drop A / B |
+|---|---|---|---|---|---|
+| `tsc_cluster_update` / `tsc_cluster_revb` | 0.943 ns | +100.7 / +100.6 ps | +11.4 / +11.4 ps | 744.6 / 744.6 mW | 1.85 / 1.85% |
+| `tsc_cluster_grade` / `tsc_cluster_revb_grade` | 0.833 ns | +0.264 / +0.263 ps | +11.4 / +11.4 ps | 796.3 / 796.3 mW | 2.03 / 2.03% |
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `aa83a9f`, had not finished when this was written, and no whole
+sign-off run of revision B has been made yet. In the work tree, runs with
+`--only` passed bench, size, frozen, placement, routing, power, ir, slack,
+sdc, constrained, exceptions, goals and electrical on both configurations,
+and drc, lvs, equiv, rtl, structure, crossings, grid and macros on
+`tsc_cluster_revb`. Lock, design, coverage, mutants, gatesim, corners,
+parasitics, clocks and levels were not run there.
+
+Release 1.2 is rebuilt from its own commit: check out `8aac8e1`, link
+`build/` to an empty folder and run `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Release 1.2
 
@@ -160,9 +225,10 @@ layouts of release 1.2, with the spare cells and ties and without them.
 ## Status
 
 Closed: specification with the 1.20 GHz grade (section 11), the spare cells
-(section 12) and the metal-only ECO (section 13), interface, design review
-(doc/, with the review findings F1 to F13, G1 to G5, H1, H2, K1 to K5 and
-P1 to P15), the reference model, the RTL of both levels, the self-checking
+(section 12), the metal-only ECO (section 13) and revision B (section 14),
+interface with both revisions, design review (doc/, with the review
+findings F1 to F13, G1 to G5, H1, H2, K1 to K5, M1 to M4 and P1 to P15),
+the reference model, the RTL of both levels, the self-checking
 testbench (12 runs, 100% of lines and branches), constraints of both modes
 and both grades, synthesis, floorplans, power grids, clock trees, routing,
 GDS and hand-off views of both levels, spare groups in both levels with
@@ -170,11 +236,25 @@ their check and reach, the kit update ECO of both levels, the metal-only
 ECO stage proved on both levels, scan chains with their shift simulation,
 the four-state reset simulation, flat timing, the clock and drop-split
 checks, the strict equivalence of the partition, and the kit variant check.
+Of revision B: the RTL and testbench patches, the derived metal patch with
+its drive check and bad input, the metal-only ECO with no cell changed, its
+views, and its own checks but the reach.
 
-Open: nothing of release 1.2. Its release run at commit `8aac8e1` passed
-every step (run record 18).
+Open:
 
-Not run: DRC, LVS, power and drop on the patched metal-only ECO layouts,
+- Revision B's release run at commit `aa83a9f` had not finished when this
+  was written, so release 1.3 is not signed off.
+- L4: the spares left free by revision B reach the cells beside the APB
+  block at 95.8 um, against the 80 um target of the frozen layouts, and
+  `make revision-b-spare-reach` fails. It stays open until a base-layer
+  change adds spares there.
+- L1: the spare flops are clocked by `clk`, so a `pclk` register fix that
+  needs state cannot be made in metal without taking a core spare out of
+  its chain. Revision B needs none. Open until a base-layer change.
+- L2: the partition's spare share is 1.97% counted with tap cells. Open
+  until a base-layer change.
+
+Not run: DRC, LVS, power and drop on the planted metal-only ECO layouts,
 which are proofs on copies; they are signed off for slack, electrical and
 the frozen base layers only.
 
@@ -182,7 +262,8 @@ Weaknesses that stay:
 
 - The cluster's setup at the grade is +0.3 ps at SS, on the longest
   broadcast hop into column 3, which the old trunk's late east taps had
-  helped (run record 17).
+  helped (run record 17). Any metal change must be timed on `clk` paths
+  (finding L3); revision B leaves it at +0.263 ps.
 - Counted with its tap cells, the partition's spare share is 1.97%, below
   2%; without the taps, which hold no logic, it is 2.4%. The cluster's is
   2.30% with taps and 3.2% without.
@@ -216,11 +297,13 @@ them at 833 ps, checks the kit update's set-up against the installed kit,
 runs the sign-off command on the frozen layouts at 1.06 GHz, takes the kit
 update by ECO on both levels and signs the ECO'd layouts off at 1.06 GHz
 and at the 1.20 GHz grade, proves the planted metal-only ECO on both ECO'd
-levels, builds the hand-off views, and then runs the project's own scripts
+levels, takes revision B metal-only and signs it off at both periods,
+builds the hand-off views, and then runs the project's own scripts
 on the frozen and the ECO'd layouts (scan shift, four-state reset,
 utilization, SLVT share, clock insertion and skew, drop split at both
 grades, flat timing, kit update margin, the planted ECO, the spare cells
-that the ECO must keep and their reach, and every check's bad inputs).
+that the ECO must keep and their reach, revision B's own checks, and
+every check's bad inputs).
 Independent chains run side by side on cores of their own. The release is
 `make signoff SIGNOFF_FLAGS=--release`, whose last run is recorded in
 runs/18_release_12.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
@@ -228,7 +311,9 @@ configurations' flags apart. `make help` lists the flow stages, and
 `CLOSURE_PERIOD` the period at which the flow closes. A metal-only change
 is made by `make partition-metal-eco` or `make cluster-metal-eco` with
 `METAL_PATCH_tsc_partition` or `METAL_PATCH_tsc_cluster` naming the patch
-(specification section 13).
+(specification section 13). `make revision-b` builds revision B from the
+patches in `eco/revision_b/` (specification section 14), and `make ci` runs
+its bench on the patched copy.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
@@ -246,6 +331,7 @@ cluster and of the kit update ECO), Yosys, Verilator, KLayout and Python
 | constraints/ | SDC of each level, modes func and shift |
 | flow/ | stage scripts, technology set-up, floorplans, clock trunk, checks |
 | tools/ | tool-specific make includes, synthesis script, versions |
+| eco/ | patches and design description of revision B |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, layout pictures, recorded figures |
