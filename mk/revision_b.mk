@@ -77,7 +77,8 @@ $(REVB_ECO)/eco.stamp: $(REVB_DERIVE)/derive.stamp $(ECO_TECH_DIR)/tech.mk FORCE
 	    -- '$(call metal_patch,tsc_cluster,$(REVB_PATCH),$(REVB_ECO))'
 
 # Parasitics of the patched layout with the update's rules, for the views
-# and the project's own timing scripts
+# and the project's own timing scripts. The open extractor writes them, as it
+# does for the kit update ECO, so that both revisions are read alike.
 revision-b-extract: $(REVB_ECO)/extract.stamp
 
 $(REVB_ECO)/extract.stamp: $(REVB_ECO)/eco.stamp FORCE
@@ -85,7 +86,7 @@ $(REVB_ECO)/extract.stamp: $(REVB_ECO)/eco.stamp FORCE
 	    --outputs $(REVB_ECO)/final.spef \
 	    -- '$(call logged,env TECH_TCL=$(ECO_TECH_TCL) BLOCK_LEFS=$(ECO_PARTITION)/views/tsc_partition.lef \
 	        EXTRACT_DEF=$(REVB_ECO)/final.def EXTRACT_SPEF=$(REVB_ECO)/final.spef \
-	        $(call layout,flow/extract.tcl),$(REVB_ECO)/logs/extract.log)'
+	        $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl,$(REVB_ECO)/logs/extract.log)'
 
 # Merged as the kit update ECO's GDS, with the same partition layout
 revb_gds = klayout -zz -r flow/tsc_cluster/merge_gds.py -rd layout_def=$(REVB_ECO)/final.def \
