@@ -1481,7 +1481,7 @@ Farthest spare from its cells               38.74 um
 Existing nets reused, each proved           11
 Nets rerouted, nets held                    25, 27,660
 Cells added, removed, moved, resized        0, 0, 0, 0
-Worst routed slew of the patch at SS        169.4 ps (limit 320 ps)
+Worst routed slew of the patch at SS        165.3 ps (limit 320 ps)
 Reach of the spares left free               95.8 um (target 80 um, finding L4)
 ==========================================  ===========================================
 

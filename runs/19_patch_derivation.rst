@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 19: metal patch derived for revision B
-=========================================
+==========================================
 
 The metal patch of revision B was derived by ``make revision-b-derive``
 (``flow/eco_derive.py``, specification 14.3) from the synthesis of the
@@ -43,9 +43,9 @@ address and write inputs, the transfer strobe and the old data nets of the
 two registers. The table below gives the predicted spare of each gate and
 its Manhattan distance from the mean place of the cells that it connects.
 
-========================  ======  ===================  ===========
-Gate                      Kind    Spare                Distance
-========================  ======  ===================  ===========
+========================  ======  =====================  ===========
+Gate                      Kind    Spare                  Distance
+========================  ======  =====================  ===========
 ``read_data_q0_8``        AO21    ``spare_g01_ao21_0``   18.40 um
 ``read_data_q0_4``        INV     ``spare_g01_inv_1``     0.68 um
 ``read_data_q0_1``        AOI22   ``spare_g01_aoi22_0``   0.69 um
@@ -57,7 +57,7 @@ Gate                      Kind    Spare                Distance
 ``read_data_q0_3``        NAND2   ``spare_g30_nand2_0``  14.41 um
 ``read_data_q0_6``        NAND2   ``spare_g01_nand2_0``  15.33 um
 ``read_data_q0_7``        NOR2    ``spare_g30_nor2_0``   34.60 um
-========================  ======  ===================  ===========
+========================  ======  =====================  ===========
 
 Nine gates take spares of group g01 and two of group g30. The derivation's
 prediction equals the ECO stage's ``metal_map.rpt`` gate for gate, and its

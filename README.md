@@ -59,7 +59,7 @@ records 19 and 20).
 | Nets rerouted | at most the stage's 25 touched nets | 25 |
 | Changed registers, each proved | no new register | 2 (`error_q`, `read_data_q[0]`) |
 | Patch, spares used | | 11 gates on 11 spares of groups g01 and g30, at most 38.7 um away |
-| Worst routed slew of the patch at SS | 320 ps | 169.4 ps |
+| Worst routed slew of the patch at SS | 320 ps | 165.3 ps |
 | Setup at SS, 0.943 ns and 0.833 ns | >= 0 | +100.6 ps, +0.263 ps |
 | Hold at FF | >= 0 | +11.4 ps |
 | Power at SS, 0.943 ns and 0.833 ns | | 744.6 mW, 796.3 mW |
