@@ -77,7 +77,7 @@ release 1.2 run (run record 18) and revision B's from the runs that wrote
 | `tsc_cluster_grade` / `tsc_cluster_revb_grade` | 0.833 ns | +0.264 / +0.263 ps | +11.4 / +11.4 ps | 796.3 / 796.3 mW | 2.03 / 2.03% |
 
 The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `aa83a9f`, had not finished when this was written, and no whole
+commit `dc474c7`, had not finished when this was written, and no whole
 sign-off run of revision B has been made yet. In the work tree, runs with
 `--only` passed bench, size, frozen, placement, routing, power, ir, slack,
 sdc, constrained, exceptions, goals and electrical on both configurations,
@@ -242,7 +242,7 @@ views, and its own checks but the reach.
 
 Open:
 
-- Revision B's release run at commit `aa83a9f` had not finished when this
+- Revision B's release run at commit `dc474c7` had not finished when this
   was written, so release 1.3 is not signed off.
 - L4: the spares left free by revision B reach the cells beside the APB
   block at 95.8 um, against the 80 um target of the frozen layouts, and
