@@ -1430,6 +1430,16 @@ Flag-bits helper: the same three writes        no error, no effect     ``apb_psl
 of 0x018
 =============================================  ======================  ==================================
 
+The new tests cover every read-only register and REVISION, back-to-back
+transfers that mix an erring write with a good one, each reset alone under
+APB traffic, and an access right after each reset. On revision A the
+``registers``, ``reset_core``, ``reset_apb`` and ``credit_late`` runs fail
+on these checks alone. Three weaknesses remain. The checks that a value
+stayed unchanged, or that a good write took effect, have not been seen to
+catch a fault of their own. The testbench cannot place the first access
+after ``rst_n`` in an exact cycle. The APB reset in test mode has no revision B
+checks.
+
 14.3 Patch derivation
 ---------------------
 
@@ -1469,7 +1479,8 @@ the spares used and the nets that the cuts leave.
 The derivation found exactly two changed registers, ``u_apb_regs.error_q``
 and ``u_apb_regs.read_data_q[0]``, and proved both patched next states
 equal to the revised synthesis over all their leaves (run record 19). The
-patch and the ECO that made it are summarized below (run record 20).
+patch and the ECO that made it are summarized below (run records 20 and
+21).
 
 ==========================================  ===========================================
 Item                                        Revision B
@@ -1485,10 +1496,11 @@ Worst routed slew of the patch at SS        165.3 ps (limit 320 ps)
 Reach of the spares left free               95.8 um (target 80 um, finding L4)
 ==========================================  ===========================================
 
-Revision B's sign-off figures equal revision A's within 0.07 ps of setup,
-as the table below gives them, setup at SS and hold at FF in the func mode,
-power and drop at SS. The figures come from the work-tree runs of run
-record 20.
+Both revision B configurations gave SIGNOFF PASS with the release bars in
+the release run of commit ``dc474c7`` (run record 21). Their figures equal
+revision A's within 0.07 ps of setup, as the table below gives them, setup
+at SS and hold at FF in the func mode, power and drop at SS, revision A's
+from the same run.
 
 ==========================  ========  ===================  ===================  ===================  ==============
 Configuration               Period    Setup, A / B         Hold, A / B          Power, A / B         Drop, A / B
@@ -1498,5 +1510,8 @@ Configuration               Period    Setup, A / B         Hold, A / B          
 ==========================  ========  ===================  ===================  ===================  ==============
 
 The patch's wires lie in the south-west corner, beside the APB block, and
-the worst paths of both periods are revision A's. The grade's setup, the
-least margin of the cluster (finding L3), stays above 0.
+the worst path of each mode and corner is revision A's. The grade's setup,
+the least margin of the cluster (finding L3), stays above 0. The reach of
+the spares left free is the one target that revision B misses: the patch
+takes the only AOI22, NAND2 and NOR2 spares of the two groups nearest the
+cells beside the APB block (finding L4).

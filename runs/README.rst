@@ -128,6 +128,10 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 63   tsc_cluster    revision B metal-only ECO,      +0.3 s    0         +11.4 s  n/a        0      3,899 um2           20
                     25 nets rerouted, figure
                     checks pass, reach FAIL
+64   all            make signoff --release,         +0.3 s    0         +8.7 s   0          0      see record          21
+                    SIGNOFF PASS on all eight,
+                    39 of 40 steps (revision B
+                    reach FAIL), commit dc474c7
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before

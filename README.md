@@ -11,15 +11,17 @@ closed for a 1.20 GHz grade and signed off at 1.06 GHz as well.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
-**Release 1.3 adds revision B of the cluster, a change of its APB register
-block taken in the metal layers alone on the layout that is taped out.**
-REVISION at 0x018 reads 1, and a write to a read-only register completes
-with `apb_pslverr`. The patch of 11 spare gates was derived by script from
-the patched RTL and routed with every other wire held. Every sign-off
-check run on revision B in the work tree passed, with setup, hold, power
-and drop equal to revision A's within 0.07 ps of setup, and the spares left
-free near the APB block no longer meet the 80 um reach (finding L4). The
-state of its release run is given in the release 1.3 section below.
+**Release 1.3 (commit `dc474c7`) adds revision B of the cluster, a change
+of its APB register block taken in the metal layers alone on the layout
+that is taped out.** REVISION at 0x018 reads 1, and a write to a read-only
+register completes with `apb_pslverr`. The patch of 11 spare gates was
+derived by script from the patched RTL and routed with every other wire
+held. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+`dc474c7` gave SIGNOFF PASS with the release bars on all eight
+configurations, revision B's two among them, and passed 39 of its 40 steps
+(run record 21). The step that failed is the reach of the spares that
+revision B leaves free, 95.8 um against the 80 um target (finding L4), so
+release 1.3 is not signed off in full.
 
 **Release 1.2 (commit `8aac8e1`) puts spare cells into the base layers of
 both levels and adds a metal-only ECO stage; it is signed off.** Both
@@ -50,7 +52,8 @@ update ECO's layout in `build/tsc_cluster_revb/`.
 
 The picture shows the used spares and the 25 rerouted nets in the
 south-west corner (`make revision-b-image`). The table below gives revision
-B's targets, from the work-tree build of flow commit `b370b22` (run
+B's targets from the release run at commit `dc474c7` (run record 21), and
+the patch's own figures from the work-tree build of the same databases (run
 records 19 and 20).
 
 | Target | Limit | Revision B |
@@ -64,26 +67,25 @@ records 19 and 20).
 | Hold at FF | >= 0 | +11.4 ps |
 | Power at SS, 0.943 ns and 0.833 ns | | 744.6 mW, 796.3 mW |
 | Static IR drop at SS | 3% | 1.85%, 2.03% at the grade |
-| DRC, LVS, equivalence with the patched RTL | clean | clean, match, proved |
+| DRC, LVS, equivalence with the patched RTL | clean | clean, match, 5,629 registers proved |
+| Coverage, mutants caught | 90%; 85% and 70% | 100%; 26 of 30 and 16 of 20 |
 | Reach of the spares left free | 80 um | 95.8 um, missed (finding L4) |
 
-The comparison with revision A below takes revision A's figures from the
-release 1.2 run (run record 18) and revision B's from the runs that wrote
-`runs/signoff.csv`.
+The comparison with revision A below takes both from the release run.
+Every worst path of revision B is revision A's, and the flat timing of the
+`clk` group is equal for both revisions at both periods (run record 20).
 
 | Configuration | Period | Setup A / B | Hold A / B | Power A / B | Drop A / B |
 |---|---|---|---|---|---|
 | `tsc_cluster_update` / `tsc_cluster_revb` | 0.943 ns | +100.7 / +100.6 ps | +11.4 / +11.4 ps | 744.6 / 744.6 mW | 1.85 / 1.85% |
 | `tsc_cluster_grade` / `tsc_cluster_revb_grade` | 0.833 ns | +0.264 / +0.263 ps | +11.4 / +11.4 ps | 796.3 / 796.3 mW | 2.03 / 2.03% |
 
-The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `dc474c7`, had not finished when this was written, and no whole
-sign-off run of revision B has been made yet. In the work tree, runs with
-`--only` passed bench, size, frozen, placement, routing, power, ir, slack,
-sdc, constrained, exceptions, goals and electrical on both configurations,
-and drc, lvs, equiv, rtl, structure, crossings, grid and macros on
-`tsc_cluster_revb`. Lock, design, coverage, mutants, gatesim, corners,
-parasitics, clocks and levels were not run there.
+The release run rebuilt both levels from the RTL, took the kit update and
+revision B by ECO, and signed off all eight configurations with the release
+bars. Its databases are byte-identical to the work tree's, and revision A's
+six reports give the figures of release 1.2. Release 1.3 is rebuilt from its
+own commit: check out `dc474c7`, link `build/` to an empty folder and run
+`make signoff SIGNOFF_FLAGS=--release`.
 
 Release 1.2 is rebuilt from its own commit: check out `8aac8e1`, link
 `build/` to an empty folder and run `make signoff SIGNOFF_FLAGS=--release`.
@@ -182,9 +184,9 @@ configurations.
 
 ## Targets and results
 
-The figures come from the release 1.2 run at commit `8aac8e1` (run record
-18), whose sign-off reports equal the work-tree runs of run record 17: the
-1.06 GHz columns are the frozen layouts on the
+The figures come from the release 1.3 run at commit `dc474c7` (run record
+21), whose revision A reports and clock checks equal those of the release
+1.2 run (run record 18): the 1.06 GHz columns are the frozen layouts on the
 base kit, the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack
 is sign-off's, extracted, at the slow corner for setup and the fast corner
 for hold, in the func mode. Power and drop are at SS, where the targets
@@ -242,12 +244,13 @@ views, and its own checks but the reach.
 
 Open:
 
-- Revision B's release run at commit `dc474c7` had not finished when this
-  was written, so release 1.3 is not signed off.
+- Release 1.3 is not signed off in full: its release run at commit
+  `dc474c7` gave SIGNOFF PASS on all eight configurations and failed one
+  own step, the spare reach of revision B (run record 21).
 - L4: the spares left free by revision B reach the cells beside the APB
   block at 95.8 um, against the 80 um target of the frozen layouts, and
-  `make revision-b-spare-reach` fails. It stays open until a base-layer
-  change adds spares there.
+  `make revision-b-spare-reach` fails. It stands in `signoff/pending` and
+  stays open until a base-layer change adds spares there.
 - L1: the spare flops are clocked by `clk`, so a `pclk` register fix that
   needs state cannot be made in metal without taking a core spare out of
   its chain. Revision B needs none. Open until a base-layer change.
@@ -285,6 +288,16 @@ Weaknesses that stay:
   them.
 - Every figure through an SRAM macro rests on typical-only views and is an
   estimate.
+- Revision B's testbench patch has three weaknesses (specification 14.2):
+  its checks of an unchanged value and of a good write have not been seen
+  to catch a fault, the first access after `rst_n` is not placed in an
+  exact cycle, and the APB reset in test mode has no revision B checks.
+- The patch derivation compares 214 registers with more than 20 leaves on
+  random patterns only. Sign-off's equivalence check proves every register
+  of revision B's layout against the revised synthesis.
+- The metal-only stage maps each gate to the nearest free spare and cannot
+  be told to pass a group over, so a patch cannot spare the reach of a
+  region (finding L4).
 
 ## Using it
 
