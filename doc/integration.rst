@@ -181,8 +181,9 @@ replaces it.
 =======================  ==========================================================
 Pins                     Bound
 =======================  ==========================================================
-rst_n, presetn           900 ps from the pin to the first synchronizer flop, no hold check
-test_mode                900 ps, no hold check, static in every mode
+rst_n, presetn in func   900 ps from the pin to the first synchronizer flop, no hold check
+rst_n, presetn in shift  4 ns from the pin to every register of its domain, since ``test_mode`` bypasses the synchronizers, no hold check
+test_mode                No bound in any mode, since case analysis holds it static in every mode
 scan_en                  Constant in func and shift. The flow times its buffer tree in two core cycles, since the tester changes it with the shift clock stopped.
 Scan ports in func       4 ns, no hold check
 Stream and APB in shift  4 ns, no hold check
@@ -201,18 +202,20 @@ clock skew (``make channel-budget``, specification section 11.2).
 
 The block has two reset pins, ``rst_n`` for the core and ``presetn`` for the
 APB slave. Both are active low and may be asserted and released at any time,
-asynchronously to both clocks. Each is synchronized by three flops of its own
-clock and applied synchronously, because the kit's scan flops have no
-asynchronous reset. Assertion and release both take effect three clock edges
-after the pin, and the registers are reset at the fourth. The partitions
-take the core reset through a register at the head of the centre channel and
-one in each column bank, so that every partition leaves reset in the same
-cycle. The effect of each reset alone is given in section 7 of
-``doc/interface.rst``.
+asynchronously to both clocks. Each reset pin must be sampled low by at
+least four consecutive rising edges of its own clock, also in test mode.
+Each is synchronized by three flops of its own clock and applied
+synchronously, because the kit's scan flops have no asynchronous reset.
+Assertion and release both take effect three clock edges after the pin, and
+the registers are reset at the fourth. The partitions take the core reset
+through a register at the head of the centre channel and one in each column
+bank, so that every partition leaves reset in the same cycle. The effect of
+each reset alone is given in section 7 of ``doc/interface.rst``.
 
 With ``test_mode`` high the synchronizers are bypassed, and each pin resets
-its domain at the next clock edge. Both resets should overlap at power-up,
-so that each crossing starts from a known state on both sides. The core
+its domain at the next clock edge. At power-up both reset pins must be low
+together for at least four ``pclk`` cycles, so that each crossing starts from
+a known state on both sides. The core
 reset of the cluster's own logic is driven by a copy of the synchronizer's
 last stage in each region (the west strip, the east strip and each column's
 channel banks), and each copy's tree stays inside its region.

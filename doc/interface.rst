@@ -124,16 +124,18 @@ i runs only if every rule of the table below that applies to it holds.
 ==========================================  ============================================================
 Index                                       Condition
 ==========================================  ============================================================
-i = 0, first tree of a tile                 All 64 beats of the tree have landed
 0 to 17                                     Beats 0 to i + 46 of the running tree have landed
 18 to 64, another tree of the tile follows  Beats 0 to i - 18 of tree n + 1 have landed
 20                                          The running tree's last leaf word has reached the head of the partitions' leaf queue or left it
 ==========================================  ============================================================
 
-Beats of the next tile's first tree are never waited for. When a tree was
-discarded since t (section 2.5), the condition on tree n + 1 is not applied
-at i = 18 to 20, because resent beats would otherwise pile up in the leaf
-queue behind the discarded ones. The pipeline does not run from the core
+The first tree of a tile starts only once all 64 of its beats have landed.
+The cycles that it waits are run cycles, not holds. Beats of the next tile's
+first tree are never waited for. When a tree was discarded since t (section
+2.5), the condition on tree n + 1 is not applied at i = 18 to 20, because
+resent beats would otherwise pile up in the leaf queue behind the discarded
+ones. Every framing error outside a drop counts as a discarded tree here,
+also one on beat 0 that placed no beat. The pipeline does not run from the core
 reset until the first tree start, and those cycles are not hold cycles.
 After the first start every cycle in which the pipeline does not advance is
 a hold cycle. A hold delays every later credit, tree start and the events of
@@ -148,9 +150,10 @@ tree boundary, as at power-up, therefore loses nothing. A store that resumes
 a tree that it had begun before the reset sends ``tree_last`` early. That
 partial tree is discarded as in section 2.5, every one of its beats gets its
 credit back, and the next beat is beat 0 of tree 0 again. The error flag is
-not set for an early ``tree_last`` on the first tree after the reset, and it
-is set for every other framing error there. The store does not send the
-partial tree again, because it belongs to no tile of the new sequence.
+not set for an early ``tree_last`` on the first frame after the reset. Every
+later framing error sets the flag, also one on tree 0. The store does not
+send the partial tree again, because it belongs to no tile of the new
+sequence.
 
 Take a store that resumes at beat 14 of a tree. Its beats 14 to 63 take 50 of
 the 128 reset credits and are discarded, and their 50 credits come back one a
@@ -205,7 +208,8 @@ banks at the end of cycle q + 4 + column(p).
 ``doc_tready`` is high while the LOAD of a tile is open and while beats are
 being dropped, and low otherwise. It comes from a flop that looks one beat
 ahead, and the port has no skid register. A tile sent without gaps is taken
-in 512P consecutive cycles, and ``doc_tready`` is low in the cycle after
+in 512P consecutive cycles, except in the race against a disabling copy
+(section 6.3), and ``doc_tready`` is low in the cycle after
 beat 512P - 1 has been transferred. It stays low until the LOAD of the next
 tile opens (section 5). LOAD opens at a tile boundary where the core's copy
 of the configuration has enable set and T above zero, and the tile takes its
@@ -218,11 +222,13 @@ A framing error is ``doc_tlast`` high on a beat other than 512P - 1, or beat
 512P - 1 with ``doc_tlast`` low. The erroring beat is never written, and the
 partial tile is discarded. The LOAD stays open, and the tile keeps the
 configuration with which its LOAD opened. The sticky flag ``doc_error`` in
-STATUS is set.
+STATUS is set. A beat 0 with ``doc_tlast`` is a framing error and starts no
+tile (busy stays 0 and no T is taken).
 
 If the erroring beat carries ``doc_tlast``, the next beat is beat 0 of the
-tile. An early ``doc_tlast`` on beat 512P - 2 also costs one cycle with
-``doc_tready`` low. If beat 512P - 1 comes without ``doc_tlast``,
+tile. After an early ``doc_tlast`` on beat 512P - 2, ``doc_tready`` is low
+for one cycle after the next beat when that beat is transferred in the cycle
+right after it. If beat 512P - 1 comes without ``doc_tlast``,
 ``doc_tready`` is low for exactly one cycle, and beats are then dropped
 through the next beat that carries ``doc_tlast``. The beat after it is beat
 0 of the tile.
@@ -248,9 +254,12 @@ is high, ``score_tdata`` and ``score_tlast`` hold until the beat is taken.
 The drain of a tile begins once every score of the tile has been written in
 every partition, and its beats leave one a cycle while ``score_tready`` is
 high. ``score_tready`` may be held low for any time without loss. The drain
-then stops after 16 beats in flight, and the next tile's first tree waits
-until the drain has presented its last read to the partitions. The core reset
-clears the stream.
+issues a read only while fewer than 16 of its beats are requested and not yet
+moved from the FIFO into the output register. With ``score_tready`` low, the
+take in cycle X that leaves 32P - 17 beats untaken lets the last read be
+issued in X + C + 1. That read is at the pins of partition P - 1 in X + 2C +
+2, and the next tile's first tree enters level 0 no earlier than X + 2C + 8,
+at a run count that is a multiple of 8. The core reset clears the stream.
 
 5 Timing of a tile
 ==================
@@ -384,7 +393,8 @@ first tile to finish.
 CTRL and TREES reach the core through a configuration copy that runs
 continuously and carries enable and T together. A write is in the core's
 copy within 9 ``pclk`` cycles of its access phase (6 measured), and STATUS
-config_pending shows when it has arrived.
+config_pending shows when it has arrived. config_pending reads 0 within 12
+``pclk`` cycles of the write's access phase.
 
 A tile boundary falls once the previous tile's last tree has passed its last
 feature bank read, or after the core reset once a configuration copy has
@@ -395,7 +405,8 @@ end, also through a restart after a document framing error. So software can
 read a tile's scores, write a new T and then send the next tile, which is
 scored with the new T once config_pending reads 0. Should a copy with enable
 low or T zero arrive within two cycles before beat 0, the tile takes the T of
-the copy that opened the port.
+the copy that opened the port, and ``doc_tready`` may be low for up to three
+cycles after beat 0.
 
 STATUS, TILES and HOLDS are read from a status copy that also runs
 continuously. An event in the core is visible over APB within 11 ``pclk``
@@ -404,9 +415,11 @@ one copy only.
 
 The error flags are held in the ``pclk`` domain. An error event of the core
 is held until a status copy has taken it, and the flag is set when that copy
-arrives, so no event is lost. Writing 1 to a flag clears it, and writing 0
-has no effect. A flag set by an arriving copy in the same cycle as a clear
-stays set.
+arrives, so no event is lost while the core runs. A core reset drops an
+event that no status copy has delivered by E4 of the ``rst_n`` assertion.
+Such an event is at most 8 ``pclk`` cycles old. Writing 1 to a flag clears
+it, and writing 0 has no effect. A flag set by an arriving copy in the same
+cycle as a clear stays set.
 
 6.4 Revisions
 -------------
@@ -440,19 +453,21 @@ given in the table below.
 =================  ==========================================================================
 Reset              Effect
 =================  ==========================================================================
-rst_n alone        Clears the scoring state, both tree buffers, the credits, the stream ports, TILES, HOLDS and the core's configuration copy. The APB registers keep their values. The core then waits for a fresh configuration copy (config_loaded low until it arrives) and opens no LOAD before it.
-presetn alone      Returns the APB registers to their reset values and clears the error flags. STATUS config_loaded and busy, TILES and HOLDS read 0 until the next status copy arrives. The core receives enable 0 and T = 1 with the next configuration copy, which closes ``doc_tready`` at the next tile boundary, so a tile in progress finishes and its scores leave. No beat is dropped on either stream.
+rst_n alone        Clears the scoring state, both tree buffers, the credits, the stream ports, TILES, HOLDS and the core's configuration copy. The APB registers keep their values. The core then waits for a fresh configuration copy (config_loaded low until it arrives) and opens no LOAD before it. The fresh copy arrives within 6 ``pclk`` cycles of E4 of the later release.
+presetn alone      Returns the APB registers to their reset values and clears the error flags. STATUS config_loaded and busy, TILES and HOLDS read 0 until the next status copy arrives. A read in the first 8 ``pclk`` cycles after E4 of the release may return the copy taken when the reset was asserted. The core receives enable 0 and T = 1 with the next configuration copy, which closes ``doc_tready`` at the next tile boundary, so a tile in progress finishes and its scores leave. No beat is dropped on either stream.
 =================  ==========================================================================
 
 7.2 Port timing around a reset
 ------------------------------
 
-Let E1 be the first rising edge of the domain's clock that samples its reset
-pin low. The synchronized reset is asserted after E3, and the registers of
-the domain are reset at E4. Release is counted the same way from the first
-edge that samples the pin high. The stream handshake outputs are gated by
-the synchronized reset, so they are low from E3 of the assertion although
-their registers clear one edge later. The table below gives what the ports do.
+Each reset pin must be sampled low by at least four consecutive rising edges
+of its own clock, also in test mode. Let E1 be the first rising edge of the
+domain's clock that samples its reset pin low. The synchronized reset is
+asserted after E3, and the registers of the domain are reset at E4. Release
+is counted the same way from the first edge that samples the pin high. The
+stream handshake outputs are gated by the synchronized reset, so they are
+low from E3 of the assertion although their registers clear one edge later.
+The table below gives what the ports do.
 
 ===========================  ==========================================================================
 Port                         Behaviour
@@ -466,8 +481,9 @@ Core ports after presetn     Unaffected.
 ===========================  ==========================================================================
 
 In ``test_mode`` the synchronizers are bypassed, and each pin resets its
-domain at the next clock edge. Both resets should overlap at power-up, so
-that each crossing starts from a known state on both sides.
+domain at the next clock edge. At power-up both reset pins must be low
+together for at least four ``pclk`` cycles, so that each crossing starts from
+a known state on both sides.
 
 8 Where requests meet
 =====================
@@ -487,6 +503,7 @@ Score drain against the next tile's first tree           They never meet. SCORE 
 Hold against tree beats, document writes, score reads    A hold stops only the scoring pipeline. Tree beats land, and document writes and score reads go on, since they occur outside SCORE.
 Core reset against traffic on the streams                The ports close while the core is in reset (section 7.2). The first beat on each link after the reset is beat 0, and a frame that was begun before the reset is discarded at its early last (sections 2.4 and 3.3). A reset of ``presetn`` alone drops no beat.
 APB reset against the core                               The core keeps its copy until a copy with the reset values has arrived, and takes it at the next tile boundary.
+Core reset against a pending error event                 The event is dropped unless a status copy has delivered it by E4 of the ``rst_n`` assertion. Such an event is at most 8 ``pclk`` cycles old.
 Framing error against the tile in progress               A malformed tree is sent again by the store and scoring holds until it has landed, so the scores stay exact. A partial document tile is loaded again from beat 0.
 =======================================================  =============================================================================
 
