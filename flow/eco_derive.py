@@ -32,6 +32,7 @@ class Cell:
         self.functions = {}
         self.state = None
         self.next_state = None
+        self.clocked_on = None
         self.latch = False
         self.transitions = {}
 
@@ -105,6 +106,9 @@ def read_cell(name, text):
             attribute = re.match(r"next_state\s*:\s*\"([^\"]*)\"", stripped)
             if attribute:
                 cell.next_state = attribute.group(1)
+            attribute = re.match(r"clocked_on\s*:\s*\"([^\"]*)\"", stripped)
+            if attribute:
+                cell.clocked_on = attribute.group(1)
         depth += opened - closed
         if pin and depth <= pin_depth:
             pin = None
@@ -653,10 +657,13 @@ class Search:
     set and 0 on the off set of the sampled patterns. Each gate has at most
     one input built by a deeper gate, or one built input on both pins of a
     pair, and the other inputs are items. Gates of three and four inputs are
-    tried at the root only, which keeps the search to seconds."""
+    tried at the root only, which keeps the search to seconds. Late items
+    are read by the root gate alone, so that a late signal passes one gate."""
 
-    def __init__(self, items, mask, limit, wide=False, costs=None):
+    def __init__(self, items, mask, limit, wide=False, costs=None, late=()):
         self.items = [(item.projected, item.cost, ("item", index)) for index, item in enumerate(items)]
+        self.late = set(late)
+        self.early = [entry for entry in self.items if entry[2][1] not in self.late]
         self.costs = costs or {kind: 1 for kind in KINDS}
         self.least = min(self.costs.values())
         self.mask = mask
@@ -675,6 +682,8 @@ class Search:
             value = entry[0]
             for bit in range(width):
                 (self.ones if (value >> bit) & 1 else self.zeros)[bit].append(entry)
+        self.early_ones = [[entry for entry in column if entry[2][1] not in self.late] for column in self.ones]
+        self.early_zeros = [[entry for entry in column if entry[2][1] not in self.late] for column in self.zeros]
 
     def find(self, on, off, depth, budget):
         """Cheapest tree up to a budget, cheaper budgets first. A search that
@@ -692,7 +701,7 @@ class Search:
     def solve(self, on, off, depth, budget):
         if budget < 0:
             return None
-        key = (on, off, depth, depth == self.top)
+        key = (on, off, depth, min(self.top - depth, 2) if self.late else depth == self.top)
         known = self.memo.get(key)
         if known is not None:
             best, tried = known
@@ -704,15 +713,18 @@ class Search:
         if self.visits > self.limit:
             raise SearchLimit()
         best = None
+        pin = depth >= self.top - 1
+        ones = self.ones if pin else self.early_ones
+        zeros = self.zeros if pin else self.early_zeros
         if on:
-            candidates = self.ones[(on & -on).bit_length() - 1]
+            candidates = ones[(on & -on).bit_length() - 1]
             if off:
-                other = self.zeros[(off & -off).bit_length() - 1]
+                other = zeros[(off & -off).bit_length() - 1]
                 candidates = other if len(other) < len(candidates) else candidates
         elif off:
-            candidates = self.zeros[(off & -off).bit_length() - 1]
+            candidates = zeros[(off & -off).bit_length() - 1]
         else:
-            candidates = self.items
+            candidates = self.items if pin else self.early
         for value, cost, node in candidates:
             if cost <= budget and (value & on) == on and not value & off:
                 if best is None or cost < best[0]:
@@ -724,7 +736,7 @@ class Search:
 
     def gates(self, on, off, depth, budget, best):
         mask = self.mask
-        items = self.items
+        items = self.items if depth == self.top else self.early
         found = [best]
 
         def room(used, kind=None):
@@ -926,12 +938,13 @@ class Site:
 
 
 class Derivation:
-    def __init__(self, before, after, changed, excluded, log):
+    def __init__(self, before, after, changed, excluded, log, late=frozenset()):
         self.before = before
         self.after = after
         self.changed = changed
         self.excluded = excluded
         self.log = log
+        self.late = late
         leaves = set()
         for register in changed:
             leaves |= before.register_support(register) | after.register_support(register)
@@ -964,7 +977,7 @@ class Derivation:
                 nets.append(net)
         for net, leaf in before.leaf.items():
             if leaf.lstrip("~").startswith("reg:") and leaf.lstrip("~")[4:] in before.registers and \
-                    leaf.lstrip("~") in self.leaf_set and not leaf.lstrip("~")[4:].startswith("spare_") and \
+                    leaf.lstrip("~") in self.leaf_set and not self.idle_spare(leaf.lstrip("~")[4:]) and \
                     not self.excluded(net):
                 nets.append(net)
         before.evaluate(nets, self.space.exact, self.space.mask, self.exact_before)
@@ -973,6 +986,9 @@ class Derivation:
             self.functions.setdefault(self.exact_before[net], []).append(net)
         self.log(f"derive: {len(nets)} existing nets over the {len(self.space.leaves)} leaves, "
                  f"{len(self.functions)} functions")
+
+    def idle_spare(self, register):
+        return register.startswith("spare_") and register not in self.changed
 
     # Nets of the revised synthesis that the layout lacks, fanins first
     def divisor_functions(self):
@@ -1046,7 +1062,7 @@ class Derivation:
         for instance, net in exclusive.items():
             candidates.extend((instance, pin, source) for pin, source in before.fanin(net))
         for instance, pin, net in candidates:
-            if not before.support(net):
+            if not before.support(net) and not (instance == register and register.startswith("spare_")):
                 continue
             values = []
             for forced in (0, space.mask):
@@ -1162,10 +1178,13 @@ class Derivation:
                 continue
             allowed = [item for item in items if all(self.usable(function, blocked) for function in item.reads)
                        and self.support_of(item.exact) <= self.register_leaves[register]]
+            allowed, late = self.late_items(allowed)
             on = self.space.project(site.on)
             off = self.space.project(site.off)
-            search = Search(allowed, self.space.sample_mask, SEARCH_STEPS)
-            for depth in (0, 1, 2):
+            search = Search(allowed, self.space.sample_mask, SEARCH_STEPS, late=late)
+            # A late leaf at the root leaves the rest of the cone one level
+            # less, so the search goes one level deeper
+            for depth in (0, 1, 2, 3) if late else (0, 1, 2):
                 ceiling = SITE_GATES if best is None else best[0] - 1
                 if ceiling < 0:
                     break
@@ -1187,6 +1206,15 @@ class Derivation:
         forbidden |= best[1].altered
         read |= reads_of(best[2])
         return best
+
+    def late_items(self, items, root=True):
+        """Items without the gates built over a late leaf, and the positions
+        of the existing nets over one, which only a cone's root may read."""
+        if not self.late:
+            return items, ()
+        kept = [item for item in items
+                if not self.support_of(item.exact) & self.late or (root and item.node[0] == "net")]
+        return kept, [index for index, item in enumerate(kept) if self.support_of(item.exact) & self.late]
 
     def support_of(self, function):
         """Leaves that a function depends on."""
@@ -1210,8 +1238,9 @@ class Derivation:
         for other in others:
             self.add_item(items, other, 0)
         target = self.exact_node(node)
+        items, late = self.late_items(items, bool(self.support_of(target) & self.late))
         on = self.space.project(target)
-        search = Search(items, self.space.sample_mask, SEARCH_STEPS, costs=costs)
+        search = Search(items, self.space.sample_mask, SEARCH_STEPS, costs=costs, late=late)
         for depth in (1, 2):
             result = search.find(on, self.space.sample_mask ^ on, depth, REFIT_BUDGET)
             if result is not None:
@@ -1622,10 +1651,18 @@ class Drive:
         self.margin = limit - self.load
 
 
+def chain_nets(layout, patch, mapped):
+    """The chain net of each spare flop that the patch takes, by the name
+    that the patch gives its output."""
+    instances = layout.model.netlist.instances
+    return {gate.pins["QN"]: instances[mapped[gate.name]][1]["QN"][0] for gate in patch.gates if gate.kind == "flop"}
+
+
 def drive_table(layout, patch, mapped, cells, wire_capacitance):
     """Load and drive limit of each net that the patch makes or extends."""
     placement = layout.placement
     instances = layout.model.netlist.instances
+    chains = chain_nets(layout, patch, mapped)
     cut = set(patch.cuts)
     drivers = {}
     loads = {}
@@ -1656,7 +1693,7 @@ def drive_table(layout, patch, mapped, cells, wire_capacitance):
         pin_load = 0.0
         slew_limit = SLEW_LIMIT
         members = []
-        for name, pin_name, output in layout.terms.get(net, []):
+        for name, pin_name, output in layout.terms.get(chains.get(net, net), []):
             if output or (name, pin_name) in cut:
                 continue
             load_cell = cells.get(instances[name][0])
@@ -1911,8 +1948,9 @@ def fit_near(derivation, order, choice, near_groups, group_of, reachable, log):
 
 
 class Build:
-    def __init__(self, derivation, choice, order, layout, reach):
+    def __init__(self, derivation, choice, order, layout, reach, flops=None):
         self.derivation = derivation
+        self.flops = flops or {}
         self.layout = layout
         self.reach = reach
         self.order = order
@@ -1934,7 +1972,8 @@ class Build:
         for node in gates:
             register = self.owner[node]
             counters[register] = counters.get(register, 0) + 1
-            self.node_names[node] = f"{short_name(register)}_{counters[register]}"
+            base = self.flops[register][0] if register in self.flops else short_name(register)
+            self.node_names[node] = f"{base}_{counters[register]}"
         self.nodes = list(gates)
         self.assign(None)
 
@@ -1992,6 +2031,18 @@ class Build:
             _, site, node = self.choice[register]
             patch.cuts.append((site.instance, site.pin))
             patch.joins.append(((site.instance, site.pin), self.net_of(node, register)))
+
+        # A register that stands in a spare flop becomes the patch's flop
+        # gate, and the spare's chain net, which the logic reads, its output
+        for spare, (name, output, chain) in self.flops.items():
+            data = next(net for (instance, pin), net in patch.joins if instance == spare and pin == "D")
+            data = output if data == chain else data
+            patch.cuts.remove((spare, "D"))
+            patch.joins = [(pin, net) for pin, net in patch.joins if pin != (spare, "D")]
+            patch.joins = [(pin, output if net == chain else net) for pin, net in patch.joins]
+            for gate in patch.gates:
+                gate.pins = {pin: output if net == chain else net for pin, net in gate.pins.items()}
+            patch.gates.append(Gate(name, "flop", {"D": data, "QN": output}))
 
         # Buffers: the patch's own loads of a net move behind a spare buffer
         for net, name in self.buffers:
@@ -2199,17 +2250,18 @@ def rule_title(title):
     return [RULE, f"# {title}", RULE]
 
 
-def write_patch(path, build, describer, touched, sources):
+def write_patch(path, build, describer, touched, sources, revision, adopted):
     derivation = build.derivation
-    lines = [RULE, "# metal.patch   Revision B of the cluster on spare cells", RULE, ""]
+    lines = [RULE, f"# metal.patch   Revision {revision} of the cluster on spare cells", RULE, ""]
     lines.append("# Derived by flow/eco_derive.py from")
     for source in sources:
         lines.append(f"#   {source}")
     lines.append("# Rerun the derivation rather than editing this file.")
     lines.append("")
+    standing = {spare: register for register, (spare, _, _, _) in adopted.items()}
     for register in build.order:
         _, site, node = build.choice[register]
-        lines.append(f"# {register}")
+        lines.append(f"# {register}" + (f", standing for {standing[register]}" if register in standing else ""))
         lines.append(f"#   new net on {site.instance}/{site.pin}, {len(derivation.gates_of(node))} gates")
     lines.append("")
     lines.extend(rule_title("Gates"))
@@ -2218,9 +2270,12 @@ def write_patch(path, build, describer, touched, sources):
     exact = {f"eco_{name}": derivation.exact_node(node) for node, name in build.node_names.items()}
     roles = {net: f"new net of {instance}/{pin}" for (instance, pin), net in build.patch.joins}
     for gate in build.patch.gates:
-        output = gate.pins["Y"]
+        output = gate.pins.get("Y") or gate.pins["QN"]
         text = describer.product(exact[output]) if output in exact else None
-        if output in roles:
+        if gate.kind == "flop":
+            register = next(register for register in adopted if short_name(register) == gate.name)
+            lines.append(f"# spare flop standing for {register}")
+        elif output in roles:
             lines.append(f"# {roles[output]}")
         elif text:
             lines.append(f"# {text}")
@@ -2246,7 +2301,8 @@ def touched_nets(layout, build, mapped):
     """Patch nets, the tie nets of the spares that it takes and the nets
     that its cuts leave."""
     instances = layout.model.netlist.instances
-    result = set(build.patch.nets())
+    chains = chain_nets(layout, build.patch, mapped)
+    result = {chains.get(net, net) for net in build.patch.nets()}
     for instance, pin in build.patch.cuts:
         result.update(instances[instance][1].get(pin, []))
     for gate in build.patch.gates:
@@ -2274,7 +2330,7 @@ def write_report(path, context):
     derivation = build.derivation
     describer = context["describer"]
     placement = context["layout"].placement
-    lines = ["derive.rpt   Metal patch of revision B, derived from its synthesis", ""]
+    lines = [f"derive.rpt   Metal patch of revision {context['revision']}, derived from its synthesis", ""]
 
     lines += ["1 Inputs", ""]
     for label, value in context["inputs"]:
@@ -2285,17 +2341,30 @@ def write_report(path, context):
     comparison = context["comparison"]
     exhaustive = sum(1 for result in comparison if result.method == "exhaustive")
     spares = sum(1 for name in context["layout_only"] if name.startswith("spare_"))
+    adopted = context["adopted"]
+    alone = "none is in the revised synthesis alone" if not adopted else \
+        f"{len(adopted)} in the revised synthesis alone, each standing in a spare flop as given after the table"
     lines += wrapped(f"{len(comparison)} registers are in both netlists, matched by instance name. Each next "
                      f"state is compared with the scan enable low: {exhaustive} on every pattern of their leaves "
                      f"(at most {EXHAUSTIVE_LEAVES}), which proves them, and {len(comparison) - exhaustive} on "
                      f"{RANDOM_PATTERNS} random patterns only. {len(context['layout_only'])} registers are in the "
-                     f"layout alone ({spares} spare flops), none is in the revised synthesis alone. The registers "
-                     f"below changed.")
+                     f"layout alone ({spares} spare flops), {alone}. The registers below changed.")
     lines.append("")
     rows = [(result.register, result.leaves, result.method, pattern_text(result.example, context["widths"]))
             for result in comparison if result.changed]
     lines += ["  " + line for line in table_lines(("register", "leaves", "method", "a pattern that differs"), rows)]
     lines.append("")
+    if adopted:
+        lines += wrapped("An added register takes the free spare flop nearest the mean place of the layout's "
+                         "registers that it reads and that read it, and is compared under the spare's name. The "
+                         "spare keeps its clock, scan enable and place in its chain, so only its data pin is "
+                         "rewired, and its QN net, which the next flop of the chain also reads, serves the patch.")
+        lines.append("")
+        rows = [(register, spare, around, f"{distance:.2f}")
+                for register, (spare, distance, around, _) in adopted.items()]
+        lines += ["  " + line for line in table_lines(("added register", "spare flop", "registers around",
+                                                       "distance_um"), rows)]
+        lines.append("")
 
     lines += ["3 Changed logic", ""]
     gates = len(build.patch.gates)
@@ -2344,7 +2413,7 @@ def write_report(path, context):
         spare = context["mapped"][gate.name]
         distance, _ = context["distances"][gate.name]
         x, y = placement.centre(spare)
-        rows.append((gate.name, gate.kind, gate.pins["Y"], spare, placement.masters[spare],
+        rows.append((gate.name, gate.kind, gate.pins.get("Y") or gate.pins["QN"], spare, placement.masters[spare],
                      f"{placement.microns(x):.2f},{placement.microns(y):.2f}", f"{distance:.2f}"))
     lines += ["  " + line for line in table_lines(
         ("gate", "kind", "output", "spare", "master", "place_um", "distance_um"), rows)]
@@ -2362,10 +2431,16 @@ def write_report(path, context):
                      f"at SS with a {SLEW_LIMIT:.0f} ps input slew, or its Liberty capacitance limit where that "
                      f"is lower.")
     lines.append("")
+    chains = context["chains"]
+    if chains:
+        lines += wrapped("A spare flop's output is given by its chain net, which the stage keeps and which the "
+                         "patch names " + ", ".join(f"{name} for {chain}" for name, chain in chains.items()) + ".")
+        lines.append("")
     rows = []
     for row in context["drive"]:
-        rows.append((row.net, row.driver, row.master, len(row.pins), f"{row.length:.1f}", f"{row.pin_load:.2f}",
-                     f"{row.wire_load:.2f}", f"{row.load:.2f}", f"{row.limit:.2f}", f"{row.margin:.2f}"))
+        rows.append((chains.get(row.net, row.net), row.driver, row.master, len(row.pins), f"{row.length:.1f}",
+                     f"{row.pin_load:.2f}", f"{row.wire_load:.2f}", f"{row.load:.2f}", f"{row.limit:.2f}",
+                     f"{row.margin:.2f}"))
     lines += ["  " + line for line in table_lines(
         ("net", "driver", "master", "loads", "length_um", "pins_fF", "wire_fF", "load_fF", "limit_fF", "margin_fF"),
         rows)]
@@ -2463,12 +2538,33 @@ class Fitting:
         return False
 
 
-def derive_patch(before, after, changed, layout, cells, free, counts, wire_capacitance, log):
+def late_leaves(before, after, changed, placement, distance):
+    """Register leaves that lie farther than the distance from a changed
+    register, whose wires leave little of the cycle."""
+    result = set()
+    if distance is None:
+        return frozenset()
+    for register in changed:
+        if register not in placement.boxes:
+            continue
+        for leaf in before.register_support(register) | after.register_support(register):
+            source = leaf[4:] if leaf.startswith("reg:") else None
+            if source in placement.boxes and \
+                    placement.microns(distance_to(placement.centre(source), placement.centre(register))) > distance:
+                result.add(leaf)
+    return frozenset(result)
+
+
+def derive_patch(before, after, changed, layout, cells, free, counts, wire_capacitance, log, flops=None,
+                 late_distance=None):
     """Logic, mapping and drive. A reused net that no spare can load within
     its drive limit leaves the pool, and the logic is derived again."""
     fitting = Fitting(layout, changed, free, cells, wire_capacitance, log)
+    late = late_leaves(before, after, changed, layout.placement, late_distance)
+    if late:
+        log(f"derive: late leaves, read by the root gate of a cone only: {', '.join(sorted(late))}")
     while True:
-        derivation = Derivation(before, after, changed, fitting.excluded, log)
+        derivation = Derivation(before, after, changed, fitting.excluded, log, late)
         space = derivation.space
         functions = list(derivation.functions) + [derivation.exact_after[net] for net in derivation.divisors]
         functions += list(derivation.target.values())
@@ -2487,7 +2583,7 @@ def derive_patch(before, after, changed, layout, cells, free, counts, wire_capac
         choice, kinds = fit_near(derivation, order, choice, fitting.near, fitting.groups,
                                  lambda function, group: fitting.reachable(derivation.functions[function], group),
                                  log)
-        build = Build(derivation, choice, order, layout, fitting.reach)
+        build = Build(derivation, choice, order, layout, fitting.reach, flops)
         build.take_kinds(kinds)
         try:
             mapped, distances, drive = settle(build, layout, free, counts, cells, wire_capacitance, log)
@@ -2513,6 +2609,39 @@ def reused_nets(derivation, build):
     return result
 
 
+def adopt_spare_flops(missing, after, placement, free, clock, log):
+    """A spare flop for each register that the revised synthesis adds, the
+    free one nearest the registers that it reads and that read it. The
+    spare flops are clocked by the core clock ahead of every clock gate, so
+    an added register must be clocked by that port directly."""
+    adopted = {}
+    for register in missing:
+        master, pins = after.netlist.instances[register]
+        cell = after.cells[master]
+        net = pins.get(cell.clocked_on, [None])[0] if cell.clocked_on else None
+        if cell.latch or net != clock:
+            raise DeriveError(f"register {register} of the revised synthesis is not in the layout and is clocked by "
+                              f"{net or 'no clock pin'}; a spare flop can stand in only for a register clocked by "
+                              f"{clock} ahead of every clock gate")
+        leaf = f"reg:{register}"
+        related = [name[4:] for name in after.register_support(register) if name.startswith("reg:")]
+        related += [other for other in after.registers if other != register and leaf in after.register_support(other)]
+        places = [placement.centre(name) for name in sorted(set(related)) if name in placement.boxes]
+        candidates = free.get("flop", [])
+        if not places or not candidates:
+            raise DeriveError(f"register {register}: " + ("no free spare flop" if not candidates else
+                                                          "no register of the layout reads it or is read by it"))
+        x = sum(point[0] for point in places) // len(places)
+        y = sum(point[1] for point in places) // len(places)
+        spare = min(candidates, key=lambda name: distance_to(placement.centre(name), (x, y)))
+        candidates.remove(spare)
+        distance = placement.microns(distance_to(placement.centre(spare), (x, y)))
+        adopted[register] = (spare, distance, len(places), (x, y))
+        log(f"derive: added register {register} takes spare flop {spare}, {distance:.2f} um from the mean place "
+            f"of the {len(places)} registers around it")
+    return adopted
+
+
 def derive(arguments, log):
     started = time.time()
     before_netlist = Netlist(arguments.layout)
@@ -2527,10 +2656,22 @@ def derive(arguments, log):
 
     # Registers
     comparison, missing = compare_registers(before, after, log)
+    adopted = {}
+    placement = None
     if missing:
-        raise DeriveError(f"{len(missing)} registers of the revised synthesis are not in the layout "
-                          f"({', '.join(missing[:4])}); the spare flops are clocked by clk only, so the patch "
-                          f"cannot add a register")
+        if arguments.compare_only:
+            raise DeriveError(f"{len(missing)} registers of the revised synthesis are not in the layout "
+                              f"({', '.join(missing[:4])})")
+        placement = Placement(arguments.def_file, read_lef_sizes(arguments.lef))
+        _, free = Layout(before, placement).free_spares(read_used(arguments.used))
+        adopted = adopt_spare_flops(missing, after, placement, free, arguments.clock, log)
+
+        # The revised register takes the spare's name, so that both netlists
+        # read the same leaf for it
+        for register, (spare, _, _, _) in adopted.items():
+            after_netlist.instances[spare] = after_netlist.instances.pop(register)
+        after = Model(after_netlist, cells, "revised")
+        comparison, missing = compare_registers(before, after, log)
     changed = [result.register for result in comparison if result.changed]
     for result in comparison:
         if result.changed:
@@ -2542,14 +2683,38 @@ def derive(arguments, log):
         raise DeriveError("no register changed, so there is nothing to patch")
 
     # Patch
-    placement = Placement(arguments.def_file, read_lef_sizes(arguments.lef))
+    placement = placement or Placement(arguments.def_file, read_lef_sizes(arguments.lef))
     layout = Layout(before, placement)
     counts, free = layout.free_spares(read_used(arguments.used))
     for kind in sorted(counts):
         log(f"derive: spare {kind}, {counts[kind]} placed, {len(free.get(kind, []))} free")
     wire_capacitance = wire_capacitance_of(arguments.rc)
-    derivation, build, mapped, distances, drive = derive_patch(before, after, changed, layout, cells, free, counts,
-                                                               wire_capacitance, log)
+
+    # The stage maps a flop gate like any other, so a spare flop that it
+    # would not take is exchanged for the one it takes, and the patch
+    # derived again
+    for _ in range(4):
+        flops = {spare: (short_name(register), f"eco_{short_name(register)}_n",
+                         before_netlist.instances[spare][1]["QN"][0])
+                 for register, (spare, _, _, _) in adopted.items()}
+        derivation, build, mapped, distances, drive = derive_patch(before, after, changed, layout, cells, free,
+                                                                   counts, wire_capacitance, log, flops,
+                                                                   arguments.late_distance)
+        moved = {register: mapped[flops[spare][0]] for register, (spare, _, _, _) in adopted.items()
+                 if mapped[flops[spare][0]] != spare}
+        if not moved:
+            break
+        for register, spare in moved.items():
+            old, _, around, anchor = adopted[register]
+            log(f"derive: the stage maps {register} on {spare}, not {old}; derived again with {spare}")
+            after_netlist.instances[spare] = after_netlist.instances.pop(old)
+            adopted[register] = (spare, placement.microns(distance_to(placement.centre(spare), anchor)), around,
+                                 anchor)
+        after = Model(after_netlist, cells, "revised")
+        comparison, _ = compare_registers(before, after, log)
+        changed = [result.register for result in comparison if result.changed]
+    else:
+        raise DeriveError("the spare flops that the stage takes did not settle in four rounds")
 
     # Patched netlist against the revised synthesis
     patched = Model(patched_netlist(before_netlist, build.patch, mapped, placement.masters), cells, "patched")
@@ -2587,7 +2752,8 @@ def derive(arguments, log):
     ]
     context = {
         "build": build, "describer": Describer(derivation, before), "layout": layout, "comparison": comparison,
-        "widths": bus_widths(before_netlist),
+        "widths": bus_widths(before_netlist), "adopted": adopted, "revision": arguments.revision,
+        "chains": chain_nets(layout, build.patch, mapped),
         "layout_only": sorted(set(before.registers) - set(after.registers)),
         "register_checks": register_checks, "final_check": f"{len(final)} registers, none differs",
         "reused": reused_nets(derivation, build), "revised_nets": revised_nets, "mapped": mapped,
@@ -2602,7 +2768,7 @@ def derive(arguments, log):
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
     write_patch(folder / "metal.patch", build, context["describer"], touched,
-                [arguments.revised, arguments.layout, arguments.def_file])
+                [arguments.revised, arguments.layout, arguments.def_file], arguments.revision, adopted)
     write_report(folder / "derive.rpt", context)
     (folder / "touched_estimate.txt").write_text("\n".join(touched) + "\n")
     for row in drive:
@@ -2627,6 +2793,10 @@ def main():
     parser.add_argument("--used", help="spare instances that an earlier patch has taken")
     parser.add_argument("--folder", help="folder for metal.patch, derive.rpt and touched_estimate.txt")
     parser.add_argument("--compare-only", action="store_true", help="compare the registers and stop")
+    parser.add_argument("--revision", default="B", help="revision letter for the titles of the outputs")
+    parser.add_argument("--clock", default="clk", help="port that clocks the spare flops")
+    parser.add_argument("--late-distance", type=float,
+                        help="microns beyond which a register leaf counts as late and is read by a root gate only")
     arguments = parser.parse_args()
     if not arguments.compare_only and not (arguments.def_file and arguments.rc and arguments.folder and arguments.lef):
         parser.error("--def, --lef, --rc and --folder are needed to derive a patch")

@@ -18,10 +18,14 @@ DERIVE_REJECTS  = $(CHECKS_OUT)/derive
 derive_inputs = $(ECO_CLUSTER)/final.v $(ECO_CLUSTER)/final.def $(REVB)/synth.v $(LIBS_SLOW) $(CELL_LEFS) \
     $(ECO_TECH_DIR)/set_rc.tcl
 
+# $(call derive_on,START,REVISED,FOLDER,OPTIONS): the patch that takes the
+# layout in folder START to the revised synthesis
+derive_on = python3 flow/eco_derive.py --layout $(1)/final.v --def $(1)/final.def \
+    --revised $(2) --liberty $(LIBS_SLOW) --lef $(CELL_LEFS) --rc $(ECO_TECH_DIR)/set_rc.tcl \
+    --folder $(3) $(4)
+
 # $(call derive,FOLDER,OPTIONS)
-derive = python3 flow/eco_derive.py --layout $(ECO_CLUSTER)/final.v --def $(ECO_CLUSTER)/final.def \
-    --revised $(REVB)/synth.v --liberty $(LIBS_SLOW) --lef $(CELL_LEFS) --rc $(ECO_TECH_DIR)/set_rc.tcl \
-    --folder $(1) $(2)
+derive = $(call derive_on,$(ECO_CLUSTER),$(REVB)/synth.v,$(1),$(2))
 
 # ----------------------------------------------------------------------------
 # Derivation

@@ -31,19 +31,19 @@ $(metal_targets): PIN     = taskset -c $(METAL_CPUS)
 metal_env_tsc_cluster    = BLOCK_LEFS=$(ECO_PARTITION)/views/tsc_partition.lef PARTITION_VIEWS=$(ECO_PARTITION)/views
 metal_inputs_tsc_cluster = $(ECO_PARTITION)/views/tsc_partition.lef $(ECO_PARTITION)/views/tsc_partition_slow.lib
 
-# $(call metal_env,LEVEL,PATCH,FOLDER)
-metal_env = env TECH_TCL=$(ECO_TECH_TCL) LEVEL=$(1) BUILD_DIR=$(3) METAL_START=$(METAL_START_$(1)) \
+# $(call metal_env,LEVEL,PATCH,FOLDER[,START])
+metal_env = env TECH_TCL=$(ECO_TECH_TCL) LEVEL=$(1) BUILD_DIR=$(3) METAL_START=$(or $(4),$(METAL_START_$(1))) \
     METAL_PATCH=$(2) THREADS=$(THREADS) $(metal_env_$(1))
 
-# $(call metal_patch,LEVEL,PATCH,FOLDER): spares mapped and rewired, the
+# $(call metal_patch,LEVEL,PATCH,FOLDER[,START]): spares mapped and rewired, the
 # touched nets routed with all other wiring held, and their wires spliced
 # into the patched DEF
 metal_patch = mkdir -p $(3)/logs && \
-    $(call logged,$(call metal_env,$(1),$(2),$(3)) $(call layout,flow/eco_metal.tcl),$(3)/logs/patch.log) && \
-    $(call logged,$(call metal_env,$(1),$(2),$(3)) $(call layout,flow/eco_metal_route.tcl),$(3)/logs/route.log) && \
-    $(call logged,python3 flow/splice_def.py --start $(METAL_START_$(1))/final.def --patched $(3)/patched.def \
+    $(call logged,$(call metal_env,$(1),$(2),$(3),$(4)) $(call layout,flow/eco_metal.tcl),$(3)/logs/patch.log) && \
+    $(call logged,$(call metal_env,$(1),$(2),$(3),$(4)) $(call layout,flow/eco_metal_route.tcl),$(3)/logs/route.log) && \
+    $(call logged,python3 flow/splice_def.py --start $(or $(4),$(METAL_START_$(1)))/final.def --patched $(3)/patched.def \
         --scratch $(3)/scratch.def --nets $(3)/touched.txt --out $(3)/final.def,$(3)/logs/splice.log) && \
-    $(call logged,$(call metal_env,$(1),$(2),$(3)) $(call layout,flow/eco_metal_final.tcl),$(3)/logs/final.log) && \
+    $(call logged,$(call metal_env,$(1),$(2),$(3),$(4)) $(call layout,flow/eco_metal_final.tcl),$(3)/logs/final.log) && \
     grep -h "^metal: \|^route: \|CHECK PASS splice" $(3)/logs/patch.log $(3)/logs/route.log $(3)/logs/splice.log \
         $(3)/logs/final.log
 
