@@ -26,15 +26,18 @@ $(REVB)/%: PIN     = taskset -c $(REVB_CPUS)
 
 # Revision A's RTL and testbench stay as they are. The copy under build/
 # takes both patches, and every file of revision B is read from there.
+# $(call revision_copy,FOLDER,PATCHES)
+revision_copy = rm -rf $(1)/rtl $(1)/tb && mkdir -p $(1)/rtl $(1)/tb && \
+    cp -r rtl/common rtl/sram rtl/partition rtl/cluster $(1)/rtl/ && cp tb/*.sv $(1)/tb/ && \
+    for file in $(2); do patch --batch --forward -p1 -d $(1) -i $(abspath $$file) || exit 1; done && \
+    find $(1) -name "*.orig" -o -name "*.rej" | grep . && exit 1 || true
+
 revision-b-copy: $(REVB)/copy.stamp
 
 $(REVB)/copy.stamp: FORCE
 	@mkdir -p $(REVB)
 	@$(STAMP) $@ --inputs $(REVB_SOURCES) $(REVB_PATCHES) --outputs $(REVB_RTL) $(REVB_BENCH) \
-	    -- 'rm -rf $(REVB)/rtl $(REVB)/tb && mkdir -p $(REVB)/rtl $(REVB)/tb && \
-	        cp -r rtl/common rtl/sram rtl/partition rtl/cluster $(REVB)/rtl/ && cp tb/*.sv $(REVB)/tb/ && \
-	        for file in $(REVB_PATCHES); do patch --batch --forward -p1 -d $(REVB) -i $(abspath $$file) || exit 1; done && \
-	        find $(REVB) -name "*.orig" -o -name "*.rej" | grep . && exit 1 || true'
+	    -- '$(call revision_copy,$(REVB),$(REVB_PATCHES))'
 
 # ----------------------------------------------------------------------------
 # Synthesis of the copy
@@ -42,14 +45,19 @@ $(REVB)/copy.stamp: FORCE
 
 # The same script, constraints and partition view as revision A's synthesis,
 # so that the two netlists differ only where the RTL does
+revision_synth_inputs = $(SDC_tsc_cluster) $(SYNTH_SCRIPT) $(TECH_TCL) $(CLUSTER_SYNTH_LIB)
+
+# $(call revision_synth,FOLDER,FILES)
+revision_synth = $(STAMP) $(1)/synth.stamp --inputs $(2) $(revision_synth_inputs) $(1)/sources.f \
+    --settings "$(SYNTH_EFFORT)" --outputs $(1)/synth.v \
+    -- '$(call logged,$(call synthesize,tsc_cluster,$(1)/sources.f,$(SDC_tsc_cluster),$(1)/synthesis,tsc_partition,$(CLUSTER_SYNTH_LIB)),$(1)/logs/synth.log) && cp $(1)/synthesis/synth.v $(1)/synth.v && python3 flow/count_cells.py $(1)/synthesis/cells.rpt | tee $(1)/synth_cells.txt'
+
 revision-b-synth: $(REVB)/synth.stamp
 
 $(REVB)/synth.stamp: $(REVB)/copy.stamp $(CLUSTER_TECH)/tech.stamp FORCE
 	@mkdir -p $(@D)/logs
 	@printf '%s\n' $(REVB_RTL) > $(@D)/sources.f
-	@$(STAMP) $@ --inputs $(REVB_RTL) $(SDC_tsc_cluster) $(SYNTH_SCRIPT) $(TECH_TCL) $(@D)/sources.f \
-	    $(CLUSTER_SYNTH_LIB) --settings "$(SYNTH_EFFORT)" --outputs $(@D)/synth.v \
-	    -- '$(call logged,$(call synthesize,tsc_cluster,$(@D)/sources.f,$(SDC_tsc_cluster),$(@D)/synthesis,tsc_partition,$(CLUSTER_SYNTH_LIB)),$(@D)/logs/synth.log) && cp $(@D)/synthesis/synth.v $(@D)/synth.v && python3 flow/count_cells.py $(@D)/synthesis/cells.rpt | tee $(@D)/synth_cells.txt'
+	@$(call revision_synth,$(REVB),$(REVB_RTL))
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO
@@ -66,31 +74,39 @@ REVB_ECO_CPUS ?= 12-14
 $(REVB_ECO)/%: THREADS = 3
 $(REVB_ECO)/%: PIN     = taskset -c $(REVB_ECO_CPUS)
 
+# The stage's own files, beside a revision's start layout and patch
+revision_eco_inputs = $(ECO_TECH_TCL) flow/tsc_cluster/settings.tcl $(metal_inputs_tsc_cluster) flow/eco_metal.tcl \
+    flow/eco_metal_route.tcl flow/splice_def.py flow/eco_metal_final.tcl
+
 revision-b-eco: $(REVB_ECO)/eco.stamp
 
 $(REVB_ECO)/eco.stamp: $(REVB_DERIVE)/derive.stamp $(ECO_TECH_DIR)/tech.mk FORCE
 	@mkdir -p $(REVB_ECO)/logs
 	@$(STAMP) $@ --inputs $(METAL_START_tsc_cluster)/final.odb $(METAL_START_tsc_cluster)/final.def $(REVB_PATCH) \
-	    $(ECO_TECH_TCL) flow/tsc_cluster/settings.tcl $(metal_inputs_tsc_cluster) flow/eco_metal.tcl \
-	    flow/eco_metal_route.tcl flow/splice_def.py flow/eco_metal_final.tcl \
+	    $(revision_eco_inputs) \
 	    --outputs $(REVB_ECO)/final.def $(REVB_ECO)/final.v $(REVB_ECO)/final.odb $(REVB_ECO)/touched.txt \
 	    -- '$(call metal_patch,tsc_cluster,$(REVB_PATCH),$(REVB_ECO))'
 
 # Parasitics of the patched layout with the update's rules, for the views
 # and the project's own timing scripts. The open extractor writes them, as it
-# does for the kit update ECO, so that both revisions are read alike.
+# does for the kit update ECO, so that all revisions are read alike.
+# $(call revision_extract,FOLDER)
+revision_extract = $(call logged,env TECH_TCL=$(ECO_TECH_TCL) BLOCK_LEFS=$(ECO_PARTITION)/views/tsc_partition.lef \
+    EXTRACT_DEF=$(1)/final.def EXTRACT_SPEF=$(1)/final.spef \
+    $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl,$(1)/logs/extract.log)
+
+revision_extract_inputs = $(ECO_TECH_TCL) flow/extract.tcl $(ECO_PARTITION)/views/tsc_partition.lef
+
 revision-b-extract: $(REVB_ECO)/extract.stamp
 
 $(REVB_ECO)/extract.stamp: $(REVB_ECO)/eco.stamp FORCE
-	@$(STAMP) $@ --inputs $(REVB_ECO)/final.def $(ECO_TECH_TCL) flow/extract.tcl $(ECO_PARTITION)/views/tsc_partition.lef \
-	    --outputs $(REVB_ECO)/final.spef \
-	    -- '$(call logged,env TECH_TCL=$(ECO_TECH_TCL) BLOCK_LEFS=$(ECO_PARTITION)/views/tsc_partition.lef \
-	        EXTRACT_DEF=$(REVB_ECO)/final.def EXTRACT_SPEF=$(REVB_ECO)/final.spef \
-	        $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl,$(REVB_ECO)/logs/extract.log)'
+	@$(STAMP) $@ --inputs $(REVB_ECO)/final.def $(revision_extract_inputs) --outputs $(REVB_ECO)/final.spef \
+	    -- '$(call revision_extract,$(REVB_ECO))'
 
 # Merged as the kit update ECO's GDS, with the same partition layout
-revb_gds = klayout -zz -r flow/tsc_cluster/merge_gds.py -rd layout_def=$(REVB_ECO)/final.def \
-    -rd gds=$(REVB_ECO)/final.gds -rd tech=$(KLAYOUT_TECH) \
+# $(call revision_gds,FOLDER)
+revision_gds = klayout -zz -r flow/tsc_cluster/merge_gds.py -rd layout_def=$(1)/final.def \
+    -rd gds=$(1)/final.gds -rd tech=$(KLAYOUT_TECH) \
     -rd "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(ECO_PARTITION)/views/tsc_partition.lef)" \
     -rd "cells=$(abspath $(ECO_PARTITION)/final.gds) $(CELL_GDS)" -rd "allow_empty=$(GDS_ALLOW_EMPTY)"
 
@@ -99,7 +115,7 @@ revision-b-gds: $(REVB_ECO)/gds.stamp
 $(REVB_ECO)/gds.stamp: $(REVB_ECO)/eco.stamp FORCE
 	@$(STAMP) $@ --inputs $(REVB_ECO)/final.def $(eco_gds_inputs_tsc_cluster) $(ECO_TECH_DIR)/tech.mk \
 	    --settings "$(GDS_ALLOW_EMPTY)" --outputs $(REVB_ECO)/final.gds \
-	    -- '$(call logged,$(PIN) $(revb_gds),$(REVB_ECO)/logs/gds.log)'
+	    -- '$(call logged,$(PIN) $(call revision_gds,$(REVB_ECO)),$(REVB_ECO)/logs/gds.log)'
 
 # ----------------------------------------------------------------------------
 # Touched nets against the sign-off goal
@@ -107,18 +123,21 @@ $(REVB_ECO)/gds.stamp: $(REVB_ECO)/eco.stamp FORCE
 
 # The goal on rerouted nets in both configurations is the count of the
 # stage's touched-net list, which is written down in each file
+# $(call revision_touched,FOLDER,CONFIGS)
+revision_touched = count=$$(grep -c . $(1)/touched.txt); failed=0; \
+    for config in $(2); do \
+        goal=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max *= *//p}' $$config); \
+        if [ "$$goal" != "$$count" ]; then \
+            echo "CHECK FAIL touched: $$config bounds rerouted nets at '$$goal', the stage touched $$count"; failed=1; \
+        else \
+            echo "CHECK PASS touched: $$config bounds rerouted nets at the stage's $$count touched nets"; \
+        fi; \
+    done; test $$failed -eq 0
+
 .PHONY: revision-b-touched
 
 revision-b-touched: $(REVB_ECO)/eco.stamp
-	@count=$$(grep -c . $(REVB_ECO)/touched.txt); failed=0; \
-	for config in signoff/tsc_cluster_revb.toml signoff/tsc_cluster_revb_grade.toml; do \
-	    goal=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max *= *//p}' $$config); \
-	    if [ "$$goal" != "$$count" ]; then \
-	        echo "CHECK FAIL touched: $$config bounds rerouted nets at '$$goal', the stage touched $$count"; failed=1; \
-	    else \
-	        echo "CHECK PASS touched: $$config bounds rerouted nets at the stage's $$count touched nets"; \
-	    fi; \
-	done; test $$failed -eq 0
+	@$(call revision_touched,$(REVB_ECO),signoff/tsc_cluster_revb.toml signoff/tsc_cluster_revb_grade.toml)
 
 # ----------------------------------------------------------------------------
 # Sign-off

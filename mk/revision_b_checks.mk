@@ -11,6 +11,7 @@ check-rejects: revision-b-spares-rejects revision-b-slews-rejects
 # Settings
 # ----------------------------------------------------------------------------
 
+REVISION_LABEL      ?= B
 REVB_CHECKS_OUT     ?= build/checks/revision_b
 REVB_CHECKS_CPUS    ?= 0-2
 REVB_CHECKS_THREADS ?= 3
@@ -18,6 +19,7 @@ REVB_CHECKS_PIN      = taskset -c $(REVB_CHECKS_CPUS)
 
 # Revision B's files, and the kit update ECO's layout that it starts from.
 # Each is named outright, so that a missing one fails the check that reads it.
+# Revision C runs the same checks with its own files in these variables.
 REVB_CHECKS_NETLIST ?= $(REVB_ECO)/final.v
 REVB_CHECKS_DEF     ?= $(REVB_ECO)/final.def
 REVB_CHECKS_SPEF    ?= $(REVB_ECO)/final.spef
@@ -31,10 +33,12 @@ REVB_PARTITION_SPEF    ?= $(ECO_PARTITION)/final.spef
 REVB_PARTITION_LEF     ?= $(ECO_PARTITION)/views/tsc_partition.lef
 
 # Patched cluster RTL without the partition's own files
+REVB_CHECKS_COPY   ?= $(REVB)
+REVB_CHECKS_DESIGN ?= $(REVB_DESIGN)
 REVB_CHECKS_RTL = $(shell python3 -c 'import json; \
     partition = set(json.load(open("designs/tsc_partition.json"))["files"]); \
-    print(" ".join(name for name in json.load(open("$(REVB_DESIGN)"))["files"] \
-        if name.removeprefix("$(REVB)/") not in partition))')
+    print(" ".join(name for name in json.load(open("$(REVB_CHECKS_DESIGN)"))["files"] \
+        if name.removeprefix("$(REVB_CHECKS_COPY)/") not in partition))')
 
 # Sign-off reports and configurations of both periods
 REVB_IR_REPORT                 ?= build/signoff/tsc_cluster_revb/report.json
@@ -50,7 +54,8 @@ REVB_IR_PARTITION_GRADE_CONFIG ?= signoff/tsc_partition_grade.toml
 REVB_PERIODS := 943 833
 
 REVB_CHECKS := revision-b-reset-gates revision-b-reset-rtl revision-b-scan \
-               $(addprefix revision-b-flat-,$(REVB_PERIODS)) revision-b-slews revision-b-spares revision-b-ir
+               $(addprefix revision-b-flat-,$(REVB_PERIODS)) revision-b-slews \
+               $(addprefix revision-b-paths-,$(REVB_PERIODS)) revision-b-spares revision-b-ir
 
 revb_common_inputs := CHECKS_CPUS=$(REVB_CHECKS_CPUS) CHECKS_THREADS=$(REVB_CHECKS_THREADS) \
     CHECKS_PARTITION_NETLIST=$(REVB_PARTITION_NETLIST)
@@ -79,11 +84,11 @@ revision-b-checks:
 	    cat $$log; \
 	    printf '%-26s %-4s %6d s\n' $$check $$result $$(($$(date +%s) - start)) >> $(REVB_CHECKS_OUT)/summary.txt; \
 	done; \
-	echo "== revision B checks"; cat $(REVB_CHECKS_OUT)/summary.txt; \
+	echo "== revision $(REVISION_LABEL) checks"; cat $(REVB_CHECKS_OUT)/summary.txt; \
 	echo "== figures"; \
-	grep -h "^flat clk: \|^loads: \|^together \|^IR PASS\|^IR FAIL" \
+	grep -h "^flat clk: \|^loads: \|^together \|^IR PASS\|^IR FAIL\|ps \(slow\|fast\) CHECK" \
 	    $(addprefix $(REVB_CHECKS_OUT)/,$(addsuffix .log,$(REVB_CHECKS))) 2>/dev/null; \
-	echo "revision B checks: $(words $(REVB_CHECKS)) run, $$failed failed, logs in $(REVB_CHECKS_OUT)"; \
+	echo "revision $(REVISION_LABEL) checks: $(words $(REVB_CHECKS)) run, $$failed failed, logs in $(REVB_CHECKS_OUT)"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -163,6 +168,44 @@ revision-b-slews-rejects: revision-b-slews
 	    cat $(REVB_SLEWS)/rejects.log; echo "load check failed tests/cases/patch_drive_low.rpt for another reason"; exit 1; \
 	else \
 	    echo "rejects tests/cases/patch_drive_low.rpt: $$(grep -m1 '^LOADS FAIL' $(REVB_SLEWS)/rejects.log)"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Paths through the patched nets
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF through every net that the ECO routed, at both
+# periods, since the patch's own paths need not be among the worst that
+# sign-off prints
+REVB_PATHS := $(REVB_CHECKS_OUT)/paths
+
+$(addprefix revision-b-paths-,$(REVB_PERIODS)): CHECKS_TECH_TCL = $(ECO_TECH_TCL)
+$(addprefix revision-b-paths-,$(REVB_PERIODS)): CHECKS_PIN      = $(REVB_CHECKS_PIN)
+$(addprefix revision-b-paths-,$(REVB_PERIODS)): CHECKS_THREADS  = $(REVB_CHECKS_THREADS)
+$(foreach period,$(REVB_PERIODS),$(eval revision-b-paths-$(period): CHECKS_PERIOD = $(period)))
+
+$(addprefix revision-b-paths-,$(REVB_PERIODS)): revision-b-paths-%:
+	@mkdir -p $(REVB_PATHS)_$*
+	@export CHECK_NETS=$(REVB_NETS); for corner in slow fast; do \
+	    $(call sta_session,tests/checks/patch_paths.tcl,tsc_cluster,\
+	        $(REVB_CHECKS_NETLIST) $(REVB_PARTITION_NETLIST),constraints/tsc_cluster.sdc,func,$$corner,\
+	        $(REVB_CHECKS_SPEF),$(REVB_PARTITION_SPEF),$(REVB_PATHS)_$*,$(REVB_PATHS)_$*/$$corner.log); \
+	    grep -h "^path: \|^CHECK" $(REVB_PATHS)_$*/$$corner.log | sed "s/^/$* ps $$corner /"; \
+	done
+
+.PHONY: $(addprefix revision-b-paths-,$(REVB_PERIODS)) revision-b-paths-rejects
+
+# The same paths at a 500 ps period, where the slowest path of a patch on
+# core clock registers must come out negative (revision C's)
+revision-b-paths-rejects:
+	@mkdir -p $(REVB_CHECKS_OUT)
+	@if $(MAKE) --no-print-directory revision-b-paths-833 CHECKS_PERIOD=500 REVB_PATHS=$(REVB_PATHS)_rejects \
+	        > $(REVB_CHECKS_OUT)/paths_rejects.log 2>&1; then \
+	    cat $(REVB_CHECKS_OUT)/paths_rejects.log; echo "path check passed at a 500 ps period"; exit 1; \
+	elif ! grep -q "CHECK FAIL: setup slack of -" $(REVB_CHECKS_OUT)/paths_rejects.log; then \
+	    cat $(REVB_CHECKS_OUT)/paths_rejects.log; echo "path check failed at 500 ps for another reason"; exit 1; \
+	else \
+	    echo "rejects a 500 ps period: $$(grep -m1 'CHECK FAIL: setup' $(REVB_CHECKS_OUT)/paths_rejects.log)"; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,7 @@ CI = [
     ("partition early",     "ci-partition-early"),
     ("cluster early",       "ci-cluster-early"),
     ("revision B function", "revision-b-function"),
+    ("revision C function", "revision-c-function"),
 ]
 
 # Every level from a clean checkout to GDS, the sign-off command, the kit
@@ -38,9 +39,10 @@ CI = [
 # scripts. Each wave runs its chains side by side, each chain in order, on
 # cores of its own; a chain (a list) stops at its first failure, while the
 # steps of a tuple are independent and each runs whatever the one before
-# gave. Revision A's own scripts run, mostly on cores 11-14, beside revision B's
-# sign-off, and revision B's own scripts, which read its sign-off reports,
-# after it. A stage's stamp holds its command, cores and threads
+# gave. Revision C is taken on revision B's layout. Revision A's own scripts
+# run, mostly on cores 11-14, beside revision B's sign-off, revision B's own
+# scripts, which read its sign-off reports, beside revision C's, and
+# revision C's own scripts after it. A stage's stamp holds its command, cores and threads
 # included, so both ECO stages take the same ones: the cluster's ECO with
 # other cores ran the partition's ECO again and rewrote its GDS after the
 # partition's sign-off had judged it.
@@ -61,7 +63,8 @@ SIGNOFF = [
     [[("cluster sign-off",       "signoff-cluster",          {"SIGNOFF_CPUS": "0-4", "SIGNOFF_JOBS": "5"})],
      [("cluster ECO sign-off",   "signoff-cluster-update",   {"ECO_CPUS": "5-9", "ECO_JOBS": "5"})],
      [("cluster grade",          "signoff-cluster-grade",    {"ECO_CPUS": "10-14", "ECO_JOBS": "5"})],
-     [("revision B ECO",         "revision-b",               {})]],
+     [("revision B ECO",         "revision-b",               {}),
+      ("revision C ECO",         "revision-c",               {})]],
     [[("partition metal ECO",    "partition-metal-proof",    {"METAL_CPUS": "0-6", "METAL_THREADS": "3", "METAL_JOBS": "7"})],
      [("cluster metal ECO",      "cluster-metal-proof",      {"METAL_CPUS": "7-14", "METAL_THREADS": "3", "METAL_JOBS": "8"})]],
     [[("revision B electrical",  "revision-b-electrical",    {"REVB_CPUS_SIGNOFF": "0-5", "REVB_JOBS": "6"}),
@@ -83,8 +86,13 @@ SIGNOFF = [
       ("partition kit update",   "partition-update-timing",  {}),
       ("cluster kit update",     "cluster-update-timing",    {}),
       ("own scripts, update",    "update-checks",            {}))],
-    [[("own scripts, revision B", "revision-b-checks",       {})]],
-    [[("spare reach, revision B", "revision-b-spare-reach",  {})]],
+    [[("revision C electrical",  "revision-c-electrical",    {"REVB_CPUS_SIGNOFF": "0-5", "REVB_JOBS": "6"}),
+      ("revision C sign-off",    "signoff-cluster-revc",     {"REVB_CPUS_SIGNOFF": "0-5", "REVB_JOBS": "6"})],
+     [("revision C grade",       "signoff-cluster-revc-grade", {"REVB_CPUS_SIGNOFF": "6-10", "REVB_JOBS": "5"})],
+     [("own scripts, revision B", "revision-b-checks",       {"REVB_CHECKS_CPUS": "11-13"})]],
+    [[("own scripts, revision C", "revision-c-checks",       {})]],
+    [[("spare reach, revision B", "revision-b-spare-reach",  {})],
+     [("spare reach, revision C", "revision-c-spare-reach",  {"REVB_CHECKS_CPUS": "3-5"})]],
     [[("rejected inputs",        "check-rejects",            {})]],
 ]
 
