@@ -487,7 +487,8 @@ each finding with its fix and the run that covers it (run record 09).
 A review of the revision B plan, given the requirements and the project at
 release 1.2, found the four faults M1 to M4, and the plan was fixed for
 each. L1 to L3 are limits of taking a change in metal on this layout, and
-L4 was found by the reach check on revision B. The table below gives each
+L4 was found by the reach check on revision B, L5 by the flat timing of
+revision C, and L6 and L7 in writing revision C's documents. The table below gives each
 with its fix or the reason that it stays open.
 
 .. list-table::
@@ -544,9 +545,11 @@ with its fix or the reason that it stays open.
        fix that needs state would clock a core spare from ``pclk`` in metal
        and take it out of a core scan chain.
      - Medium
-     - Open until a base-layer change. Revision B needs no new register.
-     - The derivation, which stops when a changed function needs a new
-       register (run record 19).
+     - Open until a base-layer change. Revision B needs no new register,
+       and revision C's added register is a ``clk`` register on a spare
+       flop.
+     - The derivation, which stops on an added register clocked by
+       ``pclk`` (``make revision-c-derive-rejects``, run record 22).
    * - L2
      - The partition's spare share is 1.97% of its placed cells when tap
        cells are counted, under 2%.
@@ -557,10 +560,12 @@ with its fix or the reason that it stays open.
      - The cluster's grade setup is +0.3 ps, so a metal change in any domain
        can take it below 0 through coupling on held wires.
      - Medium
-     - Revision B's ``clk`` setup and hold are measured at both periods and
-       compared with revision A's.
-     - The slack checks of both revision B configurations and the flat
-       timing of revision B at both periods (run records 20 and 21).
+     - Revision B's and revision C's ``clk`` setup and hold are measured at
+       both periods and compared with revision A's, and every path through
+       a patched net is timed (``revision-b-paths``).
+     - The slack checks of both revision B and both revision C
+       configurations, and the flat timing and path checks of both
+       revisions at both periods (run records 20 to 22).
    * - L4
      - The patch takes the only AOI22, NAND2 and NOR2 spares of groups g01
        and g30, which are the two nearest groups of 308 cells beside the
@@ -569,8 +574,38 @@ with its fix or the reason that it stays open.
      - Medium
      - Open until a base-layer change adds spares near the APB block. The
        stage maps each gate to the nearest free spare, and a later metal
-       change there needs longer wires or a buffer.
-     - ``make revision-b-spare-reach``, which fails (run record 20).
+       change there needs longer wires or a buffer. Revision C takes the
+       AO21 of g30 and g54 as well, and the reach grows to 101.2 um.
+     - ``make revision-b-spare-reach`` and ``make revision-c-spare-reach``,
+       which fail (run records 20 and 22).
+   * - L5
+     - The derivation counts gates and does not time them, so a far leaf
+       read deep in a new cone can miss setup. A first revision C patch
+       read the tile-done flag from the east strip through an AO21 30 um
+       away and a NOR2, and missed setup into the spare flop by 31.5 ps at
+       833 ps.
+     - High
+     - A register leaf farther than 200 um from the register that reads it
+       is read only by the root gate of the new cone (specification 15.3).
+       Other leaves may still pass several spare gates.
+     - The flat timing of revision C at 833 ps, which failed on the first
+       patch, and the path check through every patched net at both periods
+       (run record 22).
+   * - L6
+     - REVISION reads 1 in revisions B and C, so software cannot tell from
+       a register whether busy holds through overlapping drains.
+     - Medium
+     - Open. Revision C changes the busy state alone. A driver that waits
+       for every score counts TILES, which serves on every revision
+       (interface section 6.4).
+     - Interface section 6.4 and integration notes section 13.
+   * - L7
+     - Revision C's spare flop captures the second egress bit, so a scan
+       pattern set written for revision B expects 0 there.
+     - Medium
+     - The integration notes name the flop, and the patterns must be
+       generated again for revision C.
+     - Integration notes section 13.
 
 The eight mutants that survive the cluster's sign-off run are given below
 with the reason that no test at the ports can see them.

@@ -363,7 +363,8 @@ Cluster    80      880          160   160, on ``clk``, the core chains
 
 The spare flops are part of the scan chains and shift with them, so a
 pattern set written for the chains must count them. Their data inputs are
-tied low, so they capture 0. The spare gates' outputs are open and drive
+tied low, so they capture 0, except a spare flop that a revision takes into
+use (section 13). The spare gates' outputs are open and drive
 nothing. A metal-only change is written as a patch and made by the
 metal-only ECO stage (specification section 13) on the kit update ECO's
 layout, the layout that is taped out.
@@ -385,3 +386,22 @@ effect in either revision, sees an error in revision B.
 
 The hand-off views of revision B are written beside revision A's by ``make
 views``, in ``build/views/tsc_cluster_revb/``.
+
+13 Revision C
+=============
+
+Revision C differs from revision B in the metal layers alone, and shares
+every base layer, pin, port and the outline with it. STATUS busy stays set
+while the next tile's drain has begun behind the last beats of a tile
+(interface section 6.4). Its register block is revision B's, and REVISION
+reads 1 in both, so software cannot tell the two apart by a register. A
+driver that must know that every score has left counts TILES, which serves
+on all three revisions.
+
+Revision C takes the spare flop ``spare_g30_flop_0`` into use for the
+second egress bit. It keeps its place in its scan chain, but it captures
+that bit rather than 0, so a pattern set written for revision B must be
+generated again for revision C. Every other spare flop still captures 0.
+
+The hand-off views of revision C are written by ``make views`` in
+``build/views/tsc_cluster_revc/``.

@@ -316,10 +316,10 @@ decoded. A read or write of an unmapped address completes with
 has no effect. An address whose two low bits are not zero is unmapped.
 Reserved bits read as 0, and writes to them are ignored without error.
 
-The cluster exists in two revisions, which differ in their register block
-alone (section 6.4). The response of each revision to every kind of
-transfer is given in the table below. A transfer with ``apb_pslverr`` high
-has no effect in either revision.
+The cluster exists in three revisions (section 6.4). The response of each
+revision to every kind of transfer is given in the table below, where
+revision C answers as revision B. A transfer with ``apb_pslverr`` high has
+no effect in any revision.
 
 ==============================================  ===============  ===========================
 Transfer                                        Revision A       Revision B
@@ -352,7 +352,7 @@ Offset  Name        Access  Content
 0x00C   TILES       RO      Tiles whose scores have all left since the core reset
 0x010   HOLDS       RO      Hold cycles since the core reset, saturating
 0x014   PARTITIONS  RO      The parameter PARTITIONS
-0x018   REVISION    RO      Revision of the register block, revision B only
+0x018   REVISION    RO      Revision of the register block, revisions B and C
 ======  ==========  ======  ==============================================
 
 The fields of the registers are given in the table below.
@@ -373,12 +373,13 @@ STATUS      [31:5]   reserved        RO      0
 TILES       [31:0]   tiles           RO      0       Count of completed tiles, modulo 2^32
 HOLDS       [31:0]   holds           RO      0       Count of hold cycles, stays at 2^32 - 1
 PARTITIONS  [31:0]   partitions      RO      P       6 or 8
-REVISION    [31:0]   revision        RO      1       1 in revision B. Unmapped in revision A
+REVISION    [31:0]   revision        RO      1       1 in revisions B and C. Unmapped in revision A
 ==========  =======  ==============  ======  ======  ==========================================
 
 A tile is counted in TILES in the cycle after its last score beat has been
 taken. STATUS busy is set from the tile's beat 0 until its last score beat
-has been taken. STATUS config_pending is set by a write to CTRL or TREES and
+has been taken, also while the next tile's drain has begun behind that beat
+(section 8). STATUS config_pending is set by a write to CTRL or TREES and
 cleared once a configuration copy taken after that write has arrived in the
 core. A tile whose beat 0 is transferred after config_pending has been read
 as 0 takes the written values. The one exception is a tile restarted after
@@ -426,19 +427,26 @@ cycle as a clear stays set.
 
 Revision A is the cluster of releases 1.0 to 1.2. Revision B is the same
 layout with a metal-only change to the register block, made on spare cells
-(specification section 14). The two revisions are given in the table below.
+(specification section 14). Revision C is revision B's layout with a
+metal-only change to the core's busy state (specification section 15). The
+revisions are given in the table below.
 
-========  ========================  ==================  =========================================
-Revision  Read of 0x018             REVISION            Write to a read-only register
-========  ========================  ==================  =========================================
-A         ``apb_pslverr``, data 0   not present         completes without error, no effect
-B         no error, 0x0000_0001     0x0000_0001         ``apb_pslverr``, no effect
-========  ========================  ==================  =========================================
+========  ========================  ==================  =====================================  ===================================
+Revision  Read of 0x018             REVISION            Write to a read-only register          STATUS busy, two tiles in the drain
+========  ========================  ==================  =====================================  ===================================
+A         ``apb_pslverr``, data 0   not present         completes without error, no effect     0 once the first tile's last beat
+                                                                                               is taken
+B         no error, 0x0000_0001     0x0000_0001         ``apb_pslverr``, no effect             as revision A
+C         no error, 0x0000_0001     0x0000_0001         ``apb_pslverr``, no effect             1 until the second tile's last beat
+                                                                                               is taken
+========  ========================  ==================  =====================================  ===================================
 
-Software tells the revisions apart with one read of 0x018. An error
-response means revision A, and a read of 1 without error means revision B.
-Every other behaviour of the cluster, at every port, is the same in both
-revisions.
+Software tells revision A from the others with one read of 0x018. An error
+response means revision A, and a read of 1 without error means revision B
+or C. REVISION does not tell revision B from revision C. A driver that must
+know that every score has left reads TILES until it counts the tiles sent,
+which holds in every revision. Every other behaviour of the cluster, at
+every port, is the same in all three revisions.
 
 7 Resets
 ========
@@ -499,7 +507,7 @@ APB read against a status update                         A read returns one whol
 W1C write against a new error event of the same flag     The flag stays set, so no event is lost.
 Tree write against read in a two-port macro              They meet on one buffer half only when a running tree is resent after a framing error (section 2.5), and the words written then equal those read. Otherwise a level reads its front buffer while the tree loader writes the back one, and the leaf queue writes only into the half that the leaf reads do not use.
 Document load against scoring in a feature bank          They never meet. The first document write of a tile falls two cycles after the last feature bank read of the previous tile's last tree, and SCORE starts only after the last document beat has been written.
-Score drain against the next tile's first tree           They never meet. SCORE of the next tile starts only after the drain has presented its last read to the partitions, and the first tree writes its scores later. Beats still in the score FIFO leave afterwards. While ``score_tready`` is low the drain waits, and the next tile's SCORE waits for it.
+Score drain against the next tile's first tree           They never meet. SCORE of the next tile starts only after the drain has presented its last read to the partitions, and the first tree writes its scores later. Beats still in the score FIFO leave afterwards, so the next tile's drain can begin while they wait, and STATUS busy stays set until the last beat of both tiles has been taken (revision C, section 6.4). While ``score_tready`` is low the drain waits, and the next tile's SCORE waits for it.
 Hold against tree beats, document writes, score reads    A hold stops only the scoring pipeline. Tree beats land, and document writes and score reads go on, since they occur outside SCORE.
 Core reset against traffic on the streams                The ports close while the core is in reset (section 7.2). The first beat on each link after the reset is beat 0, and a frame that was begun before the reset is discarded at its early last (sections 2.4 and 3.3). A reset of ``presetn`` alone drops no beat.
 APB reset against the core                               The core keeps its copy until a copy with the reset values has arrived, and takes it at the next tile boundary.

@@ -1515,3 +1515,148 @@ the least margin of the cluster (finding L3), stays above 0. The reach of
 the spares left free is the one target that revision B misses: the patch
 takes the only AOI22, NAND2 and NOR2 spares of the two groups nearest the
 cells beside the APB block (finding L4).
+
+15 Revision C
+=============
+
+Revision C keeps STATUS busy set while two tiles share the score egress. It
+is taken in the metal layers alone on revision B's layout, which is the one
+taped out, and its register block is revision B's, so REVISION reads 1 in
+both (interface section 6.4). The partition and its layouts do not change.
+
+15.1 Change
+-----------
+
+The next tile's drain may start once the drain before it has presented its
+last read, while beats of that tile still wait in the score FIFO (interface
+section 8). ``tsc_status`` counts the tiles between their drain start and
+their last take in two bits. ``egress_q`` is set while one tile or more is
+in the egress, and ``egress_second_q`` while two are. The table below gives
+their next states, with ``drain_start`` and the tile-done event
+``stat_tile_done``, both registered.
+
+===================  ====================================================================
+Register             Next state
+===================  ====================================================================
+``egress_q``         ``drain_start | egress_second_q | (egress_q & ~stat_tile_done)``
+``egress_second_q``  ``egress_q & ~stat_tile_done & (drain_start | egress_second_q)``
+===================  ====================================================================
+
+No third tile can join them. A drain issues a read only against a free
+FIFO entry, and no beat of the second tile leaves the FIFO before the last
+beat of the first has been taken, so the second drain presents at most 16
+of its 32P reads while the first tile's beats wait, and the next drain
+cannot start. STATUS busy is ``stat_busy | egress_q`` as before.
+
+The new register is clocked by ``clk`` ahead of every clock gate, so a
+spare flop takes it. The change is kept in ``eco/revision_c/``, with the
+same three files as revision B's. make copies revision A's RTL and
+testbench to ``build/revision_c/`` and applies revision B's patches and then
+revision C's (``make revision-c-copy``).
+
+15.2 Testbench
+--------------
+
+The testbench patch adds the overlap to the ``stalls`` run, after its own
+three tiles, so the run list stays that of revision B. Two tiles of one tree
+follow without gaps, with the store answering every credit in the next
+cycle. The steps are given in the table below.
+
+====  ======================================================================
+Step  Action and check
+====  ======================================================================
+1     ``score_tready`` low until the second tile has been loaded, with the
+      first tile's beats waiting
+2     All but 8 beats of the first tile taken, then ``score_tready`` low for
+      300 cycles, in which the second tile is scored and its drain starts
+3     The rest of the first tile and all but 4 beats of the second taken.
+      The second tile's next beat must be offered in the cycle after the
+      first tile's last take.
+4     50 ``pclk`` cycles later STATUS must read 0x0000_000C and TILES the
+      run's tiles before the second
+5     The port drains, then STATUS must read 0x0000_0004 and TILES count
+      the second tile
+====  ======================================================================
+
+On revision B's RTL the run fails at step 4 with STATUS 0x0000_0004, and on
+revision C's all twelve runs pass. Four weaknesses remain. The drain start
+of the second tile cannot be seen at the ports, so step 2 waits a fixed 300
+cycles where about 105 are needed, and a much slower scoring would fail
+step 3 rather than pass untested. The bench holds one setting of the beats
+left (8 and 4) and one seed. It reads busy once in the overlap and once
+after it, so the cycle in which busy falls is not checked. The TILES figures
+count the run's earlier tiles.
+
+15.3 Patch derivation
+---------------------
+
+``flow/eco_derive.py`` derives the patch against revision B's netlist
+(``make revision-c-derive``), as in section 14.3, with two additions. A
+register that the revised synthesis adds takes the free spare flop nearest
+the layout's registers that it reads and that read it, and is compared
+under the spare's name. The patch names it as a ``flop`` gate, whose output
+is the spare's chain net. The stage maps that gate like any other, so when
+its choice differs from the derivation's, the derivation takes the stage's
+flop and derives again until both agree. A register clocked by anything
+but ``clk`` ahead of the clock gates stops the derivation, since no spare
+flop runs on it (``make revision-c-derive-rejects``).
+
+A register leaf that lies farther than 200 um from the register that reads
+it has spent much of the cycle on its wires, and only the root gate of the
+new cone may read it. The tile-done flag comes from the east strip, about
+500 um from the status registers, and reaches the west strip 440 ps after
+its clock edge at SS. A first patch without the rule read it through an
+AO21 30 um away and a NOR2 and missed setup into the spare flop by 31.5 ps
+at 833 ps (run record 22). With the rule it passes one OAI22.
+
+15.4 ECO
+--------
+
+The metal-only stage of section 13.2 makes the patch on a copy of revision
+B's layout, in ``build/tsc_cluster_revc/`` (``make revision-c``). Revision C
+is signed off by the configurations ``tsc_cluster_revc`` (943 ps) and
+``tsc_cluster_revc_grade`` (833 ps), with the cluster's limits, the patched
+copy as the design, its synthesis as the equivalence reference and a frozen
+check that compares the base layers, pins, ports and outline with revision
+B's DEF. The goals allow no added, removed, moved or resized cell and bound
+the rerouted nets by the stage's touched-net list.
+
+15.5 Results
+------------
+
+The derivation found two changed registers, ``u_status.egress_q`` and the
+added ``u_status.egress_second_q`` on ``spare_g30_flop_0``, and proved both
+patched next states equal to the revised synthesis over all their leaves
+(run record 22). The patch is summarized below.
+
+==========================================  ===========================================
+Item                                        Revision C
+==========================================  ===========================================
+Gates in the patch                          4 (OAI22, 2 AO21, the spare flop)
+Spares used, groups                         4, 3 in g30 and 1 in g54
+Farthest spare from its cells               25.49 um
+Existing nets reused, each proved           5
+Nets rerouted, nets held                    12, 27,676
+Cells added, removed, moved, resized        0, 0, 0, 0
+Reach of the spares left free               101.2 um (target 80 um, finding L4)
+==========================================  ===========================================
+
+Both revision C configurations gave SIGNOFF PASS on the work-tree build
+(run record 22). The table below gives their figures with revision B's
+from the release 1.3 run, setup at SS and hold at FF in the func mode,
+power and drop at SS.
+
+==========================  ========  ===================  ===================  ===================  ==============
+Configuration               Period    Setup, B / C         Hold, B / C          Power, B / C         Drop, B / C
+==========================  ========  ===================  ===================  ===================  ==============
+``tsc_cluster_revc``        0.943 ns  +100.6 / +100.6 ps   +11.4 / +11.4 ps     744.6 / 744.6 mW     1.85 / 1.85%
+``tsc_cluster_revc_grade``  0.833 ns  +0.263 / +0.259 ps   +11.4 / +11.4 ps     796.3 / 796.3 mW     2.03 / 2.03%
+==========================  ========  ===================  ===================  ===================  ==============
+
+The worst path of each mode and corner is revision B's. The patch's own
+least setup slack is 40.6 ps at 833 ps, on the tile-done buffer net that
+it extends, and its least hold slack 30.4 ps. Its worst routed slew is
+255.6 ps against the 320 ps limit. The reach of the spares left free is the
+one target that revision C misses: it takes the AO21 spares of g30 and g54,
+and the free AO21 spares reach the cells beside the APB block at 101.2 um
+(finding L4).
