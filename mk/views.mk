@@ -21,7 +21,7 @@ $(VIEWS)/%: PIN     = taskset -c $(VIEWS_CPUS)
 
 # Each set starts from its level's final database and is never rebuilt from
 # here: those folders belong to the levels' own flows
-views_level  = $(patsubst %_revb,%,$(patsubst %_update,%,$(1)))
+views_level  = $(patsubst %_revc,%,$(patsubst %_revb,%,$(patsubst %_update,%,$(1))))
 views_source = build/$(1)
 
 views_tech_tsc_partition        := build/tech/base/tech.tcl
