@@ -64,6 +64,38 @@ tsc_cluster_revb_grade,setup_slack_ns,0.000263
 tsc_cluster_revb_grade,synth_cells,15125
 tsc_cluster_revb_grade,timed_endpoints,29472
 tsc_cluster_revb_grade,wire_length_um,798463
+tsc_cluster_revc,bench_workload_cycles,4640
+tsc_cluster_revc,bench_workload_trees,8
+tsc_cluster_revc,cell_area_um2,3898.5
+tsc_cluster_revc,core_area_um2,168804
+tsc_cluster_revc,die_area_um2,168804
+tsc_cluster_revc,excepted_endpoints,2552
+tsc_cluster_revc,exceptions,15
+tsc_cluster_revc,hold_slack_ns,0.01143
+tsc_cluster_revc,max_delays_ns,4.9
+tsc_cluster_revc,period_ns,0.943
+tsc_cluster_revc,power_mw,744.597
+tsc_cluster_revc,scoring_overhead_cycles,4128
+tsc_cluster_revc,setup_slack_ns,0.100597
+tsc_cluster_revc,synth_cells,15215
+tsc_cluster_revc,timed_endpoints,29474
+tsc_cluster_revc,wire_length_um,798590
+tsc_cluster_revc_grade,bench_workload_cycles,4640
+tsc_cluster_revc_grade,bench_workload_trees,8
+tsc_cluster_revc_grade,cell_area_um2,3898.5
+tsc_cluster_revc_grade,core_area_um2,168804
+tsc_cluster_revc_grade,die_area_um2,168804
+tsc_cluster_revc_grade,excepted_endpoints,2552
+tsc_cluster_revc_grade,exceptions,15
+tsc_cluster_revc_grade,hold_slack_ns,0.01143
+tsc_cluster_revc_grade,max_delays_ns,4.9
+tsc_cluster_revc_grade,period_ns,0.833
+tsc_cluster_revc_grade,power_mw,796.342
+tsc_cluster_revc_grade,scoring_overhead_cycles,4128
+tsc_cluster_revc_grade,setup_slack_ns,0.000259
+tsc_cluster_revc_grade,synth_cells,15215
+tsc_cluster_revc_grade,timed_endpoints,29474
+tsc_cluster_revc_grade,wire_length_um,798590
 tsc_cluster_update,bench_workload_cycles,4640
 tsc_cluster_update,bench_workload_trees,8
 tsc_cluster_update,cell_area_um2,3898.5
