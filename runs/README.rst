@@ -132,6 +132,12 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
                     SIGNOFF PASS on all eight,
                     39 of 40 steps (revision B
                     reach FAIL), commit dc474c7
+65   tsc_cluster    revision C first patch, flat    -31.5     -31.5     +11.4    n/a        0      3,899 um2           22
+                    timing FAIL at 833 ps into
+                    the spare flop
+66   tsc_cluster    revision C metal-only ECO,      +0.259 s  0         +11.4 s  n/a        0      3,899 um2           22
+                    SIGNOFF PASS at both periods
+                    (record written), reach FAIL
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before
@@ -161,4 +167,5 @@ Picture                         Written by
 ``tsc_cluster_placed.png``      ``make cluster-image CLUSTER_IMAGE_RESOLUTION=0.35``
 ``tsc_cluster_routed.png``      ``make cluster-routed-image``
 ``tsc_cluster_revb.png``        ``make revision-b-image``, revision B of flow commit ``b370b22``
+``tsc_cluster_revc.png``        ``make revision-c-image``, revision C of commit ``d3593b6``
 ==============================  =============================================================

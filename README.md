@@ -11,6 +11,18 @@ closed for a 1.20 GHz grade and signed off at 1.06 GHz as well.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
+**Release 1.4 adds revision C of the cluster, which keeps STATUS busy set
+while two tiles share the score egress, taken in the metal layers alone on
+revision B's layout.** The patch of three spare gates and one spare flop
+was derived by script from the patched RTL and routed with every other wire
+held. On the work-tree build of commit `d3593b6` both revision C
+configurations passed every check of sign-off with the release bars but the
+record, which had no rows for them, and then gave SIGNOFF PASS in the runs
+that wrote those rows (run record 22). The one own target that
+revision C misses is the reach of the spares that it leaves free, 101.2 um
+against 80 um (finding L4). No release run of release 1.4 has been made
+yet, so release 1.4 is not signed off.
+
 **Release 1.3 (commit `dc474c7`) adds revision B of the cluster, a change
 of its APB register block taken in the metal layers alone on the layout
 that is taped out.** REVISION at 0x018 reads 1, and a write to a read-only
@@ -34,6 +46,49 @@ the spare reach, and the planted metal-only ECO proved on both kit update
 layouts. Its databases are byte-identical to the work-tree build of run
 record 17 (flow commit `f15fc39`, the last commit that changes a layout
 stage).
+
+## Release 1.4
+
+Revision C mends STATUS busy, which read 0 while the beats of a tile still
+waited once the next tile's drain had begun behind them (interface sections
+6.2, 6.4 and 8, specification section 15). The core's status logic counts
+the tiles in the egress in two bits, and the new bit stands in a spare flop.
+Revision B's RTL, testbench and flow stay as they are, and
+`eco/revision_c/` holds the RTL patch, the testbench patch and the design
+description of the patched copy, which make builds under
+`build/revision_c/` on top of revision B's patches. `flow/eco_derive.py`
+derives the metal patch against revision B's netlist, and the metal-only
+stage makes it on a copy of revision B's layout in `build/tsc_cluster_revc/`.
+REVISION reads 1 in revisions B and C, so software cannot tell them apart
+by a register (finding L6); a driver that waits for every score counts
+TILES.
+
+![Revision C's patch](runs/tsc_cluster_revc.png)
+
+The picture shows the four used spares and the 12 rerouted nets in the west
+strip (`make revision-c-image`). The table below gives revision C's
+targets from the work-tree build and sign-off runs of run record 22.
+
+| Target | Limit | Revision C |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | at most the stage's 12 touched nets | 12 |
+| Changed registers, each proved | an added register on a spare flop | 2 (`egress_q`, `egress_second_q` on `spare_g30_flop_0`) |
+| Patch, spares used | | 3 gates and 1 flop on spares of groups g30 and g54, at most 25.5 um away |
+| Worst routed slew of the patch at SS | 320 ps | 255.6 ps |
+| Setup at SS, 0.943 ns and 0.833 ns | >= 0 | +100.6 ps, +0.259 ps |
+| Least setup and hold through the patch at 0.833 ns | >= 0 | +40.6 ps, +30.4 ps |
+| Hold at FF | >= 0 | +11.4 ps |
+| Power at SS, 0.943 ns and 0.833 ns | | 744.6 mW, 796.3 mW |
+| Static IR drop at SS | 3% | 1.85%, 2.03% at the grade |
+| DRC, LVS, equivalence with the patched RTL | clean | clean, match, 5,629 registers proved |
+| Coverage, mutants caught | 90%; 85% and 70% | 100%; 26 of 30 and 16 of 20 |
+| STATUS busy with two tiles in the drain | 1 until the last beat | 0x0000_000C, then 0x0000_0004 (`stalls` run) |
+| Reach of the spares left free | 80 um | 101.2 um, missed (finding L4) |
+
+Every worst path of revision C is revision B's. The grade's setup falls
+from +0.263 to +0.259 ps on the broadcast hop of finding L3, and every other
+figure above equals revision B's.
 
 ## Release 1.3
 
@@ -227,9 +282,10 @@ layouts of release 1.2, with the spare cells and ties and without them.
 ## Status
 
 Closed: specification with the 1.20 GHz grade (section 11), the spare cells
-(section 12), the metal-only ECO (section 13) and revision B (section 14),
-interface with both revisions, design review (doc/, with the review
-findings F1 to F13, G1 to G5, H1, H2, K1 to K5, M1 to M4 and P1 to P15),
+(section 12), the metal-only ECO (section 13), revision B (section 14) and
+revision C (section 15), interface with all three revisions, design review
+(doc/, with the review findings F1 to F13, G1 to G5, H1, H2, K1 to K5, M1 to
+M4, L1 to L7 and P1 to P15),
 the reference model, the RTL of both levels, the self-checking
 testbench (12 runs, 100% of lines and branches), constraints of both modes
 and both grades, synthesis, floorplans, power grids, clock trees, routing,
@@ -240,7 +296,10 @@ the four-state reset simulation, flat timing, the clock and drop-split
 checks, the strict equivalence of the partition, and the kit variant check.
 Of revision B: the RTL and testbench patches, the derived metal patch with
 its drive check and bad input, the metal-only ECO with no cell changed, its
-views, and its own checks but the reach.
+views, and its own checks but the reach. Of revision C: the same, with the
+added register on a spare flop, the far-leaf rule of the derivation, the
+path check through every patched net and their bad inputs, and sign-off at
+both periods with the release bars.
 
 Open:
 
@@ -248,9 +307,13 @@ Open:
   `dc474c7` gave SIGNOFF PASS on all eight configurations and failed one
   own step, the spare reach of revision B (run record 21).
 - L4: the spares left free by revision B reach the cells beside the APB
-  block at 95.8 um, against the 80 um target of the frozen layouts, and
-  `make revision-b-spare-reach` fails. It stands in `signoff/pending` and
-  stays open until a base-layer change adds spares there.
+  block at 95.8 um, and those left by revision C at 101.2 um, against the
+  80 um target of the frozen layouts, and `make revision-b-spare-reach` and
+  `make revision-c-spare-reach` fail. Both stand in `signoff/pending` and
+  stay open until a base-layer change adds spares there.
+- L6: REVISION reads 1 in revisions B and C, so software cannot tell from a
+  register whether busy holds through overlapping drains. Revision C
+  changes the busy state alone; a driver counts TILES instead.
 - L1: the spare flops are clocked by `clk`, so a `pclk` register fix that
   needs state cannot be made in metal without taking a core spare out of
   its chain. Revision B needs none. Open until a base-layer change.
@@ -298,6 +361,17 @@ Weaknesses that stay:
 - The metal-only stage maps each gate to the nearest free spare and cannot
   be told to pass a group over, so a patch cannot spare the reach of a
   region (finding L4).
+- The patch derivation counts gates and does not time them. Only a leaf
+  farther than 200 um from its register is held to the root gate of its
+  cone (finding L5), and the path check through the patched nets at both
+  periods stands behind it. Revision C's least setup slack through its
+  patch is 40.6 ps at 833 ps.
+- Revision C's testbench check cannot see the second tile's drain start and
+  waits a fixed 300 cycles for it, holds one setting and one seed, and does
+  not check the cycle in which busy falls (specification 15.2).
+- Revision C's spare flop `spare_g30_flop_0` captures the second egress bit,
+  so a scan pattern set for revision B must be generated again (finding
+  L7).
 
 ## Using it
 
@@ -310,23 +384,26 @@ them at 833 ps, checks the kit update's set-up against the installed kit,
 runs the sign-off command on the frozen layouts at 1.06 GHz, takes the kit
 update by ECO on both levels and signs the ECO'd layouts off at 1.06 GHz
 and at the 1.20 GHz grade, proves the planted metal-only ECO on both ECO'd
-levels, takes revision B metal-only and signs it off at both periods,
+levels, takes revision B and then revision C metal-only and signs each off
+at both periods,
 builds the hand-off views, and then runs the project's own scripts
 on the frozen and the ECO'd layouts (scan shift, four-state reset,
 utilization, SLVT share, clock insertion and skew, drop split at both
 grades, flat timing, kit update margin, the planted ECO, the spare cells
-that the ECO must keep and their reach, revision B's own checks, and
-every check's bad inputs).
+that the ECO must keep and their reach, the own checks of revisions B and
+C, and every check's bad inputs).
 Independent chains run side by side on cores of their own. The release is
 `make signoff SIGNOFF_FLAGS=--release`, whose last run is recorded in
-runs/18_release_12.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
+runs/21_release_13.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
 configurations' flags apart. `make help` lists the flow stages, and
 `CLOSURE_PERIOD` the period at which the flow closes. A metal-only change
 is made by `make partition-metal-eco` or `make cluster-metal-eco` with
 `METAL_PATCH_tsc_partition` or `METAL_PATCH_tsc_cluster` naming the patch
 (specification section 13). `make revision-b` builds revision B from the
-patches in `eco/revision_b/` (specification section 14), and `make ci` runs
-its bench on the patched copy.
+patches in `eco/revision_b/` (specification section 14), `make revision-c`
+builds revision C on it from the patches in `eco/revision_c/`
+(specification section 15), and `make ci` runs the bench of both patched
+copies.
 
 The project needs the synthesis, place-and-route, simulation and
 equivalence tools described in tools/README.rst, the `signoff` command (the
@@ -344,7 +421,7 @@ cluster and of the kit update ECO), Yosys, Verilator, KLayout and Python
 | constraints/ | SDC of each level, modes func and shift |
 | flow/ | stage scripts, technology set-up, floorplans, clock trunk, checks |
 | tools/ | tool-specific make includes, synthesis script, versions |
-| eco/ | patches and design description of revision B |
+| eco/ | patches and design descriptions of revisions B and C |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, layout pictures, recorded figures |
