@@ -60,7 +60,7 @@ description of the patched copy, which make builds under
 derives the metal patch against revision B's netlist, and the metal-only
 stage makes it on a copy of revision B's layout in `build/tsc_cluster_revc/`.
 REVISION reads 1 in revisions B and C, so software cannot tell them apart
-by a register (finding L6); a driver that waits for every score counts
+by a register (finding L6), and a driver that waits for every score counts
 TILES.
 
 ![Revision C's patch](runs/tsc_cluster_revc.png)
@@ -303,6 +303,8 @@ both periods with the release bars.
 
 Open:
 
+- Release 1.4 is not signed off: no release run of it has been made, and
+  revision C's spare reach fails (run record 22).
 - Release 1.3 is not signed off in full: its release run at commit
   `dc474c7` gave SIGNOFF PASS on all eight configurations and failed one
   own step, the spare reach of revision B (run record 21).
@@ -313,7 +315,7 @@ Open:
   stay open until a base-layer change adds spares there.
 - L6: REVISION reads 1 in revisions B and C, so software cannot tell from a
   register whether busy holds through overlapping drains. Revision C
-  changes the busy state alone; a driver counts TILES instead.
+  changes the busy state alone, and a driver counts TILES instead.
 - L1: the spare flops are clocked by `clk`, so a `pclk` register fix that
   needs state cannot be made in metal without taking a core spare out of
   its chain. Revision B needs none. Open until a base-layer change.
