@@ -590,7 +590,7 @@ with its fix or the reason that it stays open.
        Other leaves may still pass several spare gates.
      - The flat timing of revision C at 833 ps, which failed on the first
        patch, and the path check through every patched net at both periods
-       (run record 22).
+       (run records 22 and 23).
    * - L6
      - REVISION reads 1 in revisions B and C, so software cannot tell from
        a register whether busy holds through overlapping drains.

@@ -1641,10 +1641,10 @@ Cells added, removed, moved, resized        0, 0, 0, 0
 Reach of the spares left free               101.2 um (target 80 um, finding L4)
 ==========================================  ===========================================
 
-Both revision C configurations gave SIGNOFF PASS on the work-tree build
-(run record 22). The table below gives their figures with revision B's
-from the release 1.3 run, setup at SS and hold at FF in the func mode,
-power and drop at SS.
+Both revision C configurations gave SIGNOFF PASS with the release bars in
+the release run of commit ``56c1a4e`` (run record 23). The table below gives
+their figures with revision B's from the same run, setup at SS and hold at
+FF in the func mode, power and drop at SS.
 
 ==========================  ========  ===================  ===================  ===================  ==============
 Configuration               Period    Setup, B / C         Hold, B / C          Power, B / C         Drop, B / C

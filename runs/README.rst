@@ -138,6 +138,10 @@ No.  Level          Stage reached                   WNS       TNS       Hold    
 66   tsc_cluster    revision C metal-only ECO,      +0.259 s  0         +11.4 s  n/a        0      3,899 um2           22
                     SIGNOFF PASS at both periods
                     (record written), reach FAIL
+67   all            make signoff --release,         +0.3 s    0         +8.7 s   0          0      see record          23
+                    SIGNOFF PASS on all ten, 44 of
+                    46 steps (revision B and C
+                    reach FAIL), commit 56c1a4e
 ===  =============  ==============================  ========  ========  =======  =========  =====  ==================  ======
 
 Marks: ``s`` is sign-off's figure (func mode, extracted), ``i`` is before

@@ -11,17 +11,16 @@ closed for a 1.20 GHz grade and signed off at 1.06 GHz as well.
 
 ![Routed cluster](runs/tsc_cluster_routed.png)
 
-**Release 1.4 adds revision C of the cluster, which keeps STATUS busy set
-while two tiles share the score egress, taken in the metal layers alone on
-revision B's layout.** The patch of three spare gates and one spare flop
-was derived by script from the patched RTL and routed with every other wire
-held. On the work-tree build of commit `d3593b6` both revision C
-configurations passed every check of sign-off with the release bars but the
-record, which had no rows for them, and then gave SIGNOFF PASS in the runs
-that wrote those rows (run record 22). The one own target that
-revision C misses is the reach of the spares that it leaves free, 101.2 um
-against 80 um (finding L4). No release run of release 1.4 has been made
-yet, so release 1.4 is not signed off.
+**Release 1.4 (commit `56c1a4e`) adds revision C of the cluster, which
+keeps STATUS busy set while two tiles share the score egress, taken in the
+metal layers alone on revision B's layout.** The patch of three spare gates
+and one spare flop was derived by script from the patched RTL and routed
+with every other wire held. `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of commit `56c1a4e` gave SIGNOFF PASS with the release bars on
+all ten configurations, revision C's two among them, and passed 44 of its
+46 steps (run record 23). The steps that failed are the reach of the spares
+that revisions B and C leave free, 95.8 um and 101.2 um against the 80 um
+target (finding L4), so release 1.4 is not signed off in full.
 
 **Release 1.3 (commit `dc474c7`) adds revision B of the cluster, a change
 of its APB register block taken in the metal layers alone on the layout
@@ -67,7 +66,9 @@ TILES.
 
 The picture shows the four used spares and the 12 rerouted nets in the west
 strip (`make revision-c-image`). The table below gives revision C's
-targets from the work-tree build and sign-off runs of run record 22.
+targets from the release run at commit `56c1a4e` (run record 23), and the
+patch's own figures from the work-tree build of the same databases (run
+record 22).
 
 | Target | Limit | Revision C |
 |---|---|---|
@@ -88,7 +89,9 @@ targets from the work-tree build and sign-off runs of run record 22.
 
 Every worst path of revision C is revision B's. The grade's setup falls
 from +0.263 to +0.259 ps on the broadcast hop of finding L3, and every other
-figure above equals revision B's.
+sign-off figure above equals revision B's in the same run. Release 1.4 is
+rebuilt from its own commit: check out `56c1a4e`, link `build/` to an empty
+folder and run `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Release 1.3
 
@@ -239,9 +242,9 @@ configurations.
 
 ## Targets and results
 
-The figures come from the release 1.3 run at commit `dc474c7` (run record
-21), whose revision A reports and clock checks equal those of the release
-1.2 run (run record 18): the 1.06 GHz columns are the frozen layouts on the
+The figures come from the release 1.4 run at commit `56c1a4e` (run record
+23), whose revision A reports and clock checks equal those of the release
+1.2 and 1.3 runs (run records 18 and 21): the 1.06 GHz columns are the frozen layouts on the
 base kit, the 1.20 GHz columns the ECO'd layouts on the updated kit. Slack
 is sign-off's, extracted, at the slow corner for setup and the fast corner
 for hold, in the func mode. Power and drop are at SS, where the targets
@@ -303,8 +306,9 @@ both periods with the release bars.
 
 Open:
 
-- Release 1.4 is not signed off: no release run of it has been made, and
-  revision C's spare reach fails (run record 22).
+- Release 1.4 is not signed off in full: its release run at commit
+  `56c1a4e` gave SIGNOFF PASS on all ten configurations and failed two own
+  steps, the spare reach of revisions B and C (run record 23).
 - Release 1.3 is not signed off in full: its release run at commit
   `dc474c7` gave SIGNOFF PASS on all eight configurations and failed one
   own step, the spare reach of revision B (run record 21).
@@ -396,7 +400,7 @@ that the ECO must keep and their reach, the own checks of revisions B and
 C, and every check's bad inputs).
 Independent chains run side by side on cores of their own. The release is
 `make signoff SIGNOFF_FLAGS=--release`, whose last run is recorded in
-runs/21_release_13.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
+runs/23_release_14.rst; `GRADE_SIGNOFF_FLAGS` sets the grade
 configurations' flags apart. `make help` lists the flow stages, and
 `CLOSURE_PERIOD` the period at which the flow closes. A metal-only change
 is made by `make partition-metal-eco` or `make cluster-metal-eco` with
