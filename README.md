@@ -89,7 +89,7 @@ record 22).
 
 Every worst path of revision C is revision B's. The grade's setup falls
 from +0.263 to +0.259 ps on the broadcast hop of finding L3, and every other
-sign-off figure above equals revision B's in the same run. Release 1.4 is
+timing, power and drop figure above equals revision B's in the same run. Release 1.4 is
 rebuilt from its own commit: check out `56c1a4e`, link `build/` to an empty
 folder and run `make signoff SIGNOFF_FLAGS=--release`.
 
