@@ -144,5 +144,6 @@ The step table of the run, as ``tests/steps.py`` printed it::
 
 ``.ci/run`` on a clean clone of commit ``828a02d``, with ``PATH`` only and
 an empty home folder, passed all 15 steps, revision C's function step among
-them. It ran beside this release run at the lowest priority, so its time
-says nothing of the 20-minute aim.
+them, beside this release run at the lowest priority. On a clean clone of
+commit ``52cb71a``, with the machine otherwise idle, it passed all 15 steps
+in 704 s, revision C's function step in 36 s.
