@@ -256,10 +256,11 @@ every partition, and its beats leave one a cycle while ``score_tready`` is
 high. ``score_tready`` may be held low for any time without loss. The drain
 issues a read only while fewer than 16 of its beats are requested and not yet
 moved from the FIFO into the output register. With ``score_tready`` low, the
-take in cycle X that leaves 32P - 17 beats untaken lets the last read be
-issued in X + C + 1. That read is at the pins of partition P - 1 in X + 2C +
-2, and the next tile's first tree enters level 0 no earlier than X + 2C + 8,
-at a run count that is a multiple of 8. The core reset clears the stream.
+take in cycle X that leaves 17 beats of the tile untaken lets the last read
+be issued in X + C + 1. That read is at the pins of partition P - 1 in
+X + 2C + 2, and the next tile's first tree enters level 0 in the first cycle
+from X + 2C + 8 on in which the count of run cycles is a multiple of 8 and
+its other conditions of section 5 hold. The core reset clears the stream.
 
 5 Timing of a tile
 ==================
@@ -418,7 +419,7 @@ The error flags are held in the ``pclk`` domain. An error event of the core
 is held until a status copy has taken it, and the flag is set when that copy
 arrives, so no event is lost while the core runs. A core reset drops an
 event that no status copy has delivered by E4 of the ``rst_n`` assertion.
-Such an event is at most 8 ``pclk`` cycles old. Writing 1 to a flag clears
+Such an event is at most 9 ``pclk`` cycles old. Writing 1 to a flag clears
 it, and writing 0 has no effect. A flag set by an arriving copy in the same
 cycle as a clear stays set.
 
@@ -511,7 +512,7 @@ Score drain against the next tile's first tree           They never meet. SCORE 
 Hold against tree beats, document writes, score reads    A hold stops only the scoring pipeline. Tree beats land, and document writes and score reads go on, since they occur outside SCORE.
 Core reset against traffic on the streams                The ports close while the core is in reset (section 7.2). The first beat on each link after the reset is beat 0, and a frame that was begun before the reset is discarded at its early last (sections 2.4 and 3.3). A reset of ``presetn`` alone drops no beat.
 APB reset against the core                               The core keeps its copy until a copy with the reset values has arrived, and takes it at the next tile boundary.
-Core reset against a pending error event                 The event is dropped unless a status copy has delivered it by E4 of the ``rst_n`` assertion. Such an event is at most 8 ``pclk`` cycles old.
+Core reset against a pending error event                 The event is dropped unless a status copy has delivered it by E4 of the ``rst_n`` assertion. Such an event is at most 9 ``pclk`` cycles old.
 Framing error against the tile in progress               A malformed tree is sent again by the store and scoring holds until it has landed, so the scores stay exact. A partial document tile is loaded again from beat 0.
 =======================================================  =============================================================================
 
