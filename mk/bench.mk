@@ -2,7 +2,7 @@
 # bench.mk   Testbench builds in Verilator, also at six partitions
 # ----------------------------------------------------------------------------
 
-.PHONY: bench-checks p6
+.PHONY: bench-checks p6 first-tree first-tree-rejects
 
 BENCH_OUT     ?= build/bench
 BENCH_THREADS ?= 4
@@ -20,8 +20,9 @@ BENCH_RUNS    ?= test=workload test=random,seed=1 test=random,seed=2 test=odd_tr
 CHECK_FILES   := $(filter-out tests/assertions/tsc_binds.sv,$(sort $(wildcard tests/assertions/*.sv))) \
                  tests/assertions/tsc_binds.sv
 
-verilate = verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module tsc_tb -Mdir $(1) -o tsc_tb
+verilate_top = verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module $(2) -Mdir $(1) -o $(2)
+verilate     = $(call verilate_top,$(1),tsc_tb)
 
 # bench-run DIR,RUN: one plusargs entry, passing on a last line of BENCH PASS
 bench-run = plusargs="+$$(echo $(2) | sed 's/,/ +/g')"; \
@@ -64,3 +65,42 @@ bench-checks:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    ( $(call bench-run,$(BENCH_OUT)/checks/obj,$$run) ) || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# First tree of a tile sent after the tile's documents
+# ----------------------------------------------------------------------------
+
+FIRST_TREE_FILES := tb/tsc_tb_pkg.sv tests/directed/first_tree_tb.sv
+
+# first-tree-build DIR,RTL and first-tree-run DIR
+first-tree-build = mkdir -p $(1) && $(call verilate_top,$(1)/obj,first_tree_tb) $(FIRST_TREE_FILES) $(2) \
+    $(BENCH_MODELS) $(BENCH_CELLS) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+first-tree-run = $(1)/obj/first_tree_tb > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; \
+    grep -h -e FIGURE -e MISMATCH -e '^exit' $(1)/run.log
+
+first-tree:
+	@$(call first-tree-build,$(BENCH_OUT)/first_tree,$(BENCH_RTL))
+	@$(call first-tree-run,$(BENCH_OUT)/first_tree)
+	@grep -v -e '^\s*$$' -e '^- ' -e '^exit' $(BENCH_OUT)/first_tree/run.log | tail -n 1 | grep -qx "BENCH PASS" && \
+	    grep -qx "exit 0" $(BENCH_OUT)/first_tree/run.log || \
+	    { echo "first-tree: the run did not end in BENCH PASS"; exit 1; }
+
+# The bench must fail on a sequencer that starts a tile's first tree before
+# it is whole, by its own timing and hold checks
+FIRST_TREE_BAD    := $(BENCH_OUT)/first_tree_bad
+FIRST_TREE_SOURCE := rtl/cluster/tsc_sequencer.sv
+
+first-tree-rejects:
+	@mkdir -p $(FIRST_TREE_BAD)
+	@sed "s/(\$$signed(trees_whole) > 3'sd0)/(\$$signed(trees_whole) >= 3'sd0)/" $(FIRST_TREE_SOURCE) \
+	    > $(FIRST_TREE_BAD)/tsc_sequencer.sv
+	@grep -q "signed(trees_whole) >= 3'sd0" $(FIRST_TREE_BAD)/tsc_sequencer.sv || \
+	    { echo "first-tree-rejects: the start condition was not found"; exit 1; }
+	@$(call first-tree-build,$(FIRST_TREE_BAD),$(filter-out $(FIRST_TREE_SOURCE),$(BENCH_RTL)) \
+	    $(FIRST_TREE_BAD)/tsc_sequencer.sv)
+	@$(call first-tree-run,$(FIRST_TREE_BAD))
+	@if grep -qx "BENCH FAIL.*" $(FIRST_TREE_BAD)/run.log \
+	    && grep -q "MISMATCH.*started before its last beat landed" $(FIRST_TREE_BAD)/run.log \
+	    && grep -q "MISMATCH.*HOLDS reads [1-9]" $(FIRST_TREE_BAD)/run.log; then \
+	    echo "first-tree rejects the early start by timing and by HOLDS"; \
+	else echo "first-tree passed a sequencer that starts a partial tree"; exit 1; fi

@@ -20,6 +20,8 @@ CI = [
     ("cluster function",    "ci-cluster-function"),
     ("partition function",  "ci-partition-function"),
     ("invariant checks",    "bench-checks"),
+    ("first tree late",     "first-tree"),
+    ("first tree, bad",     "first-tree-rejects"),
     ("six partitions",      "p6"),
     ("partition flow",      "ci-flow"),
     ("equivalence",         "ci-equivalence"),
