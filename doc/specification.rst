@@ -935,8 +935,21 @@ pins on M6, and the cluster on M1 to M7 with its supply pins on M9.
 The cluster testbench prints ``FIGURE workload_cycles`` (the tile interval of
 section 8.2 in a sustained run) and ``FIGURE workload_trees`` (T in that run).
 The sign-off goal ``scoring_overhead_cycles`` is their difference
-``workload_cycles - 64 x workload_trees`` and must be at most 4,200. The
-project's own scripts cover flat timing across the hierarchy, skew,
+``workload_cycles - 64 x workload_trees`` and must be at most 4,200.
+
+A directed bench (``make first-tree``) sends two tiles at T = 1 and holds
+back each tile's tree until 150 and 203 cycles after the tile's last
+document beat. Each tile's first ``score_tvalid`` must then follow its
+tree's last beat by at least 5 + 98 + C cycles (interface sections 2.1 and
+5), HOLDS must read 0 and every score must be exact. The testbench's
+``odd_trees`` run also holds tree 0 back until its tile is loaded, but
+checks neither the start cycle nor HOLDS. ``make first-tree-rejects`` builds
+the bench on a copy of the sequencer that starts a tile's first tree with
+no whole tree buffered, and fails unless both checks catch it. Both run in
+``make ci``. Sign-off's bench and mutant steps run the cluster testbench
+alone.
+
+The project's own scripts cover flat timing across the hierarchy, skew,
 insertion delay, utilization, SLVT share, the split of the static drop, a
 scan shift simulation through every chain, a four-state reset simulation in
 which no control output is unknown after reset, and the kit update's timing

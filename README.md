@@ -295,8 +295,10 @@ and both grades, synthesis, floorplans, power grids, clock trees, routing,
 GDS and hand-off views of both levels, spare groups in both levels with
 their check and reach, the kit update ECO of both levels, the metal-only
 ECO stage proved on both levels, scan chains with their shift simulation,
-the four-state reset simulation, flat timing, the clock and drop-split
-checks, the strict equivalence of the partition, and the kit variant check.
+the four-state reset simulation, a directed bench of a tile's first tree
+sent after its documents with its bad input (`make first-tree`, `make
+first-tree-rejects`), flat timing, the clock and drop-split checks, the
+strict equivalence of the partition, and the kit variant check.
 Of revision B: the RTL and testbench patches, the derived metal patch with
 its drive check and bad input, the metal-only ECO with no cell changed, its
 views, and its own checks but the reach. Of revision C: the same, with the
@@ -352,6 +354,11 @@ Weaknesses that stay:
 - Four of the cluster's 30 mutants survive sign-off's bench (86.7%, bar
   85%). Two are inverted write clocks that only bound checks in `make
   bench-checks` catch; the reasons are in doc/design_review.rst.
+- The cluster testbench does not see a tile's first tree start before
+  its last beat has landed. The directed bench in `make first-tree` does,
+  by the start cycle and by HOLDS, and `make ci` runs it, but sign-off's
+  bench and mutant steps run the cluster testbench alone (specification
+  section 9).
 - The partition's least input delay stays 0, so about 670 hold buffers sit
   behind its input ports (run record 12); a 10 ps minimum removed 55 of
   them.
@@ -431,4 +438,4 @@ cluster and of the kit update ECO), Yosys, Verilator, KLayout and Python
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, layout pictures, recorded figures |
-| tests/ | landing checks, the project's own scripts, bound invariant checks |
+| tests/ | landing checks, the project's own scripts, bound invariant checks, a directed bench |
